@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# sigtuna_tdr.limits.toml
+# Top-level sign-off limits
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 34000
+
+# ----------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+# rx_clk at +300 ppm
+[[timing.clock]]
+name           = "rx_clk*"
+modes          = ["func"]
+period_ns      = 0.9997
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.port]]
+name     = "lane*"
+modes    = ["func"]
+input_ns = [0.040, 0.450]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "seed*"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = "ring_in*"
+modes    = ["func"]
+input_ns = [0.0, 4.5]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "ring_out*"
+modes     = ["func"]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------
+# Scan shift, 100 MHz on every clock pin
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "rx_clk*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# ----------------------------------------------------------------------
+# Power and layers
+# ----------------------------------------------------------------------
+
+[limits]
+ir_drop_pct = 1.5     # top share of the 2% static drop
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ----------------------------------------------------------------------
+# Throughput
+# ----------------------------------------------------------------------
+
+# lane words from the start to the end of one 512-lag sweep
+[[goal]]
+figure = "bench_sweep_words"
+max    = 65536
