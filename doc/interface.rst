@@ -47,7 +47,7 @@ decision level. The aggressor profile entry m (0 to 511) of a victim lane uses
 the aggressor lane's decisions and stands for the signed lag m - 96, so the
 aggressor profile covers lags -96 to +415. A negative lag means that the
 aggressor's symbol is later than the victim's symbol of the same number, which
-happens when the aggressor lane is received later than the victim.
+happens when the victim lane is received later than the aggressor.
 
 Each profile entry is a signed 32-bit value. An accumulation run of S sweeps at
 a window of W words adds S x W x 32 products into every entry.
@@ -133,7 +133,7 @@ Port                  Dir   Width  Clock       Description
 ``dsk_flush``         in    1      core        empty the buffer and clear ``dsk_ovf``
 ``ref_dec_out``       out   64     core        decisions of the word in the read register, one cycle later
 ``ref_dec_in``        in    64     core        reference decisions from the crossbar
-``ctl_word``          in    1      core        the word popped in the previous cycle counts in a window
+``ctl_word``          in    1      core        the word popped in the previous cycle is a lockstep word
 ``ctl_first``         in    1      core        that word is the first of a window
 ``ctl_last``          in    1      core        that word is the last of a window
 ``ctl_lag_base``      in    9      core        first lag of the window
@@ -171,8 +171,10 @@ cycle t+2. The crossbar registers them above the source partition (t+3) and
 above the destination partition (t+4), and the destination registers
 ``ref_dec_in`` (t+5). The partition delays its own errors by the same four
 cycles from the read register. In aggressor mode the errors are delayed by
-three further counted words. A window is the run of counted words from one
-``ctl_first`` to the next ``ctl_last``. A ``ctl_first`` clears the window's
+three further lockstep words. The decision history moves on lockstep words
+only. A window is the run of lockstep words from one ``ctl_first`` to the next
+``ctl_last``, and its first word comes at least 18 lockstep words after
+alignment, once the history holds aligned words only. A ``ctl_first`` clears the window's
 sums. A window that never gets its ``ctl_last`` is discarded. After the last
 word of a window has passed the adder trees, ``win_valid`` is 1 for one cycle,
 and ``win_sum`` and ``win_lag_base`` hold until the next window ends.
@@ -270,7 +272,8 @@ sweep of a run writes each profile entry, and later sweeps add to it. In
 aggressor mode lane K correlates its errors with the decisions of lane
 AGGR_SEL[K] and writes its aggressor profile. In self mode it uses its own
 decisions and writes its self profile. A window that alignment loss cuts short
-is discarded and counted again from its start once the lanes are aligned.
+is discarded and counted again from its start once the lanes are aligned
+and 18 lockstep words have filled the decision history.
 
 6.3 Deconvolution
 -----------------

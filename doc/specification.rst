@@ -1,0 +1,922 @@
+.. ============================================================================
+.. specification.rst
+.. Datasheet of the quad reflectometry engine
+.. ============================================================================
+
+==========================
+sigtuna-tdr Specification
+==========================
+
+1 Design
+========
+
+sigtuna-tdr measures the reflection and crosstalk profiles of the four lanes of
+one quad of a PCIe 6.0 retimer and turns each lane's strongest reflections into
+floating-tap seeds for its receiver. The retimer has sixteen 64 GT/s PAM4 lanes
+and holds four of these blocks. The block is built in the ASAP7 kit and its
+core runs at 1.0625 GHz. Scrambled traffic or the training PRBS is the probe,
+and the block sends no test pattern.
+
+Ports, encodings, the ring protocol and registers, alignment, runs,
+deconvolution, seeds, resets and the outcome of requests that meet are given in
+the interface document (sigtuna-tdr Interface). This specification gives the
+design behind them and refers to the interface document by section.
+
+1.1 Data flow
+-------------
+
+Each lane receiver delivers one word per recovered clock cycle. A word holds 32
+PAM4 decisions, 32 five-bit slicer errors, a flit marker and a valid. The lane
+partition ``tdr_lane`` writes each valid word into an eight-entry elastic
+buffer on ``rx_clk`` and reads it out on ``core_clk``. The deskew controller
+``tdr_deskew`` at the top aligns the four lanes on their flit markers and then
+pops all four together. The decisions of each popped word go to the reference
+crossbar ``tdr_xbar``, which returns to each lane either the lane's decisions
+or those of its aggressor lane. The errors of the word stay in the partition
+and are delayed to meet the returned decisions.
+
+The correlator ``tdr_correlator`` in each partition multiplies the errors by
+the reference decisions at P lags per cycle, sums the products over the 32
+symbols of the word and adds the sums up over a window of words. At the end of
+a window the P window sums go to the top, where the profile accumulator
+``tdr_profile_acc`` adds them into the lane's self or aggressor profile in SRAM
+by read-modify-write. The sweep controller ``tdr_sweep`` moves the lag base by
+P from one window to the next, and ceil(512/P) windows cover lags 0 to 511.
+After a run of self sweeps the deconvolution engine ``tdr_deconv`` reads each
+lane's self profile and sends its four largest reflections to the lane's
+receiver as seeds. The configuration ring ``tdr_ring`` starts runs, reports
+status and reads profile entries.
+
+The units are listed below with the level that holds them.
+
+========================  =========  ==================================================================
+Unit                      Level      Function
+========================  =========  ==================================================================
+``tdr_correlator``        partition  decision history, P lag units of 32 products, adder trees, window sums
+``tdr_elastic_buffer``    partition  eight 226-bit slots, Gray write pointer, head status, read register
+``tdr_deskew``            top        marker alignment, lockstep pop, overflow and realignment
+``tdr_xbar``              top        reference decision crossbar at a fixed latency
+``tdr_sweep``             top        warm-up, window and sweep counting, lag base, run start and end
+``tdr_profile_acc``       top        read-modify-write of window sums, SRAM arbitration
+``tdr_deconv``            top        reflection search, coefficient division, seed stages
+``tdr_ring``              top        ring protocol, registers, crossings to the core, profile reads
+``tdr_sram_256x64``       top        wrapper of the kit's ``fakeram_256x64``
+``tdr_sync``              both       two-flip-flop synchronizer
+``tdr_reset_sync``        both       reset synchronizer, asserted at once, released on the second edge
+``tdr_clock_gate``        both       ICG cell with its test enable on ``scan_en``
+========================  =========  ==================================================================
+
+The eight SRAM wrappers are ``u_ram_self0`` to ``u_ram_self3`` and
+``u_ram_aggr0`` to ``u_ram_aggr3``, one of each per lane.
+
+1.2 Levels and size
+-------------------
+
+The design has two levels. Their module names, clock names, modes and port
+prefixes are used by the sign-off limits and do not change. The partition is
+hardened once and placed four times. The levels are listed below.
+
+=========  ===============  ======================  =============  ============
+Level      Module           Instances               Planned cells  Cell limit
+=========  ===============  ======================  =============  ============
+partition  ``tdr_lane``     ``u_lane0`` to          26,000         52,000
+                            ``u_lane3``
+top        ``sigtuna_tdr``  one, with eight SRAMs   17,000         34,000
+=========  ===============  ======================  =============  ============
+
+About 121,000 cells are placed in all (4 x 26,000 + 17,000). These counts are
+estimates until the first synthesis of each level.
+
+The sizing parameter P is ``LAGS_PER_CYCLE`` in the package ``tdr_pkg``. It is
+planned at 8 and may be set from 6 to 12 after the first synthesis. P is a
+package constant and is not overridden at an instantiation, because the
+hardened partition and the top are built from the same RTL. Section 3.8 shows
+that only P of 8 or more meets the sweep length limit.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The clocks are asynchronous to one another, and each is timed at the shortest
+period that its source can reach. The clocks are listed below.
+
+==========================  ===========================  ==============================  ===========
+Clock                       Entry                        Frequency                       Period used
+==========================  ===========================  ==============================  ===========
+``core_clk``                southwest corner of the die  1.0625 GHz, 17/16 of word rate  0.941 ns
+``rx_clk0`` to ``rx_clk3``  south edge of partition K    1.000 GHz, +300 to -5,300 ppm   0.9997 ns
+``ring_clk``                west edge, top level only    100 MHz                         10 ns
+==========================  ===========================  ==============================  ===========
+
+The lane period used for timing is that of the fastest lane, 1 / 1.0003 GHz =
+0.9997 ns at +300 ppm. The slow end of the range, -5,300 ppm, includes the
+spread-spectrum down-spread and gives 1.0053 ns. That period is used wherever
+lane edges are counted, as in the reset lengths of section 4.4. Inside
+``tdr_lane`` the lane clock is named ``rx_clk``.
+
+The core clock is 1.0625 / 1.0003 = 1.062 times the fastest word rate, so the
+core can pop more words than any lane writes. Lockstep pops therefore follow
+the writes of the latest lane, and the buffers do not fill in steady state.
+
+2.2 Modes
+---------
+
+Two modes are timed. They are listed below.
+
+=========  ============================  ===========  ========================================
+Mode       Clocks                        ``scan_en``  Use
+=========  ============================  ===========  ========================================
+``func``   as in section 2.1             0            functional operation
+``shift``  10 ns on every clock pin      1            scan shift, clocks keep their names
+=========  ============================  ===========  ========================================
+
+``scan_en`` is fixed by case analysis in each mode. The setup uncertainty is 30
+ps on ``core_clk`` and the lane clocks and 300 ps on ``ring_clk`` in both
+modes. The hold uncertainty is 8 ps.
+
+3 Data path
+===========
+
+Times in this section are taken at the clock pins of the flip-flops involved,
+so clock insertion delays do not enter them. Cycles are core cycles counted
+from the cycle t in which a word is popped, as in the interface document,
+section 4.2.
+
+3.1 Write side
+--------------
+
+Each ``rx_clk`` edge captures the lane inputs in registers at the partition's
+south edge. At the next edge a captured word whose ``lane_valid`` is 1 is
+written into the slot that the write pointer selects, and the pointer advances.
+A slot holds 226 bits: the flit marker, 64 decision bits, 160 error bits and
+the wrap bit that the write pointer had at the write. The write pointer is a
+four-bit count whose lower three bits select one of the eight slots and whose
+fourth bit is the wrap bit. It crosses to ``core_clk`` in Gray code, so one bit
+changes per word, through two synchronizing flip-flops.
+
+The write side has no full check and cannot stall. The receiver cannot be held
+back, and a check against a synchronized read pointer would fire falsely at the
+largest skew (section 3.3). Overflow is judged on the read side (section 3.4).
+
+The receiver is expected to drop words on all four lanes together. A gap in
+``lane_valid`` on one lane alone shifts that lane against the others. A long
+gap is found as an overflow of the other lanes, and a short one at the next
+lockstep pop whose markers differ. Either ends the alignment and discards the
+window in progress, but windows that ended before the shift was found are kept.
+
+3.2 Read side
+-------------
+
+Each partition drives its head status (``dsk_avail``, ``dsk_flit``) to the top
+combinationally from the synchronized write pointer, the read pointer and the
+head slot. ``tdr_deskew`` combines the four lanes combinationally and returns
+``dsk_pop`` to each partition, where it is the enable of the read pointer and
+of the 225-bit read register. The pop therefore acts at the edge at which it is
+decided, and the status of the next cycle already reflects it. The loop from
+status to pop is one core cycle and has no register in it. The handshake is
+given in the interface document, section 4.1, and the split of the cycle
+between the levels in section 8.2.
+
+3.3 Depth budget
+----------------
+
+The depth of eight words is checked against the case in which the latest lane
+writes word w while the earliest lane, three words ahead, is five words away
+from writing word w + 8 into the same slot. The events are listed below, with
+times after the latest lane's write.
+
+=================================================================  ==========================
+Event                                                              Time after the write
+=================================================================  ==========================
+Gray write pointer reaches the core synchronizer                   at most 0.70 ns
+Word visible to the deskew controller after two core edges         0.70 + 2 x 0.941 = 2.58 ns
+Pop edge, word captured in the read register                       2.58 + 0.941 = 3.52 ns
+Same slot rewritten by the earliest lane, (8 - 3) x 0.9997 ns      5.00 ns
+Margin                                                             1.48 ns
+=================================================================  ==========================
+
+The earliest lane then holds at most 3 + 3.52 / 0.9997 = 6.5 words besides the
+one being captured, within the eight slots. The slot data cross to the read
+register within 0.70 ns of the write. The earliest possible capture is 2 x
+0.941 = 1.88 ns after the write, when the pointer reaches the synchronizer just
+before a core edge. The data path therefore has 1.18 ns to spare.
+
+A registered pop would capture one cycle later, at 4.46 ns, and leave 0.54 ns.
+It would also act on status that does not yet show the previous pop, and a lane
+with one visible word would then be popped twice. Registering both the status
+and the pop would capture at 5.40 ns, after the slot has been rewritten. The
+pop is therefore not registered.
+
+A write-side full check of the earliest lane would see a slot freed only when
+the latest lane's copy of the same word has been popped and the read pointer
+has crossed back. The latest lane writes 3.0 ns after the earliest, pops 3.52
+ns later, and the read pointer needs 0.70 + 2 x 0.9997 = 2.70 ns to cross, so
+the earliest lane would see the slot free at 9.22 ns. It writes the slot again
+at 8 x 0.9997 = 8.00 ns and would flag an overflow that did not happen.
+
+3.4 Overflow
+------------
+
+The wrap bit stored with the head slot is compared with the read pointer's wrap
+bit in every core cycle in which the buffer is not empty, whether or not the
+lane is popped. A mismatch sets the sticky ``dsk_ovf``, and the deskew
+controller then realigns (section 3.5). The rule is in the interface document,
+section 4.1.
+
+A writer that overruns the reader by 8 to 15 words leaves the opposite wrap bit
+in the head slot, and it holds that state for at least eight word periods (8.00
+ns), which is eight or more core cycles of mismatch. An overrun therefore
+cannot pass unseen into the 16 to 23 word range, where the wrap bits agree
+again. A check made only at pops would miss it when one lane pauses for 16 to
+23 words, because the pops stop during the pause (case S4 of the design review,
+sigtuna-tdr Design Review). Once a writer has overrun, the head slot can change
+while it is compared, and the overflow register may then take the mismatch one
+cycle late, which the eight cycles cover.
+
+3.5 Alignment
+-------------
+
+The alignment procedure is given in the interface document, section 6.1. It
+starts by flushing all four buffers, which loads each read pointer from its
+synchronized write pointer. No stale word or wrap bit from before the
+realignment is then used. Each lane is then popped alone, one word per cycle,
+until a marker is at its head, where it waits. When another lane discards more
+than three words while a marker waits, that marker belongs to another flit. All
+four buffers are then flushed and the alignment starts again, because the words
+that queued behind the waiting marker would otherwise be discarded late and
+counted against the other lanes' markers. Once all four heads hold a marker,
+all four lanes are popped together in each cycle in which all four have a word,
+and ``ALIGNED`` is set.
+
+The receiver marks the same flit on all four lanes, and two markers on one lane
+are at least eight words apart (the interface document, section 2.1). With at
+most three words of skew, the markers of one flit on two lanes are at most
+three words apart, and markers of different flits at least 8 - 3 = 5 words
+apart. Pairing only markers within three words therefore joins the same flit
+and no other (case S3).
+
+The discard count is taken in core cycles from status that passes through each
+lane's synchronizer. It is exact while the two lanes' visibility latencies
+(Gray route plus core clock arrival at the synchronizer) differ by less than
+the difference between the word and core periods, 0.9997 - 0.941 = 59 ps. A
+larger difference, within the 0.70 ns route and 100 ps skew limits, can make a
+skew of exactly three words count as four. The same-flit marker is then dropped
+and alignment waits for the next flit. It cannot pair different flits, because
+that would need an error of two words.
+
+3.6 Reference path
+------------------
+
+The reference decisions must reach the correlator of any lane at most four core
+cycles after they leave the buffer of any lane, registered ports included. The
+path is exactly four registers after the read register, as listed below.
+
+=====  ===============================================================  =======
+Stage  Register                                                         Cycle
+=====  ===============================================================  =======
+read   read register of the source partition                            t+1
+1      ``ref_dec_out``, output register of the source partition         t+2
+2      top register above the source partition                          t+3
+3      top register above the destination, after its 4:1 select         t+4
+4      ``ref_dec_in``, input register of the destination partition      t+5
+=====  ===============================================================  =======
+
+No stage is spare. Stage 2 to stage 3 is the long one, up to 3 x 111 = 333 um
+along the band from lane 0 to lane 3 with the select at its end. Each
+destination selects its own word in self mode and the word of lane
+``AGGR_SEL[K]`` in aggressor mode, so the latency is the same for every pair
+and for self. The partition delays the lane's errors by four registers from the
+same read register, and they reach the correlator in cycle t+5 with the
+decisions of the same word. Lag 0 then pairs each symbol's error with the
+decision of the same symbol.
+
+In aggressor mode the victim's errors pass through a further delay of three
+words before the correlator. The error word then meets the aggressor's
+decisions of the word popped three words later. Profile entry m then holds lag
+m - 96, and the 512 entries cover lags -96 to +415 (the interface document,
+section 2.2). A victim received up to three words after its aggressor sees the
+aggressor's coupling at lags down to -96, because at the coupling instant the
+aggressor is already up to 96 symbols further on. Without the offset that
+coupling would fall outside the measured lags (case S2).
+
+3.7 Correlator
+--------------
+
+The arithmetic widths follow from the operands, as listed below.
+
+=============================  ================================  ======================
+Quantity                       Range                             Width
+=============================  ================================  ======================
+decision level                 -3, -1, +1, +3                    2-bit code
+slicer error                   -16 to +15                        5 bits
+product                        -48 to +48                        7 bits
+sum over 32 symbols            -1,536 to +1,536                  12 bits
+window sum, 1,024 words        -1,572,864 to +1,572,864          22 bits
+profile entry, 1,024 sweeps    -1,610,612,736 to +1,610,612,736  32 bits
+=============================  ================================  ======================
+
+A 22-bit signed sum holds 2,097,151, and a 21-bit one would hold only
+1,048,575. A 32-bit entry holds 2,147,483,647, of which 1,024 sweeps of the
+largest window sum use 75%. About 1,365 sweeps would overflow it.
+
+The error multiples -3e, -e, +e and +3e are formed once per symbol and shared
+by all P lag units. A product is then a 4:1 select by the decision code. The
+decision history holds the reference symbols before the current word back to
+the largest lag of a sweep, ceil(512/P) x P - 1, which is 511 at P = 8 and at
+most 519 for any P from 6 to 12. That is 16 words at P = 8 and no more than 17
+words for any P. The history and the aggressor error delay advance on each word
+popped in lockstep, whether or not it is counted in a window.
+
+The lag base changes only between windows, and it travels with the word's
+control through the reference pipeline, so the selection is driven from a
+register. The steps that follow the selection are listed below in order. Their
+division into pipeline stages is a matter of the RTL, and the testbench takes
+the window sums at ``win_valid`` without depending on the depth.
+
+=============  ======================================================================
+Step           Result
+=============  ======================================================================
+selection      P x 32 reference decisions at lags of the base to the base + P - 1
+multiples      the error word and its multiples, shared by the P lag units
+products       P x 32 products of 7 bits, summed in groups
+lag sums       P sums of 32 products, 12 bits
+accumulation   P window sums of 22 bits, cleared by the window's first word
+output         ``win_sum`` and ``win_lag_base`` held, ``win_valid`` for one cycle
+=============  ======================================================================
+
+When P does not divide 512, the last window of a sweep holds lags of 512 and
+above. The correlator computes them, but the accumulator masks them and forms
+no SRAM address for them, because address 256 and up would wrap onto words 0
+and 1, where lags 0 to 3 are stored.
+
+3.8 Windows and sweeps
+----------------------
+
+The window timing at the partition's ports is given in the interface document,
+section 4.2, and the run rules in section 6.2. After alignment ``tdr_sweep``
+gives ``ctl_first`` no earlier than with the 18th word popped in lockstep, so
+that the history and the aggressor error delay hold aligned words only. Windows
+of 2^WIN_LOG2 counted words then follow each other with no word between them.
+Window w of a sweep has lag base w x P, a sweep has ceil(512/P) windows, and
+the sweeps of a run follow each other in the same way. A window that alignment
+loss cuts short is counted again from its start after realignment and warm-up.
+
+At P = 8 a sweep is 64 windows of 1,024 words, which is 65,536 lane words from
+the start of its first window to the end of its last. That is the
+specification's limit on the sweep length, with no word to spare. No word may
+therefore fall between two windows. The sweep length at each accepted P is
+listed below, at 1,024-word windows.
+
+==  =======  ===========  ===========  ===========  ===========  ================
+P   Windows  Sweep words  Meets limit  Masked lags  Largest lag  Words per update
+==  =======  ===========  ===========  ===========  ===========  ================
+6   86       88,064       no           4            515          3
+7   74       75,776       no           6            517          4
+8   64       65,536       yes          0            511          4
+9   57       58,368       yes          1            512          5
+10  52       53,248       yes          8            519          5
+11  47       48,128       yes          5            516          6
+12  43       44,032       yes          4            515          6
+==  =======  ===========  ===========  ===========  ===========  ================
+
+P is set after the first synthesis to the value from 8 to 12 that comes nearest
+to 26,000 cells per partition. Builds at P = 6 and P = 12 are kept outside
+sign-off to compare the lag masking with the reference model.
+
+3.9 Profile accumulator
+-----------------------
+
+Each lane has one self SRAM and one aggressor SRAM of 256 words of 64 bits.
+Profile entry m is stored at address floor(m/2), in bits 31:0 when m is even
+and in bits 63:32 when it is odd. Lockstep windows end in the same cycle on all
+four lanes, and each lane has separate SRAMs, and the four lanes are updated in
+parallel.
+
+At each window end the window sums are registered in the logic strip above the
+partition. The lane then needs ceil(P/2) read-modify-writes, four at P = 8. The
+SRAM has one port, and each word takes a read cycle and a write cycle. Word i
+is read in step 2i, its old value is registered in step 2i + 1, the sum is
+formed in step 2i + 2 and written in step 2i + 3, so reads fall on even steps
+and writes on odd ones. The SRAM returns data 0.32 ns after the read edge, and
+no arithmetic follows its output in the same cycle. The update takes at most 2
+x ceil(P/2) + 4 = 12 cycles, and the next window ends at least 16 words later.
+
+The SRAM has no write mask, and each write stores both halves of a word. When P
+is odd, a window's first or last word is shared with the next window, and the
+half that belongs to the other window is written back as it was read. Masked
+lags start at 512, which is the first half of address 256, and no word holds
+both a masked and a stored lag. An assertion in ``tdr_profile_acc`` checks that
+no address of 256 or more is formed.
+
+A run of S sweeps (1 to 1,024) accumulates into each entry. The first sweep of
+the run writes the sign-extended window sum in place of adding it. Nothing from
+before the run then remains, and the first sweep after power-up does not add to
+unknown contents.
+
+The accumulator has priority on each SRAM. Deconvolution reads come second and
+ring reads last. A ring read never splits a read-modify-write. The outcome of
+each meeting on one SRAM is given in the interface document, section 8.
+
+3.10 Deconvolution and seeds
+----------------------------
+
+The main cursor is at lag 0 by construction. A slicer error is the sample minus
+the level of the decided symbol, which already removes the main pulse, and with
+settled receiver levels the lag-0 entry of the self profile is close to zero.
+The largest entry is a reflection and is not used as the main cursor. The
+engine ignores lags 0 to ``STRIP`` and divides by the expected main-cursor sum
+``MAIN_AMP`` x S x W x 32, where W is the window length in words (case S1). The
+coefficient rule is given in the interface document, section 2.3, and the
+engine's procedure in section 6.3.
+
+For example, a main cursor of 64 error steps gives ``MAIN_AMP`` = 5 x 64 = 320
+(0x0140) for random PAM4 data, whose mean squared level is 5. A reflection of
+2% at lag 40 then gives a coefficient of 0.02 x 2^15 = 655 (0x028F), and one of
+1% at lag 90 gives 327 (0x0147). Both pass the reset threshold of 0x0100.
+
+At the end of a self run the engine serves lanes 0 to 3 in turn. For each lane
+it reads one word of the lane's self SRAM every second cycle and presents its
+even and odd lag in turn, so the scan takes 512 cycles. It keeps the four
+largest magnitudes outside the stripped lags, divides each by a restoring
+division of one quotient bit per cycle, about 16 cycles, and queues those at or
+above ``THRESHOLD``, largest first. A lane takes about 600 cycles and the four
+lanes about 2.3 us. That time lies between runs and does not count against a
+sweep.
+
+Each lane's seed stage is a four-entry FIFO at the south end of its channel
+(lane 0's in the west strip), whose output register sits beside the seed pins.
+``seedK_ready`` is used only inside this stage. The engine writes seeds into it
+through registers along the band and down the channel. A lane is served only
+while its FIFO is empty, and otherwise it is skipped and its ``DROPPED`` bit is
+set. A stalled receiver therefore holds back only its lane. ``START`` is
+ignored while ``BUSY`` is 1. A new run therefore cannot add into profiles that
+the engine has not read.
+
+3.11 Configuration ring
+-----------------------
+
+The ring protocol and registers are given in the interface document, section 5.
+The ring logic runs on ``ring_clk`` at the west end of the logic strip. Four
+transfers cross between ``ring_clk`` and ``core_clk``, each as held data
+qualified by a toggle that passes through a two-flip-flop synchronizer. The
+sender holds the data for at least three receiving cycles after each toggle.
+Frames are at least 70 ns apart and status snapshots at least 64 core cycles
+(60 ns), against the 30 ns that three ring cycles take.
+
+==========================  =========  ===============================================
+Transfer                    Direction  Sent
+==========================  =========  ===============================================
+configuration set           to core    on every write to an RW register, with ``START``
+status snapshot             to ring    at least every 64 core cycles
+profile read request        to core    on a write to ``PROF_REQ``
+profile read response       to ring    when the read's data are registered
+==========================  =========  ===============================================
+
+A receiver takes new data when the synchronized toggle differs from its
+reference register. The reference register follows the synchronized toggle
+while the receiver's own reset or the sender's carried reset is asserted and
+for two cycles after both end. A toggle changed by a reset is thus not taken as
+a transfer. The ring accepts a response only while its read is pending.
+
+A profile read without contention takes about three core cycles plus two ring
+cycles for the crossings. It takes a cycle in which neither the accumulator nor
+the deconvolution scan uses its SRAM. A scan leaves every second cycle free, so
+the longest wait in the core is one accumulator update of 12 cycles.
+
+4 Resets
+========
+
+4.1 Structure
+-------------
+
+Each clock domain has a separate active-low reset input. The input is asserted
+asynchronously and released through a ``tdr_reset_sync`` of its domain. Only
+the synchronizers use flip-flops with an asynchronous reset, because ASAP7 has
+no scan flip-flop with one. Control registers are reset synchronously, and data
+registers (buffer slots, history, products, sums) are not reset.
+
+Each reset is also carried into each domain that must follow it. A carried copy
+enters its domain through a ``tdr_reset_sync`` of that domain. It is asserted
+there at once and released on the second edge after its source is released. The
+resets and their copies are listed below.
+
+=================  =======================  ====================================================
+Reset              Synchronized at          Carried to
+=================  =======================  ====================================================
+``core_rst_n``     top, beside corner pin   every partition's core side (``core_rst``), every
+                                            lane's rx side, the ring domain
+``rx_rst_nK``      partition K, rx side     partition K's core side, and to the top as
+                                            ``dsk_down``
+``ring_rst_n``     top, west end            the core domain at the top
+=================  =======================  ====================================================
+
+The synchronized core reset passes through three registers on its way to the
+far units, placed along the trunk and above each lane. The last stage resets
+the top's core units and drives each partition's ``core_rst``, so all core
+registers leave reset in the same cycle. The carried copies into the ring
+domain and from the ring into the core are taken from the reset pins.
+
+4.2 Each reset alone
+--------------------
+
+What each reset alone does at the ports is given in the interface document,
+section 7. It comes about as follows.
+
+A core reset clears all core registers of the top and the partitions. Its
+carried copies hold the write side of each lane, with the write pointer at zero
+and lane words ignored, and make the ring follow the core's toggles. A profile
+read pending at the ring ends with ``ERROR``, and so does one written while the
+carried copy is asserted in the ring. A ``START`` written then is lost, and
+``BUSY`` stays 0. When the copy is released in the ring domain, the ring sends
+the configuration set again with ``START`` at 0. The profiles in SRAM are kept.
+
+A lane reset clears the lane's write side, and its carried copy holds the read
+side with the read pointer at zero, ``dsk_avail`` at 0 and ``dsk_down`` at 1.
+Both pointers are therefore zero while either side is in reset, and the core
+side cannot read a pointer torn by the reset. The deskew controller drops the
+alignment and the window in progress. Once all four ``dsk_down`` are 0 it
+realigns, and the run goes on.
+
+A ring reset sets the ring registers to their reset values and ``ring_out`` to
+0x00. Its carried copy makes the core follow the ring's toggles, and no
+configuration and no request is therefore taken from the reset. The core keeps
+its configuration and any run. The ring's registers then read their reset
+values while the core uses the configuration it had, until the next write sends
+the whole set. The carried copy also cancels a profile read pending in the core
+and suppresses its response, including a read already issued to the SRAM. A
+request still waiting for its SRAM is cancelled at once (case S5).
+
+4.3 Resets together
+-------------------
+
+Resets may be asserted together, overlap, and end in any order. Each chain of
+section 4.4 starts at the assertion of its reset, and the minimum lengths do
+not add. A receiver follows the synchronized toggle until its own reset and all
+carried resets have ended and two of its cycles have passed, whatever the order
+of the ends. When the core and ring resets overlap, the configuration set is
+sent once both have ended. After any combination the deskew controller realigns
+once all lanes and the core are out of reset.
+
+4.4 Minimum lengths
+-------------------
+
+A minimum length counts only the time for which the reset input is low. Within
+it, each register that the reset clears, directly or through a carried copy,
+must be held at two edges of its clock, and each pointer or toggle that the
+reset changes must have crossed to its receiver. The two release edges of each
+synchronizer follow the rising input and are left as margin. Edges are counted
+at 0.941 ns for the core, at the slow lane period of 1.0053 ns and at 10 ns for
+the ring. Each crossing allows 0.70 ns of route and two receiving edges.
+
+The chains of the core reset are listed below.
+
+==============  ==========================================================  ========
+Chain           Steps                                                       Time
+==============  ==========================================================  ========
+core registers  3 pipeline edges, 2 edges held, 5 x 0.941 ns                4.71 ns
+lane rx sides   3 pipeline edges, 2 lane edges, pointer back, 2.82 +        7.41 ns
+                2.01 + 0.70 + 1.88 ns
+ring registers  2 ring edges                                                20.00 ns
+core toggles    3 pipeline edges and 1 own edge, then 0.70 ns and 2 ring    24.46 ns
+                edges, 3.76 + 0.70 + 20.00 ns
+==============  ==========================================================  ========
+
+The chains of a lane reset are listed below.
+
+==============  ==========================================================  ========
+Chain           Steps                                                       Time
+==============  ==========================================================  ========
+rx registers    2 lane edges, 2 x 1.0053 ns                                 2.01 ns
+core side       2 core edges held, 1 more for ``dsk_down`` to reach the     2.82 ns
+                deskew controller
+write pointer   cleared within 2 lane edges, then 0.70 ns and 2 core edges  4.59 ns
+==============  ==========================================================  ========
+
+The chains of the ring reset are listed below.
+
+==============  ==========================================================  ========
+Chain           Steps                                                       Time
+==============  ==========================================================  ========
+ring registers  2 ring edges                                                20.00 ns
+ring toggles    cleared within 2 ring edges, then 0.70 ns and 2 core edges  22.58 ns
+profile read    cancelled and suppressed within 2 core edges, response      22.58 ns
+                toggle back in 0.70 ns and 2 ring edges
+==============  ==========================================================  ========
+
+The minimum lengths of the interface document, section 7, cover the longest
+chains with the margins listed below.
+
+================  =============  ==============  ========
+Reset             Longest chain  Minimum length  Margin
+================  =============  ==============  ========
+``core_rst_n``    24.46 ns       40 ns           15.54 ns
+``rx_rst_nK``     4.59 ns        16 ns           11.41 ns
+``ring_rst_n``    22.58 ns       40 ns           17.42 ns
+================  =============  ==============  ========
+
+The time a profile read may wait for its SRAM is not part of the ring chain,
+because the cancellation clears the core's pending request without waiting for
+the SRAM.
+
+4.5 First transfers after a reset
+---------------------------------
+
+Lane words presented at the first two ``rx_clkK`` edges after ``rx_rst_nK``
+rises are ignored. The word at the third edge is written, or the word at the
+fourth when the rise falls close to an edge. After ``core_rst_n`` rises, lane
+words are written again within 7.7 ns (2 core edges of release, 3 pipeline
+edges, 2 lane edges of release and one lane edge). The configuration is back in
+the core within about 34 ns (2 ring edges of release, the ring's send edge and
+the crossing). ``seedK_valid`` stays 0 until a run queues a seed. ``ring_out``
+is 0x00 until the second ``ring_clk`` edge after ``ring_rst_n`` rises, and the
+ring master then sends at least seven idle bytes before the first frame.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The floorplan follows the data flow. Each partition sits over its lane's
+receiver on the south edge. The top's units lie in a band along the north edge,
+each above the partition that it serves, and the SRAMs form the north row of
+that band. The outline is derived below from the planned cell counts, an area
+of about 0.14 um2 per partition cell and 0.12 um2 per top cell, and the
+utilization targets of 58% in the partitions and 52% at the top.
+
+=========================  ================================================  =======================
+Item                       Derivation                                        Size
+=========================  ================================================  =======================
+partition cell area        26,000 x 0.14 um2                                 3,640 um2
+partition outline          3,640 / 0.58, 230 rows of 0.27 um                 101.0 x 62.1 um
+partition utilization      3,640 / 6,272                                     58.0%
+band                       SRAM row 16.72 um, logic strip 38 rows            27.0 um
+die width                  10 west strip + 4 x 101.0 + 3 x 10 channels + 3   447 um
+die height                 62.1 + 27.0                                       89.1 um
+top contents               17,000 x 0.12 + 8 x 42.0 x 16.72 um2              7,658 um2
+top area                   447 x 89.1 - 4 x 6,272 um2                        14,740 um2
+top utilization            7,658 / 14,740                                    52.0%
+aspect ratio               447 / 89.1                                        5.0
+=========================  ================================================  =======================
+
+The die is therefore 447 x 89.1 um, about 450 x 89 um. The east margin of 3 um
+is what remains when the die width is set for 52% at the top. Top utilization
+counts the top's cells and SRAMs over the die less the partition outlines.
+Partition K spans x = 10 + 111K to 111 + 111K um. The partition pitch is 111
+um, and the partition centres lie at 60.5, 171.5, 282.5 and 393.5 um. The
+outline is resized after the first synthesis to keep 58% and 52%.
+
+5.2 SRAM row
+------------
+
+The eight SRAMs are turned 90 degrees (R90, which the LEF's symmetry allows) to
+42.0 um wide and 16.72 um tall. They stand in one row along the north edge,
+from y = 72.4 to 89.1 um, with their pins facing south into the logic strip.
+Each partition has its two SRAMs above it, centred on it and 4 um apart. A pair
+uses 88 um of the 101 um. The gaps between pairs are 23 um, the west end keeps
+16.5 um and the east end 9.5 um. Each SRAM has a placement halo of 2 um.
+
+An SRAM has 139 signal pins on M4 along 40 um of its pin edge, at a pitch of
+0.288 um. Turned, they are reached from M5 by V4 vias, six M5 tracks per pin.
+Its supply stripes on M4 then run north to south, and M5 straps over them with
+M6 straps across connect them to the grid. The first top floorplan must show
+all SRAM pins and supplies reached without router DRC. If it cannot, the SRAMs
+stand upright (R0 or MY) and the band grows to about 45 um. Keeping a 5:1
+outline then gives about 500 x 100 um with partitions of about 114 x 55 um, and
+the top utilization falls to about 31%, which is then listed as a miss with
+this cause.
+
+5.3 Strips and channels
+-----------------------
+
+The logic strip is 38 rows (10.3 um) tall and runs across the die between the
+SRAM row and the partitions. Below each SRAM pair it holds the lane's
+window-sum registers, its two crossbar stages and its accumulator. The deskew,
+sweep and deconvolution units are at the centre, above the middle channel, and
+the ring is at the west end. The strip has 4,590 um2 for the 2,040 um2 of top
+cells, and the gaps of the SRAM row take any excess.
+
+The west strip is 10 um wide and runs from the south edge to the band. It
+carries the core clock trunk and the core reset from the corner pin to the
+band, and holds lane 0's seed stage at its south end.
+
+The three channels between partitions are 10 um wide, with 12 um at most. Each
+carries one seed stream (lanes 1 to 3) from the band to its seed stage at the
+south end of the channel. A seed stage is about 150 cells (four 25-bit entries,
+the output register and control), about 18 um2, which takes 10 x 4 um at half
+density. The 10 um width also leaves room for the partitions' halos and for the
+clock and reset branches to the stage.
+
+5.4 Pin sides
+-------------
+
+The top's pin groups are listed below. Pins on the south edge are on M5 and
+those on the west edge on M4, placed at 0.192 um (four tracks) apart.
+
+========================================  ==========  ===================================  ====  ===========
+Ports                                     Edge        Position                             Pins  Length used
+========================================  ==========  ===================================  ====  ===========
+``core_clk``, ``core_rst_n``              south       west strip, at the corner            2     0.4 um
+``rx_clkK``, ``rx_rst_nK``, ``laneK_*``   south       under partition K                    228   43.8 um
+``seedK_*``                               south       channel west of partition K          27    5.2 um
+                                                      (lane 0 in the west strip)
+``ring_*``                                west        beside the logic strip               18    3.5 um
+``scan_*``                                west        below the ring pins                  21    4.0 um
+========================================  ==========  ===================================  ====  ===========
+
+The partition's pin groups are listed below. Both edges use M5.
+
+======================================================================  =====  ====  ===========  ===========
+Ports                                                                   Edge   Pins  Length used  Edge length
+======================================================================  =====  ====  ===========  ===========
+``rx_clk``, ``rx_rst_n``, ``lane_*``                                    south  228   43.8 um      101 um
+``core_*``, ``dsk_*``, ``ref_dec_*``, ``ctl_*``, ``win_*``, ``scan_*``  north  340   65.3 um      101 um
+======================================================================  =====  ====  ===========  ===========
+
+``core_clk`` is at the centre of the partition's north edge, with the ``dsk_*``
+pins beside it. Each registered port has its register beside its pin.
+
+5.5 Band wiring
+---------------
+
+Only the band carries wires from east to west, because the top may route over a
+partition only on M7, which runs north to south. The busiest cut lies between
+two lane columns west of the centre. It carries the four 64-bit reference words
+(256 wires), the profile read bus with its address and control (about 76), a
+seed bus (about 30), window control and deskew status (about 20), and the
+configuration, status and profile transfers between the ring and the centre
+(about 140), about 520 in all. The strip offers 213 M4 tracks and the strip and
+SRAM row together 421 M6 tracks, 634 in all before the M6 straps are taken out.
+The estimate leaves about 18% of the tracks, which is little. The first global
+route of the top is therefore checked for congestion in the band.
+
+6 Clock distribution
+====================
+
+The clock targets are listed below.
+
+==============  ===============================  ===========================  ====================================
+Clock           Insertion delay                  Skew                         Tree
+==============  ===============================  ===========================  ====================================
+``core_clk``    600 ps, corner pin to any sink   100 ps across the hierarchy  trunk and balanced tree at the top
+``rx_clkK``     350 ps                           80 ps                        local at the partition's south edge
+``ring_clk``    no limit                         no limit                     local at the west end
+==============  ===============================  ===========================  ====================================
+
+``core_clk`` enters at the southwest corner. The trunk runs north through the
+west strip to the band (about 67 um) and east along the band to the central
+distribution point above the middle channel, at x = 227 um (about 227 um more).
+From there a balanced tree of placed buffers, on M6 and M7 with a non-default
+rule, branches once at x = 116 and 338 um and again to a tap above each
+partition centre, 166.5 um from the central point on each branch. Each tap
+feeds its partition's clock pin 5 um below and the top's leaf trees of that
+lane. The farthest partition clock pin is about 466 um of trunk and tree from
+the corner pin, 456 um Manhattan.
+
+The insertion delay is planned as about 350 ps for the top's trunk and tree to
+the partition pins and about 200 ps inside the partition, which leaves 50 ps.
+The partition's internal latency is taken from its timing view, and the top's
+leaf trees are built to match it. Top and partition sinks then meet the skew
+limit together. Every top sink is fed from the balanced tree, including the
+reset synchronizer beside the corner pin and the ring's core side at the west
+end. No sink then sees a shorter path than the partitions.
+
+Each ``rx_clk`` enters at the centre of its partition's south edge and feeds a
+compact tree for the input registers, the buffer slots and the write pointer.
+The input registers stay within 30 ps of their mean arrival, for the hold
+margin of section 8.1.
+
+Port budgets count from the mean clock arrival at the port registers, so
+insertion delay does not take from them, while the wire from a register to its
+pin does. Port registers are placed beside their pins, and their clock arrivals
+stay within 5% of the period or 30 ps of the mean arrival. Insertion delay,
+skew and the arrival at port registers are reported for each clock at both
+corners.
+
+7 Power
+=======
+
+The power grid is listed below by layer.
+
+==========  =========================================  ==================================================
+Layer       Partition                                  Top
+==========  =========================================  ==================================================
+M1          rails in every row                         rails in every row
+M2          follow-pins in every row                   follow-pins in every row
+M5, M6      straps, supply pins on M6                  straps over the strip and the SRAM row, M5 over
+                                                       the SRAMs' M4 stripes
+M7          not used                                   signals only
+M8, M9      not used                                   mesh over the whole die, fed at bump positions
+                                                       on M9
+==========  =========================================  ==================================================
+
+Signals are routed on M1 to M6 in the partitions and on M1 to M7 at the top.
+The static IR drop limit of 2% per rail is shared between the levels, because
+their drops add. A partition may drop 0.5% from its M6 supply pins to any cell,
+and the top 1.5% from the bumps to the partition pins, the top cells and the
+SRAMs. Each SRAM is taken at 1.5 mW, 12 mW for the eight.
+
+8 Timing budgets
+================
+
+8.1 Top ports
+-------------
+
+The port budgets are listed below. Each budget counts from the mean clock
+arrival at the port registers. The last column gives what is left inside the
+block after the setup uncertainty.
+
+==============================================  ============  ========================  ============================
+Ports                                           Clock         Budget                    Left inside
+==============================================  ============  ========================  ============================
+``laneK_*``                                     ``rx_clkK``   valid 40 ps min and       0.9997 - 0.450 - 0.030
+                                                              450 ps max after clock    = 0.520 ns to the register
+``seedK_valid``, ``seedK_lag``, ``seedK_coef``  ``core_clk``  480 ps                    0.941 - 0.480 - 0.030
+                                                                                        = 0.431 ns from the register
+``seedK_ready``                                 ``core_clk``  480 ps                    0.431 ns to the seed stage
+``ring_in``, ``ring_out``                       ``ring_clk``  4.5 ns                    10 - 4.5 - 0.3 = 5.2 ns
+==============================================  ============  ========================  ============================
+
+At a lane input register whose clock arrives 30 ps after the mean, the 40 ps
+minimum leaves 40 - 30 - 8 = 2 ps plus the wire from the pin against the
+register's hold time. Hold repair may add delay on these inputs, which have
+0.49 ns of setup room. The seed output registers sit beside their pins, where
+clock-to-output and a few micrometres of wire fit in the 0.431 ns.
+
+8.2 Partition ports
+-------------------
+
+The one combinational loop across the partition boundary, head status out and
+pop in, is split as listed below. The times count from the mean arrival of
+``core_clk`` at the partition's registers.
+
+=================================  ==============================================
+Path                               Budget
+=================================  ==============================================
+``dsk_avail``, ``dsk_flit`` out    at the partition pin by 0.25 ns
+top, status to pop                 0.43 ns, for the band wires and the combining
+``dsk_pop``, ``dsk_flush`` in      at the partition pin by 0.68 ns, 0.23 ns left
+=================================  ==============================================
+
+The loop is also timed flat across the hierarchy. All other core ports of the
+partition are registered beside their pins and use at most 0.20 ns inside the
+partition. In the partition's constraints the lane inputs arrive 0.50 ns after
+``rx_clk``, which leaves 50 ps for the top's wire from the die pin to the
+partition pin.
+
+8.3 Crossings
+-------------
+
+Each crossing between clock domains is bounded by a maximum delay of 0.70 ns
+that ignores clock latency, and has no hold check. The crossings are the Gray
+write pointer of each lane, the slot data to the read register, the lane reset
+carried into the core, the core reset carried into each lane, the ring's and
+the core's held data and toggles, and the carried ring and core resets. Every
+bit of a Gray bus arrives within 700 ps of its launch, and the bits of one bus
+arrive within 200 ps of each other. Both figures are reported for each Gray bus
+at both corners.
+
+8.4 Derates and cells
+---------------------
+
+Setup and hold are checked with 5% OCV derates, early and late, on cells and
+nets. The SRAM has a typical view only, with a clock-to-output of 0.218 ns.
+Sign-off derates it by 10%, to 0.24 ns, but the kit's cells are about 1.4 times
+slower at SS than at typical, so SRAM read paths are planned with 0.32 ns. A
+read path then has 0.941 - 0.030 - 0.32 = 0.59 ns for its wire and setup, and
+the register that takes the data sits in the strip directly below the SRAM.
+
+SLVT cells may make up at most 32% of the cells of each level.
+
+9 Scan
+======
+
+No scan chain mixes clock domains, so no lockup latches are needed. A partition
+has a core chain and an rx chain, and the top adds a core chain and a ring
+chain, ten chains in all. They are numbered as in the interface document,
+section 3. Scan flip-flops replace the ordinary ones after the floorplan, and
+the chains are stitched by location after global placement. Wide register banks
+with a load enable are clock-gated through ``tdr_clock_gate``, whose test
+enable is ``scan_en``, and gated registers shift in the shift mode. The reset
+synchronizers stay out of the chains, because their flip-flops have an
+asynchronous reset, and the reset inputs are held high during shift. Until scan
+insertion the scan ports are declared in the RTL and ``scan_out`` is driven to
+0.
+
+10 Estimates
+============
+
+Nothing in this specification has yet been checked by synthesis, placement or
+simulation. The figures listed below are estimates and are replaced by measured
+ones as the flow produces them.
+
+- The cell counts and areas per cell hold until the first synthesis of each
+  level, and so does the outline of section 5.1 that rests on them.
+- All figures that rest on the SRAM's typical-only view, which has no GDS,
+  are estimates. These are the 0.32 ns read timing, the 1.5 mW per SRAM and
+  the IR drop that includes it.
+- The band wiring of section 5.5 holds until the first global route of the top.
+- The split of the core clock insertion delay in section 6 holds until the
+  first clock tree of each level.
