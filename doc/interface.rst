@@ -87,10 +87,10 @@ Port                  Dir   Width  Clock         Edge        Description
 ``laneK_err``         in    160    ``rx_clkK``   south, K    slicer errors
 ``laneK_flit``        in    1      ``rx_clkK``   south, K    flit marker
 ``laneK_valid``       in    1      ``rx_clkK``   south, K    word valid
-``seedK_valid``       out   1      ``core_clk``  south, ch K seed available
-``seedK_ready``       in    1      ``core_clk``  south, ch K receiver accepts a seed
-``seedK_lag``         out   9      ``core_clk``  south, ch K seed lag
-``seedK_coef``        out   16     ``core_clk``  south, ch K seed coefficient
+``seedK_valid``       out   1      ``core_clk``  south ch K  seed available
+``seedK_ready``       in    1      ``core_clk``  south ch K  receiver accepts a seed
+``seedK_lag``         out   9      ``core_clk``  south ch K  seed lag
+``seedK_coef``        out   16     ``core_clk``  south ch K  seed coefficient
 ``ring_clk``          in    1      -             west        ring clock, 100 MHz
 ``ring_rst_n``        in    1      async         west        ring reset, active low
 ``ring_in``           in    8      ``ring_clk``  west        ring bytes in
@@ -231,8 +231,8 @@ Address  Name          Type  Fields (reset value)
 0x01     CTRL          RW    [0] START, write 1 to start a run, reads 0; [1] AGGR, run mode (0)
 0x02     RUN           RW    [10:0] SWEEPS, 1 to 1,024 (1), run; [19:16] WIN_LOG2, 4 to 10 (10), run
 0x03     AGGR_SEL      RW    [2K+1:2K] aggressor lane of lane K (K+1 mod 4), run
-0x04     DECONV        RW    [3:0] STRIP (3); [31:16] THRESHOLD, Q1.15 (0x0100)
-0x05     MAIN_AMP      RW    [15:0] MAIN_AMP (0x0140)
+0x04     DECONV        RW    [3:0] STRIP (3), run; [31:16] THRESHOLD, Q1.15 (0x0100), run
+0x05     MAIN_AMP      RW    [15:0] MAIN_AMP (0x0140), run
 0x08     STATUS        RO    [0] BUSY; [1] ALIGNED; [7:4] OVERFLOW of lane 3 to 0; [11:8] DROPPED of lane 3 to 0; [31:16] RUNS, runs completed, wraps
 0x09     STATUS_CLR    WO    [7:4] write 1 to clear OVERFLOW; [11:8] write 1 to clear DROPPED
 0x0C     PROF_REQ      RW    [8:0] entry index; [9] 1 for the aggressor profile; [11:10] lane; a write starts a read
@@ -240,8 +240,9 @@ Address  Name          Type  Fields (reset value)
 0x0E     PROF_STAT     RO    [0] PENDING; [1] DONE; [2] ERROR
 =======  ============  ====  ==========================================================================
 
-A write to any RW register sends the whole configuration set (CTRL, RUN,
-AGGR_SEL, DECONV, MAIN_AMP) to the core, together with START. STATUS is a
+A write to CTRL, RUN, AGGR_SEL, DECONV or MAIN_AMP sends the whole
+configuration set to the core, together with START. A read of STATUS_CLR
+returns 0. STATUS is a
 snapshot of the core's state, renewed at least every 64 core cycles, so it may
 be up to 200 ns old. WIN_LOG2 values below 4 are taken as 4 and above 10 as 10.
 SWEEPS of 0 is taken as 1 and above 1,024 as 1,024.
@@ -256,8 +257,8 @@ After a reset, and whenever alignment is lost, the deskew controller flushes
 all four buffers and pops each lane on its own, discarding words, until every
 lane holds a flit marker at its head. A lane that reaches a marker waits for
 the others. When another lane has discarded more than three words while a lane
-waits, the waiting marker cannot belong to the same flit, and it is discarded
-too. Once every head holds a marker, all four lanes are popped together in
+waits, the waiting marker cannot belong to the same flit, and the controller
+flushes all four buffers and starts the alignment again. Once every head holds a marker, all four lanes are popped together in
 every cycle in which all four have a word, and ALIGNED is set. Alignment is
 lost when any lane overflows, when any lane or the core is in reset, or when
 the markers of a lockstep pop differ.
@@ -315,7 +316,9 @@ Reset             Minimum length  Effect of this reset alone
 ================  ==============  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset. In
-particular ``seedK_valid`` is 0 during a core reset, lane words are ignored
+particular ``seedK_valid`` falls within three core cycles of ``core_rst_n``
+falling, as the reset passes the top's reset pipeline, and stays 0 until the
+reset ends, lane words are ignored
 during a lane reset, and ring frames are ignored during a ring reset. A
 profile read that a core reset interrupts ends with ERROR set.
 
