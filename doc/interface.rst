@@ -154,8 +154,9 @@ Port                  Dir   Width  Clock       Description
 advances and the read register loads the head word at that edge, so the
 status of the next cycle already reflects the pop. A pop with ``dsk_avail`` at
 0 is ignored. ``dsk_flush`` at an edge loads the read pointer from the
-synchronized write pointer, so the buffer is empty in the next cycle, and
-clears ``dsk_ovf``. A flush wins over a pop in the same cycle.
+synchronized write pointer, so that no word visible before the flush remains,
+and clears ``dsk_ovf``. A word whose pointer becomes visible at the flush edge
+itself is available in the next cycle. A flush wins over a pop in the same cycle.
 
 ``dsk_ovf`` is set in any cycle in which the buffer is not empty and the wrap
 bit stored with the head entry differs from the read pointer's wrap bit.

@@ -321,8 +321,12 @@ A 22-bit signed sum holds 2,097,151, and a 21-bit one would hold only
 1,048,575. A 32-bit entry holds 2,147,483,647, of which 1,024 sweeps of the
 largest window sum use 75%. About 1,365 sweeps would overflow it.
 
-The error multiples -3e, -e, +e and +3e are formed once per symbol and shared
-by all P lag units. A product is then a 4:1 select by the decision code. The
+The multiples 0, e, 2e and 3e of each error are formed once per symbol and
+shared by all P lag units. A product is the decision code (0 to 3) times the
+error, a 4:1 select of these multiples. Because the level is 2 x code - 3, each
+lag sum is twice the sum of these products less three times the word's error
+sum, which all lags share. This equals the sum of level times error and needs
+no negation. The
 decision history holds the reference symbols before the current word back to
 the largest lag of a sweep, ceil(512/P) x P - 1, which is 511 at P = 8 and at
 most 519 for any P from 6 to 12. That is 16 words at P = 8 and no more than 17
