@@ -14,7 +14,7 @@ sigtuna-tdr is entered through four lane receivers, one configuration ring and
 four tap-seed streams. This document gives every port of the top
 ``sigtuna_tdr`` and of the lane partition ``tdr_lane``, the encodings, the ring
 protocol and register map, and the outcome wherever two requests meet on one
-address or resource. The sizes below are at ``LAGS_PER_CYCLE`` (P) = 8.
+address or resource. The sizes below are at ``LAGS_PER_CYCLE`` (P) = 12.
 
 2 Encodings
 ===========
@@ -73,7 +73,7 @@ at 0 every coefficient saturates.
 3 Top-level ports
 =================
 
-All ports of ``sigtuna_tdr`` are listed in the table below. Widths are at P = 8,
+All ports of ``sigtuna_tdr`` are listed in the table below. Widths are at P = 12,
 and K is the lane number, 0 to 3.
 
 ====================  ====  =====  ============  ==========  ===================================================
@@ -140,7 +140,7 @@ Port                  Dir   Width  Clock       Description
 ``ctl_aggr``          in    1      core        aggressor mode, static during a run
 ``win_valid``         out   1      core        one-cycle pulse: a window has ended
 ``win_lag_base``      out   9      core        first lag of that window
-``win_sum``           out   176    core        P sums of 22 bits, lag base + j in bits [22j+21:22j], held
+``win_sum``           out   264    core        P sums of 22 bits, lag base + j in bits [22j+21:22j], held
 ``scan_en``           in    1      -           scan shift enable
 ``scan_in``           in    2      per chain   0: core chain, 1: receive chain
 ``scan_out``          out   2      per chain   tied to 0 until scan insertion
@@ -345,5 +345,5 @@ Pop during realignment                           Only the controller's per-lane 
                                                  counted.
 Flush and pop in one cycle                       The flush wins.
 Window end while the accumulator is busy         Cannot happen: a window lasts at least 16 words and the update of all
-                                                 lanes takes at most 2 x ceil(P/2) + 4 cycles.
+                                                 lanes takes at most 2 x ceil(P/2) + 4 = 16 cycles.
 ===============================================  =======================================================================

@@ -328,8 +328,8 @@ lag sum is twice the sum of these products less three times the word's error
 sum, which all lags share. This equals the sum of level times error and needs
 no negation. The
 decision history holds the reference symbols before the current word back to
-the largest lag of a sweep, ceil(512/P) x P - 1, which is 511 at P = 8 and at
-most 519 for any P from 6 to 12. That is 16 words at P = 8 and no more than 17
+the largest lag of a sweep, ceil(512/P) x P - 1, which is 515 at P = 12 and at
+most 519 for any P from 6 to 12. That is 17 words at P = 12 and no more than 17
 words for any P. The history and the aggressor error delay advance on each word
 popped in lockstep, whether or not it is counted in a window.
 
@@ -367,11 +367,11 @@ Window w of a sweep has lag base w x P, a sweep has ceil(512/P) windows, and
 the sweeps of a run follow each other in the same way. A window that alignment
 loss cuts short is counted again from its start after realignment and warm-up.
 
-At P = 8 a sweep is 64 windows of 1,024 words, which is 65,536 lane words from
-the start of its first window to the end of its last. That is the
-specification's limit on the sweep length, with no word to spare. No word may
-therefore fall between two windows. The sweep length at each accepted P is
-listed below, at 1,024-word windows.
+The specification limits a sweep to 65,536 lane words from the start of its
+first window to the end of its last. At P = 8 a sweep is 64 windows of 1,024
+words, exactly the limit, so no word may fall between two windows. The sweep
+length at each P is listed below, at 1,024-word windows. P = 6 and P = 7 miss
+the limit, so P is chosen from 8 to 12.
 
 ==  =======  ===========  ===========  ===========  ===========  ================
 P   Windows  Sweep words  Meets limit  Masked lags  Largest lag  Words per update
@@ -385,9 +385,23 @@ P   Windows  Sweep words  Meets limit  Masked lags  Largest lag  Words per updat
 12  43       44,032       yes          4            515          6
 ==  =======  ===========  ===========  ===========  ===========  ================
 
-P is set after the first synthesis to the value from 8 to 12 that comes nearest
-to 26,000 cells per partition. Builds at P = 6 and P = 12 are kept outside
-sign-off to compare the lag masking with the reference model.
+P was set after the first synthesis of both levels to the value that comes
+nearest to 26,000 cells per partition and 121,000 placed cells in all. The
+synthesized counts are listed below. At P = 12 a sweep takes 43 windows, or
+44,032 words.
+
+==  ==================  ============  ================
+P   Partition cells     Top cells     Four partitions
+                                      and top
+==  ==================  ============  ================
+8   18,390              12,972        86,532
+10  20,597              13,168        95,556
+12  22,382              13,638        103,166
+==  ==================  ============  ================
+
+Placement adds repair, clock and hold buffers to these counts, so P = 12 is
+the nearest. Builds at P = 6 and P = 8 are kept outside sign-off to compare
+the lag masking and the window sums with the reference model.
 
 3.9 Profile accumulator
 -----------------------
@@ -399,13 +413,16 @@ four lanes, and each lane has separate SRAMs, and the four lanes are updated in
 parallel.
 
 At each window end the window sums are registered in the logic strip above the
-partition. The lane then needs ceil(P/2) read-modify-writes, four at P = 8. The
+partition. The lane then needs ceil(P/2) read-modify-writes, six at P = 12. The
 SRAM has one port, and each word takes a read cycle and a write cycle. Word i
 is read in step 2i, its old value is registered in step 2i + 1, the sum is
 formed in step 2i + 2 and written in step 2i + 3, so reads fall on even steps
 and writes on odd ones. The SRAM returns data 0.32 ns after the read edge, and
 no arithmetic follows its output in the same cycle. The update takes at most 2
-x ceil(P/2) + 4 = 12 cycles, and the next window ends at least 16 words later.
+x ceil(P/2) + 4 = 16 cycles at P = 12, and the next window ends at least 16
+words later. The window sums are taken into their registers before the last
+of those cycles reads them again, so a window of 16 words is the shortest that
+the accumulator serves.
 
 The SRAM has no write mask, and each write stores both halves of a word. When P
 is odd, a window's first or last word is shared with the next window, and the

@@ -6,7 +6,7 @@
 package tdr_pkg;
 
   // Sizing
-  localparam int LAGS_PER_CYCLE = 8;
+  localparam int LAGS_PER_CYCLE = 12;
   localparam int SYMBOLS        = 32;
   localparam int LAGS           = 512;
   localparam int LAG_WIDTH      = 9;

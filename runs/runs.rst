@@ -1,0 +1,19 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+==============
+Run table
+==============
+
+Each run that decided something has a record beside this table. Slacks are in
+picoseconds at SS with 5% OCV unless the record says otherwise. Area is the
+standard-cell area in square micrometres, without fill and taps.
+
+=====  ==========  ================  =========  =========  =========  ========  ====  ========
+Run    Level       Stage reached     WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC   Area
+=====  ==========  ================  =========  =========  =========  ========  ====  ========
+r01    tdr_lane    synthesis, P=12   -119 est.  n/a        n/a        n/a       n/a   3,724
+r01    top         synthesis, P=12   +9 est.    n/a        n/a        n/a       n/a   7,707
+=====  ==========  ================  =========  =========  =========  ========  ====  ========
