@@ -1,0 +1,35 @@
+# ============================================================================
+# detail_place.tcl
+# Repair, legalization and detailed placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# scan_en is held by case analysis in both modes, and repair would otherwise
+# leave it one net to every scan flop instead of a buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Setup repair on placement wires, with the margin that the clock tree and
+# routing will take later
+repair_timing -setup -setup_margin 10
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage detail_place 1

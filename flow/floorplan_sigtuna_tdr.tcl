@@ -1,0 +1,93 @@
+# ============================================================================
+# floorplan_sigtuna_tdr.tcl
+# Top outline from the partition size and utilization
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set utilization   0.52
+set core_margin   2.16
+set west_strip    10.0
+set channel       10.0
+set site_width    0.054
+set row_height    0.270
+set least_strip   5.4
+
+# Turned SRAMs (R90) leave each M4 pin 0.024 um from the end of an M4 supply
+# stripe inside the macro, and the router left 2,388 M4 violations at those
+# pins. The SRAMs therefore stand upright, 42 um tall, and the band grows.
+set sram_upright  1
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+
+set lane_master [$::db findMaster tdr_lane]
+set lane_width  [um [$lane_master getWidth]]
+set lane_height [um [$lane_master getHeight]]
+
+set sram_master [$::db findMaster fakeram_256x64]
+if {$sram_upright} {
+  set sram_depth [um [$sram_master getHeight]]
+} else {
+  set sram_depth [um [$sram_master getWidth]]
+}
+
+# Flops are swapped to their scan twins after the floorplan
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {$name eq "tdr_lane"} {
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    set master [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Partitions abreast on the south edge, flush with the east edge of the core.
+# The north band takes the rest of the top's own area at its utilization, but
+# never less than the SRAM row and a thin logic strip.
+set core_width [expr {$west_strip - $core_margin + 4 * $lane_width + 3 * $channel}]
+set core_width [expr {$site_width * ceil($core_width / $site_width - 1e-6)}]
+set own_area   [expr {($cell_area + $sram_area) / $utilization}]
+set side_area  [expr {($core_width - 4 * $lane_width) * $lane_height}]
+set band       [expr {max(($own_area - $side_area) / $core_width, $sram_depth + $least_strip)}]
+set rows       [expr {2 * int(ceil(($lane_height + $band) / $row_height / 2.0))}]
+set core_height [expr {$rows * $row_height}]
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan \
+  -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+source $platform/openRoad/make_tracks.tcl
+
+# The macro stage reads the choice from the database
+odb::dbIntProperty_create $block sram_upright $sram_upright
+
+set own [expr {$core_width * $core_height - 4 * $lane_width * $lane_height}]
+puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, band %.2f um, cells %.1f um2, SRAMs %.1f um2, utilization %.1f%%" \
+  $lane_width $lane_height $die_width $die_height [expr {$core_height - $lane_height}] \
+  $cell_area $sram_area [expr {100.0 * ($cell_area + $sram_area) / $own}]]
+
+save_stage floorplan

@@ -1,0 +1,72 @@
+# ============================================================================
+# floorplan_tdr_lane.tcl
+# Partition die and core from its utilization
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set utilization   0.58
+set core_margin   0.54
+set site_width    0.054
+set row_height    0.270
+
+# The top outline is about five times as wide as tall: four partitions, a
+# west strip and three channels of 10 um across, a partition and a north band
+# of about 27 um (SRAM row and logic strip) up.
+set top_aspect    5.0
+set top_strips    40.0
+set north_band    27.0
+
+# ----------------------------------------------------------------------------
+# Cell area with scan flip-flops
+# ----------------------------------------------------------------------------
+
+# Flops are swapped to their scan twins after the floorplan, so the core is
+# sized for the larger cells.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+    set master [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Width w of the partition die solves 4 w + strips = aspect (area / w + band);
+# taps are added once the rows are known.
+set tap_area   [expr {0.108 * $row_height}]
+set core_area  [expr {$cell_area / $utilization}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set b [expr {$top_strips - $top_aspect * $north_band}]
+  set width [expr {(-$b + sqrt($b * $b + 16.0 * $top_aspect * $core_area)) / 8.0}]
+  set core_width  [expr {$site_width * round(($width - 2 * $core_margin) / $site_width)}]
+  set rows        [expr {2 * round($core_area / $core_width / $row_height / 2.0)}]
+  set core_height [expr {$rows * $row_height}]
+  set taps        [expr {$rows * (2 + int($core_width / 25.0))}]
+  set core_area   [expr {($cell_area + $taps * $tap_area) / $utilization}]
+}
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan \
+  -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
+  $cell_area $die_width $die_height $core_width $core_height $rows \
+  [expr {100.0 * ($cell_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+
+save_stage floorplan
