@@ -151,12 +151,43 @@ module tdr_elastic_buffer
   logic [PTR_WIDTH-1:0]   read_next;
   logic [ENTRY_WIDTH-1:0] head;
   logic                   take;
+  logic [INDEX_WIDTH-1:0] flush_index;
+  logic                   flit_hold;
+  logic                   flit_step;
+  logic                   flit_flush;
+  logic                   head_flit_q;
 
   assign head       = entry[read_ptr[INDEX_WIDTH-1:0]];
   assign head_avail = ~core_down & (write_sync != read_gray);
-  assign head_flit  = head_avail & head[FLIT_BIT];
+  assign head_flit  = head_avail & head_flit_q;
   assign take       = pop & head_avail & ~flush;
   assign read_next  = read_ptr + 1'b1;
+
+  // --------------------------------------------------------------------------
+  // Flit marker of the head
+  // --------------------------------------------------------------------------
+
+  // The marker leaving the partition starts at a core_clk register, so that
+  // the deskew loop through the top holds no path from rx_clk. The register
+  // follows the read pointer's own next value. An entry that is not yet
+  // visible may be sampled while it is written, but head_avail masks that
+  // cycle, and the register is loaded again in every cycle.
+  assign flush_index = INDEX_WIDTH'(to_binary(write_sync));
+  assign flit_hold   = entry[read_ptr[INDEX_WIDTH-1:0]][FLIT_BIT];
+  assign flit_step   = entry[read_next[INDEX_WIDTH-1:0]][FLIT_BIT];
+  assign flit_flush  = entry[flush_index][FLIT_BIT];
+
+  always_ff @(posedge core_clk) begin
+    if (core_down) begin
+      head_flit_q <= entry[0][FLIT_BIT];
+    end else if (flush) begin
+      head_flit_q <= flit_flush;
+    end else if (take) begin
+      head_flit_q <= flit_step;
+    end else begin
+      head_flit_q <= flit_hold;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Read pointer and read register
