@@ -1,0 +1,312 @@
+# ============================================================================
+# checks.mk
+# Own checks beside sign-off: simulations, reports, flat timing
+# ============================================================================
+
+# Each check reads the build as it stands and rebuilds nothing. Reports and
+# logs go to build/checks.
+
+include tools/sim.mk
+
+CHECKS          := $(BUILD)/checks
+CHECK_THREADS   := 3
+CHECK_RUN        = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit
+CHECK_CORNERS   := ss ff
+CHECK_MODES     := func shift
+PYTHON          ?= python3
+
+CHECK_TARGETS   := check-reset-sim check-scan report-clocks report-gray report-targets \
+                   check-ir-split flat-timing
+
+.PHONY: checks check-bad-inputs $(CHECK_TARGETS)
+checks: $(CHECK_TARGETS)
+
+# One tool run at a time, within the checks' threads
+.NOTPARALLEL: checks check-bad-inputs $(CHECK_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# first_file candidates: the first candidate that exists
+first_file      = $(firstword $(wildcard $(1)))
+
+# Latest layout of a level, and its latest netlist with the scan chains
+# stitched
+level_db        = $(call first_file,$(addprefix $(BUILD)/$(1)/,final.odb detail_route.odb \
+                    global_route.odb cts.odb detail_place.odb))
+level_netlist   = $(call first_file,$(addprefix $(BUILD)/$(1)/,final.v cts.v detail_place.v scan_stitch.v))
+
+# Sign-off's layout netlist and extraction of a level at a corner (SS, FF)
+upper           = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(1)))
+signoff_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+signoff_spef    = $(BUILD)/signoff/$(1)/parasitics/$(call upper,$(2)).spef
+
+# Reports read sign-off's extraction with the final layout, and estimate
+# wires from placement before it
+report_spef     = $(if $(filter %/final.odb,$(call level_db,$(1))),$(wildcard $(call signoff_spef,$(1),$(2))))
+
+lane_lib        = $(BUILD)/tdr_lane/views/tdr_lane_$(1).lib
+lane_lef        = $(BUILD)/tdr_lane/views/tdr_lane.lef
+
+# A tool's output goes to its log, whose end is shown on a failure
+show_log        = { tail -n 30 $(1); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit models its RVT cells only. The other thresholds behave alike, so
+# the simulator gets copies under their names, made here at run time.
+# The empty group holds the physical cells: taps, fillers and decaps.
+CELL_MODELS     := $(PLATFORM_DIR)/verilog/stdcell
+CELL_GROUPS     := AO INVBUF OA SEQ SIMPLE empty
+CELL_COPIES     := $(foreach vt,L SL,$(foreach group,$(CELL_GROUPS),$(CHECKS)/cells/$(group)_$(vt).v))
+CELL_FILES       = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODELS)/empty.v $(CELL_COPIES)
+
+cell_source     = $(if $(filter empty,$(1)),$(CELL_MODELS)/empty.v,$(wildcard $(CELL_MODELS)/asap7sc7p5t_$(1)_RVT_TT_*.v))
+
+$(CHECKS)/cells/%_L.v:
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(call cell_source,$*) > $@
+
+$(CHECKS)/cells/%_SL.v:
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(call cell_source,$*) > $@
+
+# ----------------------------------------------------------------------------
+# Reset simulation
+# ----------------------------------------------------------------------------
+
+RESET_DIR       := $(CHECKS)/reset
+RESET_RTL        = $(RTL_FILES) model/fakeram_256x64.sv scripts/models/icg_cell.sv
+RESET_LANE_SYNTH = $(BUILD)/tdr_lane/synth/tdr_lane.v
+RESET_TOP_SYNTH  = $(BUILD)/sigtuna_tdr/synth/sigtuna_tdr.v
+
+# reset_sim folder name simulation bench files: writes the file list, runs
+# it and keeps the verdict line
+define reset_sim
+	@mkdir -p $(1)
+	@for file in $(5); do test -f $$file || { echo "reset sim: no $$file"; exit 1; }; done
+	@printf '%s\n' $(5) > $(1)/$(2).f
+	$(call $(3),$(1)/$(2).f,$(4)) > $(1)/$(2).log 2>&1 || $(call show_log,$(1)/$(2).log)
+	@grep -h '^reset check' $(1)/$(2).log | sed 's/^/$(2): /'
+endef
+
+.PHONY: reset-top-rtl reset-lane-rtl reset-lane-synth reset-top-synth
+check-reset-sim: reset-top-rtl reset-lane-rtl reset-lane-synth reset-top-synth
+
+reset-top-rtl:
+	$(call reset_sim,$(RESET_DIR),top_rtl,sim_rtl,reset_top_tb,$(RESET_RTL) scripts/reset_top_tb.sv)
+
+reset-lane-rtl:
+	$(call reset_sim,$(RESET_DIR),lane_rtl,sim_rtl,reset_lane_tb,$(RESET_RTL) scripts/reset_lane_tb.sv)
+
+reset-lane-synth: $(CELL_COPIES)
+	$(call reset_sim,$(RESET_DIR),lane_synth,sim_gate,reset_lane_tb,$(CELL_FILES) $(firstword $(RTL_FILES)) \
+	  model/fakeram_256x64.sv $(RESET_LANE_SYNTH) scripts/reset_lane_tb.sv)
+
+reset-top-synth: $(CELL_COPIES)
+	$(call reset_sim,$(RESET_DIR),top_synth,sim_gate,reset_top_tb,$(CELL_FILES) $(firstword $(RTL_FILES)) \
+	  model/fakeram_256x64.sv $(RESET_LANE_SYNTH) $(RESET_TOP_SYNTH) scripts/reset_top_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_DIR        := $(CHECKS)/scan
+SCAN_LANE       ?= $(call level_netlist,tdr_lane)
+SCAN_TOP        ?= $(call level_netlist,sigtuna_tdr)
+
+# scan_chains folder design netlist: chain lengths and inversions traced in
+# the netlist, as a table and as simulator arguments
+define scan_chains
+	@mkdir -p $(1)
+	@test -f "$(3)" || { echo "scan: no stitched netlist of $(2)"; exit 1; }
+	DESIGN=$(2) NETLIST=$(3) LANE_LEF=$(call lane_lef) LANE_CHAINS=$(1)/tdr_lane_chains.rpt \
+	  OUT=$(1)/$(2)_chains.rpt OUT_ARGS=$(1)/$(2)_chains.args \
+	  $(CHECK_RUN) scripts/scan_chains.tcl > $(1)/$(2)_chains.log 2>&1 || $(call show_log,$(1)/$(2)_chains.log)
+	@grep -h '^scan chains' $(1)/$(2)_chains.log
+endef
+
+# scan_sim folder design bench files: the flush, with the traced chains
+define scan_sim
+	@printf '%s\n' $(CELL_FILES) $(firstword $(RTL_FILES)) $(4) > $(1)/$(2).f
+	@cat $(1)/$(2)_chains.args >> $(1)/$(2).f
+	$(call sim_gate,$(1)/$(2).f,$(3)) > $(1)/$(2).log 2>&1 || $(call show_log,$(1)/$(2).log)
+	@grep -h '^scan' $(1)/$(2).log
+endef
+
+.PHONY: scan-tdr_lane scan-sigtuna_tdr
+check-scan: scan-tdr_lane scan-sigtuna_tdr
+
+scan-tdr_lane: $(CELL_COPIES)
+	$(call scan_chains,$(SCAN_DIR),tdr_lane,$(SCAN_LANE))
+	$(call scan_sim,$(SCAN_DIR),tdr_lane,scan_lane_tb,$(SCAN_LANE) scripts/scan_chain_check.sv scripts/scan_lane_tb.sv)
+
+scan-sigtuna_tdr: scan-tdr_lane
+	$(call scan_chains,$(SCAN_DIR),sigtuna_tdr,$(SCAN_TOP))
+	$(call scan_sim,$(SCAN_DIR),sigtuna_tdr,scan_top_tb,model/fakeram_256x64.sv $(SCAN_LANE) $(SCAN_TOP) \
+	  scripts/scan_chain_check.sv scripts/scan_top_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Clock and Gray-bus reports
+# ----------------------------------------------------------------------------
+
+CLOCK_DIR       := $(CHECKS)/clocks
+GRAY_DIR        := $(CHECKS)/gray
+
+# level_env level corner: the database, constraints, views and wires of a
+# level at a corner
+level_env       = DESIGN=$(1) CORNER=$(2) IN_DB=$(call level_db,$(1)) SDC=constraints/$(1)_func.sdc \
+                  LANE_LIB=$(call lane_lib,$(2)) LANE_LEF=$(call lane_lef) SPEF=$(call report_spef,$(1),$(2))
+
+# The top adds each partition's own latency, so the partition runs first
+define clock_rules
+.PHONY: clocks-$(1)-$(2)
+report-clocks: clocks-$(1)-$(2)
+clocks-$(1)-$(2): $(if $(filter sigtuna_tdr,$(1)),clocks-tdr_lane-$(2))
+	@mkdir -p $(CLOCK_DIR)
+	@test -n "$$(call level_db,$(1))" || { echo "clock report: no layout of $(1)"; exit 1; }
+	$$(call level_env,$(1),$(2)) LANE_CLOCKS=$(CLOCK_DIR)/tdr_lane_$(2).rpt \
+	  OUT=$(CLOCK_DIR)/$(1)_$(2).rpt OUT_SINKS=$(CLOCK_DIR)/$(1)_$(2)_sinks.rpt \
+	  $$(CHECK_RUN) scripts/clock_report.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1 || $$(call show_log,$(CLOCK_DIR)/$(1)_$(2).log)
+	@cat $(CLOCK_DIR)/$(1)_$(2).rpt
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_rules,tdr_lane,$(corner))))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_rules,sigtuna_tdr,$(corner))))
+
+# The Gray pointers cross inside the partition, which is the same layout in
+# all four places
+define gray_rules
+.PHONY: gray-$(1)
+report-gray: gray-$(1)
+gray-$(1):
+	@mkdir -p $(GRAY_DIR)
+	@test -n "$$(call level_db,tdr_lane)" || { echo "gray report: no layout of tdr_lane"; exit 1; }
+	$$(call level_env,tdr_lane,$(1)) OUT=$(GRAY_DIR)/tdr_lane_$(1).rpt \
+	  $$(CHECK_RUN) scripts/gray_report.tcl > $(GRAY_DIR)/tdr_lane_$(1).log 2>&1 || $$(call show_log,$(GRAY_DIR)/tdr_lane_$(1).log)
+	@cat $(GRAY_DIR)/tdr_lane_$(1).rpt
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_rules,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Targets and IR split
+# ----------------------------------------------------------------------------
+
+TARGET_DIR      := $(CHECKS)/targets
+IR_DIR          := $(CHECKS)/ir
+
+define target_rules
+.PHONY: targets-$(1)
+report-targets: targets-$(1)
+targets-$(1):
+	@mkdir -p $(TARGET_DIR)
+	@test -n "$$(call level_db,$(1))" || { echo "targets report: no layout of $(1)"; exit 1; }
+	DESIGN=$(1) IN_DB=$$(call level_db,$(1)) OUT=$(TARGET_DIR)/$(1).rpt \
+	  $$(CHECK_RUN) scripts/targets_report.tcl > $(TARGET_DIR)/$(1).log 2>&1 || $$(call show_log,$(TARGET_DIR)/$(1).log)
+	@cat $(TARGET_DIR)/$(1).rpt
+endef
+
+$(eval $(call target_rules,tdr_lane))
+$(eval $(call target_rules,sigtuna_tdr))
+
+# The drops are sign-off's figures from its last whole run of each level
+check-ir-split:
+	$(PYTHON) scripts/ir_split.py $(BUILD)/signoff signoff $(IR_DIR)/ir_split.rpt
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+FLAT_DIR        := $(CHECKS)/flat
+
+# flat_run folder name corner mode top-netlist lane-netlist top-sdc lane-sdc
+# top-spef lane-spef
+flat_env        = CORNER=$(strip $(3)) MODE=$(strip $(4)) TOP_NETLIST=$(strip $(5)) LANE_NETLIST=$(strip $(6)) \
+                  TOP_SDC=$(strip $(7)) LANE_SDC=$(strip $(8)) TOP_SPEF=$(strip $(9)) LANE_SPEF=$(strip $(10)) \
+                  OUT=$(strip $(1))/$(strip $(2)).rpt
+
+define flat_rules
+.PHONY: flat-$(1)-$(2)
+flat-timing: flat-$(1)-$(2)
+flat-$(1)-$(2):
+	@mkdir -p $(FLAT_DIR)
+	$$(call flat_env,$(FLAT_DIR),$(1)_$(2),$(2),$(1),$$(call signoff_netlist,sigtuna_tdr),$$(call signoff_netlist,tdr_lane),\
+	  constraints/sigtuna_tdr_$(1).sdc,constraints/tdr_lane_$(1).sdc,$$(call signoff_spef,sigtuna_tdr,$(2)),\
+	  $$(call signoff_spef,tdr_lane,$(2))) \
+	  $$(CHECK_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || $$(call show_log,$(FLAT_DIR)/$(1)_$(2).log)
+	@cat $(FLAT_DIR)/$(1)_$(2).rpt
+endef
+
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check runs on an input of tests/cases that it must reject. The target
+# fails when a check passes there, or fails without its own message.
+CASE_DIR        := $(CHECKS)/cases
+CASES           := tests/cases
+
+# expect_failure log message command
+define expect_failure
+	@mkdir -p $(dir $(1))
+	@if $(3) > $(1) 2>&1; then echo "passed on its bad input: $(1)"; exit 1; fi
+	@grep -q '$(2)' $(1) || { tail -n 20 $(1); echo "failed without '$(2)': $(1)"; exit 1; }
+	@echo "failed as it must: $$(grep -m1 '$(2)' $(1))"
+endef
+
+.PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-targets bad-ir-split bad-flat-timing
+check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-targets bad-ir-split bad-flat-timing
+
+# The RTL with seed_valid left out of the seed stage's reset
+bad-reset-sim:
+	@rm -rf $(CASE_DIR)/reset && mkdir -p $(CASE_DIR)/reset
+	@cp -r rtl $(CASE_DIR)/reset/rtl
+	patch -s -p1 -d $(CASE_DIR)/reset < $(CASES)/reset_sim/seed_valid_not_reset.patch
+	@printf '%s\n' $(patsubst rtl/%,$(CASE_DIR)/reset/rtl/%,$(RTL_FILES)) model/fakeram_256x64.sv \
+	  scripts/models/icg_cell.sv scripts/reset_top_tb.sv > $(CASE_DIR)/reset/top_rtl.f
+	$(call expect_failure,$(CASE_DIR)/reset/top_rtl.log,reset check failed,$(call sim_rtl,$(CASE_DIR)/reset/top_rtl.f,reset_top_tb))
+
+# A partition netlist in which one flop of chain 0 has its scan enable low
+bad-scan: $(CELL_COPIES)
+	$(call scan_chains,$(CASE_DIR)/scan,tdr_lane,$(CASES)/scan/tdr_lane_scan_enable_low.v)
+	@printf '%s\n' $(CELL_FILES) $(firstword $(RTL_FILES)) $(CASES)/scan/tdr_lane_scan_enable_low.v \
+	  scripts/scan_chain_check.sv scripts/scan_lane_tb.sv > $(CASE_DIR)/scan/tdr_lane.f
+	@cat $(CASE_DIR)/scan/tdr_lane_chains.args >> $(CASE_DIR)/scan/tdr_lane.f
+	$(call expect_failure,$(CASE_DIR)/scan/tdr_lane.log,scan check failed,$(call sim_gate,$(CASE_DIR)/scan/tdr_lane.f,scan_lane_tb))
+
+# A core clock with one branch twelve buffers deep
+bad-clocks:
+	$(call expect_failure,$(CASE_DIR)/clocks/tdr_lane.log,miss their limits,DESIGN=tdr_lane CORNER=ss \
+	  IN_DB=$(CASES)/clock_report/skewed_tree.v SDC=$(CASES)/clock_report/skewed_tree.sdc \
+	  OUT=$(CASE_DIR)/clocks/tdr_lane.rpt OUT_SINKS=$(CASE_DIR)/clocks/tdr_lane_sinks.rpt \
+	  $(CHECK_RUN) scripts/clock_report.tcl)
+
+# One Gray pointer bit sixteen buffers behind the others
+bad-gray:
+	$(call expect_failure,$(CASE_DIR)/gray/tdr_lane.log,gray report: 1 misses,DESIGN=tdr_lane CORNER=ss \
+	  IN_DB=$(CASES)/gray_report/slow_bit.v SDC=$(CASES)/gray_report/slow_bit.sdc \
+	  OUT=$(CASE_DIR)/gray/tdr_lane.rpt $(CHECK_RUN) scripts/gray_report.tcl)
+
+# A sparse partition of SLVT cells with a wire on M7 and no supply grid
+bad-targets:
+	$(call expect_failure,$(CASE_DIR)/targets/tdr_lane.log,targets report: 4 misses,DESIGN=tdr_lane \
+	  IN_DB=$(CASES)/targets_report/tdr_lane_misses.def OUT=$(CASE_DIR)/targets/tdr_lane.rpt \
+	  $(CHECK_RUN) scripts/targets_report.tcl)
+
+# Drops of 0.42% and 1.71%, the top's over its share and the sum over 2%
+bad-ir-split:
+	$(call expect_failure,$(CASE_DIR)/ir/ir_split.log,ir split: 2 misses,$(PYTHON) scripts/ir_split.py \
+	  $(CASES)/ir_split signoff $(CASE_DIR)/ir/ir_split.rpt)
+
+# A top flop that feeds each partition's flop behind six clock buffers
+bad-flat-timing:
+	$(call expect_failure,$(CASE_DIR)/flat/func_ff.log,func at ff misses,\
+	  $(call flat_env,$(CASE_DIR)/flat,func_ff,ff,func,$(CASES)/flat_timing/top.v,$(CASES)/flat_timing/lane.v,\
+	  $(CASES)/flat_timing/top.sdc,$(CASES)/flat_timing/lane.sdc,$(CASES)/flat_timing/top.spef,$(CASES)/flat_timing/lane.spef) \
+	  $(CHECK_RUN) scripts/flat_timing.tcl)
