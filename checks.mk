@@ -10,7 +10,6 @@ include tools/sim.mk
 
 CHECKS          := $(BUILD)/checks
 CHECK_THREADS   := 3
-CHECK_RUN        = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit
 CHECK_CORNERS   := ss ff
 CHECK_MODES     := func shift
 PYTHON          ?= python3

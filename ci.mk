@@ -1,0 +1,140 @@
+# ============================================================================
+# ci.mk
+# Continuous integration target and its steps
+# ============================================================================
+
+CI_DIR          := build/ci
+CI_THREADS      := 4
+SIGNOFF_RUN     := signoff run -j $(CI_THREADS)
+,               := ,
+
+# Mutants run once the testbench passes
+CI_MUTANTS      ?= 0
+
+# ----------------------------------------------------------------------------
+# Known misses of the floorplan check
+# ----------------------------------------------------------------------------
+
+# A listed miss is still checked and printed. The check fails once a listed
+# miss passes, so that its row is then removed.
+#
+#   sigtuna_tdr.utilization   The SRAMs stand upright, because turned ones
+#                             left 2,388 router violations at their M4 pins.
+#                             The north band grows to 47.5 um, and the top's
+#                             cells and SRAMs fill about 33% against 52%.
+FLOORPLAN_MISSES := sigtuna_tdr.utilization
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# ci_step name, command: the output goes to the step's log, of which the end
+# is shown on a failure
+define ci_step
+	@start=$$(date +%s); \
+	if $(2) > $(CI_DIR)/logs/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$verdict = FAIL ]; then tail -n 15 $(CI_DIR)/logs/$(1).log | sed 's/^/    /'; fi; \
+	printf '%-5s %-24s %5d s   %s\n' $$verdict $(1) $$seconds $(CI_DIR)/logs/$(1).log | tee -a $(CI_DIR)/results.txt
+
+endef
+
+CI_MAKE = $(MAKE) --no-print-directory NUM_THREADS=$(CI_THREADS)
+
+# Every step runs whatever failed before it, and its own exit code decides
+.PHONY: ci
+ci: NUM_THREADS := $(CI_THREADS)
+ci:
+	@rm -rf $(CI_DIR)/logs $(CI_DIR)/results.txt $(CI_DIR)/summary.txt
+	@mkdir -p $(CI_DIR)/logs
+	$(call ci_step,signoff-sigtuna_tdr,$(SIGNOFF_RUN) signoff/sigtuna_tdr.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_top)
+	$(call ci_step,signoff-tdr_lane,$(SIGNOFF_RUN) signoff/tdr_lane.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_lane)
+ifeq ($(CI_MUTANTS),1)
+	$(call ci_step,mutants-sigtuna_tdr,$(SIGNOFF_RUN) signoff/sigtuna_tdr.toml --only mutants --out $(CI_DIR)/mutants_top)
+	$(call ci_step,mutants-tdr_lane,$(SIGNOFF_RUN) signoff/tdr_lane.toml --only mutants --out $(CI_DIR)/mutants_lane)
+else
+	@echo "OFF   mutants                  until the testbench passes (CI_MUTANTS=1)"
+endif
+	$(call ci_step,flow-tdr_lane,$(CI_MAKE) ci-flow)
+	$(call ci_step,equiv-tdr_lane,$(CI_MAKE) equiv-tdr_lane)
+	$(call ci_step,early-tdr_lane,$(CI_MAKE) early-tdr_lane)
+	$(call ci_step,early-sigtuna_tdr,$(CI_MAKE) early-sigtuna_tdr)
+	$(call ci_step,floorplan-tdr_lane,$(CI_MAKE) floorplan-check-tdr_lane)
+	$(call ci_step,floorplan-sigtuna_tdr,$(CI_MAKE) floorplan-check-sigtuna_tdr)
+	$(call ci_step,floorplan-cases,$(CI_MAKE) floorplan-cases)
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \
+	failed=$$(grep -c '^FAIL' $(CI_DIR)/results.txt); \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The netlist of the CI flow, with scan_en held at 0 and the scan outputs
+# left out on both sides
+EQUIV_LIBS      = $(foreach vt,$(VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+.PHONY: equiv-tdr_lane
+equiv-tdr_lane: $(LANE_DIR)/scan_stitch.odb
+	RTL_FILES="$(RTL_FILES)" LIBERTY="$(strip $(EQUIV_LIBS))" CLOCKS="rx_clk core_clk" \
+	SCAN_ENABLES=scan_en SCAN_OUTPUTS=scan_out THREADS=$(CI_THREADS) WALL_S=900 \
+	  tools/equiv.sh tdr_lane $(LANE_DIR)/scan_stitch.v $(LANE_DIR)/synth/stages $(CI_DIR)/equiv
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: early-tdr_lane early-sigtuna_tdr
+early-tdr_lane: $(LANE_DIR)/scan_stitch.odb
+	$(SIGNOFF_RUN) signoff/tdr_lane.toml --early $(LANE_DIR)/scan_stitch.def --out $(CI_DIR)/early_lane
+
+# The top is not placed before its early run, which takes its netlist and
+# the partition's views
+early-sigtuna_tdr: $(TOP_DIR)/synth/sigtuna_tdr.v $(LANE_LEF) $(LANE_LIB)
+	$(SIGNOFF_RUN) signoff/sigtuna_tdr.toml -D lane_views=$(LANE_DIR)/views \
+	  --early $(TOP_DIR)/synth/sigtuna_tdr.v --out $(CI_DIR)/early_top
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# floorplan_check level, DEF, settings, misses
+floorplan_check = DESIGN=$(1) DEF=$(2) SETTINGS=$(3) MISSES="$(4)" \
+  SRAM_LEF=$(SRAM_LEF) LANE_LEF=$(LANE_LEF) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+.PHONY: floorplan-check-tdr_lane floorplan-check-sigtuna_tdr floorplan-cases
+floorplan-check-tdr_lane: $(LANE_DIR)/scan_stitch.odb
+	$(call floorplan_check,tdr_lane,$(LANE_DIR)/scan_stitch.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
+
+floorplan-check-sigtuna_tdr: $(TOP_DIR)/detail_place.odb
+	$(call floorplan_check,sigtuna_tdr,$(TOP_DIR)/detail_place.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
+
+# ----------------------------------------------------------------------------
+# Inputs that the floorplan check must reject
+# ----------------------------------------------------------------------------
+
+# bad_def case: the placed partition, damaged by the case's script
+bad_def = DEF=$(LANE_DIR)/scan_stitch.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
+  $(LAYOUT_RUN) tests/cases/$(1).tcl > $(CI_DIR)/cases/$(1).make.log 2>&1
+
+# bad_input case, item, DEF, settings: passes only when the check fails on
+# the named item
+define bad_input
+	@echo "case $(1): expect tdr_lane.$(2) to fail"
+	@if $(call floorplan_check,tdr_lane,$(3),$(4),) > $(CI_DIR)/cases/$(1).log 2>&1; then \
+	  echo "  the check passed"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL|MISS)|^        ' $(CI_DIR)/cases/$(1).log | sed 's/^/  /'
+	@grep -q '^FAIL  tdr_lane\.$(2) ' $(CI_DIR)/cases/$(1).log || { echo "  tdr_lane.$(2) did not fail"; exit 1; }
+
+endef
+
+floorplan-cases: $(LANE_DIR)/scan_stitch.odb
+	@mkdir -p $(CI_DIR)/cases
+	@$(call bad_def,pins_lane_valid_north)
+	$(call bad_input,pins_lane_valid_north,pins,$(CI_DIR)/cases/pins_lane_valid_north.def,flow/setup.tcl)
+	@$(call bad_def,scan_chains_crossed)
+	$(call bad_input,scan_chains_crossed,scan,$(CI_DIR)/cases/scan_chains_crossed.def,flow/setup.tcl)
+	$(call bad_input,layers_partition_m7,layers,$(LANE_DIR)/scan_stitch.def,tests/cases/layers_partition_m7.tcl)
