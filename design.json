@@ -26,24 +26,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_clk0", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "rx_clk1", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "rx_clk2", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "rx_clk3", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sigtuna_tdr_tb",
-    "files": ["model/tdr_model_pkg.sv", "tb/tdr_channel_pkg.sv", "tb/sigtuna_tdr_tb.sv"],
+    "files": [
+      "model/tdr_model_pkg.sv",
+      "tb/tdr_channel_pkg.sv",
+      "tb/tdr_tb_if.sv",
+      "tb/tdr_bench_pkg.sv",
+      "tb/sigtuna_tdr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -64,9 +118,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tdr_model_pkg.sv",
-  "macros": ["fakeram_256x64", "tdr_lane"],
+  "macros": [
+    "fakeram_256x64",
+    "tdr_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/sigtuna_tdr_func.sdc"]},
-  "goal": {"figure": "bench_sweep_words", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sigtuna_tdr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_words",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -13,11 +13,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "rx_clk", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "rx_clk",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rx_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "core_rst", "active": "high", "sync": true}],
+  "reset": {
+    "port": "rx_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "core_rst",
+      "active": "high",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "sigtuna_tdr_tb",
     "instance": "dut.u_lane0",
@@ -38,6 +56,8 @@
       "model/fakeram_256x64.sv",
       "model/tdr_model_pkg.sv",
       "tb/tdr_channel_pkg.sv",
+      "tb/tdr_tb_if.sv",
+      "tb/tdr_bench_pkg.sv",
       "tb/sigtuna_tdr_tb.sv"
     ],
     "inc": [],
@@ -62,7 +82,18 @@
   "model": "model/tdr_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tdr_lane_func.sdc"]},
-  "goal": {"figure": "bench_sweep_words", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tdr_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_words",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2141 @@
+// ============================================================================
+// tdr_bench_pkg.sv
+// Stimulus, checks and tests of the quad engine
+// ============================================================================
+
+`timescale 1ns / 1fs
+
+package tdr_bench_pkg;
+
+  import tdr_pkg::*;
+  import tdr_model_pkg::*;
+  import tdr_channel_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // Ring registers
+  localparam logic [7:0] REG_ID         = 8'h00;
+  localparam logic [7:0] REG_CTRL       = 8'h01;
+  localparam logic [7:0] REG_RUN        = 8'h02;
+  localparam logic [7:0] REG_AGGR_SEL   = 8'h03;
+  localparam logic [7:0] REG_DECONV     = 8'h04;
+  localparam logic [7:0] REG_MAIN_AMP   = 8'h05;
+  localparam logic [7:0] REG_STATUS     = 8'h08;
+  localparam logic [7:0] REG_STATUS_CLR = 8'h09;
+  localparam logic [7:0] REG_PROF_REQ   = 8'h0C;
+  localparam logic [7:0] REG_PROF_DATA  = 8'h0D;
+  localparam logic [7:0] REG_PROF_STAT  = 8'h0E;
+
+  // Ring status bytes
+  localparam logic [7:0] RING_NONE      = 8'h00;
+  localparam logic [7:0] RING_DONE      = 8'h01;
+  localparam logic [7:0] RING_BAD       = 8'h02;
+  localparam logic [7:0] RING_REFUSED   = 8'h04;
+
+  // Clocks
+  localparam real CORE_PERIOD_NS = 0.941;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real WATCHDOG_NS    = 2.0e6;
+  localparam real LANE_NOMINAL_NS = 1.0;
+  localparam real LANE_DRIVE_NS  = 0.25;
+  localparam real LANE_START_NS  = 10.0;
+  localparam real PPM_FAST       = 300.0;
+  localparam real PPM_SLOW       = -5300.0;
+
+  // Minimum reset lengths
+  localparam real CORE_RESET_NS  = 40.0;
+  localparam real LANE_RESET_NS  = 16.0;
+  localparam real RING_RESET_NS  = 40.0;
+
+  // Outputs are reset synchronously: seedK_valid falls within three core
+  // cycles of core_rst_n falling, and ring_out is 0x00 from the first ring
+  // edge of a ring reset.
+  localparam int SEED_RESET_CYCLES = 3;
+  localparam int RING_RESET_EDGES  = 1;
+  localparam int RING_IDLE_BYTES  = 7;
+
+  // Resets start this far off any bench edge
+  localparam real RESET_SKEW_NS   = 0.0371;
+
+  // Streams. Those of the short runs repeat every 16 words, so that a window
+  // of 16 words or more holds whole periods and its sums do not depend on the
+  // word at which the run starts. The workload's stream does not repeat
+  // within its sweep.
+  localparam int SHORT_WORDS     = 16;
+  localparam int WORKLOAD_WORDS  = MAX_WORDS;
+  localparam int WORKLOAD_LOG2   = 10;
+  localparam int REFLECT_WORDS   = 64;
+  localparam int REFLECT_LOG2    = 6;
+
+  // Register values after a ring reset
+  localparam logic [31:0] RESET_CTRL     = 32'h0000_0000;
+  localparam logic [31:0] RESET_RUN      = 32'h000A_0001;
+  localparam logic [31:0] RESET_AGGR_SEL = 32'h0000_0039;
+  localparam logic [31:0] RESET_DECONV   = 32'h0100_0003;
+  localparam logic [31:0] RESET_MAIN_AMP = 32'h0000_0140;
+
+  // ==========================================================================
+  // Bench
+  // ==========================================================================
+
+  class tdr_bench;
+
+    virtual tdr_tb_if vif;
+
+    // ========================================================================
+    // Bench state
+    // ========================================================================
+
+    string      test_name;
+    bit         verbose;
+    bit         finished = 1'b0;
+    int         bench_seed;
+    real        period_arg_ns;
+    int         failures;
+    tdr_random  bench_random;
+    tdr_channel channel;
+    tdr_model   stream;
+    bit         stream_ready = 1'b0;
+
+    // Lane timing, phases in lane words
+    real        ppm_now;
+    real        ppm_target;
+    real        ppm_slope;
+    real        lane_phase        [LANES];
+    real        lane_phase_target [LANES];
+    real        lane_slew;
+    longint     lane_word         [LANES];
+    int         lane_pause        [LANES];
+    int         marker_spacing;
+    real        lane0_edge_ns     [];
+    real        lane_rise_ns      [LANES];
+    real        lane_fall_ns      [LANES];
+
+    // Seed ports
+    int         ready_mode        [LANES];
+    tdr_seed_t  expected_seeds    [LANES][$];
+    tdr_seed_t  received_seeds    [LANES][$];
+    bit         expect_dropped    [LANES];
+    bit         seed_checks_on;
+    int         core_low_edges;
+    real        core_fall_ns;
+    real        core_fall_watch_ns;
+
+    // Ring
+    typedef struct {
+      logic [7:0] value;
+      bit         start;
+    } ring_byte_t;
+
+    typedef struct {
+      logic [7:0] data [7];
+    } ring_frame_t;
+
+    typedef struct {
+      bit          read;
+      logic [5:0]  hop;
+      logic [7:0]  address;
+      logic [31:0] data;
+    } ring_request_t;
+
+    ring_byte_t  ring_tx        [$];
+    ring_frame_t ring_responses [$];
+    logic [7:0]  ring_sent       [64];
+    bit          ring_sent_start [64];
+    int          ring_cycle;
+    bit          ring_checks_on;
+    int          ring_low_edges;
+    int          ring_quiet;
+    bit          ring_collecting;
+    int          ring_index;
+    ring_frame_t ring_partial;
+    int          config_writes;
+    bit          ring_owned = 1'b0;
+
+    // Runs
+    int         runs_done;
+    int         prof_gap_cycles;
+
+    typedef struct {
+      bit busy;
+      bit aligned;
+      int overflow;
+      int dropped;
+      int runs;
+    } status_t;
+
+    // ========================================================================
+    // Reporting
+    // ========================================================================
+
+    function void fail(string message);
+      if (finished)
+        return;
+      failures++;
+      if (failures <= 60)
+        $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    endfunction
+
+    function void note(string message);
+      $display("[%0.3f ns] %s", $realtime, message);
+    endfunction
+
+    // The verdict is the last line, so the calling process stops here
+    task finish_bench();
+      int leftover = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        leftover += received_seeds[lane].size();
+      if (leftover != 0)
+        fail($sformatf("%0d seeds arrived that no run produced", leftover));
+      finished = 1'b1;
+      if (failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d checks failed in test %s", failures, test_name);
+      $finish;
+      forever
+        #(1000.0);
+    endtask
+
+    // ========================================================================
+    // Port access
+    // ========================================================================
+
+    function new(virtual tdr_tb_if bench_if);
+      vif = bench_if;
+    endfunction
+
+    function void set_rx_rst_n(int lane, logic value);
+      case (lane)
+        0:       vif.rx_rst_n0 = value;
+        1:       vif.rx_rst_n1 = value;
+        2:       vif.rx_rst_n2 = value;
+        default: vif.rx_rst_n3 = value;
+      endcase
+    endfunction
+
+    function void set_lane(int lane, logic [DEC_WIDTH-1:0] dec, logic [ERR_WIDTH-1:0] err, logic flit, logic valid);
+      case (lane)
+        0: begin
+          vif.lane0_dec   = dec;
+          vif.lane0_err   = err;
+          vif.lane0_flit  = flit;
+          vif.lane0_valid = valid;
+        end
+        1: begin
+          vif.lane1_dec   = dec;
+          vif.lane1_err   = err;
+          vif.lane1_flit  = flit;
+          vif.lane1_valid = valid;
+        end
+        2: begin
+          vif.lane2_dec   = dec;
+          vif.lane2_err   = err;
+          vif.lane2_flit  = flit;
+          vif.lane2_valid = valid;
+        end
+        default: begin
+          vif.lane3_dec   = dec;
+          vif.lane3_err   = err;
+          vif.lane3_flit  = flit;
+          vif.lane3_valid = valid;
+        end
+      endcase
+    endfunction
+
+    function void set_seed_ready(int lane, logic value);
+      case (lane)
+        0:       vif.seed0_ready = value;
+        1:       vif.seed1_ready = value;
+        2:       vif.seed2_ready = value;
+        default: vif.seed3_ready = value;
+      endcase
+    endfunction
+
+    function logic seed_valid_of(int lane);
+      case (lane)
+        0:       return vif.seed0_valid;
+        1:       return vif.seed1_valid;
+        2:       return vif.seed2_valid;
+        default: return vif.seed3_valid;
+      endcase
+    endfunction
+
+    function logic seed_ready_of(int lane);
+      case (lane)
+        0:       return vif.seed0_ready;
+        1:       return vif.seed1_ready;
+        2:       return vif.seed2_ready;
+        default: return vif.seed3_ready;
+      endcase
+    endfunction
+
+    function logic [LAG_WIDTH-1:0] seed_lag_of(int lane);
+      case (lane)
+        0:       return vif.seed0_lag;
+        1:       return vif.seed1_lag;
+        2:       return vif.seed2_lag;
+        default: return vif.seed3_lag;
+      endcase
+    endfunction
+
+    function logic [COEF_WIDTH-1:0] seed_coef_of(int lane);
+      case (lane)
+        0:       return vif.seed0_coef;
+        1:       return vif.seed1_coef;
+        2:       return vif.seed2_coef;
+        default: return vif.seed3_coef;
+      endcase
+    endfunction
+
+    // ========================================================================
+    // Lane receivers
+    // ========================================================================
+
+    // Word n of every lane comes from one transmitter word counter. Lane K
+    // captures it (n + phase K) word periods after the lanes start, so a phase
+    // difference is a real time offset, and crosstalk couples by that offset.
+    function void drive_word(int lane);
+      longint word = lane_word[lane];
+
+      if (lane_pause[lane] > 0) begin
+        lane_pause[lane]--;
+        set_lane(lane, ~stream.get_dec(lane, word), ~stream.get_err(lane, word), 1'b1, 1'b0);
+      end else begin
+        set_lane(lane, stream.get_dec(lane, word), stream.get_err(lane, word), (word % marker_spacing) == 0, 1'b1);
+      end
+    endfunction
+
+    // The rising edges of the lane clocks are made by the bench top, which
+    // calls lane_edge at each one and drive_word just after it. A class must
+    // not drive a clock through a virtual interface, because Verilator does
+    // not then wake a latch, such as a clock gate's, that the clock feeds.
+    // Edge times accumulate in real numbers, so that the average period is
+    // exact at any time precision.
+    function real lane_start_ns(int lane);
+      lane_rise_ns[lane] = LANE_START_NS + lane_phase[lane] * LANE_NOMINAL_NS;
+      return lane_rise_ns[lane];
+    endfunction
+
+    // Returns the time of the lane's next rising edge
+    function real lane_edge(int lane);
+      real period;
+      real step;
+
+      if (lane == 0 && lane_word[0] < lane0_edge_ns.size())
+        lane0_edge_ns[lane_word[0]] = $realtime;
+      lane_word[lane]++;
+
+      // Spread-spectrum ramp, driven from lane 0
+      if (lane == 0) begin
+        if (ppm_now < ppm_target)
+          ppm_now = (ppm_now + ppm_slope > ppm_target) ? ppm_target : ppm_now + ppm_slope;
+        else if (ppm_now > ppm_target)
+          ppm_now = (ppm_now - ppm_slope < ppm_target) ? ppm_target : ppm_now - ppm_slope;
+      end
+
+      // Phase wander toward the lane's target
+      step = lane_phase_target[lane] - lane_phase[lane];
+      if (step > lane_slew)
+        step = lane_slew;
+      else if (step < -lane_slew)
+        step = -lane_slew;
+      lane_phase[lane] += step;
+      period = LANE_NOMINAL_NS / (1.0 + ppm_now * 1.0e-6);
+
+      lane_fall_ns[lane]  = lane_rise_ns[lane] + period / 2.0;
+      lane_rise_ns[lane] += period * (1.0 + step);
+      return lane_rise_ns[lane];
+    endfunction
+
+    // ========================================================================
+    // Seed ports
+    // ========================================================================
+
+    task seed_ports();
+      tdr_random             random    [LANES];
+      bit                    held      [LANES];
+      logic [LAG_WIDTH-1:0]  held_lag  [LANES];
+      logic [COEF_WIDTH-1:0] held_coef [LANES];
+      logic                  valid;
+      logic                  ready;
+      tdr_seed_t             seed;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        random[lane]    = new(64'd977 + lane);
+        held[lane]      = 1'b0;
+        held_lag[lane]  = '0;
+        held_coef[lane] = '0;
+        set_seed_ready(lane, 1'b0);
+      end
+
+      forever begin
+        @(posedge vif.core_clk);
+        if (vif.core_rst_n !== 1'b1 && core_low_edges == 0)
+          core_fall_ns = core_fall_watch_ns;
+        core_low_edges = (vif.core_rst_n === 1'b1) ? 0 : core_low_edges + 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!seed_checks_on)
+            continue;
+          valid = seed_valid_of(lane);
+          ready = seed_ready_of(lane);
+          if (valid !== 1'b0 && valid !== 1'b1)
+            fail($sformatf("seed%0d_valid is unknown", lane));
+          // The value seen at this edge was set at the previous one
+          if (vif.core_rst_n !== 1'b1 && valid !== 1'b0 &&
+              $realtime - CORE_PERIOD_NS - core_fall_ns > SEED_RESET_CYCLES * CORE_PERIOD_NS)
+            fail($sformatf("seed%0d_valid is still 1 at core edge %0d of a core reset, %0.3f ns after core_rst_n fell",
+                           lane, core_low_edges, $realtime - core_fall_ns));
+
+          // A stalled seed holds
+          if (held[lane] && core_low_edges == 0) begin
+            if (valid !== 1'b1)
+              fail($sformatf("seed%0d_valid fell before its transfer", lane));
+            else if (seed_lag_of(lane) !== held_lag[lane] || seed_coef_of(lane) !== held_coef[lane])
+              fail($sformatf("seed%0d changed before its transfer: lag %0d coef %0d to lag %0d coef %0d", lane,
+                             held_lag[lane], $signed(held_coef[lane]), seed_lag_of(lane), $signed(seed_coef_of(lane))));
+          end
+
+          if (valid === 1'b1 && ready === 1'b1) begin
+            seed.lag  = int'(seed_lag_of(lane));
+            seed.coef = int'($signed(seed_coef_of(lane)));
+            received_seeds[lane].push_back(seed);
+          end
+          held[lane]      = valid === 1'b1 && ready !== 1'b1 && core_low_edges == 0;
+          held_lag[lane]  = seed_lag_of(lane);
+          held_coef[lane] = seed_coef_of(lane);
+        end
+
+        #(0.1);
+        for (int lane = 0; lane < LANES; lane++)
+          case (ready_mode[lane])
+            0:       set_seed_ready(lane, 1'b1);
+            1:       set_seed_ready(lane, random[lane].below(3) != 0);
+            default: set_seed_ready(lane, 1'b0);
+          endcase
+      end
+    endtask
+
+    task core_reset_watch();
+      forever begin
+        @(negedge vif.core_rst_n);
+        core_fall_watch_ns = $realtime;
+      end
+    endtask
+
+    // ========================================================================
+    // Ring master
+    // ========================================================================
+
+    // ring_sent[c] is the byte that the block samples at ring edge c. A byte
+    // sampled at edge c must come back on ring_out sampled at edge c + 1.
+    function void ring_observe(logic [7:0] observed);
+      int previous = (ring_cycle - 1) & 63;
+
+      if (vif.ring_rst_n !== 1'b1) begin
+        ring_low_edges++;
+        ring_collecting = 1'b0;
+        ring_quiet      = RING_IDLE_BYTES;
+        if (ring_checks_on && ring_low_edges > RING_RESET_EDGES && observed !== 8'h00)
+          fail($sformatf("ring_out is %02h during a ring reset", observed));
+        return;
+      end
+      ring_low_edges = 0;
+      if (!ring_checks_on)
+        return;
+
+      if (ring_quiet > 0) begin
+        ring_quiet--;
+        if (observed !== 8'h00 && observed !== ring_sent[previous])
+          fail($sformatf("ring_out is %02h just after a ring reset", observed));
+        return;
+      end
+
+      if (!ring_collecting) begin
+        if (observed[7] !== 1'b0 && observed[7] !== 1'b1) begin
+          fail("ring_out is unknown");
+        end else if (observed[7]) begin
+          if (!ring_sent_start[previous])
+            fail($sformatf("ring_out starts a frame (%02h) that no request started one cycle earlier", observed));
+          ring_collecting      = 1'b1;
+          ring_index           = 1;
+          ring_partial.data[0] = observed;
+        end else if (observed !== ring_sent[previous]) begin
+          fail($sformatf("idle byte %02h came back as %02h", ring_sent[previous], observed));
+        end
+      end else begin
+        ring_partial.data[ring_index] = observed;
+        ring_index++;
+        if (ring_index == 7) begin
+          ring_responses.push_back(ring_partial);
+          ring_collecting = 1'b0;
+        end
+      end
+    endfunction
+
+    task ring_master();
+      ring_byte_t item;
+      int         next;
+
+      vif.ring_in     = 8'h00;
+      ring_cycle      = 0;
+      ring_collecting = 1'b0;
+      ring_index      = 0;
+      ring_low_edges  = 0;
+      ring_quiet      = RING_IDLE_BYTES;
+      for (int i = 0; i < 64; i++) begin
+        ring_sent[i]       = 8'h00;
+        ring_sent_start[i] = 1'b0;
+      end
+
+      forever begin
+        @(posedge vif.ring_clk);
+        ring_cycle++;
+        ring_observe(vif.ring_out);
+        #(1.0);
+        next = (ring_cycle + 1) & 63;
+        if (ring_tx.size() > 0) begin
+          item = ring_tx.pop_front();
+        end else begin
+          item.value = 8'(bench_random.below(128));
+          item.start = 1'b0;
+        end
+        vif.ring_in           = item.value;
+        ring_sent[next]       = item.value;
+        ring_sent_start[next] = item.start;
+      end
+    endtask
+
+    function void ring_push_frame(ring_request_t request);
+      ring_byte_t item;
+
+      item.start = 1'b1;
+      item.value = {1'b1, request.read, request.hop};
+      ring_tx.push_back(item);
+      item.start = 1'b0;
+      item.value = request.address;
+      ring_tx.push_back(item);
+      for (int i = 3; i >= 0; i--) begin
+        item.value = request.data[8*i +: 8];
+        ring_tx.push_back(item);
+      end
+      item.value = 8'h00;
+      ring_tx.push_back(item);
+    endfunction
+
+    task ring_wait_ready();
+      while (vif.ring_rst_n !== 1'b1 || ring_quiet > 0 || !ring_checks_on)
+        @(posedge vif.ring_clk);
+    endtask
+
+    // Frames go out back to back, and each answer is checked against its request
+    task ring_batch(input ring_request_t requests [$], output logic [31:0] values [$],
+                              output logic [7:0] statuses [$]);
+      ring_frame_t response;
+      int          waited;
+      logic [5:0]  hop;
+
+      values.delete();
+      statuses.delete();
+      while (ring_owned)
+        @(posedge vif.ring_clk);
+      ring_owned = 1'b1;
+      ring_wait_ready();
+      ring_responses.delete();
+      foreach (requests[i])
+        ring_push_frame(requests[i]);
+
+      foreach (requests[i]) begin
+        waited = 0;
+        while (ring_responses.size() == 0 && waited < 8 * requests.size() + 16) begin
+          @(posedge vif.ring_clk);
+          waited++;
+        end
+        if (ring_responses.size() == 0) begin
+          fail($sformatf("no answer on ring_out to the frame for address %02h", requests[i].address));
+          values.push_back('x);
+          statuses.push_back('x);
+          continue;
+        end
+        response = ring_responses.pop_front();
+
+        hop = (requests[i].hop == 0) ? 6'd63 : requests[i].hop - 6'd1;
+        if (response.data[0] !== {1'b1, requests[i].read, hop})
+          fail($sformatf("header came back as %02h for %02h", response.data[0],
+                         {1'b1, requests[i].read, requests[i].hop}));
+        if (response.data[1] !== requests[i].address)
+          fail($sformatf("address %02h came back as %02h", requests[i].address, response.data[1]));
+        if (!requests[i].read || requests[i].hop != 0)
+          for (int b = 0; b < 4; b++)
+            if (response.data[2+b] !== requests[i].data[8*(3-b) +: 8])
+              fail($sformatf("data byte %0d of a frame to %02h was changed", b, requests[i].address));
+        if (requests[i].hop != 0 && response.data[6] !== RING_NONE)
+          fail($sformatf("a forwarded frame came back with status %02h", response.data[6]));
+        values.push_back({response.data[2], response.data[3], response.data[4], response.data[5]});
+        statuses.push_back(response.data[6]);
+      end
+      ring_owned = 1'b0;
+    endtask
+
+    function ring_request_t request(bit read, logic [7:0] address, logic [31:0] data = '0);
+      ring_request_t r;
+      r.read    = read;
+      r.hop     = 6'd0;
+      r.address = address;
+      r.data    = data;
+      return r;
+    endfunction
+
+    function bit rw_register(logic [7:0] address);
+      return address inside {REG_CTRL, REG_RUN, REG_AGGR_SEL, REG_DECONV, REG_MAIN_AMP};
+    endfunction
+
+    task reg_write(logic [7:0] address, logic [31:0] data, logic [7:0] expected = RING_DONE);
+      ring_request_t requests [$];
+      logic [31:0]   values   [$];
+      logic [7:0]    statuses [$];
+
+      requests.push_back(request(1'b0, address, data));
+      ring_batch(requests, values, statuses);
+      if (statuses[0] !== expected)
+        fail($sformatf("write of %08h to %02h got status %02h, expected %02h", data, address, statuses[0], expected));
+      if (statuses[0] === RING_DONE && rw_register(address))
+        config_writes++;
+    endtask
+
+    task reg_read(input logic [7:0] address, output logic [31:0] value,
+                            input logic [7:0] expected = RING_DONE);
+      ring_request_t requests [$];
+      logic [31:0]   values   [$];
+      logic [7:0]    statuses [$];
+
+      requests.push_back(request(1'b1, address));
+      ring_batch(requests, values, statuses);
+      if (statuses[0] !== expected)
+        fail($sformatf("read of %02h got status %02h, expected %02h", address, statuses[0], expected));
+      value = values[0];
+    endtask
+
+    task reg_expect(logic [7:0] address, logic [31:0] expected, string label);
+      logic [31:0] value;
+      reg_read(address, value);
+      if (value !== expected)
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", label, address, value, expected));
+    endtask
+
+    task read_status(output status_t status);
+      logic [31:0] value;
+      reg_read(REG_STATUS, value);
+      status.busy     = value[0];
+      status.aligned  = value[1];
+      status.overflow = int'(value[7:4]);
+      status.dropped  = int'(value[11:8]);
+      status.runs     = int'(value[31:16]);
+      if (verbose)
+        note($sformatf("STATUS %08h", value));
+    endtask
+
+    // ========================================================================
+    // Profile reads
+    // ========================================================================
+
+    function logic [31:0] prof_request(int lane, bit aggr, int entry);
+      return {20'b0, 2'(lane), aggr, 9'(entry)};
+    endfunction
+
+    // A read is requested, PROF_STAT is polled until it is no longer pending,
+    // and PROF_DATA is read in the same burst, where it counts only if the
+    // poll before it found DONE.
+    task prof_read(input int lane, input bit aggr, input int entry, output int value,
+                             output bit error);
+      ring_request_t requests [$];
+      logic [31:0]   values   [$];
+      logic [7:0]    statuses [$];
+      logic [31:0]   stat;
+      bit            ended;
+
+      requests.push_back(request(1'b0, REG_PROF_REQ, prof_request(lane, aggr, entry)));
+      ring_batch(requests, values, statuses);
+      if (statuses[0] !== RING_DONE) begin
+        fail($sformatf("profile request lane %0d aggr %0d entry %0d got status %02h", lane, aggr, entry, statuses[0]));
+        value = 0;
+        error = 1'b1;
+        return;
+      end
+      repeat (prof_gap_cycles)
+        @(posedge vif.ring_clk);
+
+      ended = 1'b0;
+      for (int poll = 0; poll < 200 && !ended; poll++) begin
+        requests.delete();
+        requests.push_back(request(1'b1, REG_PROF_STAT));
+        requests.push_back(request(1'b1, REG_PROF_DATA));
+        ring_batch(requests, values, statuses);
+        stat = values[0];
+        if (statuses[0] !== RING_DONE || statuses[1] !== RING_DONE)
+          fail("PROF_STAT or PROF_DATA read not done");
+        if (stat[0] === 1'b0) begin
+          ended    = 1'b1;
+          error    = stat[2];
+          value    = int'(values[1]);
+          if (!stat[1] && !stat[2])
+            fail($sformatf("profile read lane %0d entry %0d ended with neither DONE nor ERROR", lane, entry));
+        end
+      end
+      if (!ended) begin
+        fail($sformatf("profile read lane %0d aggr %0d entry %0d stays pending", lane, aggr, entry));
+        error = 1'b1;
+        value = 0;
+      end
+    endtask
+
+    // Sampled entries of one profile against the model
+    task check_entries(string label, tdr_run_t run, longint first_word, int lane, int entries [$],
+                                 output int read_back [$]);
+      int value;
+      int expected;
+      bit error;
+      int ref_lane;
+
+      ref_lane = run.aggr ? run.aggr_sel[lane] : lane;
+      read_back.delete();
+      foreach (entries[i]) begin
+        prof_read(lane, run.aggr, entries[i], value, error);
+        expected = stream.profile_entry(lane, ref_lane, run.aggr, first_word, run.sweeps, run.win_log2, entries[i]);
+        if (error)
+          fail($sformatf("%s: lane %0d %s entry %0d read ended with ERROR", label, lane,
+                         profile_name(run.aggr), entries[i]));
+        else if (value != expected)
+          fail($sformatf("%s: lane %0d %s entry %0d (lag %0d) is %0d, model %0d", label, lane,
+                         profile_name(run.aggr), entries[i], entry_lag(run.aggr, entries[i]), value, expected));
+        read_back.push_back(value);
+      end
+    endtask
+
+    function string profile_name(bit aggr);
+      if (aggr)
+        return "aggressor";
+      return "self";
+    endfunction
+
+    function void add_entry(ref int entries [$], input int entry);
+      if (entry < 0 || entry >= LAGS)
+        return;
+      foreach (entries[i])
+        if (entries[i] == entry)
+          return;
+      entries.push_back(entry);
+    endfunction
+
+    // Fixed corners, the channel's own lags and a few random entries
+    function void sample_entries(input bit aggr, input int lane, input int random_count, output int entries [$]);
+      entries.delete();
+      add_entry(entries, 0);
+      add_entry(entries, LAGS - 1);
+      if (!aggr) begin
+        add_entry(entries, 4);
+        foreach (channel.reflections[r])
+          if (channel.reflections[r].lane < 0 || channel.reflections[r].lane == lane)
+            add_entry(entries, channel.reflections[r].lag);
+      end else begin
+        add_entry(entries, AGGR_OFFSET);
+        foreach (channel.couplings[c])
+          if (channel.couplings[c].victim == lane)
+            add_entry(entries, AGGR_OFFSET - channel.couplings[c].offset);
+      end
+      for (int i = 0; i < random_count; i++)
+        add_entry(entries, bench_random.below(LAGS));
+    endfunction
+
+    task check_profiles(string label, tdr_run_t run, int random_count);
+      int entries   [$];
+      int read_back [$];
+      for (int lane = 0; lane < LANES; lane++) begin
+        sample_entries(run.aggr, lane, random_count, entries);
+        check_entries(label, run, 0, lane, entries, read_back);
+      end
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    function tdr_run_t short_run(bit aggr, int sweeps);
+      tdr_run_t run;
+      run.aggr      = aggr;
+      run.sweeps    = sweeps;
+      run.win_log2  = 4;
+      for (int lane = 0; lane < LANES; lane++)
+        run.aggr_sel[lane] = (lane + 1) % LANES;
+      run.strip     = 3;
+      run.threshold = 16'h0100;
+      run.main_amp  = 16'h0140;
+      return run;
+    endfunction
+
+    function logic [31:0] run_register(tdr_run_t run);
+      return {12'b0, 4'(run.win_log2), 5'b0, 11'(run.sweeps)};
+    endfunction
+
+    function logic [31:0] aggr_sel_register(tdr_run_t run);
+      logic [31:0] value = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        value[2*lane +: 2] = 2'(run.aggr_sel[lane]);
+      return value;
+    endfunction
+
+    function logic [31:0] deconv_register(tdr_run_t run);
+      return {16'(run.threshold), 12'b0, 4'(run.strip)};
+    endfunction
+
+    task configure(tdr_run_t run);
+      reg_write(REG_RUN, run_register(run));
+      reg_write(REG_AGGR_SEL, aggr_sel_register(run));
+      reg_write(REG_DECONV, deconv_register(run));
+      reg_write(REG_MAIN_AMP, 32'(run.main_amp));
+    endtask
+
+    // Expected seeds are queued when the run starts. A lane whose receiver is
+    // held and still has seeds waiting has no four free entries, so it is
+    // skipped.
+    task queue_seeds(tdr_run_t run, longint first_word);
+      tdr_seed_t seeds [$];
+      if (run.aggr)
+        return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (ready_mode[lane] == 2 && (expected_seeds[lane].size() - received_seeds[lane].size()) > 0) begin
+          expect_dropped[lane] = 1'b1;
+          continue;
+        end
+        stream.run_seeds(lane, run, first_word, seeds);
+        foreach (seeds[i])
+          expected_seeds[lane].push_back(seeds[i]);
+      end
+    endtask
+
+    task start_run(tdr_run_t run, bit write_config = 1'b1);
+      if (write_config)
+        configure(run);
+      queue_seeds(run, 0);
+      reg_write(REG_CTRL, {30'b0, run.aggr, 1'b1});
+      if (verbose)
+        note($sformatf("%s run of %0d sweeps started", profile_name(run.aggr), run.sweeps));
+    endtask
+
+    // RUNS counts completed runs, and BUSY falls with the same snapshot
+    task wait_run_done(string label, real timeout_ns);
+      status_t status;
+      real     limit;
+      bit      done;
+
+      limit = $realtime + timeout_ns;
+      done  = 1'b0;
+      while (!done && $realtime < limit) begin
+        read_status(status);
+        if (status.runs == ((runs_done + 1) & 16'hFFFF)) begin
+          done = 1'b1;
+          if (status.busy)
+            fail($sformatf("%s: BUSY is still 1 in the snapshot that counts the run", label));
+        end else if (status.runs != (runs_done & 16'hFFFF)) begin
+          fail($sformatf("%s: RUNS is %0d, expected %0d or %0d", label, status.runs, runs_done, runs_done + 1));
+          done = 1'b1;
+        end
+      end
+      if (!done)
+        fail($sformatf("%s: run did not complete within %0.0f ns (BUSY %0d, ALIGNED %0d, OVERFLOW %04b, RUNS %0d)",
+                       label, timeout_ns, status.busy, status.aligned, 4'(status.overflow), status.runs));
+      runs_done++;
+    endtask
+
+    // Seeds of every lane that is not held, in order
+    task check_seeds(string label, bit include_held = 1'b0);
+      real limit = $realtime + 3000.0;
+      bit  waiting;
+
+      do begin
+        waiting = 1'b0;
+        for (int lane = 0; lane < LANES; lane++)
+          if ((include_held || ready_mode[lane] != 2) && received_seeds[lane].size() < expected_seeds[lane].size())
+            waiting = 1'b1;
+        if (waiting)
+          @(posedge vif.core_clk);
+      end while (waiting && $realtime < limit);
+      repeat (20)
+        @(posedge vif.core_clk);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!include_held && ready_mode[lane] == 2)
+          continue;
+        if (received_seeds[lane].size() != expected_seeds[lane].size())
+          fail($sformatf("%s: lane %0d sent %0d seeds, model %0d", label, lane,
+                         received_seeds[lane].size(), expected_seeds[lane].size()));
+        for (int i = 0; i < received_seeds[lane].size() && i < expected_seeds[lane].size(); i++)
+          if (received_seeds[lane][i].lag != expected_seeds[lane][i].lag ||
+              received_seeds[lane][i].coef != expected_seeds[lane][i].coef)
+            fail($sformatf("%s: lane %0d seed %0d is lag %0d coef %0d, model lag %0d coef %0d", label, lane, i,
+                           received_seeds[lane][i].lag, received_seeds[lane][i].coef,
+                           expected_seeds[lane][i].lag, expected_seeds[lane][i].coef));
+        received_seeds[lane].delete();
+        expected_seeds[lane].delete();
+      end
+    endtask
+
+    task run_and_check(string label, tdr_run_t run, int random_count, real timeout_ns = 20000.0);
+      start_run(run);
+      wait_run_done(label, timeout_ns);
+      if (!run.aggr)
+        check_seeds(label);
+      check_profiles(label, run, random_count);
+    endtask
+
+    // ========================================================================
+    // Bring-up
+    // ========================================================================
+
+    task set_phases(real p0, real p1, real p2, real p3);
+      lane_phase_target[0] = p0;
+      lane_phase_target[1] = p1;
+      lane_phase_target[2] = p2;
+      lane_phase_target[3] = p3;
+    endtask
+
+    // The lanes start with the first stream, at the phases set before it
+    function void use_stream(int words);
+      stream = channel.build(words, longint'(bench_seed) * 7919 + 13);
+      if (stream_ready)
+        return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_phase[lane] = lane_phase_target[lane];
+        drive_word(lane);
+      end
+      stream_ready = 1'b1;
+    endfunction
+
+    // All resets start together from power-up and end in random order
+    task power_up();
+      vif.core_rst_n = 1'b0;
+      vif.ring_rst_n = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        set_rx_rst_n(lane, 1'b0);
+      fork
+        begin
+          #(60.0 + bench_random.below(300) / 10.0);
+          vif.core_rst_n = 1'b1;
+        end
+        begin
+          #(60.0 + bench_random.below(300) / 10.0);
+          vif.ring_rst_n = 1'b1;
+        end
+        begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            #(bench_random.below(80) / 10.0);
+            set_rx_rst_n(lane, 1'b1);
+          end
+        end
+      join
+      repeat (4)
+        @(posedge vif.core_clk);
+      seed_checks_on = 1'b1;
+      ring_checks_on = 1'b1;
+      ring_wait_ready();
+    endtask
+
+    task check_ring_defaults(string label);
+      reg_expect(REG_CTRL,      RESET_CTRL,     label);
+      reg_expect(REG_RUN,       RESET_RUN,      label);
+      reg_expect(REG_AGGR_SEL,  RESET_AGGR_SEL, label);
+      reg_expect(REG_DECONV,    RESET_DECONV,   label);
+      reg_expect(REG_MAIN_AMP,  RESET_MAIN_AMP, label);
+    endtask
+
+    // Register map, unknown addresses, read-only registers and forwarding
+    task check_ring_access();
+      ring_request_t requests [$];
+      logic [31:0]   values   [$];
+      logic [7:0]    statuses [$];
+      logic [31:0]   value;
+      ring_request_t forwarded;
+
+      reg_expect(REG_ID, {24'h544452, 8'(LAGS_PER_CYCLE)}, "ID");
+      check_ring_defaults("reset values");
+      reg_expect(REG_PROF_STAT, 32'h0, "PROF_STAT after reset");
+      reg_expect(REG_STATUS_CLR, 32'h0, "STATUS_CLR");
+
+      reg_write(REG_ID, 32'h1234_5678, RING_BAD);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF, RING_BAD);
+      reg_write(REG_PROF_DATA, 32'h0, RING_BAD);
+      reg_write(8'h07, 32'h0, RING_BAD);
+      reg_read(8'h3F, value, RING_BAD);
+      reg_read(8'h06, value, RING_BAD);
+
+      // Named fields only
+      reg_write(REG_RUN, 32'hFFF4_F811);
+      reg_expect(REG_RUN, 32'h0004_0011, "RUN fields");
+      reg_write(REG_DECONV, 32'h0123_FFF5);
+      reg_expect(REG_DECONV, 32'h0123_0005, "DECONV fields");
+      reg_write(REG_MAIN_AMP, 32'hABCD_1234);
+      reg_expect(REG_MAIN_AMP, 32'h0000_1234, "MAIN_AMP fields");
+      reg_write(REG_AGGR_SEL, 32'hFFFF_FF1B);
+      reg_expect(REG_AGGR_SEL, 32'h0000_001B, "AGGR_SEL fields");
+      reg_write(REG_CTRL, 32'hFFFF_FFFE);
+      reg_expect(REG_CTRL, 32'h0000_0002, "CTRL fields");
+      reg_write(REG_CTRL, 32'h0);
+
+      // Frames for blocks further along pass unchanged, back to back
+      forwarded.read    = 1'b1;
+      forwarded.hop     = 6'd5;
+      forwarded.address = REG_ID;
+      forwarded.data    = 32'hCAFE_F00D;
+      requests.push_back(forwarded);
+      forwarded.read    = 1'b0;
+      forwarded.hop     = 6'd63;
+      forwarded.address = REG_CTRL;
+      forwarded.data    = 32'h0000_0001;
+      requests.push_back(forwarded);
+      requests.push_back(request(1'b1, REG_ID));
+      ring_batch(requests, values, statuses);
+      if (statuses[2] !== RING_DONE || values[2] !== {24'h544452, 8'(LAGS_PER_CYCLE)})
+        fail("ID read right behind forwarded frames is wrong");
+      reg_expect(REG_CTRL, 32'h0, "CTRL after a forwarded write");
+    endtask
+
+    task wait_aligned(string label, real timeout_ns = 3000.0);
+      status_t status;
+      real     limit = $realtime + timeout_ns;
+      do
+        read_status(status);
+      while (!status.aligned && $realtime < limit);
+      if (!status.aligned)
+        fail($sformatf("%s: ALIGNED not set within %0.0f ns", label, timeout_ns));
+    endtask
+
+    task bring_up();
+      power_up();
+      check_ring_access();
+      wait_aligned("bring-up");
+    endtask
+
+    task wait_ns(real delay);
+      #(delay);
+    endtask
+
+    // Returns within 50 ps after the lane's next rising clock edge
+    task wait_lane_edge(int lane);
+      longint word = lane_word[lane];
+      while (lane_word[lane] == word)
+        #(0.05);
+    endtask
+
+    task wait_lane_words(int words);
+      longint target = lane_word[0] + words;
+      while (lane_word[0] < target)
+        wait_lane_edge(0);
+    endtask
+
+    // ========================================================================
+    // Test: workload
+    // ========================================================================
+
+    // The stream does not repeat within the sweep, so the sums read back tell
+    // which lane words each window counted. Window 0 and the last window are
+    // each located by searching the model over a range of first words, where
+    // word n is the n-th word written to lane 0 since power-up (lane 0 has no
+    // reset or gap here, and aligned words carry equal numbers on all lanes).
+    // sweep_words is the span from the first word of window 0 to the last
+    // word of the last window, so pipeline and deconvolution cycles do not
+    // enter it. Reading all 4 x 512 entries over the ring would take longer
+    // than the sweep, so a sample is compared against the model with every
+    // window back to back: the first two windows, the last window, every 16th
+    // entry of lane 0 and every 128th of the others. The seeds, which depend on
+    // every self entry, are compared in full.
+    task test_workload();
+      tdr_run_t  run;
+      longint    start_word;
+      longint    first_word;
+      longint    last_first;
+      longint    sweep_words;
+      int        window_values [LAGS_PER_CYCLE];
+      int        hits;
+      int        entries   [$];
+      int        read_back [$];
+      tdr_seed_t seeds     [$];
+      real       start_ns;
+      real       end_ns;
+
+      channel          = new();
+      channel.residual = 0.02;
+      channel.reflect(-1, 5, 0.03);
+      channel.reflect(-1, 37, -0.015);
+      channel.reflect(-1, 150, 0.01);
+      channel.reflect(-1, 300, 0.008);
+      channel.reflect(-1, 509, -0.006);
+      channel.reflect(1, 77, 0.012);
+      channel.reflect(2, 260, -0.011);
+      channel.reflect(3, 411, 0.01);
+      channel.couple(0, 1, -11, 0.01);
+      channel.couple(1, 2, 17, 0.01);
+      channel.couple(2, 3, -25, 0.01);
+      channel.couple(3, 0, 40, 0.01);
+      lane0_edge_ns = new[WORKLOAD_WORDS];
+      set_phases(0.0, 0.35, 0.8, 0.15);
+      use_stream(WORKLOAD_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      run          = short_run(1'b0, 1);
+      run.win_log2 = WORKLOAD_LOG2;
+      configure(run);
+      start_word = lane_word[0];
+      reg_write(REG_CTRL, 32'h1);
+      wait_run_done("workload", 120000.0);
+
+      // First window
+      for (int j = 0; j < LAGS_PER_CYCLE; j++)
+        entries.push_back(j);
+      check_entries_raw(0, 1'b0, entries, read_back);
+      foreach (read_back[j])
+        window_values[j] = read_back[j];
+      first_word = stream.find_window(0, 0, 1'b0, WORKLOAD_LOG2, 0, window_values, start_word - 64,
+                                      start_word + 2048, hits);
+      if (first_word < 0 || hits != 1) begin
+        fail($sformatf("workload: window 0 of lane 0 hits %0d starts near word %0d", hits, start_word));
+        finish_bench();
+      end
+      note($sformatf("workload: START at lane 0 word %0d, first counted word %0d", start_word, first_word));
+
+      // Last window
+      entries.delete();
+      for (int j = 0; j < LAGS_PER_CYCLE; j++)
+        entries.push_back((WINDOWS - 1) * LAGS_PER_CYCLE + j);
+      check_entries_raw(0, 1'b0, entries, read_back);
+      foreach (read_back[j])
+        window_values[j] = read_back[j];
+      last_first = stream.find_window(0, 0, 1'b0, WORKLOAD_LOG2, WINDOWS - 1, window_values,
+                                      stream.window_start(first_word, WORKLOAD_LOG2, 0, WINDOWS - 1) - 4096,
+                                      stream.window_start(first_word, WORKLOAD_LOG2, 0, WINDOWS - 1) + 4096, hits);
+      if (last_first < 0 || hits != 1) begin
+        fail($sformatf("workload: window %0d of lane 0 hits %0d starts", WINDOWS - 1, hits));
+      end else begin
+        sweep_words = last_first + (1 << WORKLOAD_LOG2) - first_word;
+        start_ns    = lane0_edge_ns[first_word];
+        end_ns      = lane0_edge_ns[last_first + (1 << WORKLOAD_LOG2) - 1];
+        $display("FIGURE sweep_words %0d", sweep_words);
+        $display("FIGURE sweep_start_ns %0.0f", start_ns);
+        $display("FIGURE sweep_end_ns %0.0f", end_ns);
+      end
+
+      // Sample of every lane against back-to-back windows
+      for (int lane = 0; lane < LANES; lane++) begin
+        entries.delete();
+        for (int entry = 0; entry < LAGS; entry++)
+          if (entry < 2 * LAGS_PER_CYCLE || entry >= (WINDOWS - 1) * LAGS_PER_CYCLE ||
+              entry % (lane == 0 ? 16 : 128) == 0)
+            add_entry(entries, entry);
+        foreach (channel.reflections[r])
+          if (channel.reflections[r].lane == lane)
+            add_entry(entries, channel.reflections[r].lag);
+        check_entries("workload", run, first_word, lane, entries, read_back);
+      end
+
+      // Seeds, which depend on every entry
+      for (int lane = 0; lane < LANES; lane++) begin
+        stream.run_seeds(lane, run, first_word, seeds);
+        foreach (seeds[i])
+          expected_seeds[lane].push_back(seeds[i]);
+      end
+      check_seeds("workload");
+    endtask
+
+    task check_entries_raw(input int lane, input bit aggr, input int entries [$], output int read_back [$]);
+      int value;
+      bit error;
+      read_back.delete();
+      foreach (entries[i]) begin
+        prof_read(lane, aggr, entries[i], value, error);
+        if (error)
+          fail($sformatf("lane %0d entry %0d read ended with ERROR", lane, entries[i]));
+        read_back.push_back(value);
+      end
+    endtask
+
+    // ========================================================================
+    // Test: skew
+    // ========================================================================
+
+    // Lanes wander between arrangements of up to exactly three words of skew
+    // while the spread-spectrum ramp takes rx from +300 to -5,300 ppm and back
+    task skew_schedule(real hold_ns, int arrangements, real low, real high);
+      int  early;
+      int  late;
+      for (int a = 0; a < arrangements; a++) begin
+        early = bench_random.below(LANES);
+        late  = (early + 1 + bench_random.below(LANES - 1)) % LANES;
+        for (int lane = 0; lane < LANES; lane++)
+          lane_phase_target[lane] = low + (high - low) * bench_random.uniform();
+        lane_phase_target[early] = low;
+        lane_phase_target[late]  = high;
+        wait_ns(hold_ns);
+      end
+    endtask
+
+    task ppm_schedule(real fast_ns, real slow_ns);
+      ppm_target = PPM_FAST;
+      wait_ns(fast_ns);
+      ppm_target = PPM_SLOW;
+      wait_ns(slow_ns);
+      ppm_target = PPM_FAST;
+    endtask
+
+    bit watch_stop;
+
+    task watch_overflow(string label);
+      status_t status;
+      while (!watch_stop) begin
+        read_status(status);
+        if (status.overflow != 0)
+          fail($sformatf("%s: OVERFLOW is %04b", label, 4'(status.overflow)));
+        if (!status.aligned)
+          fail($sformatf("%s: ALIGNED fell", label));
+        wait_ns(500.0);
+      end
+    endtask
+
+    // Each run sees both ends of the ppm range while its lanes wander
+    task run_watched(string label, tdr_run_t run, int arrangements, real hold_ns, real low, real high);
+      watch_stop = 1'b0;
+      start_run(run);
+      fork
+        watch_overflow(label);
+        ppm_schedule(hold_ns * arrangements / 3.0, hold_ns * arrangements / 2.0);
+        skew_schedule(hold_ns, arrangements, low, high);
+      join_none
+      wait_run_done(label, 40000.0);
+      watch_stop = 1'b1;
+      if (!run.aggr)
+        check_seeds(label);
+      check_profiles(label, run, 2);
+    endtask
+
+    task test_skew();
+      channel = new();
+      channel.reflect(-1, 9, 0.03);
+      channel.reflect(-1, 130, -0.015);
+      channel.reflect(-1, 400, 0.01);
+      channel.couple(0, 1, 7, 0.02);
+      channel.couple(1, 2, -20, 0.02);
+      channel.couple(2, 3, 50, 0.02);
+      channel.couple(3, 0, -90, 0.02);
+      set_phases(0.0, 3.0, 1.3, 2.2);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      lane_slew = 0.003;
+      ppm_slope = 3.0;
+      bring_up();
+
+      run_watched("skew self", short_run(1'b0, 9), 6, 1000.0, 0.0, 3.0);
+      run_watched("skew aggressor", short_run(1'b1, 9), 6, 1000.0, 0.0, 3.0);
+    endtask
+
+    // ========================================================================
+    // Test: one_word
+    // ========================================================================
+
+    // The lanes stay within a quarter word of each other, so that the latest
+    // lane holds at most one visible word when the faster core pops it.
+    task test_one_word();
+      channel = new();
+      channel.residual = 0.01;
+      channel.reflect(-1, 2, 0.03);
+      channel.reflect(-1, 33, -0.015);
+      channel.reflect(-1, 257, 0.01);
+      channel.couple(0, 1, 0, 0.02);
+      channel.couple(1, 2, 3, 0.02);
+      channel.couple(2, 3, -3, 0.02);
+      channel.couple(3, 0, 31, 0.02);
+      set_phases(0.0, 0.1, 0.05, 0.2);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      lane_slew = 0.001;
+      ppm_slope = 3.0;
+      bring_up();
+
+      run_watched("one_word self", short_run(1'b0, 8), 10, 550.0, 0.0, 0.25);
+      run_watched("one_word aggressor", short_run(1'b1, 8), 10, 550.0, 0.0, 0.25);
+    endtask
+
+    // ========================================================================
+    // Test: lags
+    // ========================================================================
+
+    // Lane 1 is two words later than lane 0, lane 3 three words later than
+    // lane 2. Crosstalk couples at one physical instant, so the victim's error
+    // at symbol s carries the aggressor's symbol s + 32 x (victim's delay -
+    // aggressor's delay in words).
+    task test_lags();
+      tdr_run_t run;
+      int       entries   [$];
+      int       read_back [$];
+      int       peak_entry [LANES];
+      real      peak_gain  [LANES];
+      real      expected;
+      real      words;
+
+      channel          = new();
+      channel.residual = 0.02;
+      channel.reflect(-1, 21, 0.025);
+      channel.reflect(-1, 333, -0.012);
+      channel.couple(1, 0, 64, 0.025);
+      channel.couple(0, 1, -64, 0.02);
+      channel.couple(3, 2, 96, 0.02);
+      channel.couple(2, 3, -96, 0.02);
+      peak_entry = '{AGGR_OFFSET + 64, AGGR_OFFSET - 64, AGGR_OFFSET + 96, AGGR_OFFSET - 96};
+      peak_gain  = '{0.02, 0.025, 0.02, 0.02};
+      set_phases(0.0, 2.0, 0.0, 3.0);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      // Self: main cursor at lag 0, reflections at their lags
+      run = short_run(1'b0, 2);
+      start_run(run);
+      wait_run_done("lags self", 20000.0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expected_seeds[lane].size() < 2 || expected_seeds[lane][0].lag != 21 || expected_seeds[lane][1].lag != 333)
+          fail($sformatf("lags: model seeds of lane %0d do not show lags 21 and 333", lane));
+      end
+      check_seeds("lags self");
+      words = real'(run.sweeps) * (1 << run.win_log2) * SYMBOLS;
+      for (int lane = 0; lane < LANES; lane++) begin
+        entries = '{0, 1, 21, 32, 333};
+        check_entries("lags self", run, 0, lane, entries, read_back);
+        expected = 0.02 * 320.0 * words;
+        if (read_back[0] < 0.7 * expected || read_back[0] > 1.3 * expected)
+          fail($sformatf("lags: lane %0d main cursor at lag 0 is %0d, channel %0.0f", lane, read_back[0], expected));
+        if (read_back[3] > 0.3 * expected || read_back[3] < -0.3 * expected)
+          fail($sformatf("lags: lane %0d lag 32 holds %0d, the main cursor moved", lane, read_back[3]));
+        expected = 0.025 * 320.0 * words;
+        if (read_back[2] < 0.7 * expected || read_back[2] > 1.3 * expected)
+          fail($sformatf("lags: lane %0d reflection at lag 21 is %0d, channel %0.0f", lane, read_back[2], expected));
+      end
+
+      // Aggressor: lane 0 with lane 1, lane 2 with lane 3, both ways
+      run = short_run(1'b1, 2);
+      run.aggr_sel = '{1, 0, 3, 2};
+      start_run(run);
+      wait_run_done("lags aggressor", 20000.0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        entries.delete();
+        add_entry(entries, peak_entry[lane]);
+        for (int d = -1; d <= 1; d += 2)
+          add_entry(entries, peak_entry[lane] + d);
+        add_entry(entries, AGGR_OFFSET);
+        add_entry(entries, 2 * AGGR_OFFSET - peak_entry[lane]);
+        check_entries("lags aggressor", run, 0, lane, entries, read_back);
+        expected = peak_gain[lane] * 320.0 * words;
+        if (read_back[0] < 0.7 * expected || read_back[0] > 1.3 * expected)
+          fail($sformatf("lags: lane %0d coupling at entry %0d (lag %0d) is %0d, channel %0.0f", lane,
+                         peak_entry[lane], peak_entry[lane] - AGGR_OFFSET, read_back[0], expected));
+      end
+    endtask
+
+    // ========================================================================
+    // Test: repeat
+    // ========================================================================
+
+    // A run of more sweeps leaves larger sums in every entry, and two
+    // identical one-sweep runs after it must read back the same entries.
+    task test_repeat();
+      tdr_run_t run;
+      int       entries [LANES][$];
+      int       first   [LANES][$];
+      int       second  [$];
+
+      channel = new();
+      channel.residual = 0.01;
+      channel.reflect(-1, 12, 0.03);
+      channel.reflect(-1, 99, -0.015);
+      channel.reflect(2, 480, 0.01);
+      channel.couple(0, 1, 5, 0.02);
+      channel.couple(1, 2, -40, 0.02);
+      channel.couple(2, 3, 70, 0.02);
+      channel.couple(3, 0, -5, 0.02);
+      set_phases(0.3, 1.1, 0.0, 2.4);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      // Larger sums are left in every entry, then two identical short runs
+      for (int aggr = 0; aggr < 2; aggr++) begin
+        run = short_run(aggr[0], 2);
+        start_run(run);
+        wait_run_done("repeat fill", 20000.0);
+        if (aggr == 0)
+          check_seeds("repeat fill");
+
+        run = short_run(aggr[0], 1);
+        for (int pass = 0; pass < 2; pass++) begin
+          start_run(run);
+          wait_run_done("repeat", 20000.0);
+          if (aggr == 0)
+            check_seeds($sformatf("repeat pass %0d", pass));
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (pass == 0) begin
+              sample_entries(aggr[0], lane, 1, entries[lane]);
+              check_entries("repeat pass 0", run, 0, lane, entries[lane], first[lane]);
+            end else begin
+              check_entries("repeat pass 1", run, 0, lane, entries[lane], second);
+              foreach (second[i])
+                if (second[i] != first[lane][i])
+                  fail($sformatf("repeat: lane %0d entry %0d differs between identical runs: %0d then %0d", lane,
+                                 entries[lane][i], first[lane][i], second[i]));
+            end
+          end
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Test: lane_reset
+    // ========================================================================
+
+    // Each lane reset starts at a set offset from a word write of that lane,
+    // stepping through the rx cycle and the two core cycles of the write
+    // pointer's synchronizer, lasts exactly the minimum length, and ends just
+    // before an rx edge that writes a valid word.
+    task lane_reset_pulse(int lane, real offset_ns);
+      real period;
+      wait_lane_edge(lane);
+      wait_ns(offset_ns);
+      set_rx_rst_n(lane, 1'b0);
+      wait_ns(LANE_RESET_NS);
+      set_rx_rst_n(lane, 1'b1);
+    endtask
+
+    task lane_reset_schedule(int rounds);
+      int order [LANES];
+      int pick;
+      int swap;
+      for (int round = 0; round < rounds; round++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          order[lane] = lane;
+        for (int lane = LANES - 1; lane > 0; lane--) begin
+          pick        = bench_random.below(lane + 1);
+          swap        = order[lane];
+          order[lane] = order[pick];
+          order[pick] = swap;
+        end
+        for (int i = 0; i < LANES; i++) begin
+          wait_ns(40.0 + bench_random.below(800) / 10.0);
+          lane_reset_pulse(order[i], 0.05 + 0.33 * round + bench_random.below(20) / 100.0);
+          wait_ns(120.0);
+        end
+      end
+    endtask
+
+    task test_lane_reset();
+      tdr_run_t run;
+
+      channel = new();
+      channel.residual = 0.01;
+      channel.reflect(-1, 6, 0.03);
+      channel.reflect(-1, 71, -0.015);
+      channel.reflect(-1, 305, 0.01);
+      channel.couple(0, 1, 32, 0.015);
+      channel.couple(1, 2, -32, 0.015);
+      channel.couple(2, 3, 10, 0.015);
+      channel.couple(3, 0, -64, 0.015);
+      set_phases(0.0, 1.4, 2.1, 0.6);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      // Resets inside a run, then the same in aggressor mode
+      run = short_run(1'b0, 10);
+      start_run(run);
+      lane_reset_schedule(9);
+      wait_run_done("lane_reset self", 30000.0);
+      check_seeds("lane_reset self");
+      check_profiles("lane_reset self", run, 2);
+
+      run = short_run(1'b1, 6);
+      start_run(run);
+      lane_reset_schedule(3);
+      wait_run_done("lane_reset aggressor", 30000.0);
+      check_profiles("lane_reset aggressor", run, 2);
+    endtask
+
+    // ========================================================================
+    // Test: core_reset
+    // ========================================================================
+
+    // Resets 0 to 3 are the lanes', 4 the core's and 5 the ring's. Each starts
+    // within 10 ns and lasts its minimum length plus up to 20 ns.
+    task random_reset(int which);
+      real start_ns  = bench_random.below(100) / 10.0 + RESET_SKEW_NS;
+      real extra_ns  = bench_random.below(200) / 10.0;
+      wait_ns(start_ns);
+      case (which)
+        4: begin
+          vif.core_rst_n = 1'b0;
+          wait_ns(CORE_RESET_NS + extra_ns);
+          vif.core_rst_n = 1'b1;
+        end
+        5: begin
+          vif.ring_rst_n = 1'b0;
+          wait_ns(RING_RESET_NS + extra_ns);
+          vif.ring_rst_n = 1'b1;
+        end
+        default: begin
+          set_rx_rst_n(which, 1'b0);
+          wait_ns(LANE_RESET_NS + extra_ns);
+          set_rx_rst_n(which, 1'b1);
+        end
+      endcase
+    endtask
+
+    task core_reset_pulse(real length_ns);
+      wait_ns(RESET_SKEW_NS);
+      vif.core_rst_n = 1'b0;
+      wait_ns(length_ns);
+      vif.core_rst_n = 1'b1;
+    endtask
+
+    // Seeds still queued when the core reset reaches the FIFOs are lost
+    task forget_seeds();
+      repeat (SEED_RESET_CYCLES + 2)
+        @(posedge vif.core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected_seeds[lane].delete();
+        received_seeds[lane].delete();
+      end
+    endtask
+
+    // No run may start without a START, and profiles stay as they were
+    task check_idle_after_reset(string label, int lane, int entries [$], int earlier [$]);
+      status_t status;
+      int      runs_after;
+      int      after [$];
+
+      wait_ns(300.0);
+      read_status(status);
+      runs_after = status.runs;
+      if (status.busy)
+        fail($sformatf("%s: BUSY after a core reset with no START", label));
+      for (int i = 0; i < 4; i++) begin
+        wait_ns(400.0);
+        read_status(status);
+        if (status.busy || status.runs != runs_after)
+          fail($sformatf("%s: a run started after the core reset (BUSY %0d, RUNS %0d then %0d)", label,
+                         status.busy, runs_after, status.runs));
+      end
+      runs_done = runs_after;
+      for (int k = 0; k < LANES; k++)
+        if (received_seeds[k].size() != 0)
+          fail($sformatf("%s: lane %0d sent seeds after the core reset", label, k));
+      if (entries.size() == 0)
+        return;
+      check_entries_raw(lane, 1'b0, entries, after);
+      foreach (after[i])
+        if (after[i] != earlier[i])
+          fail($sformatf("%s: lane %0d entry %0d changed across the core reset: %0d to %0d", label, lane,
+                         entries[i], earlier[i], after[i]));
+    endtask
+
+    task test_core_reset();
+      tdr_run_t run;
+      int       entries   [$];
+      int       earlier    [$];
+      int       value;
+      bit       error;
+      logic [31:0] stat;
+      ring_request_t requests [$];
+      logic [31:0]   values   [$];
+      logic [7:0]    statuses [$];
+
+      channel = new();
+      channel.residual = 0.01;
+      channel.reflect(-1, 17, 0.03);
+      channel.reflect(-1, 140, -0.015);
+      channel.reflect(-1, 444, 0.01);
+      channel.couple(0, 1, 3, 0.02);
+      channel.couple(1, 2, -3, 0.02);
+      channel.couple(2, 3, 60, 0.02);
+      channel.couple(3, 0, -60, 0.02);
+      set_phases(0.7, 0.0, 2.5, 1.2);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      // A complete run with settings that differ from the reset values
+      run           = short_run(1'b0, 2);
+      run.strip     = 5;
+      run.threshold = 16'h00C0;
+      run.main_amp  = 300;
+      run_and_check("core_reset first run", run, 1);
+      entries = '{0, 17, 140, 222, 444};
+      check_entries_raw(1, 1'b0, entries, earlier);
+
+      // Idle core resets with the configuration toggle at both values
+      for (int parity = 0; parity < 2; parity++) begin
+        if ((config_writes & 1) != parity)
+          reg_write(REG_MAIN_AMP, 32'(run.main_amp));
+        note($sformatf("core reset with %0d configuration writes", config_writes));
+        core_reset_pulse(CORE_RESET_NS);
+        forget_seeds();
+        check_idle_after_reset($sformatf("core reset, toggle %0d", parity), 1, entries, earlier);
+        wait_aligned("core reset");
+      end
+
+      // A profile read in flight when the core reset hits ends with ERROR
+      ring_wait_ready();
+      requests.push_back(request(1'b0, REG_PROF_REQ, prof_request(1, 1'b0, 17)));
+      fork
+        begin
+          while (ring_tx.size() > 0)
+            @(posedge vif.ring_clk);
+          @(posedge vif.ring_clk);
+          wait_ns(1.0);
+          core_reset_pulse(CORE_RESET_NS);
+        end
+      join_none
+      ring_batch(requests, values, statuses);
+      if (statuses[0] !== RING_DONE)
+        fail("core_reset: profile request was not taken");
+      stat = 32'h1;
+      for (int poll = 0; poll < 40 && stat[0] === 1'b1; poll++)
+        reg_read(REG_PROF_STAT, stat);
+      if (stat[0] !== 1'b0 || stat[2] !== 1'b1)
+        fail($sformatf("core_reset: read interrupted by a core reset ends with PROF_STAT %03b, expected ERROR", stat[2:0]));
+      forget_seeds();
+      wait_aligned("core reset during a read");
+      prof_read(1, 1'b0, 140, value, error);
+      if (error || value != earlier[2])
+        fail($sformatf("core_reset: read after the reset gives %0d (error %0d), expected %0d", value, error, earlier[2]));
+
+      // A request written in the last ring cycle of a core reset also ends
+      // with ERROR, and the next request, sent at once, is served
+      requests.delete();
+      requests.push_back(request(1'b0, REG_PROF_REQ, prof_request(1, 1'b0, 444)));
+      fork
+        begin
+          while (ring_tx.size() == 0 || ring_tx.size() > 4) begin
+            @(posedge vif.ring_clk);
+            wait_ns(2.0);
+          end
+          wait_ns(RING_PERIOD_NS);
+          core_reset_pulse(CORE_RESET_NS);
+        end
+      join_none
+      ring_batch(requests, values, statuses);
+      stat = 32'h1;
+      for (int poll = 0; poll < 40 && stat[0] === 1'b1; poll++)
+        reg_read(REG_PROF_STAT, stat);
+      if (stat[0] !== 1'b0 || stat[2] !== 1'b1)
+        fail($sformatf("core_reset: read written during a core reset ends with PROF_STAT %03b, expected ERROR", stat[2:0]));
+      prof_read(1, 1'b0, 222, value, error);
+      if (error || value != earlier[3])
+        fail($sformatf("core_reset: first read after the reset gives %0d (error %0d), expected %0d", value, error, earlier[3]));
+      forget_seeds();
+      wait_aligned("core reset at a request");
+
+      // START alone runs with the configuration the ring kept
+      queue_seeds(run, 0);
+      reg_write(REG_CTRL, 32'h1);
+      wait_run_done("core_reset START only", 20000.0);
+      check_seeds("core_reset START only");
+      check_profiles("core_reset START only", run, 1);
+
+      // A core reset in the middle of a run ends it with no seeds
+      run.sweeps = 4;
+      start_run(run);
+      wait_ns(1500.0);
+      core_reset_pulse(CORE_RESET_NS);
+      forget_seeds();
+      wait_ns(3000.0);
+      for (int k = 0; k < LANES; k++)
+        if (received_seeds[k].size() != 0)
+          fail($sformatf("core_reset: lane %0d sent seeds from a run that a core reset ended", k));
+      entries.delete();
+      earlier.delete();
+      check_idle_after_reset("core reset mid-run", 1, entries, earlier);
+
+      // Seeds waiting on a held receiver are cleared, by a reset that starts
+      // just after a core edge and by one that starts just before
+      run.sweeps = 1;
+      for (int phase = 0; phase < 2; phase++) begin
+        ready_mode[2] = 2;
+        start_run(run);
+        wait_run_done("core_reset held seeds", 20000.0);
+        check_seeds("core_reset held seeds");
+        @(posedge vif.core_clk);
+        wait_ns(phase == 0 ? 0.05 : CORE_PERIOD_NS - 0.1);
+        core_reset_pulse(CORE_RESET_NS);
+        forget_seeds();
+        ready_mode[2] = 1;
+        wait_ns(500.0);
+        if (received_seeds[2].size() != 0)
+          fail("core_reset: held seeds of lane 2 came out after the core reset");
+        wait_aligned("core reset with held seeds");
+        begin
+          status_t status;
+          read_status(status);
+          runs_done = status.runs;
+        end
+      end
+
+      // All resets together from a random state, then a full run
+      ready_mode[1] = 2;
+      start_run(run);
+      wait_ns(400.0 + bench_random.below(4000) / 10.0);
+      fork
+        random_reset(0);
+        random_reset(1);
+        random_reset(2);
+        random_reset(3);
+        random_reset(4);
+        random_reset(5);
+      join
+      ready_mode[1] = 1;
+      forget_seeds();
+      config_writes = 0;
+      ring_wait_ready();
+      check_ring_defaults("after all resets");
+      wait_aligned("after all resets");
+      begin
+        status_t status;
+        read_status(status);
+        runs_done = status.runs;
+      end
+      run = short_run(1'b0, 2);
+      run_and_check("core_reset after all resets", run, 1);
+    endtask
+
+    // ========================================================================
+    // Test: ring_reset
+    // ========================================================================
+
+    // The reset starts between ring edges, so that no edge sees it late, and a
+    // START sent during it must be ignored
+    task ring_reset_pulse(real length_ns);
+      ring_request_t start;
+      @(posedge vif.ring_clk);
+      wait_ns(RING_PERIOD_NS / 4.0);
+      vif.ring_rst_n = 1'b0;
+      wait_ns(2.0 * RING_PERIOD_NS);
+      start = request(1'b0, REG_CTRL, 32'h1);
+      ring_push_frame(start);
+      wait_ns(length_ns - 2.0 * RING_PERIOD_NS);
+      ring_tx.delete();
+      vif.ring_rst_n = 1'b1;
+      config_writes = 0;
+      ring_wait_ready();
+    endtask
+
+    task wait_seed_valid(int lane, real timeout_ns);
+      real limit = $realtime + timeout_ns;
+      while (seed_valid_of(lane) !== 1'b1 && $realtime < limit)
+        @(posedge vif.core_clk);
+      if (seed_valid_of(lane) !== 1'b1)
+        fail($sformatf("seed%0d_valid did not rise within %0.0f ns", lane, timeout_ns));
+    endtask
+
+    task test_ring_reset();
+      tdr_run_t run;
+      status_t  status;
+      int       value;
+      bit       error;
+      int       entry_old;
+      int       entry_new;
+      int       lane_read;
+      int       expected;
+      ring_request_t requests [$];
+      logic [31:0]   values   [$];
+      logic [7:0]    statuses [$];
+      logic [31:0]   stat;
+
+      channel = new();
+      channel.residual = 0.01;
+      channel.reflect(-1, 11, 0.03);
+      channel.reflect(-1, 201, -0.015);
+      channel.reflect(-1, 350, 0.012);
+      channel.couple(0, 1, 9, 0.02);
+      channel.couple(1, 2, -9, 0.02);
+      channel.couple(2, 3, 45, 0.02);
+      channel.couple(3, 0, -45, 0.02);
+      set_phases(0.0, 0.5, 1.5, 2.5);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      // A START sent during an idle ring reset starts nothing
+      ring_reset_pulse(RING_RESET_NS);
+      wait_ns(500.0);
+      read_status(status);
+      if (status.busy || status.runs != runs_done)
+        fail($sformatf("ring_reset: a START sent during the reset was taken (BUSY %0d, RUNS %0d)", status.busy, status.runs));
+
+      // Ring resets inside a run: the run ends with its own settings
+      run           = short_run(1'b0, 3);
+      run.strip     = 6;
+      run.threshold = 16'h0090;
+      run.main_amp  = 280;
+      for (int parity = 0; parity < 2; parity++) begin
+        configure(run);
+        if (((config_writes + 1) & 1) != parity)
+          reg_write(REG_MAIN_AMP, 32'(run.main_amp));
+        queue_seeds(run, 0);
+        reg_write(REG_CTRL, 32'h1);
+        note($sformatf("ring reset in a run with %0d configuration writes", config_writes));
+        wait_ns(1500.0);
+        ring_reset_pulse(RING_RESET_NS);
+        check_ring_defaults("after a ring reset");
+        reg_expect(REG_PROF_STAT, 32'h0, "PROF_STAT after a ring reset");
+        read_status(status);
+        if (!status.busy)
+          fail("ring_reset: the run stopped at a ring reset");
+        wait_run_done("ring_reset in a run", 20000.0);
+        check_seeds("ring_reset in a run");
+        check_profiles("ring_reset in a run", run, 0);
+      end
+
+      // Ring resets while a profile read waits behind the deconvolution scan
+      run = short_run(1'b0, 1);
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        configure(run);
+        if ((config_writes & 1) != (attempt & 1))
+          reg_write(REG_MAIN_AMP, 32'(run.main_amp));
+        queue_seeds(run, 0);
+        reg_write(REG_CTRL, 32'h1);
+        lane_read = (attempt % 3) + 1;
+        wait_seed_valid(lane_read - 1, 20000.0);
+        @(posedge vif.ring_clk);
+        entry_old = 11;
+        entry_new = 201 + attempt;
+        note($sformatf("profile read of lane %0d during deconvolution, %0d configuration writes",
+                       lane_read, config_writes + 1));
+        requests.delete();
+        requests.push_back(request(1'b0, REG_PROF_REQ, prof_request(lane_read, 1'b0, entry_old)));
+        requests.push_back(request(1'b0, REG_PROF_REQ, prof_request(lane_read, 1'b0, entry_new)));
+        ring_batch(requests, values, statuses);
+        if (statuses[0] !== RING_DONE)
+          fail("ring_reset: profile request not taken");
+        if (statuses[1] !== RING_DONE && statuses[1] !== RING_REFUSED)
+          fail($sformatf("ring_reset: second profile request got status %02h", statuses[1]));
+        ring_reset_pulse(RING_RESET_NS);
+        reg_expect(REG_PROF_STAT, 32'h0, "PROF_STAT after a ring reset cancels a read");
+        wait_run_done("ring_reset deconvolution", 20000.0);
+        check_seeds("ring_reset deconvolution");
+
+        // A new read of another entry answers with that entry
+        entry_new = 350 - attempt;
+        prof_read(lane_read, 1'b0, entry_new, value, error);
+        expected = stream.profile_entry(lane_read, lane_read, 1'b0, 0, run.sweeps, run.win_log2, entry_new);
+        if (error || value != expected)
+          fail($sformatf("ring_reset: read of lane %0d entry %0d after the reset gives %0d, expected %0d (entry %0d holds %0d)",
+                         lane_read, entry_new, value, expected, entry_old,
+                         stream.profile_entry(lane_read, lane_read, 1'b0, 0, run.sweeps, run.win_log2, entry_old)));
+      end
+
+      // A request while one is pending is refused, and the pending one goes on
+      run = short_run(1'b0, 1);
+      start_run(run);
+      wait_seed_valid(0, 20000.0);
+      requests.delete();
+      requests.push_back(request(1'b0, REG_PROF_REQ, prof_request(1, 1'b0, 11)));
+      requests.push_back(request(1'b0, REG_PROF_REQ, prof_request(1, 1'b0, 350)));
+      ring_batch(requests, values, statuses);
+      stat = 32'h1;
+      for (int poll = 0; poll < 100 && stat[0] === 1'b1; poll++)
+        reg_read(REG_PROF_STAT, stat);
+      reg_read(REG_PROF_DATA, values[0]);
+      expected = stream.profile_entry(1, 1, 1'b0, 0, 1, 4, statuses[1] === RING_REFUSED ? 11 : 350);
+      if (stat[1] !== 1'b1 || int'(values[0]) != expected)
+        fail($sformatf("ring_reset: second request status %02h, read ends with %03b and %0d, expected %0d",
+                       statuses[1], stat[2:0], int'(values[0]), expected));
+      wait_run_done("ring_reset refused request", 20000.0);
+      check_seeds("ring_reset refused request");
+    endtask
+
+    // ========================================================================
+    // Test: stall
+    // ========================================================================
+
+    // seed0_ready stays low across two self runs: lane 0 keeps the first
+    // run's seeds and drops the second run, lanes 1 to 3 are served by both.
+    task test_stall();
+      tdr_run_t  run;
+      tdr_run_t  second;
+      status_t   status;
+
+      channel = new();
+      channel.reflect(-1, 14, 0.03);
+      channel.reflect(-1, 88, -0.015);
+      channel.reflect(-1, 260, 0.01);
+      channel.reflect(0, 500, 0.01);
+      channel.couple(0, 1, 0, 0.015);
+      set_phases(0.0, 0.9, 1.6, 0.4);
+      use_stream(SHORT_WORDS);
+      ready_mode = '{2, 1, 1, 1};
+      bring_up();
+
+      run = short_run(1'b0, 1);
+      start_run(run);
+      wait_run_done("stall run 1", 20000.0);
+      check_seeds("stall run 1");
+      if (expected_seeds[0].size() == 0)
+        fail("stall: lane 0 has no seed to hold");
+      repeat (50)
+        @(posedge vif.core_clk);
+      if (seed_valid_of(0) !== 1'b1)
+        fail("stall: seed0_valid is not held while seed0_ready is low");
+
+      // Different coefficients tell the two runs apart
+      second          = run;
+      second.main_amp = 200;
+      start_run(second);
+      if (!expect_dropped[0])
+        fail("stall: bench did not expect lane 0 to drop");
+      wait_run_done("stall run 2", 20000.0);
+      check_seeds("stall run 2");
+      wait_ns(300.0);
+      read_status(status);
+      if (status.dropped != 1)
+        fail($sformatf("stall: DROPPED is %04b, expected 0001", 4'(status.dropped)));
+
+      // Lane 0 then gives exactly the first run's seeds
+      ready_mode[0] = 1;
+      check_seeds("stall lane 0 release", 1'b1);
+      reg_write(REG_STATUS_CLR, 32'h0000_0F00);
+      wait_ns(300.0);
+      read_status(status);
+      if (status.dropped != 0)
+        fail($sformatf("stall: DROPPED is %04b after STATUS_CLR", 4'(status.dropped)));
+      check_profiles("stall", second, 0);
+    endtask
+
+    // ========================================================================
+    // Test: reflect
+    // ========================================================================
+
+    // Slicer errors with no main cursor: the main amplitude is 64 error steps,
+    // so MAIN_AMP is 5 x 64 = 320 and a seed's coefficient is the reflection.
+    task test_reflect();
+      tdr_run_t run;
+      int       entries   [$];
+      int       read_back [$];
+      int       want_lag  [2];
+      int       want_coef [2];
+
+      channel = new();
+      channel.residual = 0.0;
+      channel.reflect(-1, 40, 0.02);
+      channel.reflect(-1, 90, 0.01);
+      set_phases(0.0, 0.0, 0.0, 0.0);
+      use_stream(REFLECT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      run          = short_run(1'b0, 1);
+      run.win_log2 = REFLECT_LOG2;
+      run.main_amp = 320;
+      start_run(run);
+      want_lag  = '{40, 90};
+      want_coef = '{655, 327};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expected_seeds[lane].size() != 2)
+          fail($sformatf("reflect: model gives %0d seeds on lane %0d", expected_seeds[lane].size(), lane));
+        for (int i = 0; i < 2 && i < expected_seeds[lane].size(); i++)
+          if (expected_seeds[lane][i].lag != want_lag[i] ||
+              expected_seeds[lane][i].coef < want_coef[i] * 9 / 10 ||
+              expected_seeds[lane][i].coef > want_coef[i] * 11 / 10)
+            fail($sformatf("reflect: model seed %0d of lane %0d is lag %0d coef %0d", i, lane,
+                           expected_seeds[lane][i].lag, expected_seeds[lane][i].coef));
+      end
+      wait_run_done("reflect", 20000.0);
+      check_seeds("reflect");
+      for (int lane = 0; lane < LANES; lane++) begin
+        entries = '{0, 40, 90};
+        check_entries("reflect", run, 0, lane, entries, read_back);
+      end
+    endtask
+
+    // ========================================================================
+    // Test: markers
+    // ========================================================================
+
+    // Markers 8 words apart with lane 1 two words late. A lane 3 reset drops
+    // alignment, and realignment starts from each of the eight word offsets
+    // after a lane 0 marker.
+    task test_markers();
+      tdr_run_t run;
+      int       entries   [$];
+      int       read_back [$];
+
+      channel = new();
+      channel.reflect(-1, 25, 0.02);
+      channel.couple(1, 0, 64, 0.03);
+      channel.couple(0, 1, -64, 0.025);
+      channel.couple(3, 2, 32, 0.02);
+      channel.couple(2, 3, -32, 0.02);
+      marker_spacing = 8;
+      set_phases(0.0, 2.0, 0.5, 1.5);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+
+      run          = short_run(1'b1, 1);
+      run.aggr_sel = '{1, 0, 3, 2};
+      for (int offset = 0; offset < 8; offset++) begin
+        while (lane_word[0] % 8 != 0)
+          wait_lane_edge(0);
+        wait_lane_words(offset);
+        wait_ns(0.3);
+        set_rx_rst_n(3, 1'b0);
+        wait_ns(LANE_RESET_NS);
+        set_rx_rst_n(3, 1'b1);
+        wait_ns(400.0);
+        start_run(run);
+        wait_run_done("markers", 20000.0);
+        entries = '{AGGR_OFFSET - 64};
+        check_entries($sformatf("markers offset %0d", offset), run, 0, 1, entries, read_back);
+      end
+      check_profiles("markers", run, 1);
+    endtask
+
+    // ========================================================================
+    // Test: pause
+    // ========================================================================
+
+    // Lane 2's valid falls for 20 words, with no reset, while the other lanes
+    // go on writing and overrun their buffers.
+    task test_pause();
+      tdr_run_t run;
+      status_t  status;
+
+      channel = new();
+      channel.residual = 0.01;
+      channel.reflect(-1, 19, 0.03);
+      channel.reflect(-1, 160, -0.015);
+      channel.couple(0, 1, 0, 0.02);
+      channel.couple(1, 2, 0, 0.02);
+      channel.couple(2, 3, 0, 0.02);
+      channel.couple(3, 0, 0, 0.02);
+      set_phases(0.0, 0.1, 0.05, 0.15);
+      use_stream(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
+      bring_up();
+      read_status(status);
+      if (status.overflow != 0)
+        fail($sformatf("pause: OVERFLOW %04b before the pause", 4'(status.overflow)));
+
+      for (int pause = 0; pause < 3; pause++) begin
+        wait_lane_words(5 + bench_random.below(16));
+        lane_pause[2] = 20;
+        wait_ns(400.0);
+        // The first lane found overrun starts a realignment, whose flush can
+        // spare the others, so any of lanes 0, 1 and 3 may show it, never 2
+        read_status(status);
+        if ((status.overflow & 4'b1011) == 0 || (status.overflow & 4'b0100) != 0)
+          fail($sformatf("pause %0d: OVERFLOW is %04b, expected lanes 0, 1 or 3 only", pause, 4'(status.overflow)));
+        wait_aligned("pause");
+        reg_write(REG_STATUS_CLR, 32'h0000_00F0);
+        wait_ns(300.0);
+        read_status(status);
+        if (status.overflow != 0)
+          fail($sformatf("pause %0d: OVERFLOW is %04b after STATUS_CLR", pause, 4'(status.overflow)));
+        if (!status.aligned)
+          fail($sformatf("pause %0d: not aligned after the pause", pause));
+      end
+
+      run_and_check("pause self", short_run(1'b0, 2), 1);
+      run_and_check("pause aggressor", short_run(1'b1, 2), 1);
+      read_status(status);
+      if (status.overflow != 0)
+        fail($sformatf("pause: OVERFLOW is %04b after the runs", 4'(status.overflow)));
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    task main();
+      failures        = 0;
+      seed_checks_on  = 1'b0;
+      ring_checks_on  = 1'b0;
+      config_writes   = 0;
+      runs_done       = 0;
+      prof_gap_cycles = 2;
+      ppm_now         = PPM_FAST;
+      ppm_target      = PPM_FAST;
+      ppm_slope       = 0.0;
+      lane_slew       = 0.002;
+      marker_spacing  = 16;
+      core_low_edges  = 0;
+      core_fall_ns    = 0.0;
+      core_fall_watch_ns = 0.0;
+      vif.core_rst_n  = 1'b0;
+      vif.ring_rst_n  = 1'b0;
+      vif.scan_en     = 1'b0;
+      vif.scan_in     = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_rx_rst_n(lane, 1'b0);
+        set_lane(lane, '0, '0, 1'b0, 1'b0);
+        set_seed_ready(lane, 1'b0);
+        lane_phase[lane]        = 0.0;
+        lane_phase_target[lane] = 0.0;
+        lane_pause[lane]        = 0;
+        lane_word[lane]         = 0;
+        ready_mode[lane]        = 0;
+        expect_dropped[lane]    = 1'b0;
+      end
+
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      verbose = $test$plusargs("verbose");
+      if (!$value$plusargs("seed=%d", bench_seed))
+        bench_seed = 1;
+      if ($value$plusargs("period_ns=%f", period_arg_ns))
+        note($sformatf("core period argument %0.3f ns; the bench keeps %0.3f ns", period_arg_ns, CORE_PERIOD_NS));
+      bench_random = new(longint'(bench_seed));
+      note($sformatf("test %s, seed %0d", test_name, bench_seed));
+
+      fork
+        ring_master();
+        seed_ports();
+        core_reset_watch();
+      join_none
+
+      case (test_name)
+        "workload":    test_workload();
+        "skew":        test_skew();
+        "one_word":    test_one_word();
+        "lags":        test_lags();
+        "repeat":      test_repeat();
+        "lane_reset":  test_lane_reset();
+        "core_reset":  test_core_reset();
+        "ring_reset":  test_ring_reset();
+        "stall":       test_stall();
+        "reflect":     test_reflect();
+        "markers":     test_markers();
+        "pause":       test_pause();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_bench();
+    endtask
+
+  endclass
+
+endpackage
