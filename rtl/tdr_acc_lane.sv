@@ -344,10 +344,11 @@ module tdr_acc_lane
   assert property (@(posedge clk) disable iff (rst)
     (acc_self & self_ce) | (acc_aggr & aggr_ce) |-> word_addr < LAG_WIDTH'(RAM_WORDS));
 
-  // A window never ends while the previous update runs, and deconvolution
-  // never reads an SRAM that the accumulator is updating
+  // A window ends at the earliest at the edge that closes the previous
+  // update's last step, whose write no longer reads the captured sums, and
+  // deconvolution never reads an SRAM that the accumulator is updating
   assert property (@(posedge clk) disable iff (rst)
-    capture |-> !active_q);
+    capture |-> !active_q || step_q == STEP_WIDTH'(STEPS - 1));
   assert property (@(posedge clk) disable iff (rst)
     dcv_own |-> !acc_self);
 

@@ -20,11 +20,23 @@ module tdr_xbar
   // word may take between partitions, so no stage may be added here.
   logic [LANES-1:0][DEC_WIDTH-1:0] source_q;
   logic [LANES-1:0][DEC_WIDTH-1:0] dest_q;
+  logic [LANES-1:0][1:0]           select_early_q;
+  logic [LANES-1:0][1:0]           select_q;
+
+  // The select follows the run's mode two cycles late. A word's mode tag
+  // reaches the partition from the pop one cycle after the pop, and its
+  // reference passes the multiplexer three cycles after the pop, so this
+  // delay makes the new select apply from the first word tagged with the
+  // new mode.
+  always_ff @(posedge clk) begin
+    select_early_q <= select;
+    select_q       <= select_early_q;
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       source_q[k] <= ref_out[k];
-      dest_q[k]   <= source_q[select[k]];
+      dest_q[k]   <= source_q[select_q[k]];
     end
   end
 
