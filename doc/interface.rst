@@ -216,8 +216,8 @@ Status  Meaning
 
 Frames may follow each other with no idle byte between them. After
 ``ring_rst_n`` is released the master sends at least seven idle bytes before
-the first frame. While ``ring_rst_n`` is low, ``ring_out`` is 0x00 and
-``ring_in`` is ignored.
+the first frame. While ``ring_rst_n`` is low, ``ring_out`` is 0x00 from the
+first ``ring_clk`` edge on, and ``ring_in`` is ignored.
 
 5.2 Registers
 -------------
@@ -245,8 +245,17 @@ A write to CTRL, RUN, AGGR_SEL, DECONV or MAIN_AMP sends the whole
 configuration set to the core, together with START. A read of STATUS_CLR
 returns 0. STATUS is a
 snapshot of the core's state, renewed at least every 64 core cycles, so it may
-be up to 200 ns old. WIN_LOG2 values below 4 are taken as 4 and above 10 as 10.
-SWEEPS of 0 is taken as 1 and above 1,024 as 1,024.
+be up to 200 ns old. RUN reads back the values written. When a run starts,
+WIN_LOG2 values below 4 are taken as 4 and above 10 as 10, and SWEEPS of 0 is
+taken as 1 and above 1,024 as 1,024. THRESHOLD is compared, as an unsigned
+number, with the magnitude of the coefficient (0 to 0x7FFF), so a THRESHOLD of
+0x8000 or more lets no seed through. With MAIN_AMP at 0 every coefficient
+saturates by the sign of its entry, a zero entry counting as positive.
+
+PROF_STAT and PROF_DATA reset to 0. A write to PROF_REQ clears DONE and ERROR
+and sets PENDING. A read normally completes before the next frame's status
+byte leaves the block, so the refusal with status 0x04 is seen only when the
+read waits behind the accumulator or a deconvolution scan of its SRAM.
 
 6 Operation
 ===========
@@ -262,7 +271,9 @@ waits, the waiting marker cannot belong to the same flit, and the controller
 flushes all four buffers and starts the alignment again. Once every head holds a marker, all four lanes are popped together in
 every cycle in which all four have a word, and ALIGNED is set. Alignment is
 lost when any lane overflows, when any lane or the core is in reset, or when
-the markers of a lockstep pop differ.
+the markers of a lockstep pop differ. When one lane pauses, which of the
+others report OVERFLOW depends on the timing of the flush that follows the
+first overrun, and the paused lane itself never does.
 
 6.2 Runs and sweeps
 -------------------
@@ -306,8 +317,9 @@ copies and the reset pipelines.
 ================  ==============  ===========================================================
 Reset             Minimum length  Effect of this reset alone
 ================  ==============  ===========================================================
-``core_rst_n``    40 ns           run, alignment, accumulator, deconvolution, seed FIFOs and
-                                  core-side configuration copy cleared; profiles unchanged;
+``core_rst_n``    40 ns           run, alignment, accumulator, deconvolution, seed FIFOs,
+                                  core-side configuration copy, RUNS, OVERFLOW and DROPPED
+                                  cleared; profiles unchanged;
                                   the ring re-sends the configuration once the reset ends
 ``rx_rst_nK``     16 ns           lane K's buffer emptied and its words ignored; alignment lost;
                                   the window in progress is discarded and the run goes on

@@ -503,8 +503,11 @@ a transfer. The ring accepts a response only while its read is pending.
 
 A profile read without contention takes about three core cycles plus two ring
 cycles for the crossings. It takes a cycle in which neither the accumulator nor
-the deconvolution scan uses its SRAM. A scan leaves every second cycle free, so
-the longest wait in the core is one accumulator update of 12 cycles.
+the deconvolution scan uses its SRAM. The scan of a lane owns that lane's self
+SRAM for its 516 cycles, because a read taken between two scan reads would
+replace the word that the scan holds. A ring read of that SRAM can then wait
+up to 516 cycles, and any other read waits at most one accumulator update of 16
+cycles.
 
 4 Resets
 ========
