@@ -319,10 +319,12 @@ Reset             Minimum length  Effect of this reset alone
 ================  ==============  ===========================================================
 ``core_rst_n``    40 ns           run, alignment, accumulator, deconvolution, seed FIFOs,
                                   core-side configuration copy, RUNS, OVERFLOW and DROPPED
-                                  cleared; profiles unchanged;
+                                  cleared; profiles and the ring's registers, PROF_DATA
+                                  included, unchanged;
                                   the ring re-sends the configuration once the reset ends
 ``rx_rst_nK``     16 ns           lane K's buffer emptied and its words ignored; alignment lost;
-                                  the window in progress is discarded and the run goes on
+                                  the window in progress is discarded and the run goes on; no
+                                  lane reports OVERFLOW for it
 ``ring_rst_n``    40 ns           ring registers at reset values and ``ring_out`` idle; the
                                   core keeps its configuration and any run; a pending profile
                                   read is cancelled and its response suppressed
