@@ -323,8 +323,8 @@ Reset             Minimum length  Effect of this reset alone
                                   included, unchanged;
                                   the ring re-sends the configuration once the reset ends
 ``rx_rst_nK``     16 ns           lane K's buffer emptied and its words ignored; alignment lost;
-                                  the window in progress is discarded and the run goes on; no
-                                  lane reports OVERFLOW for it
+                                  the window in progress is discarded and the run goes on; lane
+                                  K itself never reports OVERFLOW for it
 ``ring_rst_n``    40 ns           ring registers at reset values and ``ring_out`` idle; the
                                   core keeps its configuration and any run; a pending profile
                                   read is cancelled and its response suppressed
