@@ -108,6 +108,8 @@ package tdr_bench_pkg;
     real        lane_slew;
     longint     lane_word         [LANES];
     int         lane_pause        [LANES];
+    longint     drop_first        [LANES];
+    longint     drop_end          [LANES];
     int         marker_spacing;
     real        lane0_edge_ns     [];
     real        lane_rise_ns      [LANES];
@@ -303,6 +305,8 @@ package tdr_bench_pkg;
       if (lane_pause[lane] > 0) begin
         lane_pause[lane]--;
         set_lane(lane, ~stream.get_dec(lane, word), ~stream.get_err(lane, word), 1'b1, 1'b0);
+      end else if (word >= drop_first[lane] && word < drop_end[lane]) begin
+        set_lane(lane, ~stream.get_dec(lane, word), ~stream.get_err(lane, word), (word % marker_spacing) != 0, 1'b0);
       end else begin
         set_lane(lane, stream.get_dec(lane, word), stream.get_err(lane, word), (word % marker_spacing) == 0, 1'b1);
       end
@@ -894,6 +898,19 @@ package tdr_bench_pkg;
     // Bring-up
     // ========================================================================
 
+    function void shuffle_lanes(output int order [LANES]);
+      int pick;
+      int swap;
+      for (int lane = 0; lane < LANES; lane++)
+        order[lane] = lane;
+      for (int lane = LANES - 1; lane > 0; lane--) begin
+        pick        = bench_random.below(lane + 1);
+        swap        = order[lane];
+        order[lane] = order[pick];
+        order[pick] = swap;
+      end
+    endfunction
+
     task set_phases(real p0, real p1, real p2, real p3);
       lane_phase_target[0] = p0;
       lane_phase_target[1] = p1;
@@ -1420,17 +1437,8 @@ package tdr_bench_pkg;
 
     task lane_reset_schedule(int rounds);
       int order [LANES];
-      int pick;
-      int swap;
       for (int round = 0; round < rounds; round++) begin
-        for (int lane = 0; lane < LANES; lane++)
-          order[lane] = lane;
-        for (int lane = LANES - 1; lane > 0; lane--) begin
-          pick        = bench_random.below(lane + 1);
-          swap        = order[lane];
-          order[lane] = order[pick];
-          order[pick] = swap;
-        end
+        shuffle_lanes(order);
         for (int i = 0; i < LANES; i++) begin
           wait_ns(40.0 + bench_random.below(800) / 10.0);
           lane_reset_pulse(order[i], 0.05 + 0.33 * round + bench_random.below(20) / 100.0);
@@ -1441,6 +1449,8 @@ package tdr_bench_pkg;
 
     task test_lane_reset();
       tdr_run_t run;
+      status_t  status;
+      int       order [LANES];
 
       channel = new();
       channel.residual = 0.01;
@@ -1470,6 +1480,24 @@ package tdr_bench_pkg;
       lane_reset_schedule(3);
       wait_run_done("lane_reset aggressor", 30000.0);
       check_profiles("lane_reset aggressor", run, 2);
+
+      // Each lane reset alone, from a cleared OVERFLOW, leaves the lane's own
+      // bit at 0, whatever the realignment makes the others report
+      for (int round = 0; round < 3; round++) begin
+        shuffle_lanes(order);
+        foreach (order[i]) begin
+          wait_aligned("lane_reset alone");
+          reg_write(REG_STATUS_CLR, 32'h0000_00F0);
+          wait_ns(20.0 + bench_random.below(400) / 10.0);
+          lane_reset_pulse(order[i], 0.05 + 0.3 * round + bench_random.below(30) / 100.0);
+          wait_ns(300.0);
+          wait_aligned("lane_reset alone");
+          read_status(status);
+          if (status.overflow[order[i]])
+            fail($sformatf("lane_reset: a reset of lane %0d alone sets its own OVERFLOW bit (OVERFLOW %04b)",
+                           order[i], 4'(status.overflow)));
+        end
+      end
     endtask
 
     // ========================================================================
@@ -1591,6 +1619,8 @@ package tdr_bench_pkg;
         note($sformatf("core reset with %0d configuration writes", config_writes));
         core_reset_pulse(CORE_RESET_NS);
         forget_seeds();
+        reg_expect(REG_PROF_DATA, 32'(earlier[earlier.size() - 1]), "PROF_DATA across a core reset");
+        reg_expect(REG_PROF_STAT, 32'h2, "PROF_STAT across a core reset");
         check_idle_after_reset($sformatf("core reset, toggle %0d", parity), 1, entries, earlier);
         wait_aligned("core reset");
       end
@@ -1615,6 +1645,7 @@ package tdr_bench_pkg;
         reg_read(REG_PROF_STAT, stat);
       if (stat[0] !== 1'b0 || stat[2] !== 1'b1)
         fail($sformatf("core_reset: read interrupted by a core reset ends with PROF_STAT %03b, expected ERROR", stat[2:0]));
+      reg_expect(REG_PROF_DATA, 32'(earlier[earlier.size() - 1]), "PROF_DATA after a read that a core reset ended");
       forget_seeds();
       wait_aligned("core reset during a read");
       prof_read(1, 1'b0, 140, value, error);
@@ -1784,6 +1815,19 @@ package tdr_bench_pkg;
       if (status.busy || status.runs != runs_done)
         fail($sformatf("ring_reset: a START sent during the reset was taken (BUSY %0d, RUNS %0d)", status.busy, status.runs));
 
+      // Bit 0 written to any register but CTRL starts nothing
+      reg_write(REG_STATUS_CLR, 32'hFFFF_F00F);
+      prof_read(3, 1'b0, 1, value, error);
+      reg_write(REG_STATUS, 32'h0000_0001, RING_BAD);
+      reg_write(REG_PROF_DATA, 32'h0000_0001, RING_BAD);
+      reg_write(REG_PROF_STAT, 32'h0000_0001, RING_BAD);
+      reg_write(8'h07, 32'h0000_0001, RING_BAD);
+      wait_ns(500.0);
+      read_status(status);
+      if (status.busy || status.runs != runs_done)
+        fail($sformatf("ring_reset: a write of bit 0 outside CTRL started a run (BUSY %0d, RUNS %0d)",
+                       status.busy, status.runs));
+
       // Ring resets inside a run: the run ends with its own settings
       run           = short_run(1'b0, 3);
       run.strip     = 6;
@@ -1800,6 +1844,7 @@ package tdr_bench_pkg;
         ring_reset_pulse(RING_RESET_NS);
         check_ring_defaults("after a ring reset");
         reg_expect(REG_PROF_STAT, 32'h0, "PROF_STAT after a ring reset");
+        reg_expect(REG_PROF_DATA, 32'h0, "PROF_DATA after a ring reset");
         read_status(status);
         if (!status.busy)
           fail("ring_reset: the run stopped at a ring reset");
@@ -1833,6 +1878,7 @@ package tdr_bench_pkg;
           fail($sformatf("ring_reset: second profile request got status %02h", statuses[1]));
         ring_reset_pulse(RING_RESET_NS);
         reg_expect(REG_PROF_STAT, 32'h0, "PROF_STAT after a ring reset cancels a read");
+        reg_expect(REG_PROF_DATA, 32'h0, "PROF_DATA after a ring reset cancels a read");
         wait_run_done("ring_reset deconvolution", 20000.0);
         check_seeds("ring_reset deconvolution");
 
@@ -1864,6 +1910,17 @@ package tdr_bench_pkg;
                        statuses[1], stat[2:0], int'(values[0]), expected));
       wait_run_done("ring_reset refused request", 20000.0);
       check_seeds("ring_reset refused request");
+
+      // The last completed read is held until a ring reset clears it
+      prof_read(2, 1'b0, 11, value, error);
+      expected = stream.profile_entry(2, 2, 1'b0, 0, 1, 4, 11);
+      if (error || value != expected || value == 0)
+        fail($sformatf("ring_reset: lane 2 entry 11 reads %0d (error %0d), expected %0d and not 0", value, error, expected));
+      wait_ns(200.0);
+      reg_expect(REG_PROF_DATA, 32'(expected), "PROF_DATA after a completed read");
+      ring_reset_pulse(RING_RESET_NS);
+      reg_expect(REG_PROF_DATA, 32'h0, "PROF_DATA after a ring reset that follows a completed read");
+      reg_expect(REG_PROF_STAT, 32'h0, "PROF_STAT after a ring reset that follows a completed read");
     endtask
 
     // ========================================================================
@@ -1872,10 +1929,15 @@ package tdr_bench_pkg;
 
     // seed0_ready stays low across two self runs: lane 0 keeps the first
     // run's seeds and drops the second run, lanes 1 to 3 are served by both.
+    // Then every receiver is held through a run, so that each lane queues
+    // all four seeds behind its port register, and through a second run,
+    // which every lane drops.
     task test_stall();
       tdr_run_t  run;
       tdr_run_t  second;
+      tdr_run_t  third;
       status_t   status;
+      int        order [LANES];
 
       channel = new();
       channel.reflect(-1, 14, 0.03);
@@ -1921,6 +1983,40 @@ package tdr_bench_pkg;
       if (status.dropped != 0)
         fail($sformatf("stall: DROPPED is %04b after STATUS_CLR", 4'(status.dropped)));
       check_profiles("stall", second, 0);
+
+      // A low threshold gives every lane four seeds
+      third           = run;
+      third.threshold = 16'h0040;
+      ready_mode      = '{2, 2, 2, 2};
+      start_run(third);
+      for (int lane = 0; lane < LANES; lane++)
+        if (expected_seeds[lane].size() != SEEDS_PER_LANE)
+          fail($sformatf("stall: model gives lane %0d %0d seeds to queue", lane, expected_seeds[lane].size()));
+      wait_run_done("stall all held", 20000.0);
+      repeat (50)
+        @(posedge vif.core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (seed_valid_of(lane) !== 1'b1)
+          fail($sformatf("stall: seed%0d_valid is not held while every receiver is held", lane));
+        if (received_seeds[lane].size() != 0)
+          fail($sformatf("stall: lane %0d sent %0d seeds with seed%0d_ready low", lane,
+                         received_seeds[lane].size(), lane));
+      end
+
+      second.threshold = 16'h0040;
+      start_run(second);
+      wait_run_done("stall all full", 20000.0);
+      wait_ns(300.0);
+      read_status(status);
+      if (status.dropped != 4'b1111)
+        fail($sformatf("stall: DROPPED is %04b with every seed FIFO full, expected 1111", 4'(status.dropped)));
+
+      // Receivers released one at a time give exactly the held run's seeds
+      shuffle_lanes(order);
+      foreach (order[i]) begin
+        ready_mode[order[i]] = (i % 2 == 0) ? 0 : 1;
+        check_seeds($sformatf("stall lane %0d release", order[i]));
+      end
     endtask
 
     // ========================================================================
@@ -2018,11 +2114,60 @@ package tdr_bench_pkg;
     // Test: pause
     // ========================================================================
 
+    // Words first to first + words - 1 of each lane go out with lane_valid at
+    // 0 and every field inverted. Returns once every lane is past them.
+    task drop_words(longint first [LANES], int words);
+      longint last = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        drop_first[lane] = first[lane];
+        drop_end[lane]   = first[lane] + words;
+        if (drop_end[lane] > last)
+          last = drop_end[lane];
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        while (lane_word[lane] < last + 2)
+          wait_lane_edge(lane);
+    endtask
+
+    function longint next_word();
+      longint word = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_word[lane] > word)
+          word = lane_word[lane];
+      return word + 4;
+    endfunction
+
+    // One stream period dropped on all lanes together
+    task together_gap();
+      longint first [LANES];
+      longint word = next_word() + bench_random.below(SHORT_WORDS);
+      for (int lane = 0; lane < LANES; lane++)
+        first[lane] = word;
+      drop_words(first, SHORT_WORDS);
+    endtask
+
+    // The paused lane drops one stream period alone, and the others drop one
+    // period from the word that would overrun them. Once the paused lane's
+    // last word a - 1 has been popped, the others hold words a to a + 7 in
+    // all eight slots, so an invalid word must not be written over the head.
+    // Every lane loses the same number of words, and streams and markers
+    // repeat every 16 words, so the lockstep words still agree.
+    task staggered_gap(int paused);
+      longint first [LANES];
+      longint word = next_word();
+      for (int lane = 0; lane < LANES; lane++)
+        first[lane] = (lane == paused) ? word : word + FIFO_DEPTH;
+      drop_words(first, SHORT_WORDS);
+    endtask
+
     // Lane 2's valid falls for 20 words, with no reset, while the other lanes
-    // go on writing and overrun their buffers.
+    // go on writing and overrun their buffers. Then each lane in turn drops a
+    // stream period ahead of the others, which fill all eight slots and drop
+    // theirs later.
     task test_pause();
       tdr_run_t run;
       status_t  status;
+      int       order [LANES];
 
       channel = new();
       channel.residual = 0.01;
@@ -2060,8 +2205,31 @@ package tdr_bench_pkg;
           fail($sformatf("pause %0d: not aligned after the pause", pause));
       end
 
-      run_and_check("pause self", short_run(1'b0, 2), 1);
-      run_and_check("pause aggressor", short_run(1'b1, 2), 1);
+      // Full buffers, idle and inside runs
+      shuffle_lanes(order);
+      foreach (order[i]) begin
+        reg_write(REG_STATUS_CLR, 32'h0000_00F0);
+        wait_ns(100.0);
+        staggered_gap(order[i]);
+        wait_ns(300.0);
+        read_status(status);
+        if (status.overflow != 0 || !status.aligned)
+          fail($sformatf("pause: lane %0d dropped words ahead of full buffers, then OVERFLOW is %04b and ALIGNED %0d",
+                         order[i], 4'(status.overflow), status.aligned));
+      end
+
+      for (int aggr = 0; aggr < 2; aggr++) begin
+        run = short_run(aggr[0], 2);
+        start_run(run);
+        wait_ns(200.0 + bench_random.below(300));
+        staggered_gap(bench_random.below(LANES));
+        together_gap();
+        together_gap();
+        wait_run_done($sformatf("pause %s", profile_name(run.aggr)), 20000.0);
+        if (!run.aggr)
+          check_seeds("pause self");
+        check_profiles($sformatf("pause %s", profile_name(run.aggr)), run, 1);
+      end
       read_status(status);
       if (status.overflow != 0)
         fail($sformatf("pause: OVERFLOW is %04b after the runs", 4'(status.overflow)));
@@ -2097,6 +2265,8 @@ package tdr_bench_pkg;
         lane_phase[lane]        = 0.0;
         lane_phase_target[lane] = 0.0;
         lane_pause[lane]        = 0;
+        drop_first[lane]        = 0;
+        drop_end[lane]          = 0;
         lane_word[lane]         = 0;
         ready_mode[lane]        = 0;
         expect_dropped[lane]    = 1'b0;
