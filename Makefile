@@ -3,13 +3,19 @@
 # Synthesis and layout of the lane partition and the top
 # ============================================================================
 #
-#   make synth-tdr_lane        synthesis of the partition
-#   make place-tdr_lane        partition to detailed placement, views, timing, picture
-#   make synth-sigtuna_tdr     synthesis of the top, partition as a black box
-#   make place-sigtuna_tdr     top to detailed placement on the partition's views
+#   make synth-LEVEL           synthesis of a level
+#   make place-LEVEL           level to detailed placement, timing, picture
+#   make cts-LEVEL             clock trees and the repair behind them
+#   make route-LEVEL           global and detailed route, fillers, parasitics
+#   make gds-LEVEL             final GDS with the cells' layouts merged
+#   make views-tdr_lane        partition abstract and Liberty at SS, TT and FF
+#   make final                 both levels to GDS, the top on the routed
+#                              partition's views
 #   make route-check-LEVEL     trial route of a placed level, for pin access
 #   make ci-flow               partition to global placement, with the CI checks
 #   make clean
+#
+# LEVEL is tdr_lane or sigtuna_tdr.
 #
 # A stage runs again only when the content of its inputs changes: each stage
 # has a key file holding the hash of its inputs, rewritten only when it moves.
@@ -44,15 +50,16 @@ SRAM_LEF        := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 LANE_DIR        := $(BUILD)/tdr_lane
 TOP_DIR         := $(BUILD)/sigtuna_tdr
-LANE_LEF        := $(LANE_DIR)/views/tdr_lane.lef
-LANE_LIB        := $(LANE_DIR)/views/tdr_lane_ss.lib
+LANE_VIEWS      := $(LANE_DIR)/views
+LANE_LEF        := $(LANE_VIEWS)/tdr_lane.lef
+LANE_LIBS       := $(foreach corner,ss tt ff,$(LANE_VIEWS)/tdr_lane_$(corner).lib)
 
 # Functional constraints of a level
 func_sdc = constraints/$(1)_func.sdc
 
 # Environment of a layout script of a level
 layout_env = DESIGN=$(1) SDC=$(abspath $(call func_sdc,$(1))) \
-  LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB=$(abspath $(LANE_LIB)) \
+  LANE_LEF=$(abspath $(LANE_LEF)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
   SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB)
 
 # Hash of the named files and the settings, written to the target only when
@@ -98,15 +105,17 @@ $(eval $(call synth_rules,sigtuna_tdr,tdr_lane,$(SRAM_LIB),$(SRAM_LEF)))
 # Layout stages
 # ----------------------------------------------------------------------------
 
-LANE_STAGES     := floorplan scan_swap pins tapcell pdn global_place scan_stitch detail_place
-TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place scan_stitch detail_place
+LANE_STAGES     := floorplan scan_swap pins tapcell pdn global_place scan_stitch detail_place \
+                   cts global_route detail_route final
+TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place scan_stitch detail_place \
+                   cts global_route detail_route final
 
 # Script of a stage: a level's own where it has one, else the shared one
 stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl) flow/$(2).tcl)
 
 # Inputs of every stage of a level beside its script and the previous database
 LANE_INPUTS     := flow/setup.tcl $(call func_sdc,tdr_lane)
-TOP_INPUTS      := flow/setup.tcl $(call func_sdc,sigtuna_tdr) $(LANE_LEF) $(LANE_LIB)
+TOP_INPUTS      := flow/setup.tcl $(call func_sdc,sigtuna_tdr) $(LANE_LEF) $(LANE_LIBS)
 
 # stage_rules level stage previous-database extra-inputs
 define stage_rules
@@ -133,15 +142,26 @@ $(eval $(call chain,sigtuna_tdr,$(TOP_INPUTS),$(TOP_STAGES)))
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-# Abstract and slow-corner timing view from the placed partition, until the
-# routed partition gives the final ones
-$(LANE_DIR)/views.key: flow/views_tdr_lane.tcl flow/setup.tcl $(LANE_DIR)/detail_place.odb $(call func_sdc,tdr_lane) FORCE
+# The views come from the routed partition, each corner in a session of its
+# own, from constraints without the driving cells of the inputs
+LANE_VIEW_SDC   := $(LANE_VIEWS)/tdr_lane_views.sdc
+
+$(LANE_VIEW_SDC): $(call func_sdc,tdr_lane)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LANE_VIEWS)/views.key: flow/views_tdr_lane.tcl flow/setup.tcl $(LANE_DIR)/final.odb $(LANE_VIEW_SDC) FORCE
 	$(stamp)
 
-$(LANE_LEF) $(LANE_LIB) &: $(LANE_DIR)/views.key
-	@mkdir -p $(LANE_DIR)/views $(LANE_DIR)/logs
-	cd $(LANE_DIR) && $(call layout_env,tdr_lane) IN_DB=$(abspath $(LANE_DIR)/detail_place.odb) \
-	  $(LAYOUT_RUN) -log logs/views.log $(abspath flow/views_tdr_lane.tcl)
+$(LANE_LEF) $(LANE_LIBS) &: $(LANE_VIEWS)/views.key
+	@mkdir -p $(LANE_DIR)/logs
+	$(foreach corner,slow typical fast,\
+	  cd $(LANE_DIR) && $(call layout_env,tdr_lane) SDC=$(abspath $(LANE_VIEW_SDC)) VIEW_CORNER=$(corner) \
+	    IN_DB=$(abspath $(LANE_DIR)/final.odb) \
+	    $(LAYOUT_RUN) -log logs/views_$(corner).log $(abspath flow/views_tdr_lane.tcl)$(newline))
+
+.PHONY: views-tdr_lane
+views-tdr_lane: $(LANE_LEF) $(LANE_LIBS)
 
 # ----------------------------------------------------------------------------
 # Timing, picture and trial route at placement
@@ -149,7 +169,7 @@ $(LANE_LEF) $(LANE_LIB) &: $(LANE_DIR)/views.key
 
 # place_report level
 define place_report
-$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LIB)) FORCE
+$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/place_timing.rpt: $(BUILD)/$(1)/report.key
@@ -168,11 +188,9 @@ endef
 $(eval $(call place_report,tdr_lane))
 $(eval $(call place_report,sigtuna_tdr))
 
-place-tdr_lane: $(LANE_LEF) $(LANE_LIB)
-
 # route_check level: nothing is kept but the router's report
 define route_check
-$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LIB)) FORCE
+$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/route_check.rpt: $(BUILD)/$(1)/route_check.key
@@ -185,6 +203,43 @@ endef
 
 $(eval $(call route_check,tdr_lane))
 $(eval $(call route_check,sigtuna_tdr))
+
+# ----------------------------------------------------------------------------
+# Clock tree, route and GDS
+# ----------------------------------------------------------------------------
+
+CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+CELL_GDS        := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The SRAM is an abstract with no layout
+GDS_ALLOW_EMPTY := fakeram.*
+
+# routed_rules level macro-lefs macro-gds
+define routed_rules
+.PHONY: cts-$(1) route-$(1) gds-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/pictures/$(1)_routed.png
+gds-$(1): $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/pictures/$(1)_routed.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/$(1)/pictures
+	cd $(BUILD)/$(1) && $(call layout_env,$(1)) DEF=final.def PNG=pictures/$(1)_routed.png \
+	  $(VIEWER_RUN) -log logs/picture_routed.log $(abspath flow/picture.tcl)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $(3)
+	cd $(BUILD)/$(1) && klayout -zz -rd design=$(1) -rd technology=$(KLAYOUT_TECH) \
+	  -rd lefs="$(CELL_LEFS) $(2)" -rd cells="$(CELL_GDS) $(abspath $(3))" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd def_file=final.def -rd out_file=final.gds \
+	  -r $(abspath flow/gds_merge.py) 2>&1 | tee logs/gds.log
+endef
+
+$(eval $(call routed_rules,tdr_lane,,))
+$(eval $(call routed_rules,sigtuna_tdr,$(SRAM_LEF) $(abspath $(LANE_LEF)),$(LANE_DIR)/final.gds))
+
+.PHONY: final
+final: gds-tdr_lane views-tdr_lane gds-sigtuna_tdr
 
 # ----------------------------------------------------------------------------
 # CI
@@ -206,3 +261,5 @@ ci-flow: $(LANE_DIR)/scan_stitch.odb
 .PHONY: clean
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR)
+include ci.mk
+include checks.mk

@@ -15,7 +15,17 @@ set west_strip    10.0
 set channel       10.0
 set site_width    0.054
 set row_height    0.270
-set least_strip   5.4
+
+# The logic strip between the partitions and the SRAM row carries the band's
+# east-west wires, since the partitions let only M7 (north to south) pass and
+# the SRAMs only M5 to M7. A strip of 5.4 um left 775 tracks where 1,033 nets
+# had to cross beside the SRAMs of lane 1, and global routing failed.
+set least_strip   14.04
+
+# Sign-off wants a buffer at every top port, the lane inputs included, and
+# these sit between the south pins and the partitions. Of the eight rows under
+# the partitions, the four beside them are cut by the tap halo.
+set port_rows     8
 
 # Turned SRAMs (R90) leave each M4 pin 0.024 um from the end of an M4 supply
 # stripe inside the macro, and the router left 2,388 M4 violations at those
@@ -63,13 +73,14 @@ foreach inst [$block getInsts] {
 
 # Partitions abreast on the south edge, flush with the east edge of the core.
 # The north band takes the rest of the top's own area at its utilization, but
-# never less than the SRAM row and a thin logic strip.
+# never less than the SRAM row and the logic strip.
 set core_width [expr {$west_strip - $core_margin + 4 * $lane_width + 3 * $channel}]
 set core_width [expr {$site_width * ceil($core_width / $site_width - 1e-6)}]
 set own_area   [expr {($cell_area + $sram_area) / $utilization}]
 set side_area  [expr {($core_width - 4 * $lane_width) * $lane_height}]
 set band       [expr {max(($own_area - $side_area) / $core_width, $sram_depth + $least_strip)}]
-set rows       [expr {2 * int(ceil(($lane_height + $band) / $row_height / 2.0))}]
+set port_strip [expr {$port_rows * $row_height}]
+set rows       [expr {2 * int(ceil(($port_strip + $lane_height + $band) / $row_height / 2.0))}]
 set core_height [expr {$rows * $row_height}]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
@@ -82,12 +93,13 @@ initialize_floorplan \
 
 source $platform/openRoad/make_tracks.tcl
 
-# The macro stage reads the choice from the database
+# The macro stage reads the choices from the database
 odb::dbIntProperty_create $block sram_upright $sram_upright
+odb::dbIntProperty_create $block port_rows $port_rows
 
 set own [expr {$core_width * $core_height - 4 * $lane_width * $lane_height}]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, band %.2f um, cells %.1f um2, SRAMs %.1f um2, utilization %.1f%%" \
-  $lane_width $lane_height $die_width $die_height [expr {$core_height - $lane_height}] \
+  $lane_width $lane_height $die_width $die_height [expr {$core_height - $port_strip - $lane_height}] \
   $cell_area $sram_area [expr {100.0 * ($cell_area + $sram_area) / $own}]]
 
 save_stage floorplan

@@ -14,38 +14,28 @@ source $::env(FLOW_DIR)/setup.tcl
 set_opt_config -keep_port_buffers 1
 buffer_ports
 
-# A top port that only feeds a partition pin is buffered inside the partition
-# already. A second buffer there would pull the straight wire from the pin
-# into the channels.
+# The lane receiver ports go through their port buffer straight to the
+# partition pin above. Their budgets are the partition's own, while the top's
+# hold check on them counts from the clock port rather than from the
+# partition's registers, so no top repair may add to them.
 if {$is_top} {
-  set feedthrough {}
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+  set held 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(lane\d_|rx_rst_n\d)} [$bterm getName]]} {
       continue
     }
-    set ends  {}
-    set ports 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          if {$load ne $iterm} {
-            lappend ends [[[$load getInst] getMaster] getName]
-          }
-        }
-      }
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set ports [llength [[$iterm getNet] getBTerms]]
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]]} {
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+        $buffer setDoNotTouch 1
       }
     }
-    if {$ports == 1 && [llength $ends] && [lsort -unique $ends] eq "tdr_lane"} {
-      lappend feedthrough [$inst getName]
-    }
+    incr held
   }
-  # An empty list would strip every buffer of the design
-  if {[llength $feedthrough]} {
-    remove_buffers {*}[get_cells $feedthrough]
-  }
-  puts "port buffers taken off feedthroughs: [llength $feedthrough]"
+  puts "lane ports kept from repair: $held"
 }
 
 # ----------------------------------------------------------------------------

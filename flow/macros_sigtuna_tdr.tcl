@@ -46,7 +46,9 @@ set lane_width  [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 
 # Lane 3 is flush with the east edge of the core, lane 0 leaves the west
-# strip, and the three channels share the rest.
+# strip, and the three channels share the rest. The partitions stand on the
+# rows of the port buffers.
+set lane_y  [expr {$core_bottom + [[odb::dbIntProperty_find $block port_rows] getValue] * 0.270}]
 set first   [snap $west_strip $grid]
 set channel [expr {($core_right - $first - 4 * $lane_width) / 3.0}]
 set lane_x  {}
@@ -56,7 +58,7 @@ foreach lane {0 1 2 3} {
     set x [expr {$grid * floor(($core_right - $lane_width) / $grid + 1e-6)}]
   }
   dict set lane_x $lane $x
-  place_macro -macro_name [[dict get $lanes $lane] getName] -location [list $x $core_bottom] \
+  place_macro -macro_name [[dict get $lanes $lane] getName] -location [list $x $lane_y] \
     -orientation R0 -exact
 }
 

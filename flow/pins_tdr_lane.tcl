@@ -21,7 +21,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[regexp {^(rx_clk|rx_rst_n|lane_)} $name]} {
+  if {$name eq "rx_clk"} {
+    continue
+  } elseif {[regexp {^(rx_rst_n|lane_)} $name]} {
     lappend south $name
   } elseif {[string match dsk_* $name]} {
     lappend deskew $name
@@ -39,6 +41,11 @@ foreach bterm [$block getBTerms] {
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
   -force_to_die_boundary
 
+# rx_clk sits at the middle of the south edge, so that its tree is local to
+# the input registers and the buffer slots behind them.
+place_pin -pin_name rx_clk -layer M5 -location [list [expr {$die_width / 2}] 0] \
+  -force_to_die_boundary
+
 # The status-to-pop loop crosses the die to the deskew controller and back
 # in one cycle. Its pins sit beside core_clk, which bounds the distance from
 # the farthest lane to the middle of the top.
@@ -49,6 +56,6 @@ set_io_pin_constraint -pin_names $north -region top:*
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 
-puts "pins: [llength $south] south, [expr {[llength $north] + [llength $deskew] + 1}] north"
+puts "pins: [expr {[llength $south] + 1}] south, [expr {[llength $north] + [llength $deskew] + 1}] north"
 
 save_stage pins

@@ -87,6 +87,13 @@ proc is_first_sync_stage {inst} {
 # Port helpers
 # ----------------------------------------------------------------------------
 
+# New nets and cells named after a bus port lose its brackets. Unescaped, a
+# name like port_net_scan_in[0] reads as a bit of a bus that does not exist,
+# and its parasitics were not annotated at sign-off.
+proc plain_name {name} {
+  string map {[ _ ] {}} $name
+}
+
 # Ports keep the buffers that placement gave them. A scan input is read
 # behind its buffer, and a scan output is driven through its buffer, whose
 # input leaves the tie cell of the RTL; the tie cell goes with its net.
@@ -122,7 +129,7 @@ proc net_of_port {name} {
   if {$buffer ne "" && [llength [$net getITerms]] == 1} {
     set out [buffer_pin $buffer out]
     if {[$out getNet] eq "NULL"} {
-      $out connect [odb::dbNet_create $::block "$name.scan"]
+      $out connect [odb::dbNet_create $::block "[plain_name $name]_scan"]
     }
     return [$out getNet]
   }
@@ -270,8 +277,8 @@ proc give_port_buffer {bterm master} {
     return 0
   }
   set name [$bterm getName]
-  set buffer [odb::dbInst_create $::block $master "port_buffer_$name"]
-  set fresh  [odb::dbNet_create $::block "port_net_$name"]
+  set buffer [odb::dbInst_create $::block $master "port_buffer_[plain_name $name]"]
+  set fresh  [odb::dbNet_create $::block "port_net_[plain_name $name]"]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm $inside {
       $iterm disconnect

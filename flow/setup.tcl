@@ -8,17 +8,35 @@ set platform     $::env(PLATFORM_DIR)
 set is_top       [expr {$design eq "sigtuna_tdr"}]
 
 # ----------------------------------------------------------------------------
-# Libraries at the slow corner
+# Libraries
 # ----------------------------------------------------------------------------
 
-foreach vt $::env(VTS) {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# A stage may name its corners before it sources this file. The first one is
+# the slow corner, which placement repairs; clock tree and routing stages add
+# the fast one for hold. The SRAM has a typical view only.
+if {![info exists timing_corners]} {
+  set timing_corners slow
 }
-if {$is_top} {
-  read_liberty $::env(SRAM_LIB)
-  read_liberty $::env(LANE_LIB)
+set corner_tags {slow SS typical TT fast FF}
+set corner_views {slow ss typical tt fast ff}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  set tag [dict get $corner_tags $corner]
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $::env(VTS) {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      # The fast corner has two files of one group; the first is the one that
+      # the stock flow reads.
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+      read_liberty {*}$corner_option [lindex $files 0]
+    }
+  }
+  if {$is_top} {
+    read_liberty {*}$corner_option $::env(SRAM_LIB)
+    read_liberty {*}$corner_option $::env(LANE_VIEWS)/tdr_lane_[dict get $corner_views $corner].lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -50,7 +68,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # Constraints and wires
 # ----------------------------------------------------------------------------
 
+# Stages behind the tree set ::clock_tree_built first, so that the port
+# budgets count from the mean arrival at the port registers.
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 source $platform/setRC.tcl
 
@@ -88,4 +111,36 @@ proc save_stage {name {placed 0}} {
     write_def $name.def
     write_verilog $name.v
   }
+}
+
+# Insertion delay and skew of a clock at its register clock pins, at each
+# corner, as the constraints measure the mean arrival. SRAM clock pins are
+# listed apart.
+proc report_clock_arrivals {clock} {
+  set lines {}
+  set found [::clock_arrival::sinks $clock]
+  if {![dict size $found]} {
+    return [format "clock %-9s no registers at this level" $clock]
+  }
+  dict for {corner pins} $found {
+    set registers {}
+    set macros {}
+    dict for {pin time} $pins {
+      set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend macros $time
+      } else {
+        lappend registers $time
+      }
+    }
+    lappend lines [format "clock %-9s %-5s registers %5d  insertion %6.1f to %6.1f ps  mean %6.1f ps  skew %5.1f ps" \
+      $clock $corner [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+      [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+      [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+    if {[llength $macros]} {
+      lappend lines [format "clock %-9s %-5s macros    %5d  insertion %6.1f to %6.1f ps" \
+        $clock $corner [llength $macros] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    }
+  }
+  return [join $lines "\n"]
 }

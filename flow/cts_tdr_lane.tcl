@@ -1,0 +1,74 @@
+# ============================================================================
+# cts_tdr_lane.tcl
+# Partition clock trees and repair behind them
+# ============================================================================
+
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# core_clk grows from its pin at the middle of the north edge and rx_clk from
+# the middle of the south edge. The platform's clock wire value is that of the
+# thin layers, while trunks run on M5 at about a third of it.
+set_wire_rc -clock -layer M5
+
+# The skew bound leaves most of the 100 ps hierarchy budget of core_clk to
+# the top, and keeps port registers within 30 ps of the mean arrival. Leaf
+# clusters of 48 keep the subtree behind each clock gate one level shallower,
+# which brings the gate of the read register, whose enable is the late pop of
+# the deskew loop, about 30 ps nearer to its registers' edge.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis \
+  -buf_list    $clock_buffers \
+  -root_buf    BUFx16f_ASAP7_75t_L \
+  -max_skew    30 \
+  -sink_clustering_size 48 \
+  -apply_ndr   root_only
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the port registers, which the
+# constraints find only once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+global_connect
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set out [open reports/cts_clocks.rpt w]
+foreach clock {core_clk rx_clk} {
+  puts $out [report_clock_arrivals $clock]
+}
+close $out
+report_checks -path_delay max -group_path_count 5   > reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5   > reports/cts_hold.rpt
+foreach corner $timing_corners {
+  puts [format "cts %-5s setup %8.1f ps  hold %8.1f ps  tns %10.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -max -corner $corner]]
+}
+report_design_area
+
+save_stage cts 1

@@ -1,0 +1,43 @@
+# ============================================================================
+# detail_route.tcl
+# Detailed route
+# ============================================================================
+
+set ::clock_tree_built 1
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+# The partition keeps M1 to M6 and the top M1 to M7; M1 serves pin access
+# only.
+set top_layer [expr {$is_top ? "M7" : "M6"}]
+
+detailed_route \
+  -output_drc reports/detail_route_drc.rpt \
+  -bottom_routing_layer M1 \
+  -top_routing_layer $top_layer \
+  -droute_end_iter 64
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The constraints are read again on extracted wires, so that the port
+# budgets count from the register that sign-off takes for the mean arrival.
+# Hold keeps 10 ps inside each level, because flat timing across the
+# hierarchy reads a few picoseconds worse than the level alone.
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_routed_timing \
+  -setup_margin 5 \
+  -hold_margin  10 \
+  -extract_args [list -ext_model_file $rules] \
+  -design_args  [list -case_ports] \
+  -route_args   [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+global_connect
+
+# The ASAP7 technology has no antenna rules, so this only confirms it
+check_antennas -report_file reports/antenna.rpt
+
+save_stage detail_route
