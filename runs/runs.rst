@@ -16,4 +16,8 @@ Run    Level       Stage reached     WNS (ps)   TNS (ns)   Hold (ps)  Overflow  
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
 r01    tdr_lane    synthesis, P=12   -119 est.  n/a        n/a        n/a       n/a   3,724
 r01    top         synthesis, P=12   +9 est.    n/a        n/a        n/a       n/a   7,707
+r02    tdr_lane    detail place      +11.5      0          n/a        n/a       n/a   n/a
+r02    top         detail place      +60.1      0          n/a        n/a       n/a   n/a
+r03    tdr_lane    GDS               +20.4      0          +10.2      0         0     4,591
+r03    top         GDS               +36.4      0          -101.0     0         0     3,660
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
