@@ -1369,6 +1369,7 @@ package tdr_bench_pkg;
     // identical one-sweep runs after it must read back the same entries.
     task test_repeat();
       tdr_run_t run;
+      tdr_run_t low;
       int       entries [LANES][$];
       int       first   [LANES][$];
       int       second  [$];
@@ -1414,6 +1415,23 @@ package tdr_bench_pkg;
                                  entries[lane][i], first[lane][i], second[i]));
             end
           end
+        end
+
+        // SWEEPS of 0 and WIN_LOG2 below 4 repeat the run of 1 and 4
+        low          = run;
+        low.sweeps   = 0;
+        low.win_log2 = bench_random.below(4);
+        start_run(low);
+        reg_expect(REG_RUN, run_register(low), "RUN with SWEEPS 0 and WIN_LOG2 below 4");
+        wait_run_done("repeat low fields", 20000.0);
+        if (aggr == 0)
+          check_seeds("repeat low fields");
+        for (int lane = 0; lane < LANES; lane++) begin
+          check_entries($sformatf("repeat SWEEPS 0 WIN_LOG2 %0d", low.win_log2), low, 0, lane, entries[lane], second);
+          foreach (second[i])
+            if (second[i] != first[lane][i])
+              fail($sformatf("repeat: lane %0d entry %0d is %0d after SWEEPS 0 and WIN_LOG2 %0d, %0d after 1 and 4",
+                             lane, entries[lane][i], second[i], low.win_log2, first[lane][i]));
         end
       end
     endtask
@@ -1579,9 +1597,12 @@ package tdr_bench_pkg;
 
     task test_core_reset();
       tdr_run_t run;
+      tdr_run_t long_run;
+      status_t  status;
       int       entries   [$];
       int       earlier    [$];
       int       value;
+      int       expected;
       bit       error;
       logic [31:0] stat;
       ring_request_t requests [$];
@@ -1699,6 +1720,27 @@ package tdr_bench_pkg;
       earlier.delete();
       check_idle_after_reset("core reset mid-run", 1, entries, earlier);
 
+      // SWEEPS above 1,024 keeps adding sweeps until a core reset ends the
+      // run. The stream repeats within a window, so each sweep adds the same
+      // sum to an entry.
+      long_run        = run;
+      long_run.sweeps = 1025 + bench_random.below(1023);
+      start_run(long_run);
+      reg_expect(REG_RUN, run_register(long_run), "RUN with SWEEPS above 1,024");
+      wait_ns(4000.0);
+      read_status(status);
+      if (!status.busy || status.runs != runs_done)
+        fail($sformatf("core_reset: a run of SWEEPS %0d is not busy after 4 us (BUSY %0d, RUNS %0d)",
+                       long_run.sweeps, status.busy, status.runs));
+      prof_read(1, 1'b0, 17, value, error);
+      expected = stream.profile_entry(1, 1, 1'b0, 0, 1, long_run.win_log2, 17);
+      if (error || expected == 0 || value % expected != 0 || value / expected < 2 || value / expected > 1024)
+        fail($sformatf("core_reset: lane 1 entry 17 is %0d (error %0d) in a run of SWEEPS %0d, not 2 to 1,024 sweeps of %0d",
+                       value, error, long_run.sweeps, expected));
+      core_reset_pulse(CORE_RESET_NS);
+      forget_seeds();
+      check_idle_after_reset("core reset in a run of SWEEPS above 1,024", 1, entries, earlier);
+
       // Seeds waiting on a held receiver are cleared, by a reset that starts
       // just after a core edge and by one that starts just before
       run.sweeps = 1;
@@ -1716,11 +1758,8 @@ package tdr_bench_pkg;
         if (received_seeds[2].size() != 0)
           fail("core_reset: held seeds of lane 2 came out after the core reset");
         wait_aligned("core reset with held seeds");
-        begin
-          status_t status;
-          read_status(status);
-          runs_done = status.runs;
-        end
+        read_status(status);
+        runs_done = status.runs;
       end
 
       // All resets together from a random state, then a full run
@@ -1741,11 +1780,8 @@ package tdr_bench_pkg;
       ring_wait_ready();
       check_ring_defaults("after all resets");
       wait_aligned("after all resets");
-      begin
-        status_t status;
-        read_status(status);
-        runs_done = status.runs;
-      end
+      read_status(status);
+      runs_done = status.runs;
       run = short_run(1'b0, 2);
       run_and_check("core_reset after all resets", run, 1);
     endtask
@@ -2027,6 +2063,7 @@ package tdr_bench_pkg;
     // so MAIN_AMP is 5 x 64 = 320 and a seed's coefficient is the reflection.
     task test_reflect();
       tdr_run_t run;
+      tdr_run_t wide;
       int       entries   [$];
       int       read_back [$];
       int       want_lag  [2];
@@ -2063,6 +2100,18 @@ package tdr_bench_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         entries = '{0, 40, 90};
         check_entries("reflect", run, 0, lane, entries, read_back);
+      end
+
+      // WIN_LOG2 above 10 runs with windows of 2^10 words
+      wide          = run;
+      wide.win_log2 = 11 + bench_random.below(5);
+      start_run(wide);
+      reg_expect(REG_RUN, run_register(wide), "RUN with WIN_LOG2 above 10");
+      wait_run_done("reflect WIN_LOG2 above 10", 80000.0);
+      check_seeds("reflect WIN_LOG2 above 10");
+      for (int lane = 0; lane < LANES; lane++) begin
+        entries = '{0, 40, 90};
+        check_entries($sformatf("reflect WIN_LOG2 %0d", wide.win_log2), wide, 0, lane, entries, read_back);
       end
     endtask
 
