@@ -340,20 +340,29 @@ module tdr_acc_lane
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks hold from the first reset on, because gate-level runs start
+  // from random register values. The flag has no load, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // No profile word of 256 or more is ever addressed
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     (acc_self & self_ce) | (acc_aggr & aggr_ce) |-> word_addr < LAG_WIDTH'(RAM_WORDS));
 
   // A window ends at the earliest at the edge that closes the previous
   // update's last step, whose write no longer reads the captured sums, and
   // deconvolution never reads an SRAM that the accumulator is updating
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     capture |-> !active_q || step_q == STEP_WIDTH'(STEPS - 1));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     dcv_own |-> !acc_self);
 
   // With an even P every lag base is even
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     active_q |-> ODD || !base_q[0]);
 
 endmodule

@@ -231,7 +231,16 @@ module tdr_correlator
   // Checks
   // --------------------------------------------------------------------------
 
-  a_lag_base_step : assert property (@(posedge clk) disable iff (rst)
+  // The checks hold from the first reset on, because gate-level runs start
+  // from random register values. The flag has no load, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  a_lag_base_step : assert property (@(posedge clk) disable iff (rst || !checks_on)
     word_valid |-> (32'(word_lag_base) % LAGS_PER_CYCLE) == 0);
 
 endmodule

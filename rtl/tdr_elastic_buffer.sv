@@ -241,8 +241,17 @@ module tdr_elastic_buffer
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks hold from the first reset on, because gate-level runs start
+  // from random register values. The flag has no load, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_down)
+      checks_on <= 1'b1;
+  end
+
   // The synchronized pointer must move by one Gray step at a time.
-  a_gray_step : assert property (@(posedge core_clk) disable iff (core_down)
+  a_gray_step : assert property (@(posedge core_clk) disable iff (core_down || !checks_on)
     !$past(core_down) |->
       ((write_sync ^ $past(write_sync)) & ((write_sync ^ $past(write_sync)) - 1'b1)) == '0);
 

@@ -194,9 +194,18 @@ module tdr_lane
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks hold from the first reset on, because gate-level runs start
+  // from random register values. The flag has no load, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      checks_on <= 1'b1;
+  end
+
   // In self mode the crossbar returns the lane's own word, which must meet
   // its errors.
-  a_ref_aligned : assert property (@(posedge core_clk) disable iff (core_rst)
+  a_ref_aligned : assert property (@(posedge core_clk) disable iff (core_rst || !checks_on)
     word_delay[REF_DELAY-1] && !aggr_delay[REF_DELAY-1] |-> ref_word == $past(read_dec, REF_DELAY));
 
 endmodule

@@ -100,8 +100,17 @@ module tdr_seed_fifo
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks hold from the first reset on, because gate-level runs start
+  // from random register values. The flag has no load, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // The engine starts a lane only with four free entries
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     push |-> !(count_q == INDEX_WIDTH'(QUEUE_DEPTH) && !pop_queue));
 
 endmodule
