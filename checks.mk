@@ -260,7 +260,8 @@ define expect_failure
 endef
 
 .PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-targets bad-ir-split bad-flat-timing
-check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-targets bad-ir-split bad-flat-timing
+check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-targets bad-ir-split bad-flat-timing \
+                  bad-lags-per-cycle
 
 # The RTL with seed_valid left out of the seed stage's reset
 bad-reset-sim:
@@ -309,3 +310,26 @@ bad-flat-timing:
 	  $(call flat_env,$(CASE_DIR)/flat,func_ff,ff,func,$(CASES)/flat_timing/top.v,$(CASES)/flat_timing/lane.v,\
 	  $(CASES)/flat_timing/top.sdc,$(CASES)/flat_timing/lane.sdc,$(CASES)/flat_timing/top.spef,$(CASES)/flat_timing/lane.spef) \
 	  $(CHECK_RUN) scripts/flat_timing.tcl)
+
+# ----------------------------------------------------------------------------
+# Bench at other values of P, outside sign-off
+# ----------------------------------------------------------------------------
+
+# The lag masking and the window sums at P = 6, which does not divide 512,
+# and at P = 8, which does, against the reference model
+LAGS_CHECK_VALUES := 6 8
+LAGS_CHECK_TESTS  := workload lags repeat
+
+.PHONY: check-lags-per-cycle
+check-lags-per-cycle:
+	@failed=0; for lags in $(LAGS_CHECK_VALUES); do \
+	  scripts/lags_per_cycle.sh $$lags $(CHECKS)/lags_p$$lags $(LAGS_CHECK_TESTS) || failed=1; \
+	done; exit $$failed
+
+# Without the mask, lags of 512 and above at P = 6 wrap onto lags 0 to 3
+.PHONY: bad-lags-per-cycle
+bad-lags-per-cycle:
+	@if LAGS_PATCH=tests/cases/lags_per_cycle/no_mask.patch \
+	    scripts/lags_per_cycle.sh 6 $(CHECKS)/lags_bad lags; then \
+	  echo "bad-lags-per-cycle: the check passed on an unmasked accumulator"; exit 1; \
+	else echo "bad-lags-per-cycle: failed as it should"; fi
