@@ -13,6 +13,8 @@
 #                              partition's views
 #   make route-check-LEVEL     trial route of a placed level, for pin access
 #   make ci-flow               partition to global placement, with the CI checks
+#   make signoff               clean rebuild to GDS, sign-off of both levels and
+#                              the own checks
 #   make clean
 #
 # LEVEL is tdr_lane or sigtuna_tdr.
@@ -253,6 +255,49 @@ final: gds-tdr_lane views-tdr_lane gds-sigtuna_tdr
 ci-flow: $(LANE_DIR)/scan_stitch.odb
 	cd $(LANE_DIR) && $(call layout_env,tdr_lane) IN_DB=$(abspath $<) \
 	  $(LAYOUT_RUN) -log logs/ci_checks.log $(abspath flow/ci_checks.tcl)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels are built again from nothing, the partition and its views ahead
+# of the top. Each level is then signed off in turn, in the command's own out
+# folder, and the own checks read those results. A failed step does not stop
+# the later ones, so that every result is produced, and the target fails at
+# the end. A sign-off step passes only on SIGNOFF PASS, because an open item
+# still leaves the level unsigned.
+SIGNOFF_LOGS    := $(BUILD)/signoff_run
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_COMMAND ?= signoff
+SUB_MAKE         = $(MAKE) --no-print-directory
+
+# signoff_step name, command, test of the log: each step's output goes to its
+# log, of which the end is shown on a failure
+define signoff_step
+	@start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && $(or $(3),true); then verdict=PASS; else verdict=FAIL; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$verdict = FAIL ]; then tail -n 15 $(SIGNOFF_LOGS)/$(1).log | sed 's/^/    /'; fi; \
+	printf '%-5s %-24s %6d s   %s\n' $$verdict $(1) $$seconds $(SIGNOFF_LOGS)/$(1).log | tee -a $(SIGNOFF_LOGS)/results.txt
+
+endef
+
+signed_off = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$(1).log
+
+.PHONY: signoff
+signoff:
+	$(SUB_MAKE) clean
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,gds-tdr_lane,$(SUB_MAKE) gds-tdr_lane)
+	$(call signoff_step,views-tdr_lane,$(SUB_MAKE) views-tdr_lane)
+	$(call signoff_step,gds-sigtuna_tdr,$(SUB_MAKE) gds-sigtuna_tdr)
+	$(call signoff_step,signoff-tdr_lane,$(SIGNOFF_COMMAND) run signoff/tdr_lane.toml -j $(SIGNOFF_JOBS),$(call signed_off,signoff-tdr_lane))
+	$(call signoff_step,signoff-sigtuna_tdr,$(SIGNOFF_COMMAND) run signoff/sigtuna_tdr.toml -j $(SIGNOFF_JOBS),$(call signed_off,signoff-sigtuna_tdr))
+	$(call signoff_step,checks,$(SUB_MAKE) -k checks)
+	@failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/results.txt); \
+	echo "make signoff: $$failed of $$(wc -l < $(SIGNOFF_LOGS)/results.txt) steps failed" | tee $(SIGNOFF_LOGS)/summary.txt; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Cleaning

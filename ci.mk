@@ -8,8 +8,9 @@ CI_THREADS      := 4
 SIGNOFF_RUN     := signoff run -j $(CI_THREADS)
 ,               := ,
 
-# Mutants run once the testbench passes
-CI_MUTANTS      ?= 0
+# Mutants run on most of the machine, since each draw repeats every run
+CI_MUTANTS      ?= 1
+MUTANT_RUN      := signoff run -j 12
 
 # ----------------------------------------------------------------------------
 # Known misses of the floorplan check
@@ -50,8 +51,8 @@ ci:
 	$(call ci_step,signoff-sigtuna_tdr,$(SIGNOFF_RUN) signoff/sigtuna_tdr.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_top)
 	$(call ci_step,signoff-tdr_lane,$(SIGNOFF_RUN) signoff/tdr_lane.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_lane)
 ifeq ($(CI_MUTANTS),1)
-	$(call ci_step,mutants-sigtuna_tdr,$(SIGNOFF_RUN) signoff/sigtuna_tdr.toml --only mutants --out $(CI_DIR)/mutants_top)
-	$(call ci_step,mutants-tdr_lane,$(SIGNOFF_RUN) signoff/tdr_lane.toml --only mutants --out $(CI_DIR)/mutants_lane)
+	$(call ci_step,mutants-sigtuna_tdr,$(MUTANT_RUN) signoff/sigtuna_tdr.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_top)
+	$(call ci_step,mutants-tdr_lane,$(MUTANT_RUN) signoff/tdr_lane.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_lane)
 else
 	@echo "OFF   mutants                  until the testbench passes (CI_MUTANTS=1)"
 endif

@@ -27,9 +27,12 @@ set least_strip   14.04
 # the partitions, the four beside them are cut by the tap halo.
 set port_rows     8
 
-# Turned SRAMs (R90) leave each M4 pin 0.024 um from the end of an M4 supply
-# stripe inside the macro, and the router left 2,388 M4 violations at those
-# pins. The SRAMs therefore stand upright, 42 um tall, and the band grows.
+# The router cannot reach turned SRAMs. Their M4 obstruction covers the whole
+# macro, pins included, and the M4 track through the pin row runs along the
+# pin edge, so the router's M4 landing on each pin shorts the obstruction and
+# comes within 0.024 um of the supply stripes (2,383 to 2,407 M4 violations,
+# R90 and MXR90). With that row off the track, no pin has an access point.
+# The SRAMs therefore stand upright, 42 um tall, and the band grows.
 set sram_upright  1
 
 # ----------------------------------------------------------------------------

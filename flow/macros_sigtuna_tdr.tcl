@@ -15,6 +15,10 @@ set west_strip    10.0
 set grid          0.432
 set track         0.048
 
+# The SRAM keep-out is eight rows, set as a halo on each SRAM. The tap
+# stage cuts the rows by it there and by its own 1.08 um at the partitions.
+set sram_halo     2.16
+
 proc snap {value step} {
   expr {$step * round($value / $step)}
 }
@@ -101,13 +105,16 @@ if {$upright} {
   set shift       [expr {$track / 2}]
 }
 set sram_y [expr {$track * floor(($core_top - $sram_height) / $track + 1e-6)}]
+set halo   [expr {round($sram_halo * $dbu)}]
 
 foreach lane {0 1 2 3} {
   set middle [expr {[dict get $lane_x $lane] + $lane_width / 2.0}]
   set x      [expr {[snap [expr {$middle - $sram_width}] $grid] + $shift}]
   foreach kind {self aggr} {
-    place_macro -macro_name [[dict get $srams $lane $kind] getName] -location [list $x $sram_y] \
+    set inst [dict get $srams $lane $kind]
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] \
       -orientation [dict get $orients $kind] -exact
+    odb::dbBox_create $inst $halo $halo $halo $halo
     set x [expr {$x + $sram_width}]
   }
 }
