@@ -20,9 +20,9 @@ MUTANT_RUN      := signoff run -j 12
 # miss passes, so that its row is then removed.
 #
 #   sigtuna_tdr.utilization   The SRAMs stand upright, because turned ones
-#                             left 2,388 router violations at their M4 pins.
-#                             The north band grows to 47.5 um, and the top's
-#                             cells and SRAMs fill about 33% against 52%.
+#                             left 2,383 router violations at their M4 pins,
+#                             so the top's cells and SRAMs fill about 27.5%
+#                             against 52%. The pending list gives the cause.
 FLOORPLAN_MISSES := sigtuna_tdr.utilization
 
 # ----------------------------------------------------------------------------

@@ -7,13 +7,14 @@ set ::clock_tree_built 1
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 
-# The partition keeps M1 to M6 and the top M1 to M7; M1 serves pin access
-# only.
+# The partition routes on M2 to M6 and the top on M2 to M7. The cells' M1
+# pins are reached from M2, because router wires on M1 widened the cells' M1
+# around their V0 cuts (V0.M1.AUX.3 in the kit's deck).
 set top_layer [expr {$is_top ? "M7" : "M6"}]
 
 detailed_route \
   -output_drc reports/detail_route_drc.rpt \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer $top_layer \
   -droute_end_iter 64
 
@@ -34,7 +35,7 @@ repair_routed_timing \
   -hold_margin  10 \
   -extract_args [list -ext_model_file $rules] \
   -design_args  [list -case_ports] \
-  -route_args   [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
+  -route_args   [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 global_connect
 
 # The ASAP7 technology has no antenna rules, so this only confirms it
