@@ -776,6 +776,38 @@ SRAM row together 421 M6 tracks, 634 in all before the M6 straps are taken out.
 The estimate leaves about 18% of the tracks, which is little. The first global
 route of the top is therefore checked for congestion in the band.
 
+5.6 Floorplan as built
+----------------------
+
+The turned SRAM row failed the pin-access check of section 5.2. Turned, each
+SRAM's M4 pins lie along the south edge, parallel to M4's preferred direction,
+and the router's M4 landing on each pin shorts the macro's M4 obstruction and
+comes too close to its supply stripes. Two attempts, with the macro shifted on
+the track grid and in both turned orientations, left 2,407 and 2,383 router
+violations (runs r03 and r04). The SRAMs therefore stand upright, the self SRAM
+in R0 with its pins west and the aggressor SRAM in MY with its pins east, back
+to back above each partition.
+
+The outline after the first routed runs is listed below. The partition was
+sized from its synthesized area with scan flip-flops at 58%. The top's band
+grew for the upright SRAMs and for a 14 um logic strip, which the first global
+route of the band needed (1,033 nets against 775 tracks beside lane 1's
+SRAMs), and eight rows under the partitions hold the lane port buffers.
+
+=========================  =====================  ===================
+Item                       Planned                As built (run r04)
+=========================  =====================  ===================
+partition outline          101.0 x 62.1 um        108.86 x 69.66 um
+partition utilization      58%                    62.5% after routing
+die                        447 x 89.1 um          477.63 x 132.30 um
+aspect ratio               5.0                    3.6
+top utilization            52%                    27.5%
+channels                   10 um                  9.99 um
+=========================  =====================  ===================
+
+The top's utilization misses the specification's 52%, and the miss is listed
+with its cause.
+
 6 Clock distribution
 ====================
 

@@ -20,4 +20,6 @@ r02    tdr_lane    detail place      +11.5      0          n/a        n/a       
 r02    top         detail place      +60.1      0          n/a        n/a       n/a   n/a
 r03    tdr_lane    GDS               +20.4      0          +10.2      0         0     4,591
 r03    top         GDS               +36.4      0          -101.0     0         0     3,660
+r04    tdr_lane    GDS               +19.8      0          +11.3      0         0     4,588
+r04    top         GDS               +33.5      0          -101.3     0         0     3,620
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
