@@ -1,0 +1,17 @@
+name,figure,value
+tdr_lane,bench_sweep_end_ns,47274
+tdr_lane,bench_sweep_start_ns,3256
+tdr_lane,bench_sweep_words,44032
+tdr_lane,cell_area_um2,4587.8
+tdr_lane,core_area_um2,7391.83
+tdr_lane,die_area_um2,7583.47
+tdr_lane,excepted_endpoints,944
+tdr_lane,exceptions,22
+tdr_lane,hold_slack_ns,0.010559
+tdr_lane,max_delays_ns,1.3
+tdr_lane,period_ns,0.9997
+tdr_lane,power_mw,21.6087
+tdr_lane,setup_slack_ns,0.020958
+tdr_lane,synth_cells,22695
+tdr_lane,timed_endpoints,27606
+tdr_lane,wire_length_um,131565
