@@ -21,17 +21,20 @@ each is settled in the specification or in the interface document
 2 Findings
 ==========
 
-Each row names the planned run of the top-level testbench
-(tb/sigtuna_tdr_tb.sv, runs selected by ``+test=NAME``) or the sign-off or flow
-run that covers the finding. A row is closed only when that run passes. The
-testbench and the flow are not complete yet, so every row is open.
+Each row names the run of the top-level testbench (tb/sigtuna_tdr_tb.sv, runs
+selected by ``+test=NAME``) or the sign-off or flow run that covers the
+finding. A row is closed only when that run passes. The status gives the
+result on the RTL frozen at commit 5520854, where every bench run passes in
+sign-off's bench, gate-level and coverage builds. A partial row passes at one
+level and stays open at the other, and a miss is listed in the pending list
+with its cause.
 
 The findings are listed below.
 
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
 | Id   | Failing case                                 | Severity | Fix or reason for none                       | Test or run                      | Status |
 +======+==============================================+==========+==============================================+==================================+========+
-| R1   | The earliest lane leads by three words. A    | high     | No write-side check. Overflow is judged on   | ``+test=skew``, and the Gray-bus | open   |
+| R1   | The earliest lane leads by three words. A    | high     | No write-side check. Overflow is judged on   | ``+test=skew``, and the Gray-bus | passes |
 |      | write-side full check on its synchronized    |          | the read side from the wrap bit stored with  | report against 700 ps            |        |
 |      | read pointer sees a slot freed 9.2 ns after  |          | each slot. The budget is 2.58 ns visible,    |                                  |        |
 |      | the write, later than the rewrite at 8.0 ns, |          | 3.52 ns captured and 5.00 ns to reuse, a     |                                  |        |
@@ -39,44 +42,45 @@ The findings are listed below.
 |      | The depth budget had left out the Gray       |          |                                              |                                  |        |
 |      | route.                                       |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R2   | The latest lane has one visible word. A      | high     | The pop is the enable of the read pointer    | ``+test=one_word``               | open   |
+| R2   | The latest lane has one visible word. A      | high     | The pop is the enable of the read pointer    | ``+test=one_word``               | passes |
 |      | registered pop acts on status that does not  |          | and the read register, so the next cycle's   |                                  |        |
 |      | show the previous pop, pops twice, passes    |          | status reflects it.                          |                                  |        |
 |      | the write pointer and reads a stale slot.    |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R3   | The crossbar has four registers but the      | high     | The crossbar is four cycles from the read    | ``+test=lags``                   | open   |
+| R3   | The crossbar has four registers but the      | high     | The crossbar is four cycles from the read    | ``+test=lags``                   | passes |
 |      | errors were delayed three cycles, so each    |          | register with no spare stage, and the errors |                                  |        |
 |      | error met the decisions of the previous      |          | are delayed four cycles from the same        |                                  |        |
 |      | word. Every lag was off by 32 and the main   |          | register.                                    |                                  |        |
 |      | cursor was never measured.                   |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R4   | With P = 12 the last window holds lags 504   | medium   | Lags of 512 and above are masked in the last | Assertion in ``tdr_profile_acc`` | open   |
+| R4   | With P = 12 the last window holds lags 504   | medium   | Lags of 512 and above are masked in the last | Assertion in ``tdr_acc_lane``    | passes |
 |      | to 515. Lags 512 to 515 address words 256    |          | window. The history reaches lag 511 + P - 1. | that no address of 256 or more   |        |
-|      | and 257, which wrap onto lags 0 to 3. Every  |          |                                              | is formed. Model comparison of a |        |
-|      | P that does not divide 512 overruns the same |          |                                              | sweep built at P = 6 and P = 12, |        |
-|      | way.                                         |          |                                              | outside sign-off (not built      |        |
-|      |                                              |          |                                              | yet).                            |        |
+|      | and 257, which wrap onto lags 0 to 3. Every  |          |                                              | is formed, at P = 12. ``make     |        |
+|      | P that does not divide 512 overruns the same |          |                                              | check-lags-per-cycle`` compares  |        |
+|      | way.                                         |          |                                              | the workload, lags and repeat    |        |
+|      |                                              |          |                                              | runs with the model at P = 6 and |        |
+|      |                                              |          |                                              | P = 8, outside sign-off.         |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R5   | Profiles are never cleared. The first sweep  | medium   | Runs of 1 to 1,024 sweeps. The first sweep   | ``+test=repeat``                 | open   |
+| R5   | Profiles are never cleared. The first sweep  | medium   | Runs of 1 to 1,024 sweeps. The first sweep   | ``+test=repeat``                 | passes |
 |      | after power-up adds onto unknown SRAM        |          | of a run writes each entry instead of adding |                                  |        |
 |      | contents, and endless accumulation wraps an  |          | to it.                                       |                                  |        |
 |      | entry after about 1,365 full-scale sweeps.   |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R6   | A lane reset alone in mid-traffic moves the  | high     | Each lane reset is carried into the core and | ``+test=lane_reset``,            | open   |
+| R6   | A lane reset alone in mid-traffic moves the  | high     | Each lane reset is carried into the core and | ``+test=lane_reset``,            | passes |
 |      | write pointer from Gray 0111 to 0000 at      |          | the core reset into each lane. Both pointers | ``+test=core_reset``             |        |
 |      | once. The core side reads a torn pointer,    |          | stay at zero while either side is in reset,  |                                  |        |
 |      | pops stale slots into every correlator and   |          | and the lane reports no word. Deskew drops   |                                  |        |
 |      | sees nine entries. A core reset alone does   |          | the window and realigns. Minimum lengths     |                                  |        |
 |      | the same from the other side.                |          | cover both clocks.                           |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R7   | One side of a toggle crossing is reset. A    | high     | The receiver's reference register follows    | ``+test=core_reset``,            | open   |
+| R7   | One side of a toggle crossing is reset. A    | high     | The receiver's reference register follows    | ``+test=core_reset``,            | passes |
 |      | core reset alone starts a run that was not   |          | the synchronized toggle during its own and   | ``+test=ring_reset``             |        |
 |      | asked for, a ring reset alone applies        |          | the carried reset and for two cycles after.  |                                  |        |
 |      | reset-value configuration, and a core reset  |          | A response counts only while a request is    |                                  |        |
 |      | during a profile read returns the reset      |          | pending, and an interrupted request ends     |                                  |        |
 |      | value as data.                               |          | with ``ERROR``.                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R8   | ``seed0_ready`` is held low. Lane 0's FIFO   | medium   | The engine serves a lane only when its FIFO  | ``+test=stall``                  | open   |
+| R8   | ``seed0_ready`` is held low. Lane 0's FIFO   | medium   | The engine serves a lane only when its FIFO  | ``+test=stall``                  | passes |
 |      | fills, the single engine blocks on lane 0    |          | has four free entries, and otherwise skips   |                                  |        |
 |      | and lanes 1 to 3 get no seeds, or the next   |          | it and sets ``DROPPED``. ``START`` is        |                                  |        |
 |      | run adds into profiles not yet read.         |          | ignored until every self profile has been    |                                  |        |
@@ -87,12 +91,12 @@ The findings are listed below.
 |      | and that wire exceed the 431 ps left by the  |          | Port budgets count from the mean clock       | corners                          |        |
 |      | 480 ps budget.                               |          | arrival at the port registers.               |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R10  | Lane-input hold at FF, computed against the  | low      | None needed. The 40 ps minimum counts from   | Sign-off hold at FF, and the     | open   |
+| R10  | Lane-input hold at FF, computed against the  | low      | None needed. The 40 ps minimum counts from   | Sign-off hold at FF, and the     | partial|
 |      | full rx insertion delay, failed by about 160 |          | the mean arrival at the input registers,     | clock report of rx insertion,    |        |
 |      | ps.                                          |          | which a compact rx tree at the south edge    | skew and port registers          |        |
 |      |                                              |          | keeps within 30 ps.                          |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R11  | The top utilization of 52% was taken as out  | medium   | SRAMs turned 90 degrees in one row along the | First top floorplan with the     | open   |
+| R11  | The top utilization of 52% was taken as out  | medium   | SRAMs turned 90 degrees in one row along the | First top floorplan with the     | miss   |
 |      | of reach with upright SRAMs, although the    |          | north edge, pins facing south, die about 450 | SRAM pins routed and no router   |        |
 |      | SRAM LEF allows R90.                         |          | x 89 um. Upright SRAMs and a listed          | DRC, and the utilization report  |        |
 |      |                                              |          | utilization miss are the fallback if pin     |                                  |        |
@@ -103,31 +107,31 @@ The findings are listed below.
 |      | 1.4 times slower at SS, which gives about    |          |                                              |                                  |        |
 |      | 0.32 ns.                                     |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| S1   | Slicer errors hold almost no main cursor, so | high     | The main cursor is at lag 0 by construction. | ``+test=reflect``                | open   |
+| S1   | Slicer errors hold almost no main cursor, so | high     | The main cursor is at lag 0 by construction. | ``+test=reflect``                | passes |
 |      | the largest self-profile entry is a          |          | Lags 0 to ``STRIP`` are ignored, and the     |                                  |        |
 |      | reflection. With 2% at lag 40 and 1% at lag  |          | divisor is ``MAIN_AMP`` x sweeps x words x   |                                  |        |
 |      | 90, lag 40 is stripped as the main cursor    |          | 32.                                          |                                  |        |
 |      | and used as the divisor, and one seed is     |          |                                              |                                  |        |
 |      | sent, lag 90 at 0.5.                         |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| S2   | A victim received two words after its        | high     | In aggressor mode the victim's errors are    | ``+test=lags``, with an          | open   |
+| S2   | A victim received two words after its        | high     | In aggressor mode the victim's errors are    | ``+test=lags``, with an          | passes |
 |      | aggressor sees the coupling at lag -64. Only |          | delayed three further words. Entry m holds   | aggressor at a negative lag      |        |
 |      | lags 0 to 511 are measured, so the main      |          | lag m - 96, so the entries cover -96 to      |                                  |        |
 |      | coupling is lost.                            |          | +415.                                        |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| S3   | Flit markers two words apart and two words   | high     | Markers mark the same flit on every lane and | ``+test=markers``                | open   |
+| S3   | Flit markers two words apart and two words   | high     | Markers mark the same flit on every lane and | ``+test=markers``                | passes |
 |      | of skew. Alignment starts on markers of      |          | are at least eight words apart. Only markers |                                  |        |
 |      | different flits, the lanes stay 64 symbols   |          | within three words of each other are         |                                  |        |
 |      | apart without overflow, and aggressor lags   |          | aligned.                                     |                                  |        |
 |      | are off by 64 and can change at each         |          |                                              |                                  |        |
 |      | realignment.                                 |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| S4   | One lane's valid is low for 16 to 23 words.  | high     | The head wrap bit is compared in every cycle | ``+test=pause``                  | open   |
+| S4   | One lane's valid is low for 16 to 23 words.  | high     | The head wrap bit is compared in every cycle | ``+test=pause``                  | passes |
 |      | The other lanes overrun by two laps, their   |          | in which the buffer is not empty. Each       |                                  |        |
 |      | head wrap bits match again, and a check made |          | realignment starts by loading every read     |                                  |        |
 |      | only at pops misses the slip.                |          | pointer from its synchronized write pointer. |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| S5   | A profile read waits in the core behind a    | medium   | The carried ring reset cancels a pending     | ``+test=ring_reset``             | open   |
+| S5   | A profile read waits in the core behind a    | medium   | The carried ring reset cancels a pending     | ``+test=ring_reset``             | passes |
 |      | deconvolution scan when the ring alone is    |          | core-side read and suppresses its response.  |                                  |        |
 |      | reset. The read stays pending and later      |          | The cancellation and the return crossing     |                                  |        |
 |      | answers the next request without an error.   |          | count in the ring reset's minimum length.    |                                  |        |

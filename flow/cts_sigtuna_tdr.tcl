@@ -237,8 +237,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# scan_en runs from the west edge to every lane column. Its branches are
+# repaired with a wide slew margin here, because sign-off's extraction read
+# 375 ps against the 320 ps limit at the east end, where the placement
+# estimate had seen none (run r05).
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 30
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 global_connect

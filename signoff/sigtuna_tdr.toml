@@ -107,12 +107,6 @@ to     = ["u_lane*.core_rst"]
 reason = "synchronized core reset, which each partition also carries into its rx_clk through a reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_lane*.scan_out"]
-to     = ["scan_out"]
-reason = "partition scan outputs, tied off in the RTL and driven after insertion by the last flop of a chain on the same clock as its top pin"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.cmd_toggle", "u_ring.prof_toggle", "u_ring_core.status_toggle", "u_ring_core.prof_resp_toggle"]
 reason = "toggles between ring_clk and core_clk"
