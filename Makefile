@@ -110,7 +110,7 @@ $(eval $(call synth_rules,sigtuna_tdr,tdr_lane,$(SRAM_LIB),$(SRAM_LEF)))
 LANE_STAGES     := floorplan scan_swap pins tapcell pdn global_place scan_stitch detail_place \
                    cts global_route detail_route final
 TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place scan_stitch detail_place \
-                   cts global_route detail_route final
+                   cts global_route detail_route eco final
 
 # Script of a stage: a level's own where it has one, else the shared one
 stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl) flow/$(2).tcl)

@@ -130,78 +130,223 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ----------------------------------------------------------------------------
 
-# Bumps of 16 um stand on each rail's M9 straps at 43.2 um in both directions,
-# four strap pitches and the largest such grid within a 50 um bump pitch. Each
-# bump feeds its strap at points one strap width apart under the pad.
-# scripts/bump_sources.tcl writes the lists from the routed top.
+# The block is fed from the chip's grid at 16 um pads on each rail's M9 straps,
+# at 21.6 um in both directions (two strap pitches). With pads at 43.2 um the
+# drop over the partitions was 1.9% on VDD and 2.1% on VSS (run r05). Each pad
+# feeds its strap at points one strap width apart.
+# scripts/bump_sources.tcl writes the lists from the routed top (PITCH=25).
 [power]
 sources.VDD = [
-  ["M9", 20.360, 6.150], ["M9", 20.360, 10.150], ["M9", 20.360, 14.150], ["M9", 20.360, 18.150],
-  ["M9", 20.360, 49.350], ["M9", 20.360, 53.350], ["M9", 20.360, 57.350], ["M9", 20.360, 61.350],
-  ["M9", 20.360, 92.550], ["M9", 20.360, 96.550], ["M9", 20.360, 100.550], ["M9", 20.360, 104.550],
-  ["M9", 63.560, 6.150], ["M9", 63.560, 10.150], ["M9", 63.560, 14.150], ["M9", 63.560, 18.150],
-  ["M9", 63.560, 49.350], ["M9", 63.560, 53.350], ["M9", 63.560, 57.350], ["M9", 63.560, 61.350],
-  ["M9", 63.560, 92.550], ["M9", 63.560, 96.550], ["M9", 63.560, 100.550], ["M9", 63.560, 104.550],
-  ["M9", 106.760, 6.150], ["M9", 106.760, 10.150], ["M9", 106.760, 14.150], ["M9", 106.760, 18.150],
-  ["M9", 106.760, 49.350], ["M9", 106.760, 53.350], ["M9", 106.760, 57.350], ["M9", 106.760, 61.350],
-  ["M9", 106.760, 92.550], ["M9", 106.760, 96.550], ["M9", 106.760, 100.550], ["M9", 106.760, 104.550],
-  ["M9", 149.960, 6.150], ["M9", 149.960, 10.150], ["M9", 149.960, 14.150], ["M9", 149.960, 18.150],
-  ["M9", 149.960, 49.350], ["M9", 149.960, 53.350], ["M9", 149.960, 57.350], ["M9", 149.960, 61.350],
-  ["M9", 149.960, 92.550], ["M9", 149.960, 96.550], ["M9", 149.960, 100.550], ["M9", 149.960, 104.550],
-  ["M9", 193.160, 6.150], ["M9", 193.160, 10.150], ["M9", 193.160, 14.150], ["M9", 193.160, 18.150],
-  ["M9", 193.160, 49.350], ["M9", 193.160, 53.350], ["M9", 193.160, 57.350], ["M9", 193.160, 61.350],
-  ["M9", 193.160, 92.550], ["M9", 193.160, 96.550], ["M9", 193.160, 100.550], ["M9", 193.160, 104.550],
-  ["M9", 236.360, 6.150], ["M9", 236.360, 10.150], ["M9", 236.360, 14.150], ["M9", 236.360, 18.150],
-  ["M9", 236.360, 49.350], ["M9", 236.360, 53.350], ["M9", 236.360, 57.350], ["M9", 236.360, 61.350],
-  ["M9", 236.360, 92.550], ["M9", 236.360, 96.550], ["M9", 236.360, 100.550], ["M9", 236.360, 104.550],
-  ["M9", 279.560, 6.150], ["M9", 279.560, 10.150], ["M9", 279.560, 14.150], ["M9", 279.560, 18.150],
-  ["M9", 279.560, 49.350], ["M9", 279.560, 53.350], ["M9", 279.560, 57.350], ["M9", 279.560, 61.350],
-  ["M9", 279.560, 92.550], ["M9", 279.560, 96.550], ["M9", 279.560, 100.550], ["M9", 279.560, 104.550],
-  ["M9", 322.760, 6.150], ["M9", 322.760, 10.150], ["M9", 322.760, 14.150], ["M9", 322.760, 18.150],
-  ["M9", 322.760, 49.350], ["M9", 322.760, 53.350], ["M9", 322.760, 57.350], ["M9", 322.760, 61.350],
-  ["M9", 322.760, 92.550], ["M9", 322.760, 96.550], ["M9", 322.760, 100.550], ["M9", 322.760, 104.550],
-  ["M9", 365.960, 6.150], ["M9", 365.960, 10.150], ["M9", 365.960, 14.150], ["M9", 365.960, 18.150],
-  ["M9", 365.960, 49.350], ["M9", 365.960, 53.350], ["M9", 365.960, 57.350], ["M9", 365.960, 61.350],
-  ["M9", 365.960, 92.550], ["M9", 365.960, 96.550], ["M9", 365.960, 100.550], ["M9", 365.960, 104.550],
-  ["M9", 409.160, 6.150], ["M9", 409.160, 10.150], ["M9", 409.160, 14.150], ["M9", 409.160, 18.150],
-  ["M9", 409.160, 49.350], ["M9", 409.160, 53.350], ["M9", 409.160, 57.350], ["M9", 409.160, 61.350],
-  ["M9", 409.160, 92.550], ["M9", 409.160, 96.550], ["M9", 409.160, 100.550], ["M9", 409.160, 104.550],
-  ["M9", 452.360, 6.150], ["M9", 452.360, 10.150], ["M9", 452.360, 14.150], ["M9", 452.360, 18.150],
-  ["M9", 452.360, 49.350], ["M9", 452.360, 53.350], ["M9", 452.360, 57.350], ["M9", 452.360, 61.350],
-  ["M9", 452.360, 92.550], ["M9", 452.360, 96.550], ["M9", 452.360, 100.550], ["M9", 452.360, 104.550],
+  ["M9", 20.360, 11.550], ["M9", 20.360, 15.550], ["M9", 20.360, 19.550], ["M9", 20.360, 23.550],
+  ["M9", 20.360, 33.150], ["M9", 20.360, 37.150], ["M9", 20.360, 41.150], ["M9", 20.360, 45.150],
+  ["M9", 20.360, 54.750], ["M9", 20.360, 58.750], ["M9", 20.360, 62.750], ["M9", 20.360, 66.750],
+  ["M9", 20.360, 76.350], ["M9", 20.360, 80.350], ["M9", 20.360, 84.350], ["M9", 20.360, 88.350],
+  ["M9", 20.360, 97.950], ["M9", 20.360, 101.950], ["M9", 20.360, 105.950], ["M9", 20.360, 109.950],
+  ["M9", 41.960, 11.550], ["M9", 41.960, 15.550], ["M9", 41.960, 19.550], ["M9", 41.960, 23.550],
+  ["M9", 41.960, 33.150], ["M9", 41.960, 37.150], ["M9", 41.960, 41.150], ["M9", 41.960, 45.150],
+  ["M9", 41.960, 54.750], ["M9", 41.960, 58.750], ["M9", 41.960, 62.750], ["M9", 41.960, 66.750],
+  ["M9", 41.960, 76.350], ["M9", 41.960, 80.350], ["M9", 41.960, 84.350], ["M9", 41.960, 88.350],
+  ["M9", 41.960, 97.950], ["M9", 41.960, 101.950], ["M9", 41.960, 105.950], ["M9", 41.960, 109.950],
+  ["M9", 63.560, 11.550], ["M9", 63.560, 15.550], ["M9", 63.560, 19.550], ["M9", 63.560, 23.550],
+  ["M9", 63.560, 33.150], ["M9", 63.560, 37.150], ["M9", 63.560, 41.150], ["M9", 63.560, 45.150],
+  ["M9", 63.560, 54.750], ["M9", 63.560, 58.750], ["M9", 63.560, 62.750], ["M9", 63.560, 66.750],
+  ["M9", 63.560, 76.350], ["M9", 63.560, 80.350], ["M9", 63.560, 84.350], ["M9", 63.560, 88.350],
+  ["M9", 63.560, 97.950], ["M9", 63.560, 101.950], ["M9", 63.560, 105.950], ["M9", 63.560, 109.950],
+  ["M9", 85.160, 11.550], ["M9", 85.160, 15.550], ["M9", 85.160, 19.550], ["M9", 85.160, 23.550],
+  ["M9", 85.160, 33.150], ["M9", 85.160, 37.150], ["M9", 85.160, 41.150], ["M9", 85.160, 45.150],
+  ["M9", 85.160, 54.750], ["M9", 85.160, 58.750], ["M9", 85.160, 62.750], ["M9", 85.160, 66.750],
+  ["M9", 85.160, 76.350], ["M9", 85.160, 80.350], ["M9", 85.160, 84.350], ["M9", 85.160, 88.350],
+  ["M9", 85.160, 97.950], ["M9", 85.160, 101.950], ["M9", 85.160, 105.950], ["M9", 85.160, 109.950],
+  ["M9", 106.760, 11.550], ["M9", 106.760, 15.550], ["M9", 106.760, 19.550], ["M9", 106.760, 23.550],
+  ["M9", 106.760, 33.150], ["M9", 106.760, 37.150], ["M9", 106.760, 41.150], ["M9", 106.760, 45.150],
+  ["M9", 106.760, 54.750], ["M9", 106.760, 58.750], ["M9", 106.760, 62.750], ["M9", 106.760, 66.750],
+  ["M9", 106.760, 76.350], ["M9", 106.760, 80.350], ["M9", 106.760, 84.350], ["M9", 106.760, 88.350],
+  ["M9", 106.760, 97.950], ["M9", 106.760, 101.950], ["M9", 106.760, 105.950], ["M9", 106.760, 109.950],
+  ["M9", 128.360, 11.550], ["M9", 128.360, 15.550], ["M9", 128.360, 19.550], ["M9", 128.360, 23.550],
+  ["M9", 128.360, 33.150], ["M9", 128.360, 37.150], ["M9", 128.360, 41.150], ["M9", 128.360, 45.150],
+  ["M9", 128.360, 54.750], ["M9", 128.360, 58.750], ["M9", 128.360, 62.750], ["M9", 128.360, 66.750],
+  ["M9", 128.360, 76.350], ["M9", 128.360, 80.350], ["M9", 128.360, 84.350], ["M9", 128.360, 88.350],
+  ["M9", 128.360, 97.950], ["M9", 128.360, 101.950], ["M9", 128.360, 105.950], ["M9", 128.360, 109.950],
+  ["M9", 149.960, 11.550], ["M9", 149.960, 15.550], ["M9", 149.960, 19.550], ["M9", 149.960, 23.550],
+  ["M9", 149.960, 33.150], ["M9", 149.960, 37.150], ["M9", 149.960, 41.150], ["M9", 149.960, 45.150],
+  ["M9", 149.960, 54.750], ["M9", 149.960, 58.750], ["M9", 149.960, 62.750], ["M9", 149.960, 66.750],
+  ["M9", 149.960, 76.350], ["M9", 149.960, 80.350], ["M9", 149.960, 84.350], ["M9", 149.960, 88.350],
+  ["M9", 149.960, 97.950], ["M9", 149.960, 101.950], ["M9", 149.960, 105.950], ["M9", 149.960, 109.950],
+  ["M9", 171.560, 11.550], ["M9", 171.560, 15.550], ["M9", 171.560, 19.550], ["M9", 171.560, 23.550],
+  ["M9", 171.560, 33.150], ["M9", 171.560, 37.150], ["M9", 171.560, 41.150], ["M9", 171.560, 45.150],
+  ["M9", 171.560, 54.750], ["M9", 171.560, 58.750], ["M9", 171.560, 62.750], ["M9", 171.560, 66.750],
+  ["M9", 171.560, 76.350], ["M9", 171.560, 80.350], ["M9", 171.560, 84.350], ["M9", 171.560, 88.350],
+  ["M9", 171.560, 97.950], ["M9", 171.560, 101.950], ["M9", 171.560, 105.950], ["M9", 171.560, 109.950],
+  ["M9", 193.160, 11.550], ["M9", 193.160, 15.550], ["M9", 193.160, 19.550], ["M9", 193.160, 23.550],
+  ["M9", 193.160, 33.150], ["M9", 193.160, 37.150], ["M9", 193.160, 41.150], ["M9", 193.160, 45.150],
+  ["M9", 193.160, 54.750], ["M9", 193.160, 58.750], ["M9", 193.160, 62.750], ["M9", 193.160, 66.750],
+  ["M9", 193.160, 76.350], ["M9", 193.160, 80.350], ["M9", 193.160, 84.350], ["M9", 193.160, 88.350],
+  ["M9", 193.160, 97.950], ["M9", 193.160, 101.950], ["M9", 193.160, 105.950], ["M9", 193.160, 109.950],
+  ["M9", 214.760, 11.550], ["M9", 214.760, 15.550], ["M9", 214.760, 19.550], ["M9", 214.760, 23.550],
+  ["M9", 214.760, 33.150], ["M9", 214.760, 37.150], ["M9", 214.760, 41.150], ["M9", 214.760, 45.150],
+  ["M9", 214.760, 54.750], ["M9", 214.760, 58.750], ["M9", 214.760, 62.750], ["M9", 214.760, 66.750],
+  ["M9", 214.760, 76.350], ["M9", 214.760, 80.350], ["M9", 214.760, 84.350], ["M9", 214.760, 88.350],
+  ["M9", 214.760, 97.950], ["M9", 214.760, 101.950], ["M9", 214.760, 105.950], ["M9", 214.760, 109.950],
+  ["M9", 236.360, 11.550], ["M9", 236.360, 15.550], ["M9", 236.360, 19.550], ["M9", 236.360, 23.550],
+  ["M9", 236.360, 33.150], ["M9", 236.360, 37.150], ["M9", 236.360, 41.150], ["M9", 236.360, 45.150],
+  ["M9", 236.360, 54.750], ["M9", 236.360, 58.750], ["M9", 236.360, 62.750], ["M9", 236.360, 66.750],
+  ["M9", 236.360, 76.350], ["M9", 236.360, 80.350], ["M9", 236.360, 84.350], ["M9", 236.360, 88.350],
+  ["M9", 236.360, 97.950], ["M9", 236.360, 101.950], ["M9", 236.360, 105.950], ["M9", 236.360, 109.950],
+  ["M9", 257.960, 11.550], ["M9", 257.960, 15.550], ["M9", 257.960, 19.550], ["M9", 257.960, 23.550],
+  ["M9", 257.960, 33.150], ["M9", 257.960, 37.150], ["M9", 257.960, 41.150], ["M9", 257.960, 45.150],
+  ["M9", 257.960, 54.750], ["M9", 257.960, 58.750], ["M9", 257.960, 62.750], ["M9", 257.960, 66.750],
+  ["M9", 257.960, 76.350], ["M9", 257.960, 80.350], ["M9", 257.960, 84.350], ["M9", 257.960, 88.350],
+  ["M9", 257.960, 97.950], ["M9", 257.960, 101.950], ["M9", 257.960, 105.950], ["M9", 257.960, 109.950],
+  ["M9", 279.560, 11.550], ["M9", 279.560, 15.550], ["M9", 279.560, 19.550], ["M9", 279.560, 23.550],
+  ["M9", 279.560, 33.150], ["M9", 279.560, 37.150], ["M9", 279.560, 41.150], ["M9", 279.560, 45.150],
+  ["M9", 279.560, 54.750], ["M9", 279.560, 58.750], ["M9", 279.560, 62.750], ["M9", 279.560, 66.750],
+  ["M9", 279.560, 76.350], ["M9", 279.560, 80.350], ["M9", 279.560, 84.350], ["M9", 279.560, 88.350],
+  ["M9", 279.560, 97.950], ["M9", 279.560, 101.950], ["M9", 279.560, 105.950], ["M9", 279.560, 109.950],
+  ["M9", 301.160, 11.550], ["M9", 301.160, 15.550], ["M9", 301.160, 19.550], ["M9", 301.160, 23.550],
+  ["M9", 301.160, 33.150], ["M9", 301.160, 37.150], ["M9", 301.160, 41.150], ["M9", 301.160, 45.150],
+  ["M9", 301.160, 54.750], ["M9", 301.160, 58.750], ["M9", 301.160, 62.750], ["M9", 301.160, 66.750],
+  ["M9", 301.160, 76.350], ["M9", 301.160, 80.350], ["M9", 301.160, 84.350], ["M9", 301.160, 88.350],
+  ["M9", 301.160, 97.950], ["M9", 301.160, 101.950], ["M9", 301.160, 105.950], ["M9", 301.160, 109.950],
+  ["M9", 322.760, 11.550], ["M9", 322.760, 15.550], ["M9", 322.760, 19.550], ["M9", 322.760, 23.550],
+  ["M9", 322.760, 33.150], ["M9", 322.760, 37.150], ["M9", 322.760, 41.150], ["M9", 322.760, 45.150],
+  ["M9", 322.760, 54.750], ["M9", 322.760, 58.750], ["M9", 322.760, 62.750], ["M9", 322.760, 66.750],
+  ["M9", 322.760, 76.350], ["M9", 322.760, 80.350], ["M9", 322.760, 84.350], ["M9", 322.760, 88.350],
+  ["M9", 322.760, 97.950], ["M9", 322.760, 101.950], ["M9", 322.760, 105.950], ["M9", 322.760, 109.950],
+  ["M9", 344.360, 11.550], ["M9", 344.360, 15.550], ["M9", 344.360, 19.550], ["M9", 344.360, 23.550],
+  ["M9", 344.360, 33.150], ["M9", 344.360, 37.150], ["M9", 344.360, 41.150], ["M9", 344.360, 45.150],
+  ["M9", 344.360, 54.750], ["M9", 344.360, 58.750], ["M9", 344.360, 62.750], ["M9", 344.360, 66.750],
+  ["M9", 344.360, 76.350], ["M9", 344.360, 80.350], ["M9", 344.360, 84.350], ["M9", 344.360, 88.350],
+  ["M9", 344.360, 97.950], ["M9", 344.360, 101.950], ["M9", 344.360, 105.950], ["M9", 344.360, 109.950],
+  ["M9", 365.960, 11.550], ["M9", 365.960, 15.550], ["M9", 365.960, 19.550], ["M9", 365.960, 23.550],
+  ["M9", 365.960, 33.150], ["M9", 365.960, 37.150], ["M9", 365.960, 41.150], ["M9", 365.960, 45.150],
+  ["M9", 365.960, 54.750], ["M9", 365.960, 58.750], ["M9", 365.960, 62.750], ["M9", 365.960, 66.750],
+  ["M9", 365.960, 76.350], ["M9", 365.960, 80.350], ["M9", 365.960, 84.350], ["M9", 365.960, 88.350],
+  ["M9", 365.960, 97.950], ["M9", 365.960, 101.950], ["M9", 365.960, 105.950], ["M9", 365.960, 109.950],
+  ["M9", 387.560, 11.550], ["M9", 387.560, 15.550], ["M9", 387.560, 19.550], ["M9", 387.560, 23.550],
+  ["M9", 387.560, 33.150], ["M9", 387.560, 37.150], ["M9", 387.560, 41.150], ["M9", 387.560, 45.150],
+  ["M9", 387.560, 54.750], ["M9", 387.560, 58.750], ["M9", 387.560, 62.750], ["M9", 387.560, 66.750],
+  ["M9", 387.560, 76.350], ["M9", 387.560, 80.350], ["M9", 387.560, 84.350], ["M9", 387.560, 88.350],
+  ["M9", 387.560, 97.950], ["M9", 387.560, 101.950], ["M9", 387.560, 105.950], ["M9", 387.560, 109.950],
+  ["M9", 409.160, 11.550], ["M9", 409.160, 15.550], ["M9", 409.160, 19.550], ["M9", 409.160, 23.550],
+  ["M9", 409.160, 33.150], ["M9", 409.160, 37.150], ["M9", 409.160, 41.150], ["M9", 409.160, 45.150],
+  ["M9", 409.160, 54.750], ["M9", 409.160, 58.750], ["M9", 409.160, 62.750], ["M9", 409.160, 66.750],
+  ["M9", 409.160, 76.350], ["M9", 409.160, 80.350], ["M9", 409.160, 84.350], ["M9", 409.160, 88.350],
+  ["M9", 409.160, 97.950], ["M9", 409.160, 101.950], ["M9", 409.160, 105.950], ["M9", 409.160, 109.950],
+  ["M9", 430.760, 11.550], ["M9", 430.760, 15.550], ["M9", 430.760, 19.550], ["M9", 430.760, 23.550],
+  ["M9", 430.760, 33.150], ["M9", 430.760, 37.150], ["M9", 430.760, 41.150], ["M9", 430.760, 45.150],
+  ["M9", 430.760, 54.750], ["M9", 430.760, 58.750], ["M9", 430.760, 62.750], ["M9", 430.760, 66.750],
+  ["M9", 430.760, 76.350], ["M9", 430.760, 80.350], ["M9", 430.760, 84.350], ["M9", 430.760, 88.350],
+  ["M9", 430.760, 97.950], ["M9", 430.760, 101.950], ["M9", 430.760, 105.950], ["M9", 430.760, 109.950],
+  ["M9", 452.360, 11.550], ["M9", 452.360, 15.550], ["M9", 452.360, 19.550], ["M9", 452.360, 23.550],
+  ["M9", 452.360, 33.150], ["M9", 452.360, 37.150], ["M9", 452.360, 41.150], ["M9", 452.360, 45.150],
+  ["M9", 452.360, 54.750], ["M9", 452.360, 58.750], ["M9", 452.360, 62.750], ["M9", 452.360, 66.750],
+  ["M9", 452.360, 76.350], ["M9", 452.360, 80.350], ["M9", 452.360, 84.350], ["M9", 452.360, 88.350],
+  ["M9", 452.360, 97.950], ["M9", 452.360, 101.950], ["M9", 452.360, 105.950], ["M9", 452.360, 109.950],
 ]
 sources.VSS = [
-  ["M9", 25.760, 27.750], ["M9", 25.760, 31.750], ["M9", 25.760, 35.750], ["M9", 25.760, 39.750],
-  ["M9", 25.760, 70.950], ["M9", 25.760, 74.950], ["M9", 25.760, 78.950], ["M9", 25.760, 82.950],
-  ["M9", 25.760, 114.150], ["M9", 25.760, 118.150], ["M9", 25.760, 122.150], ["M9", 25.760, 126.150],
-  ["M9", 68.960, 27.750], ["M9", 68.960, 31.750], ["M9", 68.960, 35.750], ["M9", 68.960, 39.750],
-  ["M9", 68.960, 70.950], ["M9", 68.960, 74.950], ["M9", 68.960, 78.950], ["M9", 68.960, 82.950],
-  ["M9", 68.960, 114.150], ["M9", 68.960, 118.150], ["M9", 68.960, 122.150], ["M9", 68.960, 126.150],
-  ["M9", 112.160, 27.750], ["M9", 112.160, 31.750], ["M9", 112.160, 35.750], ["M9", 112.160, 39.750],
-  ["M9", 112.160, 70.950], ["M9", 112.160, 74.950], ["M9", 112.160, 78.950], ["M9", 112.160, 82.950],
-  ["M9", 112.160, 114.150], ["M9", 112.160, 118.150], ["M9", 112.160, 122.150], ["M9", 112.160, 126.150],
-  ["M9", 155.360, 27.750], ["M9", 155.360, 31.750], ["M9", 155.360, 35.750], ["M9", 155.360, 39.750],
-  ["M9", 155.360, 70.950], ["M9", 155.360, 74.950], ["M9", 155.360, 78.950], ["M9", 155.360, 82.950],
-  ["M9", 155.360, 114.150], ["M9", 155.360, 118.150], ["M9", 155.360, 122.150], ["M9", 155.360, 126.150],
-  ["M9", 198.560, 27.750], ["M9", 198.560, 31.750], ["M9", 198.560, 35.750], ["M9", 198.560, 39.750],
-  ["M9", 198.560, 70.950], ["M9", 198.560, 74.950], ["M9", 198.560, 78.950], ["M9", 198.560, 82.950],
-  ["M9", 198.560, 114.150], ["M9", 198.560, 118.150], ["M9", 198.560, 122.150], ["M9", 198.560, 126.150],
-  ["M9", 241.760, 27.750], ["M9", 241.760, 31.750], ["M9", 241.760, 35.750], ["M9", 241.760, 39.750],
-  ["M9", 241.760, 70.950], ["M9", 241.760, 74.950], ["M9", 241.760, 78.950], ["M9", 241.760, 82.950],
-  ["M9", 241.760, 114.150], ["M9", 241.760, 118.150], ["M9", 241.760, 122.150], ["M9", 241.760, 126.150],
-  ["M9", 284.960, 27.750], ["M9", 284.960, 31.750], ["M9", 284.960, 35.750], ["M9", 284.960, 39.750],
-  ["M9", 284.960, 70.950], ["M9", 284.960, 74.950], ["M9", 284.960, 78.950], ["M9", 284.960, 82.950],
-  ["M9", 284.960, 114.150], ["M9", 284.960, 118.150], ["M9", 284.960, 122.150], ["M9", 284.960, 126.150],
-  ["M9", 328.160, 27.750], ["M9", 328.160, 31.750], ["M9", 328.160, 35.750], ["M9", 328.160, 39.750],
-  ["M9", 328.160, 70.950], ["M9", 328.160, 74.950], ["M9", 328.160, 78.950], ["M9", 328.160, 82.950],
-  ["M9", 328.160, 114.150], ["M9", 328.160, 118.150], ["M9", 328.160, 122.150], ["M9", 328.160, 126.150],
-  ["M9", 371.360, 27.750], ["M9", 371.360, 31.750], ["M9", 371.360, 35.750], ["M9", 371.360, 39.750],
-  ["M9", 371.360, 70.950], ["M9", 371.360, 74.950], ["M9", 371.360, 78.950], ["M9", 371.360, 82.950],
-  ["M9", 371.360, 114.150], ["M9", 371.360, 118.150], ["M9", 371.360, 122.150], ["M9", 371.360, 126.150],
-  ["M9", 414.560, 27.750], ["M9", 414.560, 31.750], ["M9", 414.560, 35.750], ["M9", 414.560, 39.750],
-  ["M9", 414.560, 70.950], ["M9", 414.560, 74.950], ["M9", 414.560, 78.950], ["M9", 414.560, 82.950],
-  ["M9", 414.560, 114.150], ["M9", 414.560, 118.150], ["M9", 414.560, 122.150], ["M9", 414.560, 126.150],
-  ["M9", 457.760, 27.750], ["M9", 457.760, 31.750], ["M9", 457.760, 35.750], ["M9", 457.760, 39.750],
-  ["M9", 457.760, 70.950], ["M9", 457.760, 74.950], ["M9", 457.760, 78.950], ["M9", 457.760, 82.950],
-  ["M9", 457.760, 114.150], ["M9", 457.760, 118.150], ["M9", 457.760, 122.150], ["M9", 457.760, 126.150],
+  ["M9", 25.760, 22.350], ["M9", 25.760, 26.350], ["M9", 25.760, 30.350], ["M9", 25.760, 34.350],
+  ["M9", 25.760, 43.950], ["M9", 25.760, 47.950], ["M9", 25.760, 51.950], ["M9", 25.760, 55.950],
+  ["M9", 25.760, 65.550], ["M9", 25.760, 69.550], ["M9", 25.760, 73.550], ["M9", 25.760, 77.550],
+  ["M9", 25.760, 87.150], ["M9", 25.760, 91.150], ["M9", 25.760, 95.150], ["M9", 25.760, 99.150],
+  ["M9", 25.760, 108.750], ["M9", 25.760, 112.750], ["M9", 25.760, 116.750], ["M9", 25.760, 120.750],
+  ["M9", 47.360, 22.350], ["M9", 47.360, 26.350], ["M9", 47.360, 30.350], ["M9", 47.360, 34.350],
+  ["M9", 47.360, 43.950], ["M9", 47.360, 47.950], ["M9", 47.360, 51.950], ["M9", 47.360, 55.950],
+  ["M9", 47.360, 65.550], ["M9", 47.360, 69.550], ["M9", 47.360, 73.550], ["M9", 47.360, 77.550],
+  ["M9", 47.360, 87.150], ["M9", 47.360, 91.150], ["M9", 47.360, 95.150], ["M9", 47.360, 99.150],
+  ["M9", 47.360, 108.750], ["M9", 47.360, 112.750], ["M9", 47.360, 116.750], ["M9", 47.360, 120.750],
+  ["M9", 68.960, 22.350], ["M9", 68.960, 26.350], ["M9", 68.960, 30.350], ["M9", 68.960, 34.350],
+  ["M9", 68.960, 43.950], ["M9", 68.960, 47.950], ["M9", 68.960, 51.950], ["M9", 68.960, 55.950],
+  ["M9", 68.960, 65.550], ["M9", 68.960, 69.550], ["M9", 68.960, 73.550], ["M9", 68.960, 77.550],
+  ["M9", 68.960, 87.150], ["M9", 68.960, 91.150], ["M9", 68.960, 95.150], ["M9", 68.960, 99.150],
+  ["M9", 68.960, 108.750], ["M9", 68.960, 112.750], ["M9", 68.960, 116.750], ["M9", 68.960, 120.750],
+  ["M9", 90.560, 22.350], ["M9", 90.560, 26.350], ["M9", 90.560, 30.350], ["M9", 90.560, 34.350],
+  ["M9", 90.560, 43.950], ["M9", 90.560, 47.950], ["M9", 90.560, 51.950], ["M9", 90.560, 55.950],
+  ["M9", 90.560, 65.550], ["M9", 90.560, 69.550], ["M9", 90.560, 73.550], ["M9", 90.560, 77.550],
+  ["M9", 90.560, 87.150], ["M9", 90.560, 91.150], ["M9", 90.560, 95.150], ["M9", 90.560, 99.150],
+  ["M9", 90.560, 108.750], ["M9", 90.560, 112.750], ["M9", 90.560, 116.750], ["M9", 90.560, 120.750],
+  ["M9", 112.160, 22.350], ["M9", 112.160, 26.350], ["M9", 112.160, 30.350], ["M9", 112.160, 34.350],
+  ["M9", 112.160, 43.950], ["M9", 112.160, 47.950], ["M9", 112.160, 51.950], ["M9", 112.160, 55.950],
+  ["M9", 112.160, 65.550], ["M9", 112.160, 69.550], ["M9", 112.160, 73.550], ["M9", 112.160, 77.550],
+  ["M9", 112.160, 87.150], ["M9", 112.160, 91.150], ["M9", 112.160, 95.150], ["M9", 112.160, 99.150],
+  ["M9", 112.160, 108.750], ["M9", 112.160, 112.750], ["M9", 112.160, 116.750], ["M9", 112.160, 120.750],
+  ["M9", 133.760, 22.350], ["M9", 133.760, 26.350], ["M9", 133.760, 30.350], ["M9", 133.760, 34.350],
+  ["M9", 133.760, 43.950], ["M9", 133.760, 47.950], ["M9", 133.760, 51.950], ["M9", 133.760, 55.950],
+  ["M9", 133.760, 65.550], ["M9", 133.760, 69.550], ["M9", 133.760, 73.550], ["M9", 133.760, 77.550],
+  ["M9", 133.760, 87.150], ["M9", 133.760, 91.150], ["M9", 133.760, 95.150], ["M9", 133.760, 99.150],
+  ["M9", 133.760, 108.750], ["M9", 133.760, 112.750], ["M9", 133.760, 116.750], ["M9", 133.760, 120.750],
+  ["M9", 155.360, 22.350], ["M9", 155.360, 26.350], ["M9", 155.360, 30.350], ["M9", 155.360, 34.350],
+  ["M9", 155.360, 43.950], ["M9", 155.360, 47.950], ["M9", 155.360, 51.950], ["M9", 155.360, 55.950],
+  ["M9", 155.360, 65.550], ["M9", 155.360, 69.550], ["M9", 155.360, 73.550], ["M9", 155.360, 77.550],
+  ["M9", 155.360, 87.150], ["M9", 155.360, 91.150], ["M9", 155.360, 95.150], ["M9", 155.360, 99.150],
+  ["M9", 155.360, 108.750], ["M9", 155.360, 112.750], ["M9", 155.360, 116.750], ["M9", 155.360, 120.750],
+  ["M9", 176.960, 22.350], ["M9", 176.960, 26.350], ["M9", 176.960, 30.350], ["M9", 176.960, 34.350],
+  ["M9", 176.960, 43.950], ["M9", 176.960, 47.950], ["M9", 176.960, 51.950], ["M9", 176.960, 55.950],
+  ["M9", 176.960, 65.550], ["M9", 176.960, 69.550], ["M9", 176.960, 73.550], ["M9", 176.960, 77.550],
+  ["M9", 176.960, 87.150], ["M9", 176.960, 91.150], ["M9", 176.960, 95.150], ["M9", 176.960, 99.150],
+  ["M9", 176.960, 108.750], ["M9", 176.960, 112.750], ["M9", 176.960, 116.750], ["M9", 176.960, 120.750],
+  ["M9", 198.560, 22.350], ["M9", 198.560, 26.350], ["M9", 198.560, 30.350], ["M9", 198.560, 34.350],
+  ["M9", 198.560, 43.950], ["M9", 198.560, 47.950], ["M9", 198.560, 51.950], ["M9", 198.560, 55.950],
+  ["M9", 198.560, 65.550], ["M9", 198.560, 69.550], ["M9", 198.560, 73.550], ["M9", 198.560, 77.550],
+  ["M9", 198.560, 87.150], ["M9", 198.560, 91.150], ["M9", 198.560, 95.150], ["M9", 198.560, 99.150],
+  ["M9", 198.560, 108.750], ["M9", 198.560, 112.750], ["M9", 198.560, 116.750], ["M9", 198.560, 120.750],
+  ["M9", 220.160, 22.350], ["M9", 220.160, 26.350], ["M9", 220.160, 30.350], ["M9", 220.160, 34.350],
+  ["M9", 220.160, 43.950], ["M9", 220.160, 47.950], ["M9", 220.160, 51.950], ["M9", 220.160, 55.950],
+  ["M9", 220.160, 65.550], ["M9", 220.160, 69.550], ["M9", 220.160, 73.550], ["M9", 220.160, 77.550],
+  ["M9", 220.160, 87.150], ["M9", 220.160, 91.150], ["M9", 220.160, 95.150], ["M9", 220.160, 99.150],
+  ["M9", 220.160, 108.750], ["M9", 220.160, 112.750], ["M9", 220.160, 116.750], ["M9", 220.160, 120.750],
+  ["M9", 241.760, 22.350], ["M9", 241.760, 26.350], ["M9", 241.760, 30.350], ["M9", 241.760, 34.350],
+  ["M9", 241.760, 43.950], ["M9", 241.760, 47.950], ["M9", 241.760, 51.950], ["M9", 241.760, 55.950],
+  ["M9", 241.760, 65.550], ["M9", 241.760, 69.550], ["M9", 241.760, 73.550], ["M9", 241.760, 77.550],
+  ["M9", 241.760, 87.150], ["M9", 241.760, 91.150], ["M9", 241.760, 95.150], ["M9", 241.760, 99.150],
+  ["M9", 241.760, 108.750], ["M9", 241.760, 112.750], ["M9", 241.760, 116.750], ["M9", 241.760, 120.750],
+  ["M9", 263.360, 22.350], ["M9", 263.360, 26.350], ["M9", 263.360, 30.350], ["M9", 263.360, 34.350],
+  ["M9", 263.360, 43.950], ["M9", 263.360, 47.950], ["M9", 263.360, 51.950], ["M9", 263.360, 55.950],
+  ["M9", 263.360, 65.550], ["M9", 263.360, 69.550], ["M9", 263.360, 73.550], ["M9", 263.360, 77.550],
+  ["M9", 263.360, 87.150], ["M9", 263.360, 91.150], ["M9", 263.360, 95.150], ["M9", 263.360, 99.150],
+  ["M9", 263.360, 108.750], ["M9", 263.360, 112.750], ["M9", 263.360, 116.750], ["M9", 263.360, 120.750],
+  ["M9", 284.960, 22.350], ["M9", 284.960, 26.350], ["M9", 284.960, 30.350], ["M9", 284.960, 34.350],
+  ["M9", 284.960, 43.950], ["M9", 284.960, 47.950], ["M9", 284.960, 51.950], ["M9", 284.960, 55.950],
+  ["M9", 284.960, 65.550], ["M9", 284.960, 69.550], ["M9", 284.960, 73.550], ["M9", 284.960, 77.550],
+  ["M9", 284.960, 87.150], ["M9", 284.960, 91.150], ["M9", 284.960, 95.150], ["M9", 284.960, 99.150],
+  ["M9", 284.960, 108.750], ["M9", 284.960, 112.750], ["M9", 284.960, 116.750], ["M9", 284.960, 120.750],
+  ["M9", 306.560, 22.350], ["M9", 306.560, 26.350], ["M9", 306.560, 30.350], ["M9", 306.560, 34.350],
+  ["M9", 306.560, 43.950], ["M9", 306.560, 47.950], ["M9", 306.560, 51.950], ["M9", 306.560, 55.950],
+  ["M9", 306.560, 65.550], ["M9", 306.560, 69.550], ["M9", 306.560, 73.550], ["M9", 306.560, 77.550],
+  ["M9", 306.560, 87.150], ["M9", 306.560, 91.150], ["M9", 306.560, 95.150], ["M9", 306.560, 99.150],
+  ["M9", 306.560, 108.750], ["M9", 306.560, 112.750], ["M9", 306.560, 116.750], ["M9", 306.560, 120.750],
+  ["M9", 328.160, 22.350], ["M9", 328.160, 26.350], ["M9", 328.160, 30.350], ["M9", 328.160, 34.350],
+  ["M9", 328.160, 43.950], ["M9", 328.160, 47.950], ["M9", 328.160, 51.950], ["M9", 328.160, 55.950],
+  ["M9", 328.160, 65.550], ["M9", 328.160, 69.550], ["M9", 328.160, 73.550], ["M9", 328.160, 77.550],
+  ["M9", 328.160, 87.150], ["M9", 328.160, 91.150], ["M9", 328.160, 95.150], ["M9", 328.160, 99.150],
+  ["M9", 328.160, 108.750], ["M9", 328.160, 112.750], ["M9", 328.160, 116.750], ["M9", 328.160, 120.750],
+  ["M9", 349.760, 22.350], ["M9", 349.760, 26.350], ["M9", 349.760, 30.350], ["M9", 349.760, 34.350],
+  ["M9", 349.760, 43.950], ["M9", 349.760, 47.950], ["M9", 349.760, 51.950], ["M9", 349.760, 55.950],
+  ["M9", 349.760, 65.550], ["M9", 349.760, 69.550], ["M9", 349.760, 73.550], ["M9", 349.760, 77.550],
+  ["M9", 349.760, 87.150], ["M9", 349.760, 91.150], ["M9", 349.760, 95.150], ["M9", 349.760, 99.150],
+  ["M9", 349.760, 108.750], ["M9", 349.760, 112.750], ["M9", 349.760, 116.750], ["M9", 349.760, 120.750],
+  ["M9", 371.360, 22.350], ["M9", 371.360, 26.350], ["M9", 371.360, 30.350], ["M9", 371.360, 34.350],
+  ["M9", 371.360, 43.950], ["M9", 371.360, 47.950], ["M9", 371.360, 51.950], ["M9", 371.360, 55.950],
+  ["M9", 371.360, 65.550], ["M9", 371.360, 69.550], ["M9", 371.360, 73.550], ["M9", 371.360, 77.550],
+  ["M9", 371.360, 87.150], ["M9", 371.360, 91.150], ["M9", 371.360, 95.150], ["M9", 371.360, 99.150],
+  ["M9", 371.360, 108.750], ["M9", 371.360, 112.750], ["M9", 371.360, 116.750], ["M9", 371.360, 120.750],
+  ["M9", 392.960, 22.350], ["M9", 392.960, 26.350], ["M9", 392.960, 30.350], ["M9", 392.960, 34.350],
+  ["M9", 392.960, 43.950], ["M9", 392.960, 47.950], ["M9", 392.960, 51.950], ["M9", 392.960, 55.950],
+  ["M9", 392.960, 65.550], ["M9", 392.960, 69.550], ["M9", 392.960, 73.550], ["M9", 392.960, 77.550],
+  ["M9", 392.960, 87.150], ["M9", 392.960, 91.150], ["M9", 392.960, 95.150], ["M9", 392.960, 99.150],
+  ["M9", 392.960, 108.750], ["M9", 392.960, 112.750], ["M9", 392.960, 116.750], ["M9", 392.960, 120.750],
+  ["M9", 414.560, 22.350], ["M9", 414.560, 26.350], ["M9", 414.560, 30.350], ["M9", 414.560, 34.350],
+  ["M9", 414.560, 43.950], ["M9", 414.560, 47.950], ["M9", 414.560, 51.950], ["M9", 414.560, 55.950],
+  ["M9", 414.560, 65.550], ["M9", 414.560, 69.550], ["M9", 414.560, 73.550], ["M9", 414.560, 77.550],
+  ["M9", 414.560, 87.150], ["M9", 414.560, 91.150], ["M9", 414.560, 95.150], ["M9", 414.560, 99.150],
+  ["M9", 414.560, 108.750], ["M9", 414.560, 112.750], ["M9", 414.560, 116.750], ["M9", 414.560, 120.750],
+  ["M9", 436.160, 22.350], ["M9", 436.160, 26.350], ["M9", 436.160, 30.350], ["M9", 436.160, 34.350],
+  ["M9", 436.160, 43.950], ["M9", 436.160, 47.950], ["M9", 436.160, 51.950], ["M9", 436.160, 55.950],
+  ["M9", 436.160, 65.550], ["M9", 436.160, 69.550], ["M9", 436.160, 73.550], ["M9", 436.160, 77.550],
+  ["M9", 436.160, 87.150], ["M9", 436.160, 91.150], ["M9", 436.160, 95.150], ["M9", 436.160, 99.150],
+  ["M9", 436.160, 108.750], ["M9", 436.160, 112.750], ["M9", 436.160, 116.750], ["M9", 436.160, 120.750],
+  ["M9", 457.760, 22.350], ["M9", 457.760, 26.350], ["M9", 457.760, 30.350], ["M9", 457.760, 34.350],
+  ["M9", 457.760, 43.950], ["M9", 457.760, 47.950], ["M9", 457.760, 51.950], ["M9", 457.760, 55.950],
+  ["M9", 457.760, 65.550], ["M9", 457.760, 69.550], ["M9", 457.760, 73.550], ["M9", 457.760, 77.550],
+  ["M9", 457.760, 87.150], ["M9", 457.760, 91.150], ["M9", 457.760, 95.150], ["M9", 457.760, 99.150],
+  ["M9", 457.760, 108.750], ["M9", 457.760, 112.750], ["M9", 457.760, 116.750], ["M9", 457.760, 120.750],
 ]
