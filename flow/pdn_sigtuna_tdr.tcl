@@ -20,9 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The M9 straps are the bump layer. M7 carries signals at the top, so its
-# straps are sparse, but 1.4 um wide, because the partitions draw their
-# current through them and the drop over the partitions was 1.7% with
-# straps of 0.416 um (run r06). M8 and M9 carry no
+# straps are sparse, but twice as many and 0.6 um wide, because the
+# partitions draw their current through them and the drop over the
+# partitions was 1.7% with straps of 0.416 um every 10.8 um (run r06). The
+# deck allows M7 no wider than 0.64 um. M8 and M9 carry no
 # signals, so their straps are wide: M9 has 0.4 ohm a square, and at 1.6 um
 # every 21.6 um the drop along it from the bumps was 3% (run r04).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -31,7 +32,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.4   -spacing 4.0   -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.6   -spacing 2.1   -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.4   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 4.0   -spacing 1.4   -pitch 10.8 -offset 2.0
 
