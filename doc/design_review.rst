@@ -86,7 +86,7 @@ The findings are listed below.
 |      | run adds into profiles not yet read.         |          | ignored until every self profile has been    |                                  |        |
 |      |                                              |          | read.                                        |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R9   | A seed output register at the die centre is  | medium   | Each lane's last seed register sits beside   | Sign-off timing of the top, port | open   |
+| R9   | A seed output register at the die centre is  | medium   | Each lane's last seed register sits beside   | Sign-off timing of the top, port | passes |
 |      | 250 to 330 um from its pin. Clock-to-output  |          | its pin at the south end of its channel.     | budgets in both modes at both    |        |
 |      | and that wire exceed the 431 ps left by the  |          | Port budgets count from the mean clock       | corners                          |        |
 |      | 480 ps budget.                               |          | arrival at the port registers.               |                                  |        |
@@ -102,7 +102,7 @@ The findings are listed below.
 |      |                                              |          | utilization miss are the fallback if pin     |                                  |        |
 |      |                                              |          | access fails.                                |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R12  | The SRAM has a typical view only. Sign-off   | low      | SRAM read paths are planned with 0.32 ns     | Timing of the SRAM read paths,   | open   |
+| R12  | The SRAM has a typical view only. Sign-off   | low      | SRAM read paths are planned with 0.32 ns     | Timing of the SRAM read paths,   | passes |
 |      | derates it to 0.24 ns, but cells are about   |          | clock-to-output.                             | with the margin to 0.32 ns       |        |
 |      | 1.4 times slower at SS, which gives about    |          |                                              |                                  |        |
 |      | 0.32 ns.                                     |          |                                              |                                  |        |

@@ -863,16 +863,26 @@ M1          rails in every row                         rails in every row
 M2          follow-pins in every row                   follow-pins in every row
 M5, M6      straps, supply pins on M6                  straps over the strip and the SRAM row, M5 over
                                                        the SRAMs' M4 stripes
-M7          not used                                   signals only
-M8, M9      not used                                   mesh over the whole die, fed at bump positions
+M7          not used                                   signals, and two straps of 0.6 um every 10.8 um
+                                                       per rail that join M6 to M8
+M8, M9      not used                                   mesh over the whole die, 2.0 um on M8 and 4.0 um
+                                                       on M9 every 10.8 um per rail, fed every 21.6 um
                                                        on M9
 ==========  =========================================  ==================================================
 
-Signals are routed on M1 to M6 in the partitions and on M1 to M7 at the top.
+Signals are routed on M2 to M6 in the partitions and on M2 to M7 at the top, within the specification's M1 to M6 and M1 to M7.
 The static IR drop limit of 2% per rail is shared between the levels, because
 their drops add. A partition may drop 0.5% from its M6 supply pins to any cell,
 and the top 1.5% from the bumps to the partition pins, the top cells and the
 SRAMs. Each SRAM is taken at 1.5 mW, 12 mW for the eight.
+
+The planned grid had M7 kept for signals and a sparse mesh above it. Fed from
+pads 43.2 um apart, with each partition drawing its own 21.6 mW, it dropped
+1.9% on VDD and 2.1% on VSS over the partitions, mostly along the thin M9
+straps and the M7 straps that join the mesh to the partitions' M6 pins. The
+widths and the feed pitch above are those of run r06, where the top drops
+1.02% on VDD and 1.11% on VSS and the partition 0.47%. M7 straps may be no
+wider than 0.64 um, by the kit's deck.
 
 8 Timing budgets
 ================

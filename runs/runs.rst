@@ -22,4 +22,7 @@ r03    tdr_lane    GDS               +20.4      0          +10.2      0         
 r03    top         GDS               +36.4      0          -101.0     0         0     3,660
 r04    tdr_lane    GDS               +19.8      0          +11.3      0         0     4,588
 r04    top         GDS               +33.5      0          -101.3     0         0     3,620
+r05    tdr_lane    sign-off, PASS    +21.0      0          +10.6      0         0     4,588
+r05    top         sign-off, FAIL    +36.8      0          -101.3     0         0     3,604
+r06    top         ECO, sign-off     +35.2      0          -101.3     0         0     3,627
 =====  ==========  ================  =========  =========  =========  ========  ====  ========

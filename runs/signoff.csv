@@ -1,4 +1,20 @@
 name,figure,value
+sigtuna_tdr,bench_sweep_end_ns,47274
+sigtuna_tdr,bench_sweep_start_ns,3256
+sigtuna_tdr,bench_sweep_words,44032
+sigtuna_tdr,cell_area_um2,3627.3
+sigtuna_tdr,core_area_um2,60574.2
+sigtuna_tdr,die_area_um2,63190.4
+sigtuna_tdr,excepted_endpoints,660
+sigtuna_tdr,exceptions,30
+sigtuna_tdr,hold_slack_ns,-0.101339
+sigtuna_tdr,max_delays_ns,0.8
+sigtuna_tdr,period_ns,0.941
+sigtuna_tdr,power_mw,131.23
+sigtuna_tdr,setup_slack_ns,0.035237
+sigtuna_tdr,synth_cells,13607
+sigtuna_tdr,timed_endpoints,21232
+sigtuna_tdr,wire_length_um,307315
 tdr_lane,bench_sweep_end_ns,47274
 tdr_lane,bench_sweep_start_ns,3256
 tdr_lane,bench_sweep_words,44032
