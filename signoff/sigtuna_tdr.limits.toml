@@ -96,6 +96,17 @@ top_layer        = "M7"
 top_supply_layer = "M9"
 
 # ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Four partitions at their own outline goal, the top's cells, taps and
+# SRAMs (9,375 um2, with 2% of the cells for closure repair) at 52%, and
+# the 2.16 um core margin: about 499 x 109 um
+[[goal]]
+figure = "die_area_um2"
+max    = 54200
+
+# ----------------------------------------------------------------------
 # Throughput
 # ----------------------------------------------------------------------
 

@@ -53,3 +53,13 @@ ir_drop_pct = 0.5     # partition share of the 2% static drop
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 58% utilization of the frozen design's routed cells and taps
+# (4,620 um2) with 2% for closure repair, inside the 0.54 um core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 8350
