@@ -57,8 +57,14 @@ set core_outside    [at_mean_arrival core_clk]
 # Lane receiver, rx_clk
 # ----------------------------------------------------------------------------
 
+# The receiver launches each word on rx_clk as that clock reaches the
+# partition's south edge, so a word may change 40 ps after the edge at the
+# rx_clk pin. The minimum therefore counts from the pin itself, without the
+# partition's rx_clk insertion delay, and the maximum from the mean arrival
+# at the input registers: on each side the stricter of the two references
+# (specification, Lane interface timing).
 set_input_delay  {*}$rx_outside   -max 450.0 $lane_inputs
-set_input_delay  {*}$rx_outside   -min  40.0 $lane_inputs
+set_input_delay  -clock rx_clk    -min  40.0 $lane_inputs
 
 # ----------------------------------------------------------------------------
 # Core side, core_clk

@@ -60,8 +60,10 @@ set core_outside    [at_mean_arrival core_clk]
 # Lane receiver, rx_clk
 # ----------------------------------------------------------------------------
 
+# As in the functional mode: the minimum counts from the rx_clk pin, the
+# maximum from the mean arrival at the input registers.
 set_input_delay  {*}$rx_outside   -max 450.0 $lane_inputs
-set_input_delay  {*}$rx_outside   -min  40.0 $lane_inputs
+set_input_delay  -clock rx_clk    -min  40.0 $lane_inputs
 
 # ----------------------------------------------------------------------------
 # Core side, core_clk

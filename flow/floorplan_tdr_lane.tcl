@@ -10,6 +10,13 @@ source $::env(FLOW_DIR)/setup.tcl
 # ----------------------------------------------------------------------------
 
 set utilization   0.58
+
+# The outline is sized for the routed partition. Run r05 grew from 4,256 um2
+# of cells with scan twins at the floorplan to 4,588 um2 after routing
+# (+7.8%: clock trees, hold buffers and repair); the hold of the lane inputs
+# counted from the rx_clk pin adds about 220 delay chains of some 110 ps at
+# SS, about 2% more.
+set routed_growth 1.10
 set core_margin   0.54
 set site_width    0.054
 set row_height    0.270
@@ -44,7 +51,8 @@ foreach inst [$block getInsts] {
 # Width w of the partition die solves 4 w + strips = aspect (area / w + band);
 # taps are added once the rows are known.
 set tap_area   [expr {0.108 * $row_height}]
-set core_area  [expr {$cell_area / $utilization}]
+set sized_area [expr {$cell_area * $routed_growth}]
+set core_area  [expr {$sized_area / $utilization}]
 for {set pass 0} {$pass < 2} {incr pass} {
   set b [expr {$top_strips - $top_aspect * $north_band}]
   set width [expr {(-$b + sqrt($b * $b + 16.0 * $top_aspect * $core_area)) / 8.0}]
@@ -52,7 +60,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set rows        [expr {2 * round($core_area / $core_width / $row_height / 2.0)}]
   set core_height [expr {$rows * $row_height}]
   set taps        [expr {$rows * (2 + int($core_width / 25.0))}]
-  set core_area   [expr {($cell_area + $taps * $tap_area) / $utilization}]
+  set core_area   [expr {($sized_area + $taps * $tap_area) / $utilization}]
 }
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
@@ -65,8 +73,9 @@ initialize_floorplan \
 
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
-  $cell_area $die_width $die_height $core_width $core_height $rows \
-  [expr {100.0 * ($cell_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um, %d rows, utilization %.1f%% now, %.1f%% expected after routing" \
+  $cell_area $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $rows \
+  [expr {100.0 * ($cell_area + $taps * $tap_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($sized_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 
 save_stage floorplan
