@@ -17,10 +17,13 @@ set site_width    0.054
 set row_height    0.270
 
 # The logic strip between the partitions and the SRAM row carries the band's
-# east-west wires, since the partitions let only M7 (north to south) pass and
-# the SRAMs only M5 to M7. A strip of 5.4 um left 775 tracks where 1,033 nets
-# had to cross beside the SRAMs of lane 1, and global routing failed.
-set least_strip   14.04
+# east-west wires beside the SRAMs, since the partitions let only M7 (north
+# to south) pass and the SRAMs only M5 to M7. With each SRAM pair at its
+# partition's outer end, at most 716 nets cross beside a pair (lane 2's),
+# where the SRAM row's M6 and a 5.4 um strip offer 910 tracks; the same
+# placement routed with a 14 um strip and with 8.1 and 5.4 um ones, while
+# 2.7 um missed setup by 50 ps at global route.
+set least_strip   5.4
 
 # Sign-off wants a buffer at every top port, the lane inputs included, and
 # these sit between the south pins and the partitions. Of the eight rows under

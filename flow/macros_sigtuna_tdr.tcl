@@ -107,9 +107,25 @@ if {$upright} {
 set sram_y [expr {$track * floor(($core_top - $sram_height) / $track + 1e-6)}]
 set halo   [expr {round($sram_halo * $dbu)}]
 
+# Each pair stands at the end of its partition's column away from the
+# centre: lanes 0 and 1 at the west end, lanes 2 and 3 at the east end. Each
+# partition's buses to the centre units (reference words, profile reads, seed
+# and window control) then leave from its middle without passing its own
+# SRAMs, and only an outer lane's buses pass an inner lane's pair (report
+# band_crossings: 827 nets crossed lane 1's pair at its middle in run r06).
+# Lane 3's aggressor SRAM faces the east edge, so that pair leaves a strip of
+# logic beside it, as the west strip does for lane 0's self SRAM.
+set end_strip [expr {[dict get $lane_x 0] - $core_left}]
 foreach lane {0 1 2 3} {
-  set middle [expr {[dict get $lane_x $lane] + $lane_width / 2.0}]
-  set x      [expr {[snap [expr {$middle - $sram_width}] $grid] + $shift}]
+  set west [dict get $lane_x $lane]
+  if {$lane < 2} {
+    set x [snap $west $grid]
+  } elseif {$lane == 2} {
+    set x [snap [expr {$west + $lane_width - 2 * $sram_width}] $grid]
+  } else {
+    set x [expr {$grid * floor(($core_right - $end_strip - 2 * $sram_width) / $grid)}]
+  }
+  set x [expr {$x + $shift}]
   foreach kind {self aggr} {
     set inst [dict get $srams $lane $kind]
     place_macro -macro_name [$inst getName] -location [list $x $sram_y] \
