@@ -191,6 +191,33 @@ endef
 
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_rules,$(corner))))
 
+# flat_signoff folder name corner: both levels flat on sign-off's layout
+# netlists and extraction, in the functional mode
+flat_signoff    = $(call flat_env,$(1),$(2),$(3),func,$(call signoff_netlist,sigtuna_tdr),$(call signoff_netlist,tdr_lane),\
+                  constraints/sigtuna_tdr_func.sdc,constraints/tdr_lane_func.sdc,$(call signoff_spef,sigtuna_tdr,$(3)),\
+                  $(call signoff_spef,tdr_lane,$(3)))
+
+# Clocks and Gray buses across the hierarchy, on both levels linked flat.
+# Every partition register counts as a sink, in place of the partition's
+# latency range at its clock pin.
+define flat_report_rules
+.PHONY: clocks-flat-$(1) gray-flat-$(1)
+report-clocks: clocks-flat-$(1)
+report-gray: gray-flat-$(1)
+clocks-flat-$(1):
+	@mkdir -p $(CLOCK_DIR)
+	$$(call flat_signoff,$(CLOCK_DIR),flat_$(1),$(1)) OUT_SINKS=$(CLOCK_DIR)/flat_$(1)_sinks.rpt \
+	  $$(CHECK_RUN) scripts/flat_clocks.tcl > $(CLOCK_DIR)/flat_$(1).log 2>&1 || $$(call show_log,$(CLOCK_DIR)/flat_$(1).log)
+	@cat $(CLOCK_DIR)/flat_$(1).rpt
+gray-flat-$(1):
+	@mkdir -p $(GRAY_DIR)
+	$$(call flat_signoff,$(GRAY_DIR),flat_$(1),$(1)) \
+	  $$(CHECK_RUN) scripts/flat_gray.tcl > $(GRAY_DIR)/flat_$(1).log 2>&1 || $$(call show_log,$(GRAY_DIR)/flat_$(1).log)
+	@cat $(GRAY_DIR)/flat_$(1).rpt
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_report_rules,$(corner))))
+
 # ----------------------------------------------------------------------------
 # Targets and IR split
 # ----------------------------------------------------------------------------
@@ -259,9 +286,10 @@ define expect_failure
 	@echo "failed as it must: $$(grep -m1 '$(2)' $(1))"
 endef
 
-.PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-targets bad-ir-split bad-flat-timing
-check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-targets bad-ir-split bad-flat-timing \
-                  bad-lags-per-cycle
+.PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-gray bad-targets bad-ir-split \
+        bad-flat-timing
+check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-gray bad-targets \
+                  bad-ir-split bad-flat-timing bad-lags-per-cycle
 
 # The RTL with seed_valid left out of the seed stage's reset
 bad-reset-sim:
@@ -292,6 +320,21 @@ bad-gray:
 	$(call expect_failure,$(CASE_DIR)/gray/tdr_lane.log,gray report: 1 misses,DESIGN=tdr_lane CORNER=ss \
 	  IN_DB=$(CASES)/gray_report/slow_bit.v SDC=$(CASES)/gray_report/slow_bit.sdc \
 	  OUT=$(CASE_DIR)/gray/tdr_lane.rpt $(CHECK_RUN) scripts/gray_report.tcl)
+
+# A partition whose core clock flop sits twelve buffers below its pin
+bad-flat-clocks:
+	$(call expect_failure,$(CASE_DIR)/clocks/flat_ss.log,flat clock report: 1 misses,\
+	  $(call flat_env,$(CASE_DIR)/clocks,flat_ss,ss,func,$(CASES)/flat_clocks/top.v,$(CASES)/flat_clocks/lane.v,\
+	  $(CASES)/flat_clocks/top.sdc,$(CASES)/flat_clocks/lane.sdc,$(CASES)/flat_clocks/top.spef,$(CASES)/flat_clocks/lane.spef) \
+	  OUT_SINKS=$(CASE_DIR)/clocks/flat_ss_sinks.rpt $(CHECK_RUN) scripts/flat_clocks.tcl)
+
+# Partitions whose Gray pointer bit 3 passes sixteen buffers more than the
+# other bits
+bad-flat-gray:
+	$(call expect_failure,$(CASE_DIR)/gray/flat_ss.log,flat gray report: 4 misses,\
+	  $(call flat_env,$(CASE_DIR)/gray,flat_ss,ss,func,$(CASES)/flat_gray/top.v,$(CASES)/flat_gray/lane.v,\
+	  $(CASES)/flat_gray/top.sdc,$(CASES)/flat_gray/lane.sdc,$(CASES)/flat_gray/top.spef,$(CASES)/flat_gray/lane.spef) \
+	  $(CHECK_RUN) scripts/flat_gray.tcl)
 
 # A sparse partition of SLVT cells with a wire on M7 and no supply grid
 bad-targets:

@@ -1,0 +1,166 @@
+# ============================================================================
+# flat_clocks.tcl
+# Clock insertion delay and skew across the hierarchy
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew in ps. ring_clk has no limit and is reported only.
+set limits {
+  core_clk {600 100}
+  rx_clk0  {350  80}
+  rx_clk1  {350  80}
+  rx_clk2  {350  80}
+  rx_clk3  {350  80}
+  ring_clk {}
+}
+
+# ----------------------------------------------------------------------------
+# Clocks and macros
+# ----------------------------------------------------------------------------
+
+# Each clock must be defined on the top port of its own name
+dict for {clock limit} $limits {
+  if {![llength [get_clocks -quiet $clock]]} {
+    error "flat clock report: no clock $clock"
+  }
+  set sources [lmap source [get_property [get_clocks $clock] sources] { get_full_name $source }]
+  if {$sources ne [list $clock]} {
+    error "flat clock report: $clock is defined on {$sources}, not on its port"
+  }
+}
+
+# Macros, the SRAMs among them, are the block masters of the LEF
+set macro_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_masters [$master getName]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+file mkdir [file dirname $::env(OUT)]
+set sink_file [open $::env(OUT_SINKS) w]
+set rows {}
+set macro_rows {}
+set missed 0
+dict for {clock limit} $limits {
+  set earliest {"" 1e30}
+  set latest   {"" -1e30}
+  set count 0
+  set levels {top 0 partitions 0}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name   [get_full_name $pin]
+    set clocks [lmap other [get_property $pin clocks] { get_name $other }]
+    if {$clock ni $clocks} {
+      continue
+    }
+
+    # The late arrival property holds the latest of all clocks at the pin,
+    # and an unreached pin reads empty or near infinity.
+    if {[llength $clocks] != 1} {
+      error "flat clock report: $name carries clocks {$clocks}, so its $clock arrival is ambiguous"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "flat clock report: no arrival of $clock at $name ('$arrival')"
+    }
+
+    if {[get_property [$pin instance] ref_name] in $macro_masters} {
+      set verdict "-"
+      set limit_text "-"
+      if {[llength $limit]} {
+        set limit_text [lindex $limit 0]
+        set verdict pass
+        if {$arrival > $limit_text} {
+          set verdict miss
+          incr missed
+        }
+      }
+      lappend macro_rows [format "%-10s %-40s %9.1f %10s  %s" $clock $name $arrival $limit_text $verdict]
+      puts $sink_file [format "%-10s %-70s %9.1f  macro" $clock $name $arrival]
+      continue
+    }
+
+    # Partition K's rx_clkK reaches the registers of that partition alone
+    set lane ""
+    regexp {^(u_lane\d+)/} $name -> lane
+    if {[regexp {^rx_clk(\d+)$} $clock -> number] && $lane ne "u_lane$number"} {
+      error "flat clock report: $clock reaches $name, outside u_lane$number"
+    }
+    dict incr levels [expr {$lane eq "" ? "top" : "partitions"}]
+
+    puts $sink_file [format "%-10s %-70s %9.1f" $clock $name $arrival]
+    if {$arrival < [lindex $earliest 1]} {
+      set earliest [list $name $arrival]
+    }
+    if {$arrival > [lindex $latest 1]} {
+      set latest [list $name $arrival]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "flat clock report: $clock has no register sinks"
+  }
+
+  set low  [lindex $earliest 1]
+  set high [lindex $latest 1]
+  set skew [expr {$high - $low}]
+  set verdict "-"
+  set limit_text "-"
+  if {[llength $limit]} {
+    lassign $limit insertion_limit skew_limit
+    set limit_text "$insertion_limit/$skew_limit"
+    set verdict pass
+    if {$high > $insertion_limit || $skew > $skew_limit} {
+      set verdict miss
+      incr missed
+    }
+  }
+  lappend rows [format "%-10s %7d %7d %7d %9.1f %9.1f %9.1f %10s  %s" $clock $count \
+    [dict get $levels top] [dict get $levels partitions] $low $high $skew $limit_text $verdict]
+  lappend rows [format "  earliest %s" [lindex $earliest 0]]
+  lappend rows [format "  latest   %s" [lindex $latest 0]]
+}
+close $sink_file
+
+if {![llength $macro_rows]} {
+  set macro_rows [list "none"]
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set result [expr {$missed ? "$missed misses" : "pass"}]
+set text [list \
+  "flat clock report: sigtuna_tdr with u_lane0 to u_lane3 at $corner, $result" \
+  "netlists: $::env(TOP_NETLIST), $::env(LANE_NETLIST)" \
+  "parasitics: $::env(TOP_SPEF), $::env(LANE_SPEF) on each partition" \
+  "late arrivals at the register clock pins of both levels from the clock's port, in ps; skew is the latest less the earliest" \
+  "" \
+  [format "%-10s %7s %7s %7s %9s %9s %9s %10s  %s" clock sinks top lanes min_ps max_ps skew_ps limit_ps verdict] \
+  {*}$rows \
+  "" \
+  "macro clock pins, outside the register skew, against the insertion limit" \
+  "" \
+  [format "%-10s %-40s %9s %10s  %s" clock pin arrival_ps limit_ps verdict] \
+  {*}$macro_rows]
+set out [open $::env(OUT) w]
+puts $out [join $text "\n"]
+close $out
+puts [join $text "\n"]
+
+if {$missed} {
+  puts "flat clock report: $missed misses of the clock limits at $corner"
+  exit 1
+}
