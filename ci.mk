@@ -21,9 +21,12 @@ MUTANT_RUN      := signoff run -j 12
 #
 #   sigtuna_tdr.utilization   The SRAMs stand upright, because turned ones
 #                             left 2,383 router violations at their M4 pins,
-#                             so the top's cells and SRAMs fill about 27.5%
+#                             so the top's cells and SRAMs fill about 30%
 #                             against 52%. The pending list gives the cause.
-FLOORPLAN_MISSES := sigtuna_tdr.utilization
+#   sigtuna_tdr.aspect        The upright SRAM row makes the band 47.5 um
+#                             tall, so the die is 3.9 times as wide as tall
+#                             against about five.
+FLOORPLAN_MISSES := sigtuna_tdr.utilization sigtuna_tdr.aspect
 
 # ----------------------------------------------------------------------------
 # CI
@@ -120,22 +123,28 @@ floorplan-check-sigtuna_tdr: $(TOP_DIR)/detail_place.odb
 bad_def = DEF=$(LANE_DIR)/scan_stitch.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
   $(LAYOUT_RUN) tests/cases/$(1).tcl > $(CI_DIR)/cases/$(1).make.log 2>&1
 
-# bad_input case, item, DEF, settings: passes only when the check fails on
-# the named item
+# bad_def_top case: the placed top, damaged by the case's script
+bad_def_top = DEF=$(TOP_DIR)/detail_place.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
+  SRAM_LEF=$(SRAM_LEF) LANE_LEF=$(LANE_LEF) $(LAYOUT_RUN) tests/cases/$(1).tcl > $(CI_DIR)/cases/$(1).make.log 2>&1
+
+# bad_input case, item, DEF, settings[, level]: passes only when the check
+# fails on the named item
 define bad_input
-	@echo "case $(1): expect tdr_lane.$(2) to fail"
-	@if $(call floorplan_check,tdr_lane,$(3),$(4),) > $(CI_DIR)/cases/$(1).log 2>&1; then \
+	@echo "case $(1): expect $(or $(5),tdr_lane).$(2) to fail"
+	@if $(call floorplan_check,$(or $(5),tdr_lane),$(3),$(4),) > $(CI_DIR)/cases/$(1).log 2>&1; then \
 	  echo "  the check passed"; exit 1; \
 	fi
 	@grep -E '^(PASS|FAIL|MISS)|^        ' $(CI_DIR)/cases/$(1).log | sed 's/^/  /'
-	@grep -q '^FAIL  tdr_lane\.$(2) ' $(CI_DIR)/cases/$(1).log || { echo "  tdr_lane.$(2) did not fail"; exit 1; }
+	@grep -q '^FAIL  $(or $(5),tdr_lane)\.$(2) ' $(CI_DIR)/cases/$(1).log || { echo "  $(or $(5),tdr_lane).$(2) did not fail"; exit 1; }
 
 endef
 
-floorplan-cases: $(LANE_DIR)/scan_stitch.odb
+floorplan-cases: $(LANE_DIR)/scan_stitch.odb $(TOP_DIR)/detail_place.odb
 	@mkdir -p $(CI_DIR)/cases
 	@$(call bad_def,pins_lane_valid_north)
 	$(call bad_input,pins_lane_valid_north,pins,$(CI_DIR)/cases/pins_lane_valid_north.def,flow/setup.tcl)
 	@$(call bad_def,scan_chains_crossed)
 	$(call bad_input,scan_chains_crossed,scan,$(CI_DIR)/cases/scan_chains_crossed.def,flow/setup.tcl)
 	$(call bad_input,layers_partition_m7,layers,$(LANE_DIR)/scan_stitch.def,tests/cases/layers_partition_m7.tcl)
+	@$(call bad_def_top,aspect_top_square)
+	$(call bad_input,aspect_top_square,aspect,$(CI_DIR)/cases/aspect_top_square.def,flow/setup.tcl,sigtuna_tdr)

@@ -15,6 +15,10 @@ set is_top   [expr {$design eq "sigtuna_tdr"}]
 set target_utilization [dict create tdr_lane 58.0 sigtuna_tdr 52.0]
 set utilization_band   3.0
 
+# Top outline about five times as wide as tall
+set target_aspect 5.0
+set aspect_band   0.5
+
 # Highest signal layer of each level
 set top_layer [dict create tdr_lane M6 sigtuna_tdr M7]
 
@@ -146,6 +150,24 @@ check utilization {
   if {abs($utilization - $target) > $utilization_band} {
     fail [format "utilization %.1f%% is outside %.1f to %.1f%%" $utilization \
       [expr {$target - $utilization_band}] [expr {$target + $utilization_band}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Aspect ratio
+# ----------------------------------------------------------------------------
+
+if {$is_top} {
+  check aspect {
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set aspect [expr {$width / $height}]
+    set summary [format "die %.2f x %.2f um, %.2f:1 (target %.1f within %.1f)" \
+      $width $height $aspect $target_aspect $aspect_band]
+    if {abs($aspect - $target_aspect) > $aspect_band} {
+      fail [format "aspect ratio %.2f is outside %.1f to %.1f" $aspect \
+        [expr {$target_aspect - $aspect_band}] [expr {$target_aspect + $aspect_band}]]
+    }
   }
 }
 
