@@ -15,7 +15,7 @@ CHECK_MODES     := func shift
 PYTHON          ?= python3
 
 CHECK_TARGETS   := check-reset-sim check-scan report-clocks report-gray report-targets \
-                   check-ir-split flat-timing
+                   report-cells report-band check-ir-split flat-timing
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
@@ -238,6 +238,31 @@ endef
 
 $(eval $(call target_rules,tdr_lane))
 $(eval $(call target_rules,sigtuna_tdr))
+
+# Placed cells by class, and the nets across the band beside each SRAM pair.
+# Both are figures without a verdict.
+CELL_DIR        := $(CHECKS)/cells
+
+define cell_rules
+.PHONY: cells-$(1)
+report-cells: cells-$(1)
+cells-$(1):
+	@test -n "$$(call level_db,$(1))" || { echo "cell counts: no layout of $(1)"; exit 1; }
+	IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1).rpt \
+	  $$(CHECK_RUN) scripts/cell_counts.tcl > $(CELL_DIR)/$(1).log 2>&1 || $$(call show_log,$(CELL_DIR)/$(1).log)
+	@cat $(CELL_DIR)/$(1).rpt
+endef
+
+$(eval $(call cell_rules,tdr_lane))
+$(eval $(call cell_rules,sigtuna_tdr))
+
+.PHONY: report-band
+report-band:
+	@mkdir -p $(CELL_DIR)
+	@test -n "$(call level_db,sigtuna_tdr)" || { echo "band crossings: no layout of sigtuna_tdr"; exit 1; }
+	IN_DB=$(call level_db,sigtuna_tdr) REPORT=$(CELL_DIR)/band_crossings.rpt \
+	  $(CHECK_RUN) scripts/band_crossings.tcl > $(CELL_DIR)/band_crossings.log 2>&1 || $(call show_log,$(CELL_DIR)/band_crossings.log)
+	@head -n 10 $(CELL_DIR)/band_crossings.rpt
 
 # The drops are sign-off's figures from its last whole run of each level
 check-ir-split:
