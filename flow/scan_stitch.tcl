@@ -84,7 +84,7 @@ proc is_first_sync_stage {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Port helpers
+# Port procedures
 # ----------------------------------------------------------------------------
 
 # New nets and cells named after a bus port lose its brackets. Unescaped, a
