@@ -69,14 +69,14 @@ foreach lane {0 1 2 3} {
 # Lane receivers, rx_clk0 to rx_clk3
 # ----------------------------------------------------------------------------
 
-# Each word may change 40 ps after rx_clkK's edge at its pin, so the minimum
-# counts from the pin. The maximum counts from the mean arrival at the input
-# registers, which are the partition's in flat timing; at this level alone
-# the two references coincide.
+# Each word may change 40 ps after rx_clkK's edge at its pin, and both delays
+# count from the pin. The maximum adds the mean arrival at the lane input
+# registers, which are the partition's in flat timing and none at this level
+# alone, so that it stays 450 ps after that arrival.
 foreach lane {0 1 2 3} {
   set inputs [get_ports "lane${lane}_*"]
-  set_input_delay {*}$rx_outside($lane) -max 450.0 $inputs
-  set_input_delay -clock rx_clk$lane    -min  40.0 $inputs
+  set_input_delay -clock rx_clk$lane -max [expr {450.0 + [mean_clock_arrival rx_clk$lane]}] $inputs
+  set_input_delay -clock rx_clk$lane -min  40.0 $inputs
 }
 
 # ----------------------------------------------------------------------------

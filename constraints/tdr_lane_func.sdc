@@ -59,11 +59,17 @@ set core_outside    [at_mean_arrival core_clk]
 
 # The receiver launches each word on rx_clk as that clock reaches the
 # partition's south edge, so a word may change 40 ps after the edge at the
-# rx_clk pin. The minimum therefore counts from the pin itself, without the
-# partition's rx_clk insertion delay, and the maximum from the mean arrival
-# at the input registers: on each side the stricter of the two references
-# (specification, Lane interface timing).
-set_input_delay  {*}$rx_outside   -max 450.0 $lane_inputs
+# rx_clk pin, and both delays count from the pin. The maximum adds the mean
+# arrival at the registers, so that it stays 450 ps after that arrival
+# (specification, Lane interface timing). A session with both flow corners
+# takes the slow one's mean, the later.
+proc rx_mean_arrival {} {
+  if {[catch {mean_clock_arrival rx_clk} mean]} {
+    set mean [mean_clock_arrival rx_clk slow]
+  }
+  return $mean
+}
+set_input_delay  -clock rx_clk    -max [expr {450.0 + [rx_mean_arrival]}] $lane_inputs
 set_input_delay  -clock rx_clk    -min  40.0 $lane_inputs
 
 # ----------------------------------------------------------------------------

@@ -100,6 +100,7 @@ source $::env(TOP_SDC)
 set lane_skipped {
   create_clock set_clock_uncertainty set_case_analysis set_timing_derate
   set_driving_cell set_load set_input_delay set_output_delay at_mean_arrival
+  mean_clock_arrival
 }
 set lane_queries {get_ports get_cells get_pins get_clocks source}
 
@@ -115,6 +116,9 @@ foreach lane $lanes {
   }
   foreach command $lane_skipped {
     proc ::$command {args} {}
+  }
+  proc ::mean_clock_arrival {args} {
+    return 0.0
   }
   proc ::get_ports {args} {
     ::lane_saved_get_pins {*}[lrange $args 0 end-1] [lmap name [lindex $args end] { string cat $::lane_prefix / $name }]
