@@ -134,219 +134,235 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # at 21.6 um in both directions (two strap pitches). With pads at 43.2 um the
 # drop over the partitions was 1.9% on VDD and 2.1% on VSS (run r05). Each pad
 # feeds its strap at points one strap width apart.
-# scripts/bump_sources.tcl writes the lists from the routed top (PITCH=25).
+# scripts/bump_sources.tcl writes the lists from the routed top (PITCH=25):
+# 115 VDD and 110 VSS bumps of 16 um at 21.6 um for each rail.
 [power]
 sources.VDD = [
-  ["M9", 20.360, 11.550], ["M9", 20.360, 15.550], ["M9", 20.360, 19.550], ["M9", 20.360, 23.550],
-  ["M9", 20.360, 33.150], ["M9", 20.360, 37.150], ["M9", 20.360, 41.150], ["M9", 20.360, 45.150],
-  ["M9", 20.360, 54.750], ["M9", 20.360, 58.750], ["M9", 20.360, 62.750], ["M9", 20.360, 66.750],
-  ["M9", 20.360, 76.350], ["M9", 20.360, 80.350], ["M9", 20.360, 84.350], ["M9", 20.360, 88.350],
-  ["M9", 20.360, 97.950], ["M9", 20.360, 101.950], ["M9", 20.360, 105.950], ["M9", 20.360, 109.950],
-  ["M9", 41.960, 11.550], ["M9", 41.960, 15.550], ["M9", 41.960, 19.550], ["M9", 41.960, 23.550],
-  ["M9", 41.960, 33.150], ["M9", 41.960, 37.150], ["M9", 41.960, 41.150], ["M9", 41.960, 45.150],
-  ["M9", 41.960, 54.750], ["M9", 41.960, 58.750], ["M9", 41.960, 62.750], ["M9", 41.960, 66.750],
-  ["M9", 41.960, 76.350], ["M9", 41.960, 80.350], ["M9", 41.960, 84.350], ["M9", 41.960, 88.350],
-  ["M9", 41.960, 97.950], ["M9", 41.960, 101.950], ["M9", 41.960, 105.950], ["M9", 41.960, 109.950],
-  ["M9", 63.560, 11.550], ["M9", 63.560, 15.550], ["M9", 63.560, 19.550], ["M9", 63.560, 23.550],
-  ["M9", 63.560, 33.150], ["M9", 63.560, 37.150], ["M9", 63.560, 41.150], ["M9", 63.560, 45.150],
-  ["M9", 63.560, 54.750], ["M9", 63.560, 58.750], ["M9", 63.560, 62.750], ["M9", 63.560, 66.750],
-  ["M9", 63.560, 76.350], ["M9", 63.560, 80.350], ["M9", 63.560, 84.350], ["M9", 63.560, 88.350],
-  ["M9", 63.560, 97.950], ["M9", 63.560, 101.950], ["M9", 63.560, 105.950], ["M9", 63.560, 109.950],
-  ["M9", 85.160, 11.550], ["M9", 85.160, 15.550], ["M9", 85.160, 19.550], ["M9", 85.160, 23.550],
-  ["M9", 85.160, 33.150], ["M9", 85.160, 37.150], ["M9", 85.160, 41.150], ["M9", 85.160, 45.150],
-  ["M9", 85.160, 54.750], ["M9", 85.160, 58.750], ["M9", 85.160, 62.750], ["M9", 85.160, 66.750],
-  ["M9", 85.160, 76.350], ["M9", 85.160, 80.350], ["M9", 85.160, 84.350], ["M9", 85.160, 88.350],
-  ["M9", 85.160, 97.950], ["M9", 85.160, 101.950], ["M9", 85.160, 105.950], ["M9", 85.160, 109.950],
-  ["M9", 106.760, 11.550], ["M9", 106.760, 15.550], ["M9", 106.760, 19.550], ["M9", 106.760, 23.550],
-  ["M9", 106.760, 33.150], ["M9", 106.760, 37.150], ["M9", 106.760, 41.150], ["M9", 106.760, 45.150],
-  ["M9", 106.760, 54.750], ["M9", 106.760, 58.750], ["M9", 106.760, 62.750], ["M9", 106.760, 66.750],
-  ["M9", 106.760, 76.350], ["M9", 106.760, 80.350], ["M9", 106.760, 84.350], ["M9", 106.760, 88.350],
-  ["M9", 106.760, 97.950], ["M9", 106.760, 101.950], ["M9", 106.760, 105.950], ["M9", 106.760, 109.950],
-  ["M9", 128.360, 11.550], ["M9", 128.360, 15.550], ["M9", 128.360, 19.550], ["M9", 128.360, 23.550],
-  ["M9", 128.360, 33.150], ["M9", 128.360, 37.150], ["M9", 128.360, 41.150], ["M9", 128.360, 45.150],
-  ["M9", 128.360, 54.750], ["M9", 128.360, 58.750], ["M9", 128.360, 62.750], ["M9", 128.360, 66.750],
-  ["M9", 128.360, 76.350], ["M9", 128.360, 80.350], ["M9", 128.360, 84.350], ["M9", 128.360, 88.350],
-  ["M9", 128.360, 97.950], ["M9", 128.360, 101.950], ["M9", 128.360, 105.950], ["M9", 128.360, 109.950],
-  ["M9", 149.960, 11.550], ["M9", 149.960, 15.550], ["M9", 149.960, 19.550], ["M9", 149.960, 23.550],
-  ["M9", 149.960, 33.150], ["M9", 149.960, 37.150], ["M9", 149.960, 41.150], ["M9", 149.960, 45.150],
-  ["M9", 149.960, 54.750], ["M9", 149.960, 58.750], ["M9", 149.960, 62.750], ["M9", 149.960, 66.750],
-  ["M9", 149.960, 76.350], ["M9", 149.960, 80.350], ["M9", 149.960, 84.350], ["M9", 149.960, 88.350],
-  ["M9", 149.960, 97.950], ["M9", 149.960, 101.950], ["M9", 149.960, 105.950], ["M9", 149.960, 109.950],
-  ["M9", 171.560, 11.550], ["M9", 171.560, 15.550], ["M9", 171.560, 19.550], ["M9", 171.560, 23.550],
-  ["M9", 171.560, 33.150], ["M9", 171.560, 37.150], ["M9", 171.560, 41.150], ["M9", 171.560, 45.150],
-  ["M9", 171.560, 54.750], ["M9", 171.560, 58.750], ["M9", 171.560, 62.750], ["M9", 171.560, 66.750],
-  ["M9", 171.560, 76.350], ["M9", 171.560, 80.350], ["M9", 171.560, 84.350], ["M9", 171.560, 88.350],
-  ["M9", 171.560, 97.950], ["M9", 171.560, 101.950], ["M9", 171.560, 105.950], ["M9", 171.560, 109.950],
-  ["M9", 193.160, 11.550], ["M9", 193.160, 15.550], ["M9", 193.160, 19.550], ["M9", 193.160, 23.550],
-  ["M9", 193.160, 33.150], ["M9", 193.160, 37.150], ["M9", 193.160, 41.150], ["M9", 193.160, 45.150],
-  ["M9", 193.160, 54.750], ["M9", 193.160, 58.750], ["M9", 193.160, 62.750], ["M9", 193.160, 66.750],
-  ["M9", 193.160, 76.350], ["M9", 193.160, 80.350], ["M9", 193.160, 84.350], ["M9", 193.160, 88.350],
-  ["M9", 193.160, 97.950], ["M9", 193.160, 101.950], ["M9", 193.160, 105.950], ["M9", 193.160, 109.950],
-  ["M9", 214.760, 11.550], ["M9", 214.760, 15.550], ["M9", 214.760, 19.550], ["M9", 214.760, 23.550],
-  ["M9", 214.760, 33.150], ["M9", 214.760, 37.150], ["M9", 214.760, 41.150], ["M9", 214.760, 45.150],
-  ["M9", 214.760, 54.750], ["M9", 214.760, 58.750], ["M9", 214.760, 62.750], ["M9", 214.760, 66.750],
-  ["M9", 214.760, 76.350], ["M9", 214.760, 80.350], ["M9", 214.760, 84.350], ["M9", 214.760, 88.350],
-  ["M9", 214.760, 97.950], ["M9", 214.760, 101.950], ["M9", 214.760, 105.950], ["M9", 214.760, 109.950],
-  ["M9", 236.360, 11.550], ["M9", 236.360, 15.550], ["M9", 236.360, 19.550], ["M9", 236.360, 23.550],
-  ["M9", 236.360, 33.150], ["M9", 236.360, 37.150], ["M9", 236.360, 41.150], ["M9", 236.360, 45.150],
-  ["M9", 236.360, 54.750], ["M9", 236.360, 58.750], ["M9", 236.360, 62.750], ["M9", 236.360, 66.750],
-  ["M9", 236.360, 76.350], ["M9", 236.360, 80.350], ["M9", 236.360, 84.350], ["M9", 236.360, 88.350],
-  ["M9", 236.360, 97.950], ["M9", 236.360, 101.950], ["M9", 236.360, 105.950], ["M9", 236.360, 109.950],
-  ["M9", 257.960, 11.550], ["M9", 257.960, 15.550], ["M9", 257.960, 19.550], ["M9", 257.960, 23.550],
-  ["M9", 257.960, 33.150], ["M9", 257.960, 37.150], ["M9", 257.960, 41.150], ["M9", 257.960, 45.150],
-  ["M9", 257.960, 54.750], ["M9", 257.960, 58.750], ["M9", 257.960, 62.750], ["M9", 257.960, 66.750],
-  ["M9", 257.960, 76.350], ["M9", 257.960, 80.350], ["M9", 257.960, 84.350], ["M9", 257.960, 88.350],
-  ["M9", 257.960, 97.950], ["M9", 257.960, 101.950], ["M9", 257.960, 105.950], ["M9", 257.960, 109.950],
-  ["M9", 279.560, 11.550], ["M9", 279.560, 15.550], ["M9", 279.560, 19.550], ["M9", 279.560, 23.550],
-  ["M9", 279.560, 33.150], ["M9", 279.560, 37.150], ["M9", 279.560, 41.150], ["M9", 279.560, 45.150],
-  ["M9", 279.560, 54.750], ["M9", 279.560, 58.750], ["M9", 279.560, 62.750], ["M9", 279.560, 66.750],
-  ["M9", 279.560, 76.350], ["M9", 279.560, 80.350], ["M9", 279.560, 84.350], ["M9", 279.560, 88.350],
-  ["M9", 279.560, 97.950], ["M9", 279.560, 101.950], ["M9", 279.560, 105.950], ["M9", 279.560, 109.950],
-  ["M9", 301.160, 11.550], ["M9", 301.160, 15.550], ["M9", 301.160, 19.550], ["M9", 301.160, 23.550],
-  ["M9", 301.160, 33.150], ["M9", 301.160, 37.150], ["M9", 301.160, 41.150], ["M9", 301.160, 45.150],
-  ["M9", 301.160, 54.750], ["M9", 301.160, 58.750], ["M9", 301.160, 62.750], ["M9", 301.160, 66.750],
-  ["M9", 301.160, 76.350], ["M9", 301.160, 80.350], ["M9", 301.160, 84.350], ["M9", 301.160, 88.350],
-  ["M9", 301.160, 97.950], ["M9", 301.160, 101.950], ["M9", 301.160, 105.950], ["M9", 301.160, 109.950],
-  ["M9", 322.760, 11.550], ["M9", 322.760, 15.550], ["M9", 322.760, 19.550], ["M9", 322.760, 23.550],
-  ["M9", 322.760, 33.150], ["M9", 322.760, 37.150], ["M9", 322.760, 41.150], ["M9", 322.760, 45.150],
-  ["M9", 322.760, 54.750], ["M9", 322.760, 58.750], ["M9", 322.760, 62.750], ["M9", 322.760, 66.750],
-  ["M9", 322.760, 76.350], ["M9", 322.760, 80.350], ["M9", 322.760, 84.350], ["M9", 322.760, 88.350],
-  ["M9", 322.760, 97.950], ["M9", 322.760, 101.950], ["M9", 322.760, 105.950], ["M9", 322.760, 109.950],
-  ["M9", 344.360, 11.550], ["M9", 344.360, 15.550], ["M9", 344.360, 19.550], ["M9", 344.360, 23.550],
-  ["M9", 344.360, 33.150], ["M9", 344.360, 37.150], ["M9", 344.360, 41.150], ["M9", 344.360, 45.150],
-  ["M9", 344.360, 54.750], ["M9", 344.360, 58.750], ["M9", 344.360, 62.750], ["M9", 344.360, 66.750],
-  ["M9", 344.360, 76.350], ["M9", 344.360, 80.350], ["M9", 344.360, 84.350], ["M9", 344.360, 88.350],
-  ["M9", 344.360, 97.950], ["M9", 344.360, 101.950], ["M9", 344.360, 105.950], ["M9", 344.360, 109.950],
-  ["M9", 365.960, 11.550], ["M9", 365.960, 15.550], ["M9", 365.960, 19.550], ["M9", 365.960, 23.550],
-  ["M9", 365.960, 33.150], ["M9", 365.960, 37.150], ["M9", 365.960, 41.150], ["M9", 365.960, 45.150],
-  ["M9", 365.960, 54.750], ["M9", 365.960, 58.750], ["M9", 365.960, 62.750], ["M9", 365.960, 66.750],
-  ["M9", 365.960, 76.350], ["M9", 365.960, 80.350], ["M9", 365.960, 84.350], ["M9", 365.960, 88.350],
-  ["M9", 365.960, 97.950], ["M9", 365.960, 101.950], ["M9", 365.960, 105.950], ["M9", 365.960, 109.950],
-  ["M9", 387.560, 11.550], ["M9", 387.560, 15.550], ["M9", 387.560, 19.550], ["M9", 387.560, 23.550],
-  ["M9", 387.560, 33.150], ["M9", 387.560, 37.150], ["M9", 387.560, 41.150], ["M9", 387.560, 45.150],
-  ["M9", 387.560, 54.750], ["M9", 387.560, 58.750], ["M9", 387.560, 62.750], ["M9", 387.560, 66.750],
-  ["M9", 387.560, 76.350], ["M9", 387.560, 80.350], ["M9", 387.560, 84.350], ["M9", 387.560, 88.350],
-  ["M9", 387.560, 97.950], ["M9", 387.560, 101.950], ["M9", 387.560, 105.950], ["M9", 387.560, 109.950],
-  ["M9", 409.160, 11.550], ["M9", 409.160, 15.550], ["M9", 409.160, 19.550], ["M9", 409.160, 23.550],
-  ["M9", 409.160, 33.150], ["M9", 409.160, 37.150], ["M9", 409.160, 41.150], ["M9", 409.160, 45.150],
-  ["M9", 409.160, 54.750], ["M9", 409.160, 58.750], ["M9", 409.160, 62.750], ["M9", 409.160, 66.750],
-  ["M9", 409.160, 76.350], ["M9", 409.160, 80.350], ["M9", 409.160, 84.350], ["M9", 409.160, 88.350],
-  ["M9", 409.160, 97.950], ["M9", 409.160, 101.950], ["M9", 409.160, 105.950], ["M9", 409.160, 109.950],
-  ["M9", 430.760, 11.550], ["M9", 430.760, 15.550], ["M9", 430.760, 19.550], ["M9", 430.760, 23.550],
-  ["M9", 430.760, 33.150], ["M9", 430.760, 37.150], ["M9", 430.760, 41.150], ["M9", 430.760, 45.150],
-  ["M9", 430.760, 54.750], ["M9", 430.760, 58.750], ["M9", 430.760, 62.750], ["M9", 430.760, 66.750],
-  ["M9", 430.760, 76.350], ["M9", 430.760, 80.350], ["M9", 430.760, 84.350], ["M9", 430.760, 88.350],
-  ["M9", 430.760, 97.950], ["M9", 430.760, 101.950], ["M9", 430.760, 105.950], ["M9", 430.760, 109.950],
-  ["M9", 452.360, 11.550], ["M9", 452.360, 15.550], ["M9", 452.360, 19.550], ["M9", 452.360, 23.550],
-  ["M9", 452.360, 33.150], ["M9", 452.360, 37.150], ["M9", 452.360, 41.150], ["M9", 452.360, 45.150],
-  ["M9", 452.360, 54.750], ["M9", 452.360, 58.750], ["M9", 452.360, 62.750], ["M9", 452.360, 66.750],
-  ["M9", 452.360, 76.350], ["M9", 452.360, 80.350], ["M9", 452.360, 84.350], ["M9", 452.360, 88.350],
-  ["M9", 452.360, 97.950], ["M9", 452.360, 101.950], ["M9", 452.360, 105.950], ["M9", 452.360, 109.950],
+  ["M9", 9.560, 9.120], ["M9", 9.560, 13.120], ["M9", 9.560, 17.120], ["M9", 9.560, 21.120],
+  ["M9", 9.560, 30.720], ["M9", 9.560, 34.720], ["M9", 9.560, 38.720], ["M9", 9.560, 42.720],
+  ["M9", 9.560, 52.320], ["M9", 9.560, 56.320], ["M9", 9.560, 60.320], ["M9", 9.560, 64.320],
+  ["M9", 9.560, 73.920], ["M9", 9.560, 77.920], ["M9", 9.560, 81.920], ["M9", 9.560, 85.920],
+  ["M9", 9.560, 95.520], ["M9", 9.560, 99.520], ["M9", 9.560, 103.520], ["M9", 9.560, 107.520],
+  ["M9", 31.160, 9.120], ["M9", 31.160, 13.120], ["M9", 31.160, 17.120], ["M9", 31.160, 21.120],
+  ["M9", 31.160, 30.720], ["M9", 31.160, 34.720], ["M9", 31.160, 38.720], ["M9", 31.160, 42.720],
+  ["M9", 31.160, 52.320], ["M9", 31.160, 56.320], ["M9", 31.160, 60.320], ["M9", 31.160, 64.320],
+  ["M9", 31.160, 73.920], ["M9", 31.160, 77.920], ["M9", 31.160, 81.920], ["M9", 31.160, 85.920],
+  ["M9", 31.160, 95.520], ["M9", 31.160, 99.520], ["M9", 31.160, 103.520], ["M9", 31.160, 107.520],
+  ["M9", 52.760, 9.120], ["M9", 52.760, 13.120], ["M9", 52.760, 17.120], ["M9", 52.760, 21.120],
+  ["M9", 52.760, 30.720], ["M9", 52.760, 34.720], ["M9", 52.760, 38.720], ["M9", 52.760, 42.720],
+  ["M9", 52.760, 52.320], ["M9", 52.760, 56.320], ["M9", 52.760, 60.320], ["M9", 52.760, 64.320],
+  ["M9", 52.760, 73.920], ["M9", 52.760, 77.920], ["M9", 52.760, 81.920], ["M9", 52.760, 85.920],
+  ["M9", 52.760, 95.520], ["M9", 52.760, 99.520], ["M9", 52.760, 103.520], ["M9", 52.760, 107.520],
+  ["M9", 74.360, 9.120], ["M9", 74.360, 13.120], ["M9", 74.360, 17.120], ["M9", 74.360, 21.120],
+  ["M9", 74.360, 30.720], ["M9", 74.360, 34.720], ["M9", 74.360, 38.720], ["M9", 74.360, 42.720],
+  ["M9", 74.360, 52.320], ["M9", 74.360, 56.320], ["M9", 74.360, 60.320], ["M9", 74.360, 64.320],
+  ["M9", 74.360, 73.920], ["M9", 74.360, 77.920], ["M9", 74.360, 81.920], ["M9", 74.360, 85.920],
+  ["M9", 74.360, 95.520], ["M9", 74.360, 99.520], ["M9", 74.360, 103.520], ["M9", 74.360, 107.520],
+  ["M9", 95.960, 9.120], ["M9", 95.960, 13.120], ["M9", 95.960, 17.120], ["M9", 95.960, 21.120],
+  ["M9", 95.960, 30.720], ["M9", 95.960, 34.720], ["M9", 95.960, 38.720], ["M9", 95.960, 42.720],
+  ["M9", 95.960, 52.320], ["M9", 95.960, 56.320], ["M9", 95.960, 60.320], ["M9", 95.960, 64.320],
+  ["M9", 95.960, 73.920], ["M9", 95.960, 77.920], ["M9", 95.960, 81.920], ["M9", 95.960, 85.920],
+  ["M9", 95.960, 95.520], ["M9", 95.960, 99.520], ["M9", 95.960, 103.520], ["M9", 95.960, 107.520],
+  ["M9", 117.560, 9.120], ["M9", 117.560, 13.120], ["M9", 117.560, 17.120], ["M9", 117.560, 21.120],
+  ["M9", 117.560, 30.720], ["M9", 117.560, 34.720], ["M9", 117.560, 38.720], ["M9", 117.560, 42.720],
+  ["M9", 117.560, 52.320], ["M9", 117.560, 56.320], ["M9", 117.560, 60.320], ["M9", 117.560, 64.320],
+  ["M9", 117.560, 73.920], ["M9", 117.560, 77.920], ["M9", 117.560, 81.920], ["M9", 117.560, 85.920],
+  ["M9", 117.560, 95.520], ["M9", 117.560, 99.520], ["M9", 117.560, 103.520], ["M9", 117.560, 107.520],
+  ["M9", 139.160, 9.120], ["M9", 139.160, 13.120], ["M9", 139.160, 17.120], ["M9", 139.160, 21.120],
+  ["M9", 139.160, 30.720], ["M9", 139.160, 34.720], ["M9", 139.160, 38.720], ["M9", 139.160, 42.720],
+  ["M9", 139.160, 52.320], ["M9", 139.160, 56.320], ["M9", 139.160, 60.320], ["M9", 139.160, 64.320],
+  ["M9", 139.160, 73.920], ["M9", 139.160, 77.920], ["M9", 139.160, 81.920], ["M9", 139.160, 85.920],
+  ["M9", 139.160, 95.520], ["M9", 139.160, 99.520], ["M9", 139.160, 103.520], ["M9", 139.160, 107.520],
+  ["M9", 160.760, 9.120], ["M9", 160.760, 13.120], ["M9", 160.760, 17.120], ["M9", 160.760, 21.120],
+  ["M9", 160.760, 30.720], ["M9", 160.760, 34.720], ["M9", 160.760, 38.720], ["M9", 160.760, 42.720],
+  ["M9", 160.760, 52.320], ["M9", 160.760, 56.320], ["M9", 160.760, 60.320], ["M9", 160.760, 64.320],
+  ["M9", 160.760, 73.920], ["M9", 160.760, 77.920], ["M9", 160.760, 81.920], ["M9", 160.760, 85.920],
+  ["M9", 160.760, 95.520], ["M9", 160.760, 99.520], ["M9", 160.760, 103.520], ["M9", 160.760, 107.520],
+  ["M9", 182.360, 9.120], ["M9", 182.360, 13.120], ["M9", 182.360, 17.120], ["M9", 182.360, 21.120],
+  ["M9", 182.360, 30.720], ["M9", 182.360, 34.720], ["M9", 182.360, 38.720], ["M9", 182.360, 42.720],
+  ["M9", 182.360, 52.320], ["M9", 182.360, 56.320], ["M9", 182.360, 60.320], ["M9", 182.360, 64.320],
+  ["M9", 182.360, 73.920], ["M9", 182.360, 77.920], ["M9", 182.360, 81.920], ["M9", 182.360, 85.920],
+  ["M9", 182.360, 95.520], ["M9", 182.360, 99.520], ["M9", 182.360, 103.520], ["M9", 182.360, 107.520],
+  ["M9", 203.960, 9.120], ["M9", 203.960, 13.120], ["M9", 203.960, 17.120], ["M9", 203.960, 21.120],
+  ["M9", 203.960, 30.720], ["M9", 203.960, 34.720], ["M9", 203.960, 38.720], ["M9", 203.960, 42.720],
+  ["M9", 203.960, 52.320], ["M9", 203.960, 56.320], ["M9", 203.960, 60.320], ["M9", 203.960, 64.320],
+  ["M9", 203.960, 73.920], ["M9", 203.960, 77.920], ["M9", 203.960, 81.920], ["M9", 203.960, 85.920],
+  ["M9", 203.960, 95.520], ["M9", 203.960, 99.520], ["M9", 203.960, 103.520], ["M9", 203.960, 107.520],
+  ["M9", 225.560, 9.120], ["M9", 225.560, 13.120], ["M9", 225.560, 17.120], ["M9", 225.560, 21.120],
+  ["M9", 225.560, 30.720], ["M9", 225.560, 34.720], ["M9", 225.560, 38.720], ["M9", 225.560, 42.720],
+  ["M9", 225.560, 52.320], ["M9", 225.560, 56.320], ["M9", 225.560, 60.320], ["M9", 225.560, 64.320],
+  ["M9", 225.560, 73.920], ["M9", 225.560, 77.920], ["M9", 225.560, 81.920], ["M9", 225.560, 85.920],
+  ["M9", 225.560, 95.520], ["M9", 225.560, 99.520], ["M9", 225.560, 103.520], ["M9", 225.560, 107.520],
+  ["M9", 247.160, 9.120], ["M9", 247.160, 13.120], ["M9", 247.160, 17.120], ["M9", 247.160, 21.120],
+  ["M9", 247.160, 30.720], ["M9", 247.160, 34.720], ["M9", 247.160, 38.720], ["M9", 247.160, 42.720],
+  ["M9", 247.160, 52.320], ["M9", 247.160, 56.320], ["M9", 247.160, 60.320], ["M9", 247.160, 64.320],
+  ["M9", 247.160, 73.920], ["M9", 247.160, 77.920], ["M9", 247.160, 81.920], ["M9", 247.160, 85.920],
+  ["M9", 247.160, 95.520], ["M9", 247.160, 99.520], ["M9", 247.160, 103.520], ["M9", 247.160, 107.520],
+  ["M9", 268.760, 9.120], ["M9", 268.760, 13.120], ["M9", 268.760, 17.120], ["M9", 268.760, 21.120],
+  ["M9", 268.760, 30.720], ["M9", 268.760, 34.720], ["M9", 268.760, 38.720], ["M9", 268.760, 42.720],
+  ["M9", 268.760, 52.320], ["M9", 268.760, 56.320], ["M9", 268.760, 60.320], ["M9", 268.760, 64.320],
+  ["M9", 268.760, 73.920], ["M9", 268.760, 77.920], ["M9", 268.760, 81.920], ["M9", 268.760, 85.920],
+  ["M9", 268.760, 95.520], ["M9", 268.760, 99.520], ["M9", 268.760, 103.520], ["M9", 268.760, 107.520],
+  ["M9", 290.360, 9.120], ["M9", 290.360, 13.120], ["M9", 290.360, 17.120], ["M9", 290.360, 21.120],
+  ["M9", 290.360, 30.720], ["M9", 290.360, 34.720], ["M9", 290.360, 38.720], ["M9", 290.360, 42.720],
+  ["M9", 290.360, 52.320], ["M9", 290.360, 56.320], ["M9", 290.360, 60.320], ["M9", 290.360, 64.320],
+  ["M9", 290.360, 73.920], ["M9", 290.360, 77.920], ["M9", 290.360, 81.920], ["M9", 290.360, 85.920],
+  ["M9", 290.360, 95.520], ["M9", 290.360, 99.520], ["M9", 290.360, 103.520], ["M9", 290.360, 107.520],
+  ["M9", 311.960, 9.120], ["M9", 311.960, 13.120], ["M9", 311.960, 17.120], ["M9", 311.960, 21.120],
+  ["M9", 311.960, 30.720], ["M9", 311.960, 34.720], ["M9", 311.960, 38.720], ["M9", 311.960, 42.720],
+  ["M9", 311.960, 52.320], ["M9", 311.960, 56.320], ["M9", 311.960, 60.320], ["M9", 311.960, 64.320],
+  ["M9", 311.960, 73.920], ["M9", 311.960, 77.920], ["M9", 311.960, 81.920], ["M9", 311.960, 85.920],
+  ["M9", 311.960, 95.520], ["M9", 311.960, 99.520], ["M9", 311.960, 103.520], ["M9", 311.960, 107.520],
+  ["M9", 333.560, 9.120], ["M9", 333.560, 13.120], ["M9", 333.560, 17.120], ["M9", 333.560, 21.120],
+  ["M9", 333.560, 30.720], ["M9", 333.560, 34.720], ["M9", 333.560, 38.720], ["M9", 333.560, 42.720],
+  ["M9", 333.560, 52.320], ["M9", 333.560, 56.320], ["M9", 333.560, 60.320], ["M9", 333.560, 64.320],
+  ["M9", 333.560, 73.920], ["M9", 333.560, 77.920], ["M9", 333.560, 81.920], ["M9", 333.560, 85.920],
+  ["M9", 333.560, 95.520], ["M9", 333.560, 99.520], ["M9", 333.560, 103.520], ["M9", 333.560, 107.520],
+  ["M9", 355.160, 9.120], ["M9", 355.160, 13.120], ["M9", 355.160, 17.120], ["M9", 355.160, 21.120],
+  ["M9", 355.160, 30.720], ["M9", 355.160, 34.720], ["M9", 355.160, 38.720], ["M9", 355.160, 42.720],
+  ["M9", 355.160, 52.320], ["M9", 355.160, 56.320], ["M9", 355.160, 60.320], ["M9", 355.160, 64.320],
+  ["M9", 355.160, 73.920], ["M9", 355.160, 77.920], ["M9", 355.160, 81.920], ["M9", 355.160, 85.920],
+  ["M9", 355.160, 95.520], ["M9", 355.160, 99.520], ["M9", 355.160, 103.520], ["M9", 355.160, 107.520],
+  ["M9", 376.760, 9.120], ["M9", 376.760, 13.120], ["M9", 376.760, 17.120], ["M9", 376.760, 21.120],
+  ["M9", 376.760, 30.720], ["M9", 376.760, 34.720], ["M9", 376.760, 38.720], ["M9", 376.760, 42.720],
+  ["M9", 376.760, 52.320], ["M9", 376.760, 56.320], ["M9", 376.760, 60.320], ["M9", 376.760, 64.320],
+  ["M9", 376.760, 73.920], ["M9", 376.760, 77.920], ["M9", 376.760, 81.920], ["M9", 376.760, 85.920],
+  ["M9", 376.760, 95.520], ["M9", 376.760, 99.520], ["M9", 376.760, 103.520], ["M9", 376.760, 107.520],
+  ["M9", 398.360, 9.120], ["M9", 398.360, 13.120], ["M9", 398.360, 17.120], ["M9", 398.360, 21.120],
+  ["M9", 398.360, 30.720], ["M9", 398.360, 34.720], ["M9", 398.360, 38.720], ["M9", 398.360, 42.720],
+  ["M9", 398.360, 52.320], ["M9", 398.360, 56.320], ["M9", 398.360, 60.320], ["M9", 398.360, 64.320],
+  ["M9", 398.360, 73.920], ["M9", 398.360, 77.920], ["M9", 398.360, 81.920], ["M9", 398.360, 85.920],
+  ["M9", 398.360, 95.520], ["M9", 398.360, 99.520], ["M9", 398.360, 103.520], ["M9", 398.360, 107.520],
+  ["M9", 419.960, 9.120], ["M9", 419.960, 13.120], ["M9", 419.960, 17.120], ["M9", 419.960, 21.120],
+  ["M9", 419.960, 30.720], ["M9", 419.960, 34.720], ["M9", 419.960, 38.720], ["M9", 419.960, 42.720],
+  ["M9", 419.960, 52.320], ["M9", 419.960, 56.320], ["M9", 419.960, 60.320], ["M9", 419.960, 64.320],
+  ["M9", 419.960, 73.920], ["M9", 419.960, 77.920], ["M9", 419.960, 81.920], ["M9", 419.960, 85.920],
+  ["M9", 419.960, 95.520], ["M9", 419.960, 99.520], ["M9", 419.960, 103.520], ["M9", 419.960, 107.520],
+  ["M9", 441.560, 9.120], ["M9", 441.560, 13.120], ["M9", 441.560, 17.120], ["M9", 441.560, 21.120],
+  ["M9", 441.560, 30.720], ["M9", 441.560, 34.720], ["M9", 441.560, 38.720], ["M9", 441.560, 42.720],
+  ["M9", 441.560, 52.320], ["M9", 441.560, 56.320], ["M9", 441.560, 60.320], ["M9", 441.560, 64.320],
+  ["M9", 441.560, 73.920], ["M9", 441.560, 77.920], ["M9", 441.560, 81.920], ["M9", 441.560, 85.920],
+  ["M9", 441.560, 95.520], ["M9", 441.560, 99.520], ["M9", 441.560, 103.520], ["M9", 441.560, 107.520],
+  ["M9", 463.160, 9.120], ["M9", 463.160, 13.120], ["M9", 463.160, 17.120], ["M9", 463.160, 21.120],
+  ["M9", 463.160, 30.720], ["M9", 463.160, 34.720], ["M9", 463.160, 38.720], ["M9", 463.160, 42.720],
+  ["M9", 463.160, 52.320], ["M9", 463.160, 56.320], ["M9", 463.160, 60.320], ["M9", 463.160, 64.320],
+  ["M9", 463.160, 73.920], ["M9", 463.160, 77.920], ["M9", 463.160, 81.920], ["M9", 463.160, 85.920],
+  ["M9", 463.160, 95.520], ["M9", 463.160, 99.520], ["M9", 463.160, 103.520], ["M9", 463.160, 107.520],
+  ["M9", 484.760, 9.120], ["M9", 484.760, 13.120], ["M9", 484.760, 17.120], ["M9", 484.760, 21.120],
+  ["M9", 484.760, 30.720], ["M9", 484.760, 34.720], ["M9", 484.760, 38.720], ["M9", 484.760, 42.720],
+  ["M9", 484.760, 52.320], ["M9", 484.760, 56.320], ["M9", 484.760, 60.320], ["M9", 484.760, 64.320],
+  ["M9", 484.760, 73.920], ["M9", 484.760, 77.920], ["M9", 484.760, 81.920], ["M9", 484.760, 85.920],
+  ["M9", 484.760, 95.520], ["M9", 484.760, 99.520], ["M9", 484.760, 103.520], ["M9", 484.760, 107.520],
 ]
 sources.VSS = [
-  ["M9", 25.760, 22.350], ["M9", 25.760, 26.350], ["M9", 25.760, 30.350], ["M9", 25.760, 34.350],
-  ["M9", 25.760, 43.950], ["M9", 25.760, 47.950], ["M9", 25.760, 51.950], ["M9", 25.760, 55.950],
-  ["M9", 25.760, 65.550], ["M9", 25.760, 69.550], ["M9", 25.760, 73.550], ["M9", 25.760, 77.550],
-  ["M9", 25.760, 87.150], ["M9", 25.760, 91.150], ["M9", 25.760, 95.150], ["M9", 25.760, 99.150],
-  ["M9", 25.760, 108.750], ["M9", 25.760, 112.750], ["M9", 25.760, 116.750], ["M9", 25.760, 120.750],
-  ["M9", 47.360, 22.350], ["M9", 47.360, 26.350], ["M9", 47.360, 30.350], ["M9", 47.360, 34.350],
-  ["M9", 47.360, 43.950], ["M9", 47.360, 47.950], ["M9", 47.360, 51.950], ["M9", 47.360, 55.950],
-  ["M9", 47.360, 65.550], ["M9", 47.360, 69.550], ["M9", 47.360, 73.550], ["M9", 47.360, 77.550],
-  ["M9", 47.360, 87.150], ["M9", 47.360, 91.150], ["M9", 47.360, 95.150], ["M9", 47.360, 99.150],
-  ["M9", 47.360, 108.750], ["M9", 47.360, 112.750], ["M9", 47.360, 116.750], ["M9", 47.360, 120.750],
-  ["M9", 68.960, 22.350], ["M9", 68.960, 26.350], ["M9", 68.960, 30.350], ["M9", 68.960, 34.350],
-  ["M9", 68.960, 43.950], ["M9", 68.960, 47.950], ["M9", 68.960, 51.950], ["M9", 68.960, 55.950],
-  ["M9", 68.960, 65.550], ["M9", 68.960, 69.550], ["M9", 68.960, 73.550], ["M9", 68.960, 77.550],
-  ["M9", 68.960, 87.150], ["M9", 68.960, 91.150], ["M9", 68.960, 95.150], ["M9", 68.960, 99.150],
-  ["M9", 68.960, 108.750], ["M9", 68.960, 112.750], ["M9", 68.960, 116.750], ["M9", 68.960, 120.750],
-  ["M9", 90.560, 22.350], ["M9", 90.560, 26.350], ["M9", 90.560, 30.350], ["M9", 90.560, 34.350],
-  ["M9", 90.560, 43.950], ["M9", 90.560, 47.950], ["M9", 90.560, 51.950], ["M9", 90.560, 55.950],
-  ["M9", 90.560, 65.550], ["M9", 90.560, 69.550], ["M9", 90.560, 73.550], ["M9", 90.560, 77.550],
-  ["M9", 90.560, 87.150], ["M9", 90.560, 91.150], ["M9", 90.560, 95.150], ["M9", 90.560, 99.150],
-  ["M9", 90.560, 108.750], ["M9", 90.560, 112.750], ["M9", 90.560, 116.750], ["M9", 90.560, 120.750],
-  ["M9", 112.160, 22.350], ["M9", 112.160, 26.350], ["M9", 112.160, 30.350], ["M9", 112.160, 34.350],
-  ["M9", 112.160, 43.950], ["M9", 112.160, 47.950], ["M9", 112.160, 51.950], ["M9", 112.160, 55.950],
-  ["M9", 112.160, 65.550], ["M9", 112.160, 69.550], ["M9", 112.160, 73.550], ["M9", 112.160, 77.550],
-  ["M9", 112.160, 87.150], ["M9", 112.160, 91.150], ["M9", 112.160, 95.150], ["M9", 112.160, 99.150],
-  ["M9", 112.160, 108.750], ["M9", 112.160, 112.750], ["M9", 112.160, 116.750], ["M9", 112.160, 120.750],
-  ["M9", 133.760, 22.350], ["M9", 133.760, 26.350], ["M9", 133.760, 30.350], ["M9", 133.760, 34.350],
-  ["M9", 133.760, 43.950], ["M9", 133.760, 47.950], ["M9", 133.760, 51.950], ["M9", 133.760, 55.950],
-  ["M9", 133.760, 65.550], ["M9", 133.760, 69.550], ["M9", 133.760, 73.550], ["M9", 133.760, 77.550],
-  ["M9", 133.760, 87.150], ["M9", 133.760, 91.150], ["M9", 133.760, 95.150], ["M9", 133.760, 99.150],
-  ["M9", 133.760, 108.750], ["M9", 133.760, 112.750], ["M9", 133.760, 116.750], ["M9", 133.760, 120.750],
-  ["M9", 155.360, 22.350], ["M9", 155.360, 26.350], ["M9", 155.360, 30.350], ["M9", 155.360, 34.350],
-  ["M9", 155.360, 43.950], ["M9", 155.360, 47.950], ["M9", 155.360, 51.950], ["M9", 155.360, 55.950],
-  ["M9", 155.360, 65.550], ["M9", 155.360, 69.550], ["M9", 155.360, 73.550], ["M9", 155.360, 77.550],
-  ["M9", 155.360, 87.150], ["M9", 155.360, 91.150], ["M9", 155.360, 95.150], ["M9", 155.360, 99.150],
-  ["M9", 155.360, 108.750], ["M9", 155.360, 112.750], ["M9", 155.360, 116.750], ["M9", 155.360, 120.750],
-  ["M9", 176.960, 22.350], ["M9", 176.960, 26.350], ["M9", 176.960, 30.350], ["M9", 176.960, 34.350],
-  ["M9", 176.960, 43.950], ["M9", 176.960, 47.950], ["M9", 176.960, 51.950], ["M9", 176.960, 55.950],
-  ["M9", 176.960, 65.550], ["M9", 176.960, 69.550], ["M9", 176.960, 73.550], ["M9", 176.960, 77.550],
-  ["M9", 176.960, 87.150], ["M9", 176.960, 91.150], ["M9", 176.960, 95.150], ["M9", 176.960, 99.150],
-  ["M9", 176.960, 108.750], ["M9", 176.960, 112.750], ["M9", 176.960, 116.750], ["M9", 176.960, 120.750],
-  ["M9", 198.560, 22.350], ["M9", 198.560, 26.350], ["M9", 198.560, 30.350], ["M9", 198.560, 34.350],
-  ["M9", 198.560, 43.950], ["M9", 198.560, 47.950], ["M9", 198.560, 51.950], ["M9", 198.560, 55.950],
-  ["M9", 198.560, 65.550], ["M9", 198.560, 69.550], ["M9", 198.560, 73.550], ["M9", 198.560, 77.550],
-  ["M9", 198.560, 87.150], ["M9", 198.560, 91.150], ["M9", 198.560, 95.150], ["M9", 198.560, 99.150],
-  ["M9", 198.560, 108.750], ["M9", 198.560, 112.750], ["M9", 198.560, 116.750], ["M9", 198.560, 120.750],
-  ["M9", 220.160, 22.350], ["M9", 220.160, 26.350], ["M9", 220.160, 30.350], ["M9", 220.160, 34.350],
-  ["M9", 220.160, 43.950], ["M9", 220.160, 47.950], ["M9", 220.160, 51.950], ["M9", 220.160, 55.950],
-  ["M9", 220.160, 65.550], ["M9", 220.160, 69.550], ["M9", 220.160, 73.550], ["M9", 220.160, 77.550],
-  ["M9", 220.160, 87.150], ["M9", 220.160, 91.150], ["M9", 220.160, 95.150], ["M9", 220.160, 99.150],
-  ["M9", 220.160, 108.750], ["M9", 220.160, 112.750], ["M9", 220.160, 116.750], ["M9", 220.160, 120.750],
-  ["M9", 241.760, 22.350], ["M9", 241.760, 26.350], ["M9", 241.760, 30.350], ["M9", 241.760, 34.350],
-  ["M9", 241.760, 43.950], ["M9", 241.760, 47.950], ["M9", 241.760, 51.950], ["M9", 241.760, 55.950],
-  ["M9", 241.760, 65.550], ["M9", 241.760, 69.550], ["M9", 241.760, 73.550], ["M9", 241.760, 77.550],
-  ["M9", 241.760, 87.150], ["M9", 241.760, 91.150], ["M9", 241.760, 95.150], ["M9", 241.760, 99.150],
-  ["M9", 241.760, 108.750], ["M9", 241.760, 112.750], ["M9", 241.760, 116.750], ["M9", 241.760, 120.750],
-  ["M9", 263.360, 22.350], ["M9", 263.360, 26.350], ["M9", 263.360, 30.350], ["M9", 263.360, 34.350],
-  ["M9", 263.360, 43.950], ["M9", 263.360, 47.950], ["M9", 263.360, 51.950], ["M9", 263.360, 55.950],
-  ["M9", 263.360, 65.550], ["M9", 263.360, 69.550], ["M9", 263.360, 73.550], ["M9", 263.360, 77.550],
-  ["M9", 263.360, 87.150], ["M9", 263.360, 91.150], ["M9", 263.360, 95.150], ["M9", 263.360, 99.150],
-  ["M9", 263.360, 108.750], ["M9", 263.360, 112.750], ["M9", 263.360, 116.750], ["M9", 263.360, 120.750],
-  ["M9", 284.960, 22.350], ["M9", 284.960, 26.350], ["M9", 284.960, 30.350], ["M9", 284.960, 34.350],
-  ["M9", 284.960, 43.950], ["M9", 284.960, 47.950], ["M9", 284.960, 51.950], ["M9", 284.960, 55.950],
-  ["M9", 284.960, 65.550], ["M9", 284.960, 69.550], ["M9", 284.960, 73.550], ["M9", 284.960, 77.550],
-  ["M9", 284.960, 87.150], ["M9", 284.960, 91.150], ["M9", 284.960, 95.150], ["M9", 284.960, 99.150],
-  ["M9", 284.960, 108.750], ["M9", 284.960, 112.750], ["M9", 284.960, 116.750], ["M9", 284.960, 120.750],
-  ["M9", 306.560, 22.350], ["M9", 306.560, 26.350], ["M9", 306.560, 30.350], ["M9", 306.560, 34.350],
-  ["M9", 306.560, 43.950], ["M9", 306.560, 47.950], ["M9", 306.560, 51.950], ["M9", 306.560, 55.950],
-  ["M9", 306.560, 65.550], ["M9", 306.560, 69.550], ["M9", 306.560, 73.550], ["M9", 306.560, 77.550],
-  ["M9", 306.560, 87.150], ["M9", 306.560, 91.150], ["M9", 306.560, 95.150], ["M9", 306.560, 99.150],
-  ["M9", 306.560, 108.750], ["M9", 306.560, 112.750], ["M9", 306.560, 116.750], ["M9", 306.560, 120.750],
-  ["M9", 328.160, 22.350], ["M9", 328.160, 26.350], ["M9", 328.160, 30.350], ["M9", 328.160, 34.350],
-  ["M9", 328.160, 43.950], ["M9", 328.160, 47.950], ["M9", 328.160, 51.950], ["M9", 328.160, 55.950],
-  ["M9", 328.160, 65.550], ["M9", 328.160, 69.550], ["M9", 328.160, 73.550], ["M9", 328.160, 77.550],
-  ["M9", 328.160, 87.150], ["M9", 328.160, 91.150], ["M9", 328.160, 95.150], ["M9", 328.160, 99.150],
-  ["M9", 328.160, 108.750], ["M9", 328.160, 112.750], ["M9", 328.160, 116.750], ["M9", 328.160, 120.750],
-  ["M9", 349.760, 22.350], ["M9", 349.760, 26.350], ["M9", 349.760, 30.350], ["M9", 349.760, 34.350],
-  ["M9", 349.760, 43.950], ["M9", 349.760, 47.950], ["M9", 349.760, 51.950], ["M9", 349.760, 55.950],
-  ["M9", 349.760, 65.550], ["M9", 349.760, 69.550], ["M9", 349.760, 73.550], ["M9", 349.760, 77.550],
-  ["M9", 349.760, 87.150], ["M9", 349.760, 91.150], ["M9", 349.760, 95.150], ["M9", 349.760, 99.150],
-  ["M9", 349.760, 108.750], ["M9", 349.760, 112.750], ["M9", 349.760, 116.750], ["M9", 349.760, 120.750],
-  ["M9", 371.360, 22.350], ["M9", 371.360, 26.350], ["M9", 371.360, 30.350], ["M9", 371.360, 34.350],
-  ["M9", 371.360, 43.950], ["M9", 371.360, 47.950], ["M9", 371.360, 51.950], ["M9", 371.360, 55.950],
-  ["M9", 371.360, 65.550], ["M9", 371.360, 69.550], ["M9", 371.360, 73.550], ["M9", 371.360, 77.550],
-  ["M9", 371.360, 87.150], ["M9", 371.360, 91.150], ["M9", 371.360, 95.150], ["M9", 371.360, 99.150],
-  ["M9", 371.360, 108.750], ["M9", 371.360, 112.750], ["M9", 371.360, 116.750], ["M9", 371.360, 120.750],
-  ["M9", 392.960, 22.350], ["M9", 392.960, 26.350], ["M9", 392.960, 30.350], ["M9", 392.960, 34.350],
-  ["M9", 392.960, 43.950], ["M9", 392.960, 47.950], ["M9", 392.960, 51.950], ["M9", 392.960, 55.950],
-  ["M9", 392.960, 65.550], ["M9", 392.960, 69.550], ["M9", 392.960, 73.550], ["M9", 392.960, 77.550],
-  ["M9", 392.960, 87.150], ["M9", 392.960, 91.150], ["M9", 392.960, 95.150], ["M9", 392.960, 99.150],
-  ["M9", 392.960, 108.750], ["M9", 392.960, 112.750], ["M9", 392.960, 116.750], ["M9", 392.960, 120.750],
-  ["M9", 414.560, 22.350], ["M9", 414.560, 26.350], ["M9", 414.560, 30.350], ["M9", 414.560, 34.350],
-  ["M9", 414.560, 43.950], ["M9", 414.560, 47.950], ["M9", 414.560, 51.950], ["M9", 414.560, 55.950],
-  ["M9", 414.560, 65.550], ["M9", 414.560, 69.550], ["M9", 414.560, 73.550], ["M9", 414.560, 77.550],
-  ["M9", 414.560, 87.150], ["M9", 414.560, 91.150], ["M9", 414.560, 95.150], ["M9", 414.560, 99.150],
-  ["M9", 414.560, 108.750], ["M9", 414.560, 112.750], ["M9", 414.560, 116.750], ["M9", 414.560, 120.750],
-  ["M9", 436.160, 22.350], ["M9", 436.160, 26.350], ["M9", 436.160, 30.350], ["M9", 436.160, 34.350],
-  ["M9", 436.160, 43.950], ["M9", 436.160, 47.950], ["M9", 436.160, 51.950], ["M9", 436.160, 55.950],
-  ["M9", 436.160, 65.550], ["M9", 436.160, 69.550], ["M9", 436.160, 73.550], ["M9", 436.160, 77.550],
-  ["M9", 436.160, 87.150], ["M9", 436.160, 91.150], ["M9", 436.160, 95.150], ["M9", 436.160, 99.150],
-  ["M9", 436.160, 108.750], ["M9", 436.160, 112.750], ["M9", 436.160, 116.750], ["M9", 436.160, 120.750],
-  ["M9", 457.760, 22.350], ["M9", 457.760, 26.350], ["M9", 457.760, 30.350], ["M9", 457.760, 34.350],
-  ["M9", 457.760, 43.950], ["M9", 457.760, 47.950], ["M9", 457.760, 51.950], ["M9", 457.760, 55.950],
-  ["M9", 457.760, 65.550], ["M9", 457.760, 69.550], ["M9", 457.760, 73.550], ["M9", 457.760, 77.550],
-  ["M9", 457.760, 87.150], ["M9", 457.760, 91.150], ["M9", 457.760, 95.150], ["M9", 457.760, 99.150],
-  ["M9", 457.760, 108.750], ["M9", 457.760, 112.750], ["M9", 457.760, 116.750], ["M9", 457.760, 120.750],
+  ["M9", 14.960, 19.920], ["M9", 14.960, 23.920], ["M9", 14.960, 27.920], ["M9", 14.960, 31.920],
+  ["M9", 14.960, 41.520], ["M9", 14.960, 45.520], ["M9", 14.960, 49.520], ["M9", 14.960, 53.520],
+  ["M9", 14.960, 63.120], ["M9", 14.960, 67.120], ["M9", 14.960, 71.120], ["M9", 14.960, 75.120],
+  ["M9", 14.960, 84.720], ["M9", 14.960, 88.720], ["M9", 14.960, 92.720], ["M9", 14.960, 96.720],
+  ["M9", 14.960, 106.320], ["M9", 14.960, 110.320], ["M9", 14.960, 114.320], ["M9", 14.960, 118.320],
+  ["M9", 36.560, 19.920], ["M9", 36.560, 23.920], ["M9", 36.560, 27.920], ["M9", 36.560, 31.920],
+  ["M9", 36.560, 41.520], ["M9", 36.560, 45.520], ["M9", 36.560, 49.520], ["M9", 36.560, 53.520],
+  ["M9", 36.560, 63.120], ["M9", 36.560, 67.120], ["M9", 36.560, 71.120], ["M9", 36.560, 75.120],
+  ["M9", 36.560, 84.720], ["M9", 36.560, 88.720], ["M9", 36.560, 92.720], ["M9", 36.560, 96.720],
+  ["M9", 36.560, 106.320], ["M9", 36.560, 110.320], ["M9", 36.560, 114.320], ["M9", 36.560, 118.320],
+  ["M9", 58.160, 19.920], ["M9", 58.160, 23.920], ["M9", 58.160, 27.920], ["M9", 58.160, 31.920],
+  ["M9", 58.160, 41.520], ["M9", 58.160, 45.520], ["M9", 58.160, 49.520], ["M9", 58.160, 53.520],
+  ["M9", 58.160, 63.120], ["M9", 58.160, 67.120], ["M9", 58.160, 71.120], ["M9", 58.160, 75.120],
+  ["M9", 58.160, 84.720], ["M9", 58.160, 88.720], ["M9", 58.160, 92.720], ["M9", 58.160, 96.720],
+  ["M9", 58.160, 106.320], ["M9", 58.160, 110.320], ["M9", 58.160, 114.320], ["M9", 58.160, 118.320],
+  ["M9", 79.760, 19.920], ["M9", 79.760, 23.920], ["M9", 79.760, 27.920], ["M9", 79.760, 31.920],
+  ["M9", 79.760, 41.520], ["M9", 79.760, 45.520], ["M9", 79.760, 49.520], ["M9", 79.760, 53.520],
+  ["M9", 79.760, 63.120], ["M9", 79.760, 67.120], ["M9", 79.760, 71.120], ["M9", 79.760, 75.120],
+  ["M9", 79.760, 84.720], ["M9", 79.760, 88.720], ["M9", 79.760, 92.720], ["M9", 79.760, 96.720],
+  ["M9", 79.760, 106.320], ["M9", 79.760, 110.320], ["M9", 79.760, 114.320], ["M9", 79.760, 118.320],
+  ["M9", 101.360, 19.920], ["M9", 101.360, 23.920], ["M9", 101.360, 27.920], ["M9", 101.360, 31.920],
+  ["M9", 101.360, 41.520], ["M9", 101.360, 45.520], ["M9", 101.360, 49.520], ["M9", 101.360, 53.520],
+  ["M9", 101.360, 63.120], ["M9", 101.360, 67.120], ["M9", 101.360, 71.120], ["M9", 101.360, 75.120],
+  ["M9", 101.360, 84.720], ["M9", 101.360, 88.720], ["M9", 101.360, 92.720], ["M9", 101.360, 96.720],
+  ["M9", 101.360, 106.320], ["M9", 101.360, 110.320], ["M9", 101.360, 114.320], ["M9", 101.360, 118.320],
+  ["M9", 122.960, 19.920], ["M9", 122.960, 23.920], ["M9", 122.960, 27.920], ["M9", 122.960, 31.920],
+  ["M9", 122.960, 41.520], ["M9", 122.960, 45.520], ["M9", 122.960, 49.520], ["M9", 122.960, 53.520],
+  ["M9", 122.960, 63.120], ["M9", 122.960, 67.120], ["M9", 122.960, 71.120], ["M9", 122.960, 75.120],
+  ["M9", 122.960, 84.720], ["M9", 122.960, 88.720], ["M9", 122.960, 92.720], ["M9", 122.960, 96.720],
+  ["M9", 122.960, 106.320], ["M9", 122.960, 110.320], ["M9", 122.960, 114.320], ["M9", 122.960, 118.320],
+  ["M9", 144.560, 19.920], ["M9", 144.560, 23.920], ["M9", 144.560, 27.920], ["M9", 144.560, 31.920],
+  ["M9", 144.560, 41.520], ["M9", 144.560, 45.520], ["M9", 144.560, 49.520], ["M9", 144.560, 53.520],
+  ["M9", 144.560, 63.120], ["M9", 144.560, 67.120], ["M9", 144.560, 71.120], ["M9", 144.560, 75.120],
+  ["M9", 144.560, 84.720], ["M9", 144.560, 88.720], ["M9", 144.560, 92.720], ["M9", 144.560, 96.720],
+  ["M9", 144.560, 106.320], ["M9", 144.560, 110.320], ["M9", 144.560, 114.320], ["M9", 144.560, 118.320],
+  ["M9", 166.160, 19.920], ["M9", 166.160, 23.920], ["M9", 166.160, 27.920], ["M9", 166.160, 31.920],
+  ["M9", 166.160, 41.520], ["M9", 166.160, 45.520], ["M9", 166.160, 49.520], ["M9", 166.160, 53.520],
+  ["M9", 166.160, 63.120], ["M9", 166.160, 67.120], ["M9", 166.160, 71.120], ["M9", 166.160, 75.120],
+  ["M9", 166.160, 84.720], ["M9", 166.160, 88.720], ["M9", 166.160, 92.720], ["M9", 166.160, 96.720],
+  ["M9", 166.160, 106.320], ["M9", 166.160, 110.320], ["M9", 166.160, 114.320], ["M9", 166.160, 118.320],
+  ["M9", 187.760, 19.920], ["M9", 187.760, 23.920], ["M9", 187.760, 27.920], ["M9", 187.760, 31.920],
+  ["M9", 187.760, 41.520], ["M9", 187.760, 45.520], ["M9", 187.760, 49.520], ["M9", 187.760, 53.520],
+  ["M9", 187.760, 63.120], ["M9", 187.760, 67.120], ["M9", 187.760, 71.120], ["M9", 187.760, 75.120],
+  ["M9", 187.760, 84.720], ["M9", 187.760, 88.720], ["M9", 187.760, 92.720], ["M9", 187.760, 96.720],
+  ["M9", 187.760, 106.320], ["M9", 187.760, 110.320], ["M9", 187.760, 114.320], ["M9", 187.760, 118.320],
+  ["M9", 209.360, 19.920], ["M9", 209.360, 23.920], ["M9", 209.360, 27.920], ["M9", 209.360, 31.920],
+  ["M9", 209.360, 41.520], ["M9", 209.360, 45.520], ["M9", 209.360, 49.520], ["M9", 209.360, 53.520],
+  ["M9", 209.360, 63.120], ["M9", 209.360, 67.120], ["M9", 209.360, 71.120], ["M9", 209.360, 75.120],
+  ["M9", 209.360, 84.720], ["M9", 209.360, 88.720], ["M9", 209.360, 92.720], ["M9", 209.360, 96.720],
+  ["M9", 209.360, 106.320], ["M9", 209.360, 110.320], ["M9", 209.360, 114.320], ["M9", 209.360, 118.320],
+  ["M9", 230.960, 19.920], ["M9", 230.960, 23.920], ["M9", 230.960, 27.920], ["M9", 230.960, 31.920],
+  ["M9", 230.960, 41.520], ["M9", 230.960, 45.520], ["M9", 230.960, 49.520], ["M9", 230.960, 53.520],
+  ["M9", 230.960, 63.120], ["M9", 230.960, 67.120], ["M9", 230.960, 71.120], ["M9", 230.960, 75.120],
+  ["M9", 230.960, 84.720], ["M9", 230.960, 88.720], ["M9", 230.960, 92.720], ["M9", 230.960, 96.720],
+  ["M9", 230.960, 106.320], ["M9", 230.960, 110.320], ["M9", 230.960, 114.320], ["M9", 230.960, 118.320],
+  ["M9", 252.560, 19.920], ["M9", 252.560, 23.920], ["M9", 252.560, 27.920], ["M9", 252.560, 31.920],
+  ["M9", 252.560, 41.520], ["M9", 252.560, 45.520], ["M9", 252.560, 49.520], ["M9", 252.560, 53.520],
+  ["M9", 252.560, 63.120], ["M9", 252.560, 67.120], ["M9", 252.560, 71.120], ["M9", 252.560, 75.120],
+  ["M9", 252.560, 84.720], ["M9", 252.560, 88.720], ["M9", 252.560, 92.720], ["M9", 252.560, 96.720],
+  ["M9", 252.560, 106.320], ["M9", 252.560, 110.320], ["M9", 252.560, 114.320], ["M9", 252.560, 118.320],
+  ["M9", 274.160, 19.920], ["M9", 274.160, 23.920], ["M9", 274.160, 27.920], ["M9", 274.160, 31.920],
+  ["M9", 274.160, 41.520], ["M9", 274.160, 45.520], ["M9", 274.160, 49.520], ["M9", 274.160, 53.520],
+  ["M9", 274.160, 63.120], ["M9", 274.160, 67.120], ["M9", 274.160, 71.120], ["M9", 274.160, 75.120],
+  ["M9", 274.160, 84.720], ["M9", 274.160, 88.720], ["M9", 274.160, 92.720], ["M9", 274.160, 96.720],
+  ["M9", 274.160, 106.320], ["M9", 274.160, 110.320], ["M9", 274.160, 114.320], ["M9", 274.160, 118.320],
+  ["M9", 295.760, 19.920], ["M9", 295.760, 23.920], ["M9", 295.760, 27.920], ["M9", 295.760, 31.920],
+  ["M9", 295.760, 41.520], ["M9", 295.760, 45.520], ["M9", 295.760, 49.520], ["M9", 295.760, 53.520],
+  ["M9", 295.760, 63.120], ["M9", 295.760, 67.120], ["M9", 295.760, 71.120], ["M9", 295.760, 75.120],
+  ["M9", 295.760, 84.720], ["M9", 295.760, 88.720], ["M9", 295.760, 92.720], ["M9", 295.760, 96.720],
+  ["M9", 295.760, 106.320], ["M9", 295.760, 110.320], ["M9", 295.760, 114.320], ["M9", 295.760, 118.320],
+  ["M9", 317.360, 19.920], ["M9", 317.360, 23.920], ["M9", 317.360, 27.920], ["M9", 317.360, 31.920],
+  ["M9", 317.360, 41.520], ["M9", 317.360, 45.520], ["M9", 317.360, 49.520], ["M9", 317.360, 53.520],
+  ["M9", 317.360, 63.120], ["M9", 317.360, 67.120], ["M9", 317.360, 71.120], ["M9", 317.360, 75.120],
+  ["M9", 317.360, 84.720], ["M9", 317.360, 88.720], ["M9", 317.360, 92.720], ["M9", 317.360, 96.720],
+  ["M9", 317.360, 106.320], ["M9", 317.360, 110.320], ["M9", 317.360, 114.320], ["M9", 317.360, 118.320],
+  ["M9", 338.960, 19.920], ["M9", 338.960, 23.920], ["M9", 338.960, 27.920], ["M9", 338.960, 31.920],
+  ["M9", 338.960, 41.520], ["M9", 338.960, 45.520], ["M9", 338.960, 49.520], ["M9", 338.960, 53.520],
+  ["M9", 338.960, 63.120], ["M9", 338.960, 67.120], ["M9", 338.960, 71.120], ["M9", 338.960, 75.120],
+  ["M9", 338.960, 84.720], ["M9", 338.960, 88.720], ["M9", 338.960, 92.720], ["M9", 338.960, 96.720],
+  ["M9", 338.960, 106.320], ["M9", 338.960, 110.320], ["M9", 338.960, 114.320], ["M9", 338.960, 118.320],
+  ["M9", 360.560, 19.920], ["M9", 360.560, 23.920], ["M9", 360.560, 27.920], ["M9", 360.560, 31.920],
+  ["M9", 360.560, 41.520], ["M9", 360.560, 45.520], ["M9", 360.560, 49.520], ["M9", 360.560, 53.520],
+  ["M9", 360.560, 63.120], ["M9", 360.560, 67.120], ["M9", 360.560, 71.120], ["M9", 360.560, 75.120],
+  ["M9", 360.560, 84.720], ["M9", 360.560, 88.720], ["M9", 360.560, 92.720], ["M9", 360.560, 96.720],
+  ["M9", 360.560, 106.320], ["M9", 360.560, 110.320], ["M9", 360.560, 114.320], ["M9", 360.560, 118.320],
+  ["M9", 382.160, 19.920], ["M9", 382.160, 23.920], ["M9", 382.160, 27.920], ["M9", 382.160, 31.920],
+  ["M9", 382.160, 41.520], ["M9", 382.160, 45.520], ["M9", 382.160, 49.520], ["M9", 382.160, 53.520],
+  ["M9", 382.160, 63.120], ["M9", 382.160, 67.120], ["M9", 382.160, 71.120], ["M9", 382.160, 75.120],
+  ["M9", 382.160, 84.720], ["M9", 382.160, 88.720], ["M9", 382.160, 92.720], ["M9", 382.160, 96.720],
+  ["M9", 382.160, 106.320], ["M9", 382.160, 110.320], ["M9", 382.160, 114.320], ["M9", 382.160, 118.320],
+  ["M9", 403.760, 19.920], ["M9", 403.760, 23.920], ["M9", 403.760, 27.920], ["M9", 403.760, 31.920],
+  ["M9", 403.760, 41.520], ["M9", 403.760, 45.520], ["M9", 403.760, 49.520], ["M9", 403.760, 53.520],
+  ["M9", 403.760, 63.120], ["M9", 403.760, 67.120], ["M9", 403.760, 71.120], ["M9", 403.760, 75.120],
+  ["M9", 403.760, 84.720], ["M9", 403.760, 88.720], ["M9", 403.760, 92.720], ["M9", 403.760, 96.720],
+  ["M9", 403.760, 106.320], ["M9", 403.760, 110.320], ["M9", 403.760, 114.320], ["M9", 403.760, 118.320],
+  ["M9", 425.360, 19.920], ["M9", 425.360, 23.920], ["M9", 425.360, 27.920], ["M9", 425.360, 31.920],
+  ["M9", 425.360, 41.520], ["M9", 425.360, 45.520], ["M9", 425.360, 49.520], ["M9", 425.360, 53.520],
+  ["M9", 425.360, 63.120], ["M9", 425.360, 67.120], ["M9", 425.360, 71.120], ["M9", 425.360, 75.120],
+  ["M9", 425.360, 84.720], ["M9", 425.360, 88.720], ["M9", 425.360, 92.720], ["M9", 425.360, 96.720],
+  ["M9", 425.360, 106.320], ["M9", 425.360, 110.320], ["M9", 425.360, 114.320], ["M9", 425.360, 118.320],
+  ["M9", 446.960, 19.920], ["M9", 446.960, 23.920], ["M9", 446.960, 27.920], ["M9", 446.960, 31.920],
+  ["M9", 446.960, 41.520], ["M9", 446.960, 45.520], ["M9", 446.960, 49.520], ["M9", 446.960, 53.520],
+  ["M9", 446.960, 63.120], ["M9", 446.960, 67.120], ["M9", 446.960, 71.120], ["M9", 446.960, 75.120],
+  ["M9", 446.960, 84.720], ["M9", 446.960, 88.720], ["M9", 446.960, 92.720], ["M9", 446.960, 96.720],
+  ["M9", 446.960, 106.320], ["M9", 446.960, 110.320], ["M9", 446.960, 114.320], ["M9", 446.960, 118.320],
+  ["M9", 468.560, 19.920], ["M9", 468.560, 23.920], ["M9", 468.560, 27.920], ["M9", 468.560, 31.920],
+  ["M9", 468.560, 41.520], ["M9", 468.560, 45.520], ["M9", 468.560, 49.520], ["M9", 468.560, 53.520],
+  ["M9", 468.560, 63.120], ["M9", 468.560, 67.120], ["M9", 468.560, 71.120], ["M9", 468.560, 75.120],
+  ["M9", 468.560, 84.720], ["M9", 468.560, 88.720], ["M9", 468.560, 92.720], ["M9", 468.560, 96.720],
+  ["M9", 468.560, 106.320], ["M9", 468.560, 110.320], ["M9", 468.560, 114.320], ["M9", 468.560, 118.320],
 ]
