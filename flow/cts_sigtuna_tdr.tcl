@@ -199,11 +199,14 @@ while {[llength $nets]} {
   }
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# parent of the nearest leaf, so it lands with the registers of that leaf.
-# Hung on the leaf itself, the macro pin and its wire had pushed the leaf's
-# slew to 226 ps.
-set sram_clock_master [$db findMaster BUFx4_ASAP7_75t_L]
+# Each SRAM gets a buffer of its own, fed from the parent of the nearest
+# leaf, so it lands with the registers of that leaf. Hung on the leaf itself,
+# the macro pin and its wire had pushed the leaf's slew to 226 ps. With the
+# pairs at the partitions' outer ends the wire to the pin is long: a small
+# buffer beside the pin, at the end of that wire, brought the SRAM clock
+# 102 ps after the earliest register at SS (run r07), so a strong one beside
+# the leaf drives the wire instead.
+set sram_clock_master [$db findMaster BUFx12f_ASAP7_75t_L]
 foreach clock_pin $sram_clocks {
   set box [$clock_pin getBBox]
   set best ""
@@ -219,11 +222,10 @@ foreach clock_pin $sram_clocks {
   set sram [$clock_pin getInst]
   set name [string map {. _} [$sram getName]]
   set parent [[$best findITerm A] getNet]
-  set side [expr {[$box xMin] > [[$sram getBBox] xMin] + [[$sram getBBox] dx] / 2 ? 1.0 : -1.0}]
-  set net [clock_buffer ${name}_clock $sram_clock_master \
-    [expr {[um [$box xMin]] + $side}] [expr {[um [$box yMin]] - 1.0}] $parent]
+  lassign [$best getLocation] x y
+  set net [clock_buffer ${name}_clock $sram_clock_master [um $x] [expr {[um $y] + 0.27}] $parent]
   $clock_pin connect $net
-  puts [format "sram %s clock beside its pin, from the parent of %s" [$sram getName] [$best getName]]
+  puts [format "sram %s clock beside %s, from its parent" [$sram getName] [$best getName]]
 }
 
 detailed_placement
