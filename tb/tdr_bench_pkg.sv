@@ -69,6 +69,16 @@ package tdr_bench_pkg;
   localparam int REFLECT_WORDS   = 64;
   localparam int REFLECT_LOG2    = 6;
 
+  // Sparse markers of the reset-release checks. The stream does not repeat
+  // within the search around a marker. Markers 106 words apart keep START
+  // ahead of the next marker after a core reset, and step their phase
+  // against the core clock by 0.39 of a core period.
+  localparam int SPARSE_WORDS    = 1024;
+  localparam int SPARSE_SPACING  = 106;
+
+  // A window starts no earlier than the 18th lockstep word after alignment
+  localparam int WARM_WORDS      = 18;
+
   // Register values after a ring reset
   localparam logic [31:0] RESET_CTRL     = 32'h0000_0000;
   localparam logic [31:0] RESET_RUN      = 32'h000A_0001;
@@ -114,6 +124,7 @@ package tdr_bench_pkg;
     real        lane0_edge_ns     [];
     real        lane_rise_ns      [LANES];
     real        lane_fall_ns      [LANES];
+    real        core_edge_ns;
 
     // Seed ports
     int         ready_mode        [LANES];
@@ -2119,9 +2130,158 @@ package tdr_bench_pkg;
     // Test: markers
     // ========================================================================
 
+    // Edge at which the lane captures a word, while its period stays fixed
+    function real capture_ns(int lane, longint word);
+      return lane_rise_ns[lane] + real'(word - lane_word[lane]) * LANE_NOMINAL_NS / (1.0 + ppm_now * 1.0e-6);
+    endfunction
+
+    task core_grid();
+      @(posedge vif.core_clk);
+      core_edge_ns = $realtime;
+    endtask
+
+    // First core edge after a time
+    function real core_edge_after(real time_ns);
+      return core_edge_ns + ($floor((time_ns - core_edge_ns) / CORE_PERIOD_NS) + 1.0) * CORE_PERIOD_NS;
+    endfunction
+
+    function longint marker_after(longint word);
+      return (word / marker_spacing + 1) * marker_spacing;
+    endfunction
+
+    // Window 0 of lane 0 is found in the stream, and must start at least 18
+    // lockstep words after the first marker that follows the ignored one.
+    // The stream numbers a window by its first error word, which in
+    // aggressor mode is three words before its first lockstep word. The run
+    // is then compared with the model from that word.
+    task check_first_window(string label, tdr_run_t run, longint ignored);
+      int     entries   [$];
+      int     read_back [$];
+      int     sums      [LAGS_PER_CYCLE];
+      int     hits;
+      longint first_word;
+      longint earliest;
+
+      for (int j = 0; j < LAGS_PER_CYCLE; j++)
+        entries.push_back(j);
+      check_entries_raw(0, run.aggr, entries, read_back);
+      foreach (read_back[j])
+        sums[j] = read_back[j];
+      first_word = stream.find_window(0, run.aggr ? run.aggr_sel[0] : 0, run.aggr, run.win_log2, 0, sums,
+                                      ignored - marker_spacing, ignored + 3 * marker_spacing, hits);
+      if (first_word < 0 || hits != 1) begin
+        fail($sformatf("%s: window 0 of lane 0 matches %0d starts near word %0d", label, hits, ignored));
+        return;
+      end
+      if (verbose)
+        note($sformatf("%s: marker %0d ignored, window 0 starts at word %0d", label, ignored, first_word));
+      earliest = ignored + marker_spacing + WARM_WORDS - 1 - (run.aggr ? AGGR_OFFSET / SYMBOLS : 0);
+      if (first_word < earliest)
+        fail($sformatf("%s: window 0 starts at word %0d, before word %0d, so alignment used the marker of word %0d, which the lanes must ignore",
+                       label, first_word, earliest, ignored));
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        sample_entries(run.aggr, lane, 0, entries);
+        check_entries(label, run, first_word, lane, entries, read_back);
+      end
+    endtask
+
+    // core_rst_n rises 4.5 core periods before the last core edge ahead of
+    // lane 0's capture of a marker. That edge is the fifth after the rise
+    // (two of release, three of the reset pipeline), where the partitions'
+    // core_rst falls, so the marker comes at the first of the two lane edges
+    // that their rx side still ignores. START follows at once, and reaches
+    // the core before the next marker.
+    task core_reset_on_marker(tdr_run_t run);
+      longint marker;
+      real    capture;
+      real    fifth_edge;
+      real    rise_ns;
+      bit     found;
+
+      core_grid();
+      marker = marker_after(lane_word[0] + 64);
+      found  = 1'b0;
+      for (int attempt = 0; attempt < 16 && !found; attempt++) begin
+        capture    = capture_ns(0, marker);
+        fifth_edge = core_edge_after(capture - CORE_PERIOD_NS);
+        if (fifth_edge > capture_ns(0, marker - 1) + 0.05 && fifth_edge < capture - 0.05)
+          found = 1'b1;
+        else
+          marker += marker_spacing;
+      end
+      if (!found) begin
+        fail("markers: no core edge lies clear of lane 0's edges before a marker");
+        return;
+      end
+      rise_ns = fifth_edge - 4.5 * CORE_PERIOD_NS;
+
+      wait_ns(rise_ns - CORE_RESET_NS - 2.0 - $realtime);
+      vif.core_rst_n = 1'b0;
+      wait_ns(rise_ns - $realtime);
+      vif.core_rst_n = 1'b1;
+      reg_write(REG_CTRL, {30'b0, run.aggr, 1'b1});
+      runs_done = 0;
+      wait_run_done("markers core reset", 20000.0);
+      check_first_window("markers core reset", run, marker);
+    endtask
+
+    // Lane 0 is held in reset while START is taken, so the run waits for
+    // alignment, and rx_rst_n0 rises so that a marker comes at the second
+    // lane edge after it, which the lane must ignore. The marker chosen is
+    // captured 10 to 45 ps before a core edge. A word taken there would be
+    // written just after the pointer sample that the next flush uses, even
+    // by a write side that kept running through the reset.
+    task lane_reset_on_marker(tdr_run_t run);
+      status_t status;
+      longint  marker;
+      real     capture;
+      real     gap;
+      real     reset_ns;
+      bit      found;
+
+      wait_aligned("markers before lane reset");
+      wait_lane_edge(0);
+      wait_ns(0.3);
+      set_rx_rst_n(0, 1'b0);
+      reset_ns = $realtime;
+      reg_write(REG_CTRL, {30'b0, run.aggr, 1'b1});
+
+      // STATUS may be 200 ns old
+      wait_ns(reset_ns + 250.0 - $realtime);
+      read_status(status);
+      if (status.aligned || !status.busy)
+        fail($sformatf("markers: ALIGNED %0d and BUSY %0d while lane 0 is in reset, expected 0 and 1",
+                       status.aligned, status.busy));
+
+      core_grid();
+      marker = marker_after(lane_word[0] + 8);
+      found  = 1'b0;
+      for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+        capture = capture_ns(0, marker);
+        gap     = core_edge_after(capture) - capture;
+        if (gap >= 0.01 && gap <= 0.045)
+          found = 1'b1;
+        else
+          marker += marker_spacing;
+      end
+      if (!found) begin
+        fail("markers: no marker is captured just before a core edge");
+        set_rx_rst_n(0, 1'b1);
+        return;
+      end
+
+      wait_ns(capture_ns(0, marker - 2) + 0.3 - $realtime);
+      set_rx_rst_n(0, 1'b1);
+      wait_run_done("markers lane reset", 20000.0);
+      check_first_window("markers lane reset", run, marker);
+    endtask
+
     // Markers 8 words apart with lane 1 two words late. A lane 3 reset drops
     // alignment, and realignment starts from each of the eight word offsets
-    // after a lane 0 marker.
+    // after a lane 0 marker. Then sparse markers fall on words that the end
+    // of a core reset and of a lane 0 reset make the lanes ignore, and a run
+    // started across each reset must count from the next marker on.
     task test_markers();
       tdr_run_t run;
       int       entries   [$];
@@ -2157,6 +2317,13 @@ package tdr_bench_pkg;
         check_entries($sformatf("markers offset %0d", offset), run, 0, 1, entries, read_back);
       end
       check_profiles("markers", run, 1);
+
+      // Markers on the words that the end of a reset makes a lane ignore
+      marker_spacing = SPARSE_SPACING;
+      use_stream(SPARSE_WORDS);
+      configure(run);
+      core_reset_on_marker(run);
+      lane_reset_on_marker(run);
     endtask
 
     // ========================================================================
