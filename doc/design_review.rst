@@ -13,8 +13,9 @@ sigtuna-tdr Design Review
 The plan of sigtuna-tdr, now its specification (sigtuna-tdr Specification),
 was reviewed against the requirements before design work. The review worked
 concrete cases through the plan, recomputed its budgets and reported only the
-faults that it could show. Findings R1 to R12 come from that review, and cases
-S1 to S5 from a later reading of the plan. Every finding held for the plan, and
+faults that it could show. Findings R1 to R12 come from that review, cases
+S1 to S5 from a later reading of the plan, and findings L1 to L4 from a
+reading of the first full layouts (runs r05 and r06). L1 withdraws R10. Every finding held for the plan, and
 each is settled in the specification or in the interface document
 (sigtuna-tdr Interface).
 
@@ -91,7 +92,7 @@ The findings are listed below.
 |      | and that wire exceed the 431 ps left by the  |          | Port budgets count from the mean clock       | corners                          |        |
 |      | 480 ps budget.                               |          | arrival at the port registers.               |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| R10  | Lane-input hold at FF, computed against the  | low      | None needed. The 40 ps minimum counts from   | Sign-off hold at FF, and the     | partial|
+| R10  | Lane-input hold at FF, computed against the  | low      | None needed. The 40 ps minimum counts from   | Sign-off hold at FF, and the     | see L1 |
 |      | full rx insertion delay, failed by about 160 |          | the mean arrival at the input registers,     | clock report of rx insertion,    |        |
 |      | ps.                                          |          | which a compact rx tree at the south edge    | skew and port registers          |        |
 |      |                                              |          | keeps within 30 ps.                          |                                  |        |
@@ -135,4 +136,33 @@ The findings are listed below.
 |      | deconvolution scan when the ring alone is    |          | core-side read and suppresses its response.  |                                  |        |
 |      | reset. The read stays pending and later      |          | The cancellation and the return crossing     |                                  |        |
 |      | answers the next request without an error.   |          | count in the ring reset's minimum length.    |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| L1   | The receiver launches each lane word on      | high     | The lane inputs' minimum counts from the     | Whole sign-off of both levels in | passes |
+|      | rx_clkK as that clock reaches the block, so  |          | rx_clkK pin and their maximum from the mean  | both modes (slack, sdc), flat    |        |
+|      | a word may change 40 ps after the edge at    |          | arrival at the input registers, at both      | timing with lane hold from the   |        |
+|      | the pin, while the partition's input         |          | levels and in flat timing (specification,    | pin                              |        |
+|      | registers sample about 150 ps after it at    |          | Lane interface timing). Hold repair in the   |                                  |        |
+|      | SS. The top's run r06 showed 904 lane-input  |          | partition adds the delay.                    |                                  |        |
+|      | endpoints at -101.3 ps at SS and -49.5 ps at |          |                                              |                                  |        |
+|      | FF on the partition's timing view. R10 is    |          |                                              |                                  |        |
+|      | withdrawn.                                   |          |                                              |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| L2   | The outline is 3.6:1 against about 5:1, and  | medium   | The floorplan check measures the aspect      | Floorplan check, band crossing   | miss   |
+|      | no check or pending row says so. Upright     |          | ratio. The SRAM pairs stand at their         | report, global route of run r07, |        |
+|      | SRAMs make the band 56 um tall, 14 um of it  |          | partitions' outer ends, which cuts the band  | pending rows                     |        |
+|      | a logic strip.                               |          | crossings beside lane 1's pair from 827 to   |                                  |        |
+|      |                                              |          | 637, and the logic strip is 5.4 um (band     |                                  |        |
+|      |                                              |          | 47.52 um). With upright SRAMs the aspect     |                                  |        |
+|      |                                              |          | ratio, the die-area goal and the top         |                                  |        |
+|      |                                              |          | utilization stay missed.                     |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| L3   | The partition reaches 62.5% after routing    | medium   | The outline is sized for 1.10 times the      | Targets report after routing     | passes |
+|      | against 58%, because it was sized from its   |          | synthesized cells, the routed growth of run  | (58.4%), sign-off goal           |        |
+|      | synthesized area.                            |          | r05 and the new hold delay.                  | die_area_um2 (8,336 of 8,350     |        |
+|      |                                              |          |                                              | um2)                             |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| L4   | The clock and Gray-bus figures across the    | low      | Flat clock and Gray-bus reports on both      | report-clocks and report-gray of | passes |
+|      | hierarchy are at SS only, and the top's      |          | levels' sign-off extraction, at SS and FF,   | run r07                          |        |
+|      | clock figures use wires estimated from       |          | with every sink timed from its clock's own   |                                  |        |
+|      | placement.                                   |          | port.                                        |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+

@@ -101,7 +101,13 @@ Port                  Dir   Width  Clock         Edge        Description
 ====================  ====  =====  ============  ==========  ===================================================
 
 Lane inputs are sampled on every ``rx_clkK`` rising edge. A word is taken when
-``laneK_valid`` is 1 and the lane is out of reset. Seed channel K ("ch K") is
+``laneK_valid`` is 1 and the lane is out of reset. The receiver launches each
+word on ``rx_clkK`` as that clock reaches the block, so a word must stay stable
+until 40 ps after the edge at the ``rx_clkK`` pin, and the next word must be
+valid 450 ps after the edge, counted from the mean arrival of ``rx_clkK`` at the
+block's lane input registers. The same holds at ``lane_*`` and ``rx_clk`` of the
+partition. The specification's section on lane interface timing gives the
+reasons and the margins. Seed channel K ("ch K") is
 the channel west of partition K.
 
 The scan chains are numbered as follows: 0 is the top's core chain, 1 the

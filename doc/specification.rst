@@ -84,8 +84,8 @@ partition  ``tdr_lane``     ``u_lane0`` to          26,000         52,000
 top        ``sigtuna_tdr``  one, with eight SRAMs   17,000         34,000
 =========  ===============  ======================  =============  ============
 
-About 121,000 cells are placed in all (4 x 26,000 + 17,000). These counts are
-estimates until the first synthesis of each level.
+About 121,000 cells were planned in all (4 x 26,000 + 17,000). Section 11
+gives the placed counts.
 
 The sizing parameter P is ``LAGS_PER_CYCLE`` in the package ``tdr_pkg``. It is
 planned at 8 and may be set from 6 to 12 after the first synthesis. P is a
@@ -177,7 +177,7 @@ of the 225-bit read register. The pop therefore acts at the edge at which it is
 decided, and the status of the next cycle already reflects it. The loop from
 status to pop is one core cycle and has no register in it. The handshake is
 given in the interface document, section 4.1, and the split of the cycle
-between the levels in section 8.2.
+between the levels in section 8.3.
 
 3.3 Depth budget
 ----------------
@@ -736,27 +736,28 @@ clock and reset branches to the stage.
 5.4 Pin sides
 -------------
 
-The top's pin groups are listed below. Pins on the south edge are on M5 and
-those on the west edge on M4, placed at 0.192 um (four tracks) apart.
+The top's pin groups are listed below with the span that each takes in run
+r07. Pins on the south edge are on M5 and those on the west edge on M4, at
+least 0.096 um (two tracks) apart.
 
-========================================  ==========  ===================================  ====  ===========
-Ports                                     Edge        Position                             Pins  Length used
-========================================  ==========  ===================================  ====  ===========
-``core_clk``, ``core_rst_n``              south       west strip, at the corner            2     0.4 um
-``rx_clkK``, ``rx_rst_nK``, ``laneK_*``   south       under partition K                    228   43.8 um
-``seedK_*``                               south       channel west of partition K          27    5.2 um
+========================================  ==========  ===================================  ====  =====================
+Ports                                     Edge        Position                             Pins  Span (run r07)
+========================================  ==========  ===================================  ====  =====================
+``core_clk``, ``core_rst_n``              south       west strip, at the corner            2     x = 1.2 to 1.8 um
+``rx_clkK``, ``rx_rst_nK``, ``laneK_*``   south       under partition K                    228   102.4 um
+``seedK_*``                               south       channel west of partition K          27    2.5 to 6.8 um
                                                       (lane 0 in the west strip)
-``ring_*``                                west        beside the logic strip               18    3.5 um
-``scan_*``                                west        below the ring pins                  21    4.0 um
-========================================  ==========  ===================================  ====  ===========
+``ring_*``                                west        beside the band                      18    y = 112.3 to 124.4 um
+``scan_*``                                west        below the ring pins                  21    y = 3.1 to 81.4 um
+========================================  ==========  ===================================  ====  =====================
 
 The partition's pin groups are listed below. Both edges use M5.
 
 ======================================================================  =====  ====  ===========  ===========
-Ports                                                                   Edge   Pins  Length used  Edge length
+Ports                                                                   Edge   Pins  Span         Edge length
 ======================================================================  =====  ====  ===========  ===========
-``rx_clk``, ``rx_rst_n``, ``lane_*``                                    south  228   43.8 um      101 um
-``core_*``, ``dsk_*``, ``ref_dec_*``, ``ctl_*``, ``win_*``, ``scan_*``  north  340   65.3 um      101 um
+``rx_clk``, ``rx_rst_n``, ``lane_*``                                    south  228   102.4 um     113.5 um
+``core_*``, ``dsk_*``, ``ref_dec_*``, ``ctl_*``, ``win_*``, ``scan_*``  north  428   111.5 um     113.5 um
 ======================================================================  =====  ====  ===========  ===========
 
 ``core_clk`` is at the centre of the partition's north edge, with the ``dsk_*``
@@ -788,25 +789,57 @@ violations (runs r03 and r04). The SRAMs therefore stand upright, the self SRAM
 in R0 with its pins west and the aggressor SRAM in MY with its pins east, back
 to back above each partition.
 
-The outline after the first routed runs is listed below. The partition was
-sized from its synthesized area with scan flip-flops at 58%. The top's band
-grew for the upright SRAMs and for a 14 um logic strip, which the first global
-route of the band needed (1,033 nets against 775 tracks beside lane 1's
-SRAMs), and eight rows under the partitions hold the lane port buffers.
+The partition is sized from its routed growth. Run r05 grew from 4,256 um2 of
+cells with scan flip-flops at the floorplan to 4,588 um2 after routing, for the
+clock trees, hold buffers and repair, and the lane inputs' hold, counted from
+the pin (section 8.1), adds about 2% more. The outline is therefore set for
+1.10 times the synthesized cells at 58%.
 
-=========================  =====================  ===================
-Item                       Planned                As built (run r04)
-=========================  =====================  ===================
-partition outline          101.0 x 62.1 um        108.86 x 69.66 um
-partition utilization      58%                    62.5% after routing
-die                        447 x 89.1 um          477.63 x 132.30 um
-aspect ratio               5.0                    3.6
-top utilization            52%                    27.5%
-channels                   10 um                  9.99 um
-=========================  =====================  ===================
+Upright, the SRAMs make the band at least 42 um tall. With the pairs at the
+middle of their partitions (run r06), 827 nets crossed the band beside lane 1's
+pair: lane 0's buses to the centre, lane 1's own buses to the centre, and the
+accumulator's wiring between its two SRAMs, whose pins face away from each
+other. Each pair now stands at the end of its partition's column away from the
+centre, lanes 0 and 1 at the west end and lanes 2 and 3 at the east end, so a
+partition's buses leave from its middle without passing its own SRAMs. Beside
+a pair only an outer lane's buses and the accumulator's own wiring cross, which
+the project's band crossing report counts as listed below (placed top).
 
-The top's utilization misses the specification's 52%, and the miss is listed
-with its cause.
+=======  =====================  =====================
+Pair     Run r06, pair centred  Run r07, pair at end
+=======  =====================  =====================
+lane 0   381                    270
+lane 1   827                    637
+lane 2   662                    716
+lane 3   313                    277
+=======  =====================  =====================
+
+Over the SRAMs only M6 runs east to west, and with a 5.4 um strip below them
+the band offers 910 tracks at a pair. The logic strip was taken from 14 um
+down to 5.4 um, judged at global route: strips of 14, 8.1 and 5.4 um routed
+with no overflow, and 2.7 um missed setup by 50 ps. Eight rows under the
+partitions hold the lane port buffers.
+
+The outline is listed below against the plan.
+
+=========================  =====================  ===================  ===================
+Item                       Planned                Run r06              Run r07
+=========================  =====================  ===================  ===================
+partition outline          101.0 x 62.1 um        108.86 x 69.66 um    113.51 x 73.44 um
+partition die area         6,272 um2              7,583 um2            8,336 um2
+partition utilization      58%                    62.5% after routing  58.4% after routing
+band                       27.0 um                56.16 um             47.52 um
+die                        447 x 89.1 um          477.63 x 132.30 um   496.21 x 127.44 um
+die area                   39,828 um2             63,190 um2           63,237 um2
+aspect ratio               5.0                    3.61                 3.89
+top utilization            52%                    27.5%                30.4%
+channels                   10 um                  9.99 um              9.61 to 10.04 um
+=========================  =====================  ===================  ===================
+
+The partition's die area meets its goal of 8,350 um2. The top misses its goal
+of 54,200 um2, its utilization of 52% and the aspect ratio of about 5, because
+the goal assumes the turned SRAM row, 16.72 um tall, and the SRAMs stand
+upright. Each miss is listed with this cause.
 
 6 Clock distribution
 ====================
@@ -841,8 +874,8 @@ end. No sink then sees a shorter path than the partitions.
 
 Each ``rx_clk`` enters at the centre of its partition's south edge and feeds a
 compact tree for the input registers, the buffer slots and the write pointer.
-The input registers stay within 30 ps of their mean arrival, for the hold
-margin of section 8.1.
+Its insertion delay counts against the lane inputs' hold (section 8.1), which
+the partition's hold repair closes.
 
 Port budgets count from the mean clock arrival at the port registers, so
 insertion delay does not take from them, while the wire from a register to its
@@ -887,31 +920,55 @@ wider than 0.64 um, by the kit's deck.
 8 Timing budgets
 ================
 
-8.1 Top ports
+8.1 Lane interface timing
+-------------------------
+
+The receiver launches each lane word on ``rx_clkK`` as that clock reaches the
+block's south edge, so a word may change 40 ps after an edge at the ``rx_clkK``
+pin, and the next word is valid 450 ps after it. The two limits count from
+different references, each the stricter one for its check, as listed below.
+
+=========  ==============  ========================================================
+Check      Limit           Counted from
+=========  ==============  ========================================================
+hold       40 ps minimum   the ``rx_clkK`` pin (``rx_clk`` at the partition), so
+                           the block's own rx insertion delay counts against it
+setup      450 ps maximum  the mean arrival of the clock at the lane input
+                           registers, so insertion delay does not take from it
+=========  ==============  ========================================================
+
+Both levels' constraints, in both modes, and the flat timing across the
+hierarchy state the lane inputs so. The partition's input registers sample
+about 150 ps after the edge at its pin at SS (149.6 ps mean ``rx_clk``
+insertion, run r07), so hold repair adds that delay, less the 40 ps, on every
+lane input. The inputs have 0.49 ns of setup room for it. The partition's
+timing view then carries the hold requirement to the top, and chip integration
+times the lane inputs from the pins on that view.
+
+8.2 Top ports
 -------------
 
 The port budgets are listed below. Each budget counts from the mean clock
-arrival at the port registers. The last column gives what is left inside the
+arrival at the port registers, but the lane inputs' minimum counts from the
+``rx_clkK`` pin (section 8.1). The last column gives what is left inside the
 block after the setup uncertainty.
 
 ==============================================  ============  ========================  ============================
 Ports                                           Clock         Budget                    Left inside
 ==============================================  ============  ========================  ============================
-``laneK_*``                                     ``rx_clkK``   valid 40 ps min and       0.9997 - 0.450 - 0.030
-                                                              450 ps max after clock    = 0.520 ns to the register
+``laneK_*``                                     ``rx_clkK``   valid 40 ps min after     0.9997 - 0.450 - 0.030
+                                                              the pin's edge and        = 0.520 ns to the register
+                                                              450 ps max after clock
 ``seedK_valid``, ``seedK_lag``, ``seedK_coef``  ``core_clk``  480 ps                    0.941 - 0.480 - 0.030
                                                                                         = 0.431 ns from the register
 ``seedK_ready``                                 ``core_clk``  480 ps                    0.431 ns to the seed stage
 ``ring_in``, ``ring_out``                       ``ring_clk``  4.5 ns                    10 - 4.5 - 0.3 = 5.2 ns
 ==============================================  ============  ========================  ============================
 
-At a lane input register whose clock arrives 30 ps after the mean, the 40 ps
-minimum leaves 40 - 30 - 8 = 2 ps plus the wire from the pin against the
-register's hold time. Hold repair may add delay on these inputs, which have
-0.49 ns of setup room. The seed output registers sit beside their pins, where
-clock-to-output and a few micrometres of wire fit in the 0.431 ns.
+The seed output registers sit beside their pins, where clock-to-output and a
+few micrometres of wire fit in the 0.431 ns.
 
-8.2 Partition ports
+8.3 Partition ports
 -------------------
 
 The one combinational loop across the partition boundary, head status out and
@@ -932,7 +989,7 @@ partition. In the partition's constraints the lane inputs arrive 0.50 ns after
 ``rx_clk``, which leaves 50 ps for the top's wire from the die pin to the
 partition pin.
 
-8.3 Crossings
+8.4 Crossings
 -------------
 
 Each crossing between clock domains is bounded by a maximum delay of 0.70 ns
@@ -944,7 +1001,7 @@ bit of a Gray bus arrives within 700 ps of its launch, and the bits of one bus
 arrive within 200 ps of each other. Both figures are reported for each Gray bus
 at both corners.
 
-8.4 Derates and cells
+8.5 Derates and cells
 ---------------------
 
 Setup and hold are checked with 5% OCV derates, early and late, on cells and
@@ -971,18 +1028,245 @@ asynchronous reset, and the reset inputs are held high during shift. Until scan
 insertion the scan ports are declared in the RTL and ``scan_out`` is driven to
 0.
 
-10 Estimates
-============
+10 Verification
+===============
 
-Nothing in this specification has yet been checked by synthesis, placement or
-simulation. The figures listed below are estimates and are replaced by measured
-ones as the flow produces them.
+The self-checking testbench runs the whole design against the reference model
+in twelve runs, each selected by ``+test=NAME``. Sign-off runs them on the RTL,
+on the netlists of both levels and in its coverage build, and draws mutants of
+the RTL (the draws "all" and "control", 30 and 20 mutants at each level). The
+figures of run r07 are listed below.
 
-- The cell counts and areas per cell hold until the first synthesis of each
-  level, and so does the outline of section 5.1 that rests on them.
-- All figures that rest on the SRAM's typical-only view, which has no GDS,
-  are estimates. These are the 0.32 ns read timing, the 1.5 mW per SRAM and
-  the IR drop that includes it.
-- The band wiring of section 5.5 holds until the first global route of the top.
-- The split of the core clock insertion delay in section 6 holds until the
-  first clock tree of each level.
+===========  ==============  ================  ==================
+Level        Lines covered   Mutants, all      Mutants, control
+===========  ==============  ================  ==================
+partition    100%            30 of 30          17 of 20
+top          99.7%           27 of 30          18 of 20
+===========  ==============  ================  ==================
+
+The mutants that survived the sign-off mutation check of both levels are
+listed below, each with the run that now catches it or the reason that no test
+against this specification can. Line numbers are those of the RTL at commit
+5520854.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 5 30 50
+
+   * - Level
+     - Draw
+     - No.
+     - Mutant
+     - Outcome
+   * - partition
+     - all
+     - 3
+     - ``rtl/tdr_lane.sv:80: core_rst_rx stuck at 0 in 'lane_rst | core_rst_rx',
+       in the logic of u_buffer.rx_down``
+     - Caught by ``+test=markers``. The core reset no longer holds the write
+       side, so a lane goes on writing through it. The run lets
+       ``core_rst_n`` rise 4.5 core periods before the last core edge ahead
+       of lane 0's capture of a flit marker. That edge is the fifth after the
+       rise, at which the partitions' ``core_rst`` falls, so the marker comes
+       at the first of the two lane edges that the rx side still ignores
+       (sections 4.1 and 4.5). START follows at once and reaches the core before the
+       next marker, 106 words later. Window 0 of lane 0 is found in a stream
+       that does not repeat within the search, and it must start at least 18
+       lockstep words after the next marker. With the mutant it starts 36
+       words before that, because alignment used the ignored marker.
+   * - partition
+     - control
+     - 90
+     - ``rtl/tdr_reset_sync.sv:25: u_lane_reset.sync_n stuck at 1 in '~sync_n',
+       in the logic of u_lane_reset.rst``
+     - Caught by ``+test=markers``. The lane reset no longer reaches
+       ``rx_down`` (``tdr_lane.sv:80``), so a lane in reset goes on writing
+       words while its core side still follows the reset. Lane 0 is held in
+       reset across START and released so that a marker comes at the second
+       lane edge after ``rx_rst_n0`` rises, which the lane must ignore
+       (section 4.5). The marker chosen is captured 10 to 45 ps before a core
+       edge, where a word written at the next lane edge comes after the
+       pointer sample of the flush that follows. Window 0 must start at least
+       18 lockstep words after the next marker. With the mutant it starts 105
+       words before that. The same step also requires ALIGNED at 0 and BUSY at 1
+       while lane 0 is held in reset (the interface document, section 6.1).
+   * - partition
+     - control
+     - 92
+     - ``rtl/tdr_reset_sync.sv:15: u_lane_reset_core.meta_n is never reset``
+     - Not caught. The difference lies within what the specification leaves
+       open. The core-side copy of a lane reset is released on the first
+       core edge after ``lane_rst`` falls instead of the second
+       (``tdr_lane.sv:83-91``). The write pointer is zero through the reset
+       and first moves at the second rx edge after ``lane_rst`` falls, 2.0 ns
+       later, while the first core edge comes within 0.94 ns. The read side
+       therefore still leaves reset on an empty buffer with both pointers at
+       zero and reads no torn pointer. The only change is that ``dsk_down``
+       falls, and the deskew controller flushes for the last time, one core
+       cycle earlier (``tdr_deskew.sv:110-114``). That flush can leave in
+       another lane a word written in the cycle between the two pointer
+       samples, and realignment may then lock one flit earlier when a flit
+       marker falls on that word. The specification fixes neither the cycle
+       of the flush nor the flit that realignment uses (section 3.5 and the
+       interface document, section 6.1), so a test that checks against it
+       passes with either.
+   * - partition
+     - control
+     - 102
+     - ``rtl/tdr_elastic_buffer.sv:161: '~core_down' stuck at 1, in the logic
+       of u_buffer.head_avail``
+     - Equivalent at the top. ``dsk_avail`` and ``dsk_flit`` can be 1 while
+       ``dsk_down`` is 1, until the reset of the write pointer has crossed
+       the synchronizer. The read pointer, the marker register and
+       ``dsk_ovf`` are still held by ``core_down`` first
+       (``tdr_elastic_buffer.sv:181, 197, 233``). The deskew controller
+       counts ``dsk_down`` as a fault (``tdr_deskew.sv:50``). In the first
+       cycle of ``dsk_down`` it goes from lock or alignment to flush (lines
+       116 and 123), and in flush it pops nothing (line 61) until every
+       ``dsk_down`` is 0. A pop that the extra ``dsk_avail`` allows in that
+       first cycle has ``word_good`` at 0 (line 65), so ``ctl_word`` is 0 and
+       neither the decision history nor a window takes the word
+       (``tdr_sweep.sv:125``, ``tdr_correlator.sv:54-63``). The flush then
+       loads every read pointer from its synchronized write pointer, whatever
+       it held (``tdr_elastic_buffer.sv:200-202``). The difference stays on
+       the partition's own ports, which the testbench reaches only through
+       the top.
+   * - partition
+     - control
+     - 103
+     - ``rtl/tdr_elastic_buffer.sv:163: u_buffer.head_avail stuck at 1 in 'pop
+       & head_avail', in the logic of u_buffer.take``
+     - Equivalent at the top. The deskew controller drives the pop of each
+       lane as lock and all four ``dsk_avail``, or alignment and that lane's
+       ``dsk_avail`` and not its ``dsk_flit`` (``tdr_deskew.sv:61``). Both
+       terms hold the lane's own ``dsk_avail``, so ``dsk_pop`` is never 1
+       while ``dsk_avail`` is 0, and ``pop & head_avail`` equals ``pop``. The
+       ignored pop of the interface document, section 4.1, can only be
+       driven at the partition's own ports.
+   * - partition
+     - control
+     - 104
+     - ``rtl/tdr_reset_sync.sv:15: u_lane_reset.meta_n is never reset``
+     - Caught by ``+test=markers``, in the lane reset step of mutant 90. The
+       rx side of the lane leaves reset on the first rx edge after
+       ``rx_rst_nK`` rises instead of the second, so the word at the second
+       edge is written, which section 4.5 says is ignored. The whole core
+       side follows one lane edge early, so the marked word outlives the
+       flush at any phase. Window 0 starts 105 words before the next marker
+       allows.
+   * - top
+     - all
+     - 4
+     - ``rtl/tdr_sweep.sv:140: u_profile_acc.g_lane[0].u_acc_lane.rst stuck at
+       0 as the condition of 'if (rst) begin', in the logic of
+       u_sweep.word_count_q``
+     - Equivalent. The net is the core reset, and only ``word_count_q`` loses
+       it, so the count can outlast a core reset. ``word_count_q`` is read
+       only through ``at_first`` and ``at_last`` (``tdr_sweep.sv:106-107``),
+       which act only in COUNT (lines 104, 126-127 and 164-186). The reset
+       puts ``state_q`` in IDLE (line 141), and COUNT is entered only from
+       IDLE on ``run_request``, which clears ``word_count_q`` at the same edge
+       (lines 155-157). The value kept across the reset is therefore
+       overwritten before it is read.
+   * - top
+     - all
+     - 11
+     - ``rtl/tdr_ring_core.sv:199: u_ring_core.prof_flight_q stuck at 1 in
+       'prof_flight_q & prof_done', in the logic of u_ring_core.respond``
+     - Equivalent for every ring reset of one core cycle or more, which
+       includes all that the interface allows. ``respond`` becomes
+       ``prof_done & ~ring_rst``. ``prof_done`` comes two cycles after a grant
+       (``tdr_profile_acc.sv:113-118, 131``), and the grant sets
+       ``prof_flight_q`` at the next edge (``tdr_ring_core.sv:182-183``).
+       Only one request is in the core at a time, because the ring refuses
+       PROF_REQ while a read is pending (``tdr_ring.sv:146``) and a request
+       after a reset comes at least one frame (70 ns) later. ``prof_flight_q``
+       can therefore be 0 at a ``prof_done`` only if a reset cleared it after
+       the grant. A core reset also empties ``ring_pending_q``
+       (``tdr_profile_acc.sv:114-115``), so ``prof_done`` is 0 as well. The
+       carried ring reset holds ``ring_rst``, which masks ``respond``, from
+       ``ring_rst_n`` falling to the second core edge after it rises. To
+       clear ``prof_flight_q`` after the grant and be gone by the
+       ``prof_done`` two edges later, ``ring_rst_n`` would have to fall and
+       rise within one core cycle (0.94 ns), against the minimum of 40 ns in
+       the interface document, section 7.
+   * - top
+     - all
+     - 23
+     - ``rtl/tdr_sweep.sv:155: the case match for 'if (run_request) begin'
+       stuck at 1, in the logic of u_sweep.word_count_q``
+     - Equivalent. The COUNT arm keeps its priority in the mutated logic, and
+       the stuck match adds the IDLE arm's update of ``word_count_q`` in DRAIN
+       and DECONV, where a ``run_request`` (START while BUSY) clears it. The
+       only way into DRAIN clears ``word_count_q`` at the same edge
+       (``tdr_sweep.sv:171-178``), and DRAIN and DECONV leave it unchanged,
+       so it is already zero whenever the extra clear acts.
+   * - top
+     - control
+     - 93
+     - ``rtl/tdr_ring.sv:144: 'addr_q <= ADDR_MAIN_AMP' stuck at 1, in the logic
+       of u_ring.config_write``
+     - Equivalent. Every write taken to an address above 0x05 (STATUS,
+       STATUS_CLR, PROF_REQ, PROF_DATA, PROF_STAT and unused addresses) also
+       sends the configuration set to the core (``tdr_ring.sv:144, 247-260``),
+       with START at 0, because START needs address CTRL (line 258). The
+       core's copy is read only when a run starts (``tdr_sweep.sv:223-231``,
+       ``tdr_deconv.sv:79-82``). A run starts only on a CTRL write with START
+       at 1, which carries the whole set in the same command
+       (``tdr_ring_core.sv:91-107``), so at every run start the copy equals
+       the ring's registers at that write in both versions. The extra sends
+       change the copy only between runs, nothing else reads it (STATUS holds
+       no configuration), and frames at least 70 ns apart keep an extra
+       toggle clear of any other.
+   * - top
+     - control
+     - 109
+     - ``rtl/tdr_ring_core.sv:174: bit 0 of a constant inverted in 'if (rst ||
+       ring_rst) begin', in the logic of u_ring_core.prof_flight_q``
+     - Equivalent for every ring reset of one core cycle or more, as mutant
+       11. A core or ring reset sets ``prof_flight_q`` to 1 instead of 0
+       (``tdr_ring_core.sv:174-176``). ``respond`` also needs ``prof_done``
+       (line 199), which comes only two cycles after a grant, and every grant
+       sets ``prof_flight_q`` at the next edge in both versions. A core reset
+       empties ``ring_pending_q`` from its second cycle on
+       (``tdr_profile_acc.sv:114-115``), and in its first cycle
+       ``prof_flight_q`` still holds the value from before, because
+       ``core_rst`` is a register (``sigtuna_tdr.sv:98``). A ring reset of
+       one core cycle or more masks ``respond`` until the ``prof_done`` of
+       any grant made before it has passed. The 1 is therefore replaced at
+       the next grant before any ``prof_done`` can read it.
+
+11 Estimates and measured figures
+=================================
+
+The placed cells of each level are listed below against the plan of section
+1.2, counted by the project's cell count report on the layouts of run r07 (the
+classes follow the names that the flow's steps give to the cells it adds).
+
+==============  =========  =========
+Class           Partition  Top
+==============  =========  =========
+logic           22,576     13,394
+clock tree      215        284
+timing repair   4,712      14,355
+taps            1,076      5,047
+port buffers    651        1,025
+total           29,230     34,105
+planned         26,000     17,000
+==============  =========  =========
+
+Altogether 151,025 cells are placed (4 x 29,230 + 34,105) against about
+121,000. The top's timing repair is mostly the slew repair after global route,
+which buffered 5,871 nets into and over the partitions, and rebuffering of the
+band's long buses. Its taps include the end caps of the rows beside every
+partition and SRAM.
+
+The figures listed below still rest on estimates or assumptions.
+
+- Every figure that rests on the SRAM's typical-only view, which has no GDS:
+  the read timing planned with 0.32 ns, the SRAMs' power and the IR drop that
+  includes it.
+- The top's IR drop assumes supply feeds on its M9 straps every 21.6 um
+  along each rail, which the chip's grid must provide.
+- The top is timed on the partition's abstract and timing views. Flat timing
+  across both levels checks it on both netlists.
