@@ -41,6 +41,9 @@ def level_drop(report_file):
         fail(f"{report_file} did not run the ir check")
     figures = dict(report.get("figures", {}))
     figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
+    # A check's own figures carry their value in a table of their own
+    figures = {name: value.get("value") if isinstance(value, dict) else value
+               for name, value in figures.items()}
     drops = [value for name, value in figures.items() if name.startswith("ir_drop_pct")]
     if not drops or not all(isinstance(value, (int, float)) for value in drops):
         fail(f"{report_file} holds no ir_drop_pct figure")
