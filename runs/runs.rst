@@ -25,6 +25,6 @@ r04    top         GDS               +33.5      0          -101.3     0         
 r05    tdr_lane    sign-off, PASS    +21.0      0          +10.6      0         0     4,588
 r05    top         sign-off, FAIL    +36.8      0          -101.3     0         0     3,604
 r06    top         ECO, sign-off     +35.2      0          -101.3     0         0     3,627
-r07    tdr_lane    sign-off, record  +9.2       0          +9.4       0         0     4,719
-r07    top         sign-off, OPEN    +13.5      0          +12.2      0         0     3,889
+r07    tdr_lane    sign-off, FAIL    +9.2       0          +9.4       0         0     4,719
+r07    top         sign-off, FAIL    +13.5      0          +12.2      0         0     3,889
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
