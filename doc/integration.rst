@@ -1,0 +1,384 @@
+.. ============================================================================
+.. integration.rst
+.. Datasheet of sigtuna-tdr for chip integration
+.. ============================================================================
+
+=========================
+sigtuna-tdr Integration
+=========================
+
+1 Outline and pins
+==================
+
+sigtuna-tdr is delivered as one hard block, ``sigtuna_tdr``, that holds four
+placed copies of the lane partition ``tdr_lane`` (``u_lane0`` to ``u_lane3``)
+abreast along its south edge. The north band above them holds the top's own
+logic and eight ``fakeram_256x64`` SRAMs. Each partition sits over the
+receiver of its lane, and the block's pins are on the south and west edges
+only.
+
+The outline and the pins below are read from the routed DEF of each level of
+release 1.0 (run r08, the same layouts as run r07), and every figure of the
+later sections comes from that run unless another is named.
+
+1.1 Outline
+-----------
+
+The outline is listed below. Coordinates are in micrometres from the
+southwest corner of the top's die.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+top die                    496.206 x 127.440 um (63,236 um2)
+core margin                2.16 um on every side
+partition die              113.508 x 73.440 um (8,336 um2), placed in R0
+partition origins          x = 9.936, 133.488, 257.040 and 380.160, y = 4.320
+west strip, channels       9.936 um, then 10.044, 10.044 and 9.612 um
+port buffer rows           y = 2.16 to 4.32, under the partitions
+north band                 47.52 um, SRAM row from y = 83.28 to 125.28
+SRAM pairs                 lanes 0 and 1 at x = 9.936 and 133.488, lanes 2
+                           and 3 at x = 336.960 and 452.736, 33.44 um each
+=========================  ====================================================
+
+Each SRAM stands upright, 16.72 x 42.0 um, the self SRAM in R0 with its pins
+west and the aggressor SRAM in MY with its pins east. Lane 3's partition
+ends 2.538 um from the east edge of the die.
+
+1.2 Top pins
+------------
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge, on M5 along the
+south edge and on M4 along the west edge. The pins of every group are at least
+0.096 um (two tracks) apart. Each lane pin stands at the x of the partition
+pin behind it, so a lane group repeats the partition's spacing of 0.096, 0.192
+or 0.288 um between neighbours. The groups are listed below.
+
+=======================================  ====  =====  =====  ====================  ==========
+Group                                    Pins  Edge   Layer  Range (um)            Pitch (um)
+=======================================  ====  =====  =====  ====================  ==========
+``core_clk``, ``core_rst_n``             2     south  M5     x 1.212 to 1.788      0.576
+``seed0_*``, west strip                  27    south  M5     x 6.876 to 9.372      0.096
+``rx_clk0``, ``rx_rst_n0``, ``lane0_*``  228   south  M5     x 17.388 to 119.820   0.096 min
+``seed1_*``, channel 1                   27    south  M5     x 129.852 to 132.924  0.096 min
+``rx_clk1``, ``rx_rst_n1``, ``lane1_*``  228   south  M5     x 140.940 to 243.372  0.096 min
+``seed2_*``, channel 2                   27    south  M5     x 247.548 to 254.364  0.096 min
+``rx_clk2``, ``rx_rst_n2``, ``lane2_*``  228   south  M5     x 264.492 to 366.924  0.096 min
+``seed3_*``, channel 3                   27    south  M5     x 371.100 to 373.596  0.096
+``rx_clk3``, ``rx_rst_n3``, ``lane3_*``  228   south  M5     x 387.612 to 490.044  0.096 min
+``scan_*``                               21    west   M4     y 3.132 to 81.372     0.096 min
+``ring_*``                               18    west   M4     y 112.284 to 124.380  0.096 min
+=======================================  ====  =====  =====  ====================  ==========
+
+The single pins that the later sections name are placed as follows:
+``rx_clkK`` at x = 66.684, 190.236, 313.788 and 436.908 (the centre of
+partition K), ``rx_rst_nK`` at x = 111.468, 235.020, 358.572 and 481.692,
+``ring_clk`` at y = 112.284, ``ring_rst_n`` at y = 123.804 and ``scan_en`` at
+y = 81.372. The scan pins lie in three clusters, ``scan_in[0]`` and
+``scan_in[1]`` at y = 3.1, ``scan_out[0]`` and ``scan_out[1]`` at y = 62.7 and
+the lane chains' pins from y = 77.0 to 78.4.
+
+1.3 Partition pins
+------------------
+
+The partition's pins face the top only and are listed for reference. All are
+on M5.
+
+=====================================  ====  =====  ===================  ==========
+Group                                  Pins  Edge   Range (um)           Pitch (um)
+=====================================  ====  =====  ===================  ==========
+``rx_clk``, ``rx_rst_n``, ``lane_*``   228   south  x 7.452 to 109.884   0.096 min
+``core_clk``                           1     north  x 56.748             \-
+``dsk_*``                              6     north  x 60.156 to 60.732   0.096 min
+other core-side ports, ``scan_*``      421   north  x 1.020 to 112.476   0.096 min
+=====================================  ====  =====  ===================  ==========
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The block has six clock pins. They are listed below with the periods at which
+each mode times them.
+
+==========================  =====================  ====================================  ==========  ==========
+Clock                       Pin                    Source                                Period      Period
+                                                                                         ``func``    ``shift``
+==========================  =====================  ====================================  ==========  ==========
+``core_clk``                south, x = 1.212, M5   1.0625 GHz, 17/16 of the word rate    0.941 ns    10 ns
+``rx_clk0`` to ``rx_clk3``  south, under lane K    recovered clock of lane K, 1.000 GHz  0.9997 ns   10 ns
+``ring_clk``                west, y = 112.284, M4  ring clock, 100 MHz                   10 ns       10 ns
+==========================  =====================  ====================================  ==========  ==========
+
+The lane clocks range from +300 to -5,300 ppm, and the lane period is that of
+the fastest lane at +300 ppm. The slow end includes the spread-spectrum
+down-spread and gives 1.0053 ns, which counts in the reset lengths.
+``core_clk`` must stay faster than every lane clock, because the elastic
+buffers would otherwise fill. The clocks are asynchronous to one another.
+Every crossing between them lies inside the block (the Gray write pointer and
+slot data of each lane, the ring's and the core's toggles and held data, and
+the carried resets), each bounded to 0.70 ns without a hold check (sigtuna-tdr
+Specification, section 8.4, Crossings). No path between two clocks is timed at
+the pins, and the chip may treat the six clocks as asynchronous groups.
+
+The clock figures of run r08 are listed below. They come from the project's
+flat report on both levels' sign-off extraction, every register of both levels
+timed from its clock's pin.
+
+==============  ===========================  ==================  ==================  ==============
+Clock           Registers                    Insertion SS        Insertion FF        Limit
+==============  ===========================  ==================  ==================  ==============
+``core_clk``    22,826 (4,110 top)           463.9 to 555.1 ps   300.9 to 368.1 ps   600 ps, 100 ps
+                                             skew 91.2 ps        skew 67.2 ps        skew
+``core_clk``    8 SRAM clock pins            475.2 to 539.0 ps   311.5 to 347.0 ps   600 ps
+``rx_clkK``     2,046 in partition K         156.7 to 168.5 ps   91.0 to 101.3 ps    350 ps, 80 ps
+                                             skew 11.7 ps        skew 10.3 ps        skew
+``ring_clk``    219                          191.2 to 195.1 ps   not limited         none
+==============  ===========================  ==================  ==================  ==============
+
+The Gray buses of each partition arrive within 123.4 ps of launch and 6.0 ps
+of each other at SS (54.4 ps and 1.5 ps at FF), against 700 ps and 200 ps.
+
+2.2 Resets
+----------
+
+Each clock domain has its own active-low reset input. A reset is asserted
+asynchronously and released inside the block through a synchronizer of each
+domain that it clears, so the chip need not synchronize its release to any
+clock. The resets are listed below with the minimum lengths of the interface
+document (sigtuna-tdr Interface, section 7, Resets) and the longest chain
+that each covers (sigtuna-tdr Specification, section 4.4, Minimum lengths).
+
+================  =====================  ==============  =============  ========
+Reset             Pin                    Minimum length  Longest chain  Margin
+================  =====================  ==============  =============  ========
+``core_rst_n``    south, x = 1.788, M5   40 ns           24.46 ns       15.54 ns
+``rx_rst_nK``     south, under lane K    16 ns           4.59 ns        11.41 ns
+``ring_rst_n``    west, y = 123.804, M4  40 ns           22.58 ns       17.42 ns
+================  =====================  ==============  =============  ========
+
+A minimum length counts only the time for which the input is low, and the
+chains count edges of running clocks (0.941 ns core, 1.0053 ns lane, 10 ns
+ring), so the clocks that a reset clears must run while it is asserted. The
+resets may be asserted together, overlap and end in any order. Each chain
+starts at the assertion of its own reset, so the minimum lengths do not add.
+The core and ring reset pins reach their synchronizers within 700 ps, and each
+lane reset pin reaches its partition within 100 ps of its 700 ps, with no hold
+check on any of them.
+
+After ``rx_rst_nK`` rises, the lane words at the first two ``rx_clkK`` edges
+are ignored. The word at the third edge is written, or the word at the fourth
+when the rise falls close to an edge. After ``core_rst_n`` rises, lane words
+are written again within 7.7 ns and the configuration is back in the core
+within about 34 ns. ``seedK_valid`` falls within three core cycles of
+``core_rst_n`` falling. ``ring_out`` is 0x00 until the second ``ring_clk``
+edge after ``ring_rst_n`` rises, and the ring master must then send at least
+seven idle bytes before the first frame.
+
+3 Lane interface timing
+=======================
+
+The receiver launches each lane word on ``rx_clkK`` as that clock reaches the
+block's south edge. A lane word must therefore stay stable until 40 ps after
+the ``rx_clkK`` edge at the pin, and be valid 450 ps after the edge, counted
+from the mean arrival of ``rx_clkK`` at the lane input registers
+(sigtuna-tdr Specification, section 8.1, Lane interface timing). The two
+references are listed below.
+
+=========  ==============  ========================================================
+Check      Limit           Counted from
+=========  ==============  ========================================================
+hold       40 ps minimum   the ``rx_clkK`` pin, so the block's own rx insertion
+                           delay counts against it
+setup      450 ps maximum  the mean arrival of ``rx_clkK`` at the lane input
+                           registers, so insertion delay does not take from it
+=========  ==============  ========================================================
+
+The 450 ps leave 0.9997 - 0.450 - 0.030 = 0.520 ns inside the block to the
+input register, including the top's wire to the partition pin. Hold repair in
+the partition adds its rx insertion delay, less the 40 ps, on every lane
+input. Both modes' constraints of both levels state the lane inputs so, and
+the top's timing views carry this requirement. Chip integration times the lane
+inputs from the pins on those views, with its own driver and wire, because the
+views are written without a driving cell at the ports. The worst lane input at the top
+holds by 71.0 ps at SS and 35.9 ps at FF in run r08, counted from the pin.
+
+4 Seed and ring interfaces
+==========================
+
+The seed streams and the ring are listed below. Each budget is the time
+outside the block, counted from the mean arrival of the clock at the port
+registers, and its minimum is 0 ps.
+
+===================  ===========================================  ============  ========
+Interface            Ports                                        Clock         Budget
+===================  ===========================================  ============  ========
+seed stream K        ``seedK_valid``, ``seedK_lag`` (9),          ``core_clk``  480 ps
+                     ``seedK_coef`` (16) out, ``seedK_ready`` in
+configuration ring   ``ring_in`` (8) in, ``ring_out`` (8) out     ``ring_clk``  4.5 ns
+===================  ===========================================  ============  ========
+
+A seed passes at a ``core_clk`` edge at which ``seedK_valid`` and
+``seedK_ready`` are both 1, and a stalled stream holds back only its own lane.
+The seed encoding is given in sigtuna-tdr Interface, section 2.3, Seeds, and
+the handshake in section 6.4, Seed streams.
+
+The ring carries one byte on each ``ring_clk`` rising edge and repeats it on
+``ring_out`` one cycle later, except for the bytes that the block changes. The
+protocol is given in sigtuna-tdr Interface, section 5.1, Protocol, and the
+registers in section 5.2, Registers.
+
+5 Power
+=======
+
+The block has one supply pair, VDD and VSS, in one voltage domain. Its supply
+pins are listed below.
+
+=========  ====  =====  ============  =========  =====  ===========================
+Level      Net   Layer  Direction     Width      Count  Pitch per rail
+=========  ====  =====  ============  =========  =====  ===========================
+top        VDD   M9     north-south   4.0 um     45     10.8 um, x = 9.56 to 484.76
+top        VSS   M9     north-south   4.0 um     46     10.8 um, x = 4.16 to 490.16
+partition  VDD   M6     east-west     0.288 um   14     5.4 um
+partition  VSS   M6     east-west     0.288 um   14     5.4 um
+=========  ====  =====  ============  =========  =====  ===========================
+
+The top's M9 straps run 123.138 um from south to north. The chip connects to
+them only, and the top reaches each partition's M6 pins through its own M7 and
+M8 straps.
+
+The chip's grid must feed the top's M9 straps every 21.6 um along each rail,
+on every second strap of the rail. The IR figures assume a 16 um pad at each
+feed, with the VSS feeds 5.4 um east and 10.8 um north of those of VDD. With
+pads 43.2 um apart the top dropped 1.87% on VDD and 2.07% on VSS over the
+partitions (run r05).
+
+The static IR drop of 2% per rail is split between the levels, because their
+drops add. The shares and the measured drops are listed below.
+
+===========================================  =======  ===========================  ========
+Path                                         Share    Measured                     Run
+===========================================  =======  ===========================  ========
+partition, M6 supply pins to any cell        0.5%     0.35% VDD, 0.39% VSS         r08
+top, M9 feeds to partition pins, top cells   1.5%     1.01% VDD, 1.13% VSS         r08
+and SRAMs
+sum, worst rail                              2.0%     1.52% (VSS)                  r08
+===========================================  =======  ===========================  ========
+
+The top's drop takes each partition at its own workload power of 22.1 mW
+and the SRAMs at their Liberty power. The block draws 134.3 mW on the bench
+workload at TT, 124.4 mW of it in the SRAMs.
+
+6 Scan and test mode
+====================
+
+The block has ten scan chains, none of which mixes clock domains. Each chain
+starts and ends on the west edge. The chains are listed below with the
+flip-flops of each as stitched in the layouts of section 1.
+
+=====  ======================  ============  ==========
+Chain  Contents                Clock         Flip-flops
+=====  ======================  ============  ==========
+0      top, core side          ``core_clk``  4,106
+1      top, ring               ``ring_clk``  215
+2 + K  lane K, core side       ``core_clk``  4,677
+6 + K  lane K, receive side    ``rx_clkK``   2,042
+=====  ======================  ============  ==========
+
+``scan_en`` is 0 in the functional mode and 1 in the shift mode. It is also
+the test enable of every clock gate, which is open in shift. Each mode fixes
+``scan_en`` by case analysis, so its switching is not timed and must be
+complete before the first clock edge of the new mode. The shift mode runs
+every clock pin at 100 MHz under its functional name. The reset synchronizers
+stay out of the chains, and the reset inputs must be held high during shift.
+Only the two modes are timed.
+
+The scan ports keep a tenth of their clock's functional period outside the
+block in both modes: 94 ps on chains 0 and 2 to 5, 1.0 ns on chain 1 and 100
+ps on chains 6 to 9. In shift the top has +166.1 ps of setup slack at SS and the
+partition +195.9 ps, with +12.2 ps and +9.4 ps of hold at FF. All ten chains
+flushed with no wrong bit in the project's scan simulation of the routed
+netlists.
+
+7 Views
+=======
+
+``make handoff`` builds the views of each level into ``build/handoff/LEVEL/``,
+where LEVEL is ``tdr_lane`` or ``sigtuna_tdr``, together with a manifest that
+gives each file's kind, corner, mode and the command that wrote it. The views
+are listed below.
+
+=========  ================================================================
+View       Made from
+=========  ================================================================
+GDS        the routed layout, merged with the kit's cell layouts, the
+           SRAMs and, at the top, the partition's GDS. The SRAM cell is
+           empty, because the kit has no layout for it.
+LEF        at the top, an abstract written from the routed layout, and for
+           the partition, the abstract that the top was built on
+Liberty    SS, TT and FF for each mode, each written in a session with one
+           corner loaded, on that corner's sign-off extraction, and from
+           constraints without the port driving cell
+netlist    the routed netlist, with and without supply pins
+SPEF       SS, TT and FF, copied from the sign-off extraction
+SDC        the constraints of the functional and shift modes
+=========  ================================================================
+
+One corner is loaded per session, because with several loaded every model
+took the slow clock-to-output. The driving cell is left out, because the model
+would count it into every arc, so the chip's timing adds its own driver. The
+top's models read the partition's Liberty view of the same corner in both
+modes. The models leave out path exceptions given with ``-through`` or
+``-to``, so they can be tighter than the layout. The SPEF and the models need
+the extraction of a whole sign-off run, so ``make signoff`` must have run on
+the same layouts first. Each SDC sources the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets,
+which the chip's own constraints must provide in its place.
+
+Some figures rest on models rather than on layouts. They are listed below.
+
+====================================================  ==================================
+Figure                                                Rests on
+====================================================  ==================================
+SRAM read timing, 0.218 ns typical clock-to-output,   the SRAM's typical-only model,
+0.24 ns with the 10% derate, 565.9 ps of slack on     derated by 10% either way
+the worst read path at SS (run r06, before the
+SRAM pairs moved to the partitions' ends)
+SRAM power in the IR figures, 124.4 mW for the        the typical-only model's power
+eight on the bench workload                           tables
+the top's own timing, clock figures and lane-input    the partition's LEF abstract and
+hold                                                  its SS, TT and FF timing views
+partition power in the top's IR figures, 22.1 mW      the partition's own run (r08)
+====================================================  ==================================
+
+Planned at SS with 0.32 ns of SRAM clock-to-output, the worst read path still
+had 486 ps of slack in run r06. The flat timing across both levels uses the
+netlists and parasitics of both levels and no abstract.
+
+8 Open items
+============
+
+The partition is signed off (``SIGNOFF PASS tdr_lane``, run r08). The top's
+whole run ends ``SIGNOFF OPEN sigtuna_tdr``: every check passes but the goal
+on its die area, so the block is not signed off. The open items are listed
+below, the first from the sign-off pending list and the other two from the
+project's own floorplan check.
+
+=========================  ===============================  ==============================================
+Item                       Figure (run r08)                 Cause
+=========================  ===============================  ==============================================
+top die area (goal)        63,237 um2 (496.21 x 127.44 um)  The goal assumes the SRAMs turned into a row
+                           against 54,200 um2               16.72 um tall. They stand upright, 42 um tall,
+                                                            because the turned row left 2,383 router
+                                                            violations at the SRAMs' M4 pins (runs r03 and
+                                                            r04), so the band is 47.52 um instead of about
+                                                            27 um.
+top utilization            30.4% by the floorplan check     The same upright SRAM row, and eight rows under
+                           against 52%                      the partitions for the lane port buffers.
+top aspect ratio           3.89:1 against about 5:1         The same upright SRAM row.
+=========================  ===============================  ==============================================
+
+The placed cells number 151,025 (4 x 29,230 + 34,105) against the planned
+121,000, most of the excess being the top's slew repair on nets into the
+partitions and on the band's long buses.
