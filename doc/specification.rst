@@ -913,8 +913,9 @@ The planned grid had M7 kept for signals and a sparse mesh above it. Fed from
 pads 43.2 um apart, with each partition drawing its own 21.6 mW, it dropped
 1.9% on VDD and 2.1% on VSS over the partitions, mostly along the thin M9
 straps and the M7 straps that join the mesh to the partitions' M6 pins. The
-widths and the feed pitch above are those of run r06, where the top drops
-1.02% on VDD and 1.11% on VSS and the partition 0.47%. M7 straps may be no
+widths and the feed pitch above are those of run r06. On the outline of run
+r08 the top drops 1.01% on VDD and 1.13% on VSS and the partition 0.39%, 1.52%
+in all. The chip's grid must feed the M9 straps every 21.6 um along each rail. M7 straps may be no
 wider than 0.64 um, by the kit's deck.
 
 8 Timing budgets
