@@ -139,3 +139,20 @@ $(eval $(call handoff_level,sigtuna_tdr))
 
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+# ----------------------------------------------------------------------------
+# Clock and Gray-bus reports
+# ----------------------------------------------------------------------------
+
+# Across the hierarchy at SS and FF, on the same sign-off extraction as the
+# views
+.PHONY: handoff-reports
+handoff-reports:
+	$(MAKE) --no-print-directory clocks-flat-ss clocks-flat-ff gray-flat-ss gray-flat-ff
+	@mkdir -p $(HANDOFF_DIR)/reports
+	for corner in ss ff; do \
+	  cp $(CHECKS)/clocks/flat_$$corner.rpt $(HANDOFF_DIR)/reports/clocks_$$corner.rpt && \
+	  cp $(CHECKS)/gray/flat_$$corner.rpt $(HANDOFF_DIR)/reports/gray_$$corner.rpt || exit 1; \
+	done
+
+handoff: handoff-reports
