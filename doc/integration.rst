@@ -138,7 +138,7 @@ Clock           Registers                    Insertion SS        Insertion FF   
 ==============  ===========================  ==================  ==================  ==============
 
 The Gray buses of each partition arrive within 123.4 ps of launch and 6.0 ps
-of each other at SS (54.4 ps and 1.5 ps at FF), against 700 ps and 200 ps.
+of each other at SS (56.6 ps and 2.2 ps at FF), against 700 ps and 200 ps.
 
 2.2 Resets
 ----------
@@ -342,9 +342,8 @@ Some figures rest on models rather than on layouts. They are listed below.
 Figure                                                Rests on
 ====================================================  ==================================
 SRAM read timing, 0.218 ns typical clock-to-output,   the SRAM's typical-only model,
-0.24 ns with the 10% derate, 565.9 ps of slack on     derated by 10% either way
-the worst read path at SS (run r06, before the
-SRAM pairs moved to the partitions' ends)
+0.24 ns with the 10% derate, 515.8 ps of slack on     derated by 10% either way
+the worst read path at SS (run r08)
 SRAM power in the IR figures, 124.4 mW for the        the typical-only model's power
 eight on the bench workload                           tables
 the top's own timing, clock figures and lane-input    the partition's LEF abstract and
@@ -353,7 +352,7 @@ partition power in the top's IR figures, 22.1 mW      the partition's own run (r
 ====================================================  ==================================
 
 Planned at SS with 0.32 ns of SRAM clock-to-output, the worst read path still
-had 486 ps of slack in run r06. The flat timing across both levels uses the
+keeps about 435 ps of slack. The flat timing across both levels uses the
 netlists and parasitics of both levels and no abstract.
 
 8 Open items

@@ -200,7 +200,7 @@ listed below, condensed.
     SRAM clock pins        475.2 to 539.0 ps             /  311.5 to 347.0 ps              pass
     rx_clk0   2046 sinks   156.7 to 168.4 ps, skew 11.7  /   91.0 to 101.3 ps, skew 10.3   pass
 
-    flat gray report: worst delay 123.4 ps / 54.4 ps, spread 6.0 ps / 1.5 ps   pass
+    flat gray report: worst delay 123.4 ps / 56.6 ps, spread 6.0 ps / 2.2 ps   pass
 
     targets report: tdr_lane     utilization 58.4% (55-61%) pass, SLVT 0% pass
     targets report: sigtuna_tdr  utilization 35.5% (49-55%) miss, channels 9.61 to 10.04 um pass
