@@ -27,4 +27,6 @@ r05    top         sign-off, FAIL    +36.8      0          -101.3     0         
 r06    top         ECO, sign-off     +35.2      0          -101.3     0         0     3,627
 r07    tdr_lane    sign-off, FAIL    +9.2       0          +9.4       0         0     4,719
 r07    top         sign-off, FAIL    +13.5      0          +12.2      0         0     3,889
+r08    tdr_lane    release, PASS     +9.2       0          +9.4       0         0     4,719
+r08    top         release, OPEN     +13.5      0          +12.2      0         0     3,889
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
