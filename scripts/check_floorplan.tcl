@@ -11,8 +11,13 @@ set is_top   [expr {$design eq "sigtuna_tdr"}]
 # Targets
 # ----------------------------------------------------------------------------
 
-# Utilization in percent and the band held around it
+# Utilization in percent after routing and the band held around it. The
+# partition is sized for 1.10 times its synthesized cells, the growth that
+# routing brings (floorplan_tdr_lane.tcl), so on the placed partition the
+# check expects the target less that growth; the targets report measures the
+# routed partition against the target itself.
 set target_utilization [dict create tdr_lane 58.0 sigtuna_tdr 52.0]
+set routed_growth      [dict create tdr_lane 1.10 sigtuna_tdr 1.0]
 set utilization_band   3.0
 
 # Top outline about five times as wide as tall
@@ -145,8 +150,8 @@ check utilization {
   }
   set area [expr {[um [$die dx]] * [um [$die dy]] - $held}]
   set utilization [expr {100.0 * $used / $area}]
-  set target [dict get $target_utilization $design]
-  set summary [format "%.1f%% (target %.0f%% within %.0f points)" $utilization $target $utilization_band]
+  set target [expr {[dict get $target_utilization $design] / [dict get $routed_growth $design]}]
+  set summary [format "%.1f%% (target %.1f%% within %.0f points)" $utilization $target $utilization_band]
   if {abs($utilization - $target) > $utilization_band} {
     fail [format "utilization %.1f%% is outside %.1f to %.1f%%" $utilization \
       [expr {$target - $utilization_band}] [expr {$target + $utilization_band}]]
