@@ -20,6 +20,11 @@ SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL    = laypnr
 LAYOUT_RUN     = $(LAYOUT_TOOL) -threads $(NUM_THREADS) -no_splash -no_init -exit
 
+# Steps and options of the router's own, which the stage scripts source at
+# named points (stage_hook, hook_options in flow/setup.tcl)
+STAGE_HOOKS      := $(CURDIR)/tools/hooks
+STAGE_HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
