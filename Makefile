@@ -38,7 +38,7 @@ VTS             := RVT LVT
 
 include tools/tools.mk
 
-export PLATFORM_DIR NUM_THREADS VTS
+export PLATFORM_DIR NUM_THREADS VTS STAGE_HOOKS
 export FLOW_DIR := $(CURDIR)/flow
 
 # ----------------------------------------------------------------------------
@@ -117,8 +117,8 @@ TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place scan
 stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl) flow/$(2).tcl)
 
 # Inputs of every stage of a level beside its script and the previous database
-LANE_INPUTS     := flow/setup.tcl $(call func_sdc,tdr_lane)
-TOP_INPUTS      := flow/setup.tcl $(call func_sdc,sigtuna_tdr) $(LANE_LEF) $(LANE_LIBS)
+LANE_INPUTS     := flow/setup.tcl $(STAGE_HOOK_FILES) $(call func_sdc,tdr_lane)
+TOP_INPUTS      := flow/setup.tcl $(STAGE_HOOK_FILES) $(call func_sdc,sigtuna_tdr) $(LANE_LEF) $(LANE_LIBS)
 
 # stage_rules level stage previous-database extra-inputs
 define stage_rules
@@ -153,7 +153,7 @@ $(LANE_VIEW_SDC): $(call func_sdc,tdr_lane)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(LANE_VIEWS)/views.key: flow/views_tdr_lane.tcl flow/setup.tcl $(LANE_DIR)/final.odb $(LANE_VIEW_SDC) FORCE
+$(LANE_VIEWS)/views.key: flow/views_tdr_lane.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(LANE_DIR)/final.odb $(LANE_VIEW_SDC) FORCE
 	$(stamp)
 
 $(LANE_LEF) $(LANE_LIBS) &: $(LANE_VIEWS)/views.key
@@ -172,7 +172,7 @@ views-tdr_lane: $(LANE_LEF) $(LANE_LIBS)
 
 # place_report level
 define place_report
-$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
+$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/place_timing.rpt: $(BUILD)/$(1)/report.key
@@ -193,7 +193,7 @@ $(eval $(call place_report,sigtuna_tdr))
 
 # route_check level: nothing is kept but the router's report
 define route_check
-$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
+$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/route_check.rpt: $(BUILD)/$(1)/route_check.key

@@ -42,7 +42,7 @@ handoff_env = DESIGN=$(1) IN_DB=$(abspath $(call handoff_db,$(1))) \
 #
 # handoff_session level, corner, file tag, sign-off tag, mode, layout views
 define handoff_session
-$(HANDOFF_DIR)/$(1)/$(1)_$(5)_$(3).lib $(6) &: $(HANDOFF_SCRIPT) flow/setup.tcl $(call handoff_db,$(1)) \
+$(HANDOFF_DIR)/$(1)/$(1)_$(5)_$(3).lib $(6) &: $(HANDOFF_SCRIPT) flow/setup.tcl $(STAGE_HOOK_FILES) $(call handoff_db,$(1)) \
     $(call handoff_spef,$(1),$(4)) $(HANDOFF_WORK)/$(1)/$(1)_$(5)_model.sdc \
     $(if $(filter sigtuna_tdr,$(1)),$(HANDOFF_LANE)/tdr_lane_$(3).lib)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)/logs

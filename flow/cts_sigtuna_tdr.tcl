@@ -125,7 +125,7 @@ create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
+stage_hook clock_trunks
 
 # Every sink hangs on the tap of its lane column, the flops beside the corner
 # pin and the ring's core side included
@@ -150,6 +150,7 @@ foreach iterm $sinks {
 # against the partition's own latency from its timing view. Built together,
 # the gated trees hung from the leaves and came some 150 ps late.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set max_skew 30
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -159,7 +160,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis \
   -clk_nets   $gated_nets \
   -buf_list   $clock_buffers \
-  -max_skew   30 \
+  {*}[hook_options clock_tree_synthesis] \
   -sink_clustering_size 48 \
   -apply_ndr  root_only
 
@@ -168,7 +169,7 @@ lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 clock_tree_synthesis \
   -clk_nets   $tree_nets \
   -buf_list   $clock_buffers \
-  -max_skew   30 \
+  {*}[hook_options clock_tree_synthesis] \
   -sink_clustering_size 48 \
   -apply_ndr  root_only
 
@@ -244,7 +245,7 @@ set_propagated_clock [all_clocks]
 # 375 ps against the 320 ps limit at the east end, where the placement
 # estimate had seen none (run r05).
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 30
+repair_design {*}[hook_options repair_design] -slew_margin 30
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 global_connect

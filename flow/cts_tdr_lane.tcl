@@ -21,10 +21,11 @@ set_wire_rc -clock -layer M5
 # which brings the gate of the read register, whose enable is the late pop of
 # the deskew loop, about 30 ps nearer to its registers' edge.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set max_skew 30
 clock_tree_synthesis \
   -buf_list    $clock_buffers \
   -root_buf    BUFx16f_ASAP7_75t_L \
-  -max_skew    30 \
+  {*}[hook_options clock_tree_synthesis] \
   -sink_clustering_size 48 \
   -apply_ndr   root_only
 
@@ -45,7 +46,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[hook_options repair_design]
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 global_connect

@@ -12,7 +12,7 @@ source $::env(FLOW_DIR)/setup.tcl
 # scan_en is held by case analysis in both modes, and repair would otherwise
 # leave it one net to every scan flop instead of a buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[hook_options repair_design]
 
 # Setup repair on placement wires, with the margin that the clock tree and
 # routing will take later

@@ -27,15 +27,14 @@ detailed_route \
 # Hold keeps 10 ps inside each level, because flat timing across the
 # hierarchy reads a few picoseconds worse than the level alone.
 set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing \
-  -setup_margin 5 \
-  -hold_margin  10 \
-  -extract_args [list -ext_model_file $rules] \
-  -design_args  [list -case_ports] \
-  -route_args   [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+# The router's hook repairs in rounds to these margins, routing and
+# extracting again after each.
+set setup_margin 5
+set hold_margin  10
+stage_hook routed_repair
 global_connect
 
 # The ASAP7 technology has no antenna rules, so this only confirms it

@@ -18,7 +18,7 @@ source $::env(FLOW_DIR)/setup.tcl
 # what then breaks a limit.
 set rules $platform/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
 
 set before [llength [get_cells -hierarchical *]]
 
@@ -44,7 +44,7 @@ global_connect
 # Check on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
 report_check_types -max_slew -max_capacitance -violators > reports/eco_limits.rpt
 report_checks -path_delay max -group_path_count 5 > reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 > reports/eco_hold.rpt

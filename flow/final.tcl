@@ -34,7 +34,8 @@ write_verilog -include_pwr_gnd final_pg.v
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $platform/rcx_patterns.rules
+set rules $platform/rcx_patterns.rules
+stage_hook extraction_rules
 extract_parasitics
 write_spef final.spef
 read_spef final.spef

@@ -9,9 +9,10 @@ source $::env(FLOW_DIR)/setup.tcl
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Every switching port gets a buffer of its own, which repairs keep, so that a
-# partition's pins have a known drive and load at the top.
-set_opt_config -keep_port_buffers 1
+# Every switching port gets a buffer of its own, so that a partition's pins
+# have a known drive and load at the top; the router's hook keeps them
+# through its repairs.
+stage_hook port_buffers
 buffer_ports
 
 # The lane receiver ports go through their port buffer straight to the

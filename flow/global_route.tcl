@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 # scan_en is held by case analysis, so its tree is repaired only when asked
 # for; sign-off still reads its slew.
 global_route -start_incremental
-repair_design -case_ports -slew_margin 10
+repair_design {*}[hook_options repair_design] -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -144,3 +144,30 @@ proc report_clock_arrivals {clock} {
   }
   return [join $lines "\n"]
 }
+
+# ----------------------------------------------------------------------------
+# Stage hooks
+# ----------------------------------------------------------------------------
+
+# The router in use may add steps of its own at named points of a stage,
+# from the folder that STAGE_HOOKS names, and options of its own to commands
+# that the stages call. A point without a hook does nothing, and a command
+# without options runs as written.
+proc stage_hook {name} {
+  if {![info exists ::env(STAGE_HOOKS)]} {
+    return
+  }
+  set file [file join $::env(STAGE_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+proc hook_options {command} {
+  if {![info exists ::hook_options($command)]} {
+    return {}
+  }
+  uplevel #0 [list subst $::hook_options($command)]
+}
+
+stage_hook setup
