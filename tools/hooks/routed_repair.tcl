@@ -11,4 +11,5 @@ repair_routed_timing \
   -hold_margin  $::hold_margin \
   -extract_args [list -ext_model_file $::rules] \
   -design_args  [hook_options repair_design] \
+  -hold_args    [hook_options hold_repair] \
   -route_args   [list -bottom_routing_layer M2 -top_routing_layer $::top_layer]
