@@ -117,8 +117,8 @@ TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place scan
 stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl) flow/$(2).tcl)
 
 # Inputs of every stage of a level beside its script and the previous database
-LANE_INPUTS     := flow/setup.tcl $(STAGE_HOOK_FILES) $(call func_sdc,tdr_lane)
-TOP_INPUTS      := flow/setup.tcl $(STAGE_HOOK_FILES) $(call func_sdc,sigtuna_tdr) $(LANE_LEF) $(LANE_LIBS)
+LANE_INPUTS     := flow/setup.tcl flow/scan_procs.tcl flow/scan_leaves.tcl $(STAGE_HOOK_FILES) $(call func_sdc,tdr_lane)
+TOP_INPUTS      := flow/setup.tcl flow/scan_procs.tcl flow/scan_leaves.tcl $(STAGE_HOOK_FILES) $(call func_sdc,sigtuna_tdr) $(LANE_LEF) $(LANE_LIBS)
 
 # stage_rules level stage previous-database extra-inputs
 define stage_rules

@@ -233,6 +233,13 @@ detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_leaves.tcl
+global_connect
+
+# ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 
@@ -247,7 +254,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design {*}[hook_options repair_design] -slew_margin 30
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}[hook_options hold_repair]
 global_connect
 
 detailed_placement

@@ -32,6 +32,13 @@ clock_tree_synthesis \
 global_connect
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_leaves.tcl
+global_connect
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 
@@ -48,7 +55,42 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design {*}[hook_options repair_design]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# The lane inputs' 40 ps hold minimum counts from the rx_clk pin, so each
+# input needs about 80 ps at FF ahead of its register. Hold repair strung
+# five or six small cells on each, so HB4 delay cells (44 ps each at FF
+# with their load) go in first and the repair trims what is left.
+set delay_cell [$db findMaster HB4xp67_ASAP7_75t_R]
+set delay_count 0
+foreach port [get_ports {lane_dec* lane_err* lane_flit lane_valid}] {
+  set path [find_timing_paths -from $port -path_delay min -corner fast]
+  set needed [expr {10.0 - [get_property $path slack]}]
+  set cells [expr {int(ceil($needed / 44.0))}]
+  if {$cells < 1} {
+    continue
+  }
+  set end [get_property [get_property $path endpoint] full_name]
+  set load [$block findITerm $end]
+  set net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  $load disconnect
+  for {set i 0} {$i < $cells} {incr i} {
+    set name "input_delay_[incr delay_count]"
+    set cell [odb::dbInst_create $block $delay_cell $name]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$cell findITerm Y] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  $load connect $net
+}
+puts "lane inputs: $delay_count delay cells"
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 {*}[hook_options hold_repair]
 global_connect
 
 detailed_placement

@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design {*}[hook_options repair_design] -slew_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}[hook_options hold_repair]
 detailed_placement
 global_route -end_incremental
 global_connect
