@@ -33,8 +33,10 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 RTL_DIR         ?= rtl
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
-# Cell thresholds for synthesis and repair; SLVT only where timing needs it
-VTS             := RVT LVT
+# Cell thresholds: synthesis maps to RVT and LVT, and the layout's repairs
+# may also take SLVT where timing needs it
+SYNTH_VTS       := RVT LVT
+VTS             := RVT LVT SLVT
 
 include tools/tools.mk
 
@@ -69,7 +71,7 @@ layout_env = DESIGN=$(1) SDC=$(abspath $(call func_sdc,$(1))) \
 # it differs
 define stamp
 	@mkdir -p $(@D)
-	@(sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |'; echo "$(VTS) $(NUM_THREADS)") | sha256sum > $@.new
+	@(sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |'; echo "$(SYNTH_VTS) $(VTS) $(NUM_THREADS)") | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
 endef
 
@@ -92,7 +94,7 @@ $(BUILD)/$(1)/synth.key: $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(call func
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
 	@mkdir -p $(BUILD)/$(1)/logs
-	DESIGN=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_VTS="$(VTS)" \
+	DESIGN=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_VTS="$(SYNTH_VTS)" \
 	BLACKBOXES="$(2)" MACRO_LIBS="$(3)" MACRO_LEFS="$(4)" \
 	RTL_FILES="$(RTL_FILES)" SDC=$(call func_sdc,$(1)) SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log

@@ -58,8 +58,9 @@ repair_timing -setup -setup_margin 10
 
 # The lane inputs' 40 ps hold minimum counts from the rx_clk pin, so each
 # input needs about 80 ps at FF ahead of its register. Hold repair strung
-# five or six small cells on each, so HB4 delay cells (44 ps each at FF
-# with their load) go in first and the repair trims what is left.
+# eight buffers on each, so HB4 delay cells (44 ps each at FF with their
+# load, 2.6 times a BUFx2's delay for 1.4 times its area) go in first, kept
+# from the repairs, and hold repair adds what is left.
 set delay_cell [$db findMaster HB4xp67_ASAP7_75t_R]
 set delay_count 0
 foreach port [get_ports {lane_dec* lane_err* lane_flit lane_valid}] {
@@ -82,6 +83,7 @@ foreach port [get_ports {lane_dec* lane_err* lane_flit lane_valid}] {
     [$cell findITerm Y] connect $net
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
   }
   $load connect $net
 }

@@ -55,4 +55,19 @@ foreach inst [$block getInsts] {
 
 puts "scan swap: $swapped flip-flops"
 
+# ----------------------------------------------------------------------------
+# Clock gates in LVT
+# ----------------------------------------------------------------------------
+
+# An RVT gate asks about 60 ps of enable setup at SS, against 45 in LVT, and
+# the partition's read gate has the deskew loop's late pop at its enable.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> cell]} {
+    $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
+    incr gates
+  }
+}
+puts "clock gates to LVT: $gates"
+
 save_stage scan_swap

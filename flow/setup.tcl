@@ -92,18 +92,16 @@ if {[llength [$block getTrackGrids]]} {
   }
 }
 
-# Cells that synthesis does not use either, but the delay cells: hold repair
-# pads with them, at about 2.6 times a BUFx2's delay for 1.4 times its
-# area (HB4xp67 at FF: 34 ps against 13), where release 1.0 strung eight buffers on
-# each lane input.
+# Cells that synthesis does not use either. The delay cells stay out of the
+# repairs, which also size port buffers to them, and a delay cell at a port
+# is no buffer to sign-off; the partition places its own.
 set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
-unset_dont_use {HB*xp67_ASAP7*}
 
-# Clock gates keep to ICGx1 to ICGx5: the DC gates ask 74 ps or more of
-# setup at the enable at SS, against 40 to 46, and the partition's read gate,
-# whose enable is the deskew loop's late pop, missed by 2.6 ps once the tree
-# step sized it to ICGx8DC.
-set_dont_use {ICG*DC_ASAP7*}
+# Clock gates keep to ICGx1 to ICGx5 in LVT: the DC gates ask 74 ps or more
+# of setup at the enable at SS and the RVT gates about 60, against 40 to 46.
+# The partition's read gate, whose enable is the deskew loop's late pop,
+# missed by 2.6 ps once the tree step sized it to ICGx8DC.
+set_dont_use {ICG*DC_ASAP7* ICG*_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Procedures
