@@ -16,17 +16,40 @@ if {$::env(DESIGN) eq "sigtuna_tdr"} {
 }
 read_def $::env(DEF)
 
-# Display controls need the GUI, so the supply wires are dropped from this
-# session to show the cells under them.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
+# Only the cells are drawn, with every net hidden, so that the partitions,
+# SRAMs and top units can be told apart. At the top, each unit's registers,
+# the cells that keep their names, are marked by a rectangle on a layer of
+# its own, which the picture draws in that layer's colour.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set units {
+  u_profile_acc M8
+  u_xbar        M9
+  u_deconv      V7
+  u_seed_fifo   V8
+  u_ring        M3
+  u_sweep       V6
+  u_deskew      M2
+}
+if {$::env(DESIGN) eq "sigtuna_tdr"} {
+  foreach inst [$block getInsts] {
+    foreach {unit layer} $units {
+      if {[string match ${unit}* [$inst getName]]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        break
+      }
     }
   }
 }
 
 # About 2,400 pixels across the die
-set die [[ord::get_db_block] getDieArea]
-set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 2400.0}] $::env(PNG)
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]
+save_image -resolution [expr {$width / 2400.0}] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  $::env(PNG)
