@@ -10,9 +10,9 @@ source $::env(FLOW_DIR)/setup.tcl
 # ----------------------------------------------------------------------------
 
 set utilization   0.52
-set core_margin   2.16
-set west_strip    10.0
-set channel       10.0
+set core_margin   0.54
+set west_strip    6.48
+set channel       4.32
 set site_width    0.054
 set row_height    0.270
 
@@ -26,9 +26,11 @@ set row_height    0.270
 set least_strip   5.4
 
 # Sign-off wants a buffer at every top port, the lane inputs included, and
-# these sit between the south pins and the partitions. Of the eight rows under
-# the partitions, the four beside them are cut by the tap halo.
-set port_rows     8
+# these sit between the south pins and the partitions. The strip's rows and
+# margin also carry the lane inputs sideways from their pins to their
+# buffers: 2.16 um of them overflowed at global route (up to 41 wires on 25
+# tracks beside the channels), and 4.32 um routed.
+set port_rows     14
 
 # The router cannot reach turned SRAMs. Their M4 obstruction covers the whole
 # macro, pins included, and the M4 track through the pin row runs along the

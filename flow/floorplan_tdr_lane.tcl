@@ -11,22 +11,22 @@ source $::env(FLOW_DIR)/setup.tcl
 
 set utilization   0.58
 
-# The outline is sized for the routed partition. Run r05 grew from 4,256 um2
-# of cells with scan twins at the floorplan to 4,588 um2 after routing
-# (+7.8%: clock trees, hold buffers and repair); the hold of the lane inputs
-# counted from the rx_clk pin adds about 220 delay chains of some 110 ps at
-# SS, about 2% more.
-set routed_growth 1.10
+# The outline is sized for the routed partition, which grew from 4,256 um2
+# of cells with scan twins at the floorplan to 4,457 um2 after routing
+# (+4.7%: clock trees, lane input delay cells and repair).
+set routed_growth 1.047
 set core_margin   0.54
 set site_width    0.054
 set row_height    0.270
 
-# The top outline is about five times as wide as tall: four partitions, a
-# west strip and three channels of 10 um across, a partition and a north band
-# of about 27 um (SRAM row and logic strip) up.
-set top_aspect    5.0
-set top_strips    40.0
-set north_band    27.0
+# The partition's shape sets the top's outline: across, four partitions, a
+# west strip of 6.48 um, three channels of 4.32 um and a margin (19.98 um); up, a
+# partition, the port rows, the margins and the band of the upright SRAMs
+# and the logic strip (52.38 um). The partition is made as wide as the top's
+# die-area goal allows, less 200 um2 for the snapping to rows and sites.
+set top_area      54000.0
+set top_strips    19.98
+set top_band      52.38
 
 # ----------------------------------------------------------------------------
 # Cell area with scan flip-flops
@@ -48,14 +48,16 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Width w of the partition die solves 4 w + strips = aspect (area / w + band);
-# taps are added once the rows are known.
+# Width w of the partition die is the wider root of
+# (4 w + strips) (area / w + band) = top area; taps are added once the rows
+# are known.
 set tap_area   [expr {0.108 * $row_height}]
 set sized_area [expr {$cell_area * $routed_growth}]
 set core_area  [expr {$sized_area / $utilization}]
 for {set pass 0} {$pass < 2} {incr pass} {
-  set b [expr {$top_strips - $top_aspect * $north_band}]
-  set width [expr {(-$b + sqrt($b * $b + 16.0 * $top_aspect * $core_area)) / 8.0}]
+  set die_area [expr {$core_area + 2 * $core_margin * sqrt($core_area) * 2}]
+  set b [expr {$top_area - 4.0 * $die_area - $top_strips * $top_band}]
+  set width [expr {($b + sqrt($b * $b - 16.0 * $top_band * $top_strips * $die_area)) / (8.0 * $top_band)}]
   set core_width  [expr {$site_width * round(($width - 2 * $core_margin) / $site_width)}]
   set rows        [expr {2 * round($core_area / $core_width / $row_height / 2.0)}]
   set core_height [expr {$rows * $row_height}]

@@ -11,7 +11,7 @@ source $::env(FLOW_DIR)/setup.tcl
 
 # Partitions and SRAMs stand on a grid common to the sites (0.054 um) and the
 # M4 and M5 tracks (0.048 um), so that their pins lie on the top's tracks.
-set west_strip    10.0
+set west_strip    6.48
 set grid          0.432
 set track         0.048
 

@@ -12,12 +12,12 @@ set is_top   [expr {$design eq "sigtuna_tdr"}]
 # ----------------------------------------------------------------------------
 
 # Utilization in percent after routing and the band held around it. The
-# partition is sized for 1.10 times its synthesized cells, the growth that
+# partition is sized for 1.047 times its synthesized cells, the growth that
 # routing brings (floorplan_tdr_lane.tcl), so on the placed partition the
 # check expects the target less that growth; the targets report measures the
 # routed partition against the target itself.
 set target_utilization [dict create tdr_lane 58.0 sigtuna_tdr 52.0]
-set routed_growth      [dict create tdr_lane 1.10 sigtuna_tdr 1.0]
+set routed_growth      [dict create tdr_lane 1.047 sigtuna_tdr 1.0]
 set utilization_band   3.0
 
 # Top outline about five times as wide as tall

@@ -135,234 +135,213 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # drop over the partitions was 1.9% on VDD and 2.1% on VSS (run r05). Each pad
 # feeds its strap at points one strap width apart.
 # scripts/bump_sources.tcl writes the lists from the routed top (PITCH=25):
-# 115 VDD and 110 VSS bumps of 16 um at 21.6 um for each rail.
+# 102 VDD and 102 VSS bumps of 16 um at 21.6 um for each rail.
 [power]
 sources.VDD = [
-  ["M9", 9.560, 9.120], ["M9", 9.560, 13.120], ["M9", 9.560, 17.120], ["M9", 9.560, 21.120],
-  ["M9", 9.560, 30.720], ["M9", 9.560, 34.720], ["M9", 9.560, 38.720], ["M9", 9.560, 42.720],
-  ["M9", 9.560, 52.320], ["M9", 9.560, 56.320], ["M9", 9.560, 60.320], ["M9", 9.560, 64.320],
-  ["M9", 9.560, 73.920], ["M9", 9.560, 77.920], ["M9", 9.560, 81.920], ["M9", 9.560, 85.920],
-  ["M9", 9.560, 95.520], ["M9", 9.560, 99.520], ["M9", 9.560, 103.520], ["M9", 9.560, 107.520],
-  ["M9", 31.160, 9.120], ["M9", 31.160, 13.120], ["M9", 31.160, 17.120], ["M9", 31.160, 21.120],
-  ["M9", 31.160, 30.720], ["M9", 31.160, 34.720], ["M9", 31.160, 38.720], ["M9", 31.160, 42.720],
-  ["M9", 31.160, 52.320], ["M9", 31.160, 56.320], ["M9", 31.160, 60.320], ["M9", 31.160, 64.320],
-  ["M9", 31.160, 73.920], ["M9", 31.160, 77.920], ["M9", 31.160, 81.920], ["M9", 31.160, 85.920],
-  ["M9", 31.160, 95.520], ["M9", 31.160, 99.520], ["M9", 31.160, 103.520], ["M9", 31.160, 107.520],
-  ["M9", 52.760, 9.120], ["M9", 52.760, 13.120], ["M9", 52.760, 17.120], ["M9", 52.760, 21.120],
-  ["M9", 52.760, 30.720], ["M9", 52.760, 34.720], ["M9", 52.760, 38.720], ["M9", 52.760, 42.720],
-  ["M9", 52.760, 52.320], ["M9", 52.760, 56.320], ["M9", 52.760, 60.320], ["M9", 52.760, 64.320],
-  ["M9", 52.760, 73.920], ["M9", 52.760, 77.920], ["M9", 52.760, 81.920], ["M9", 52.760, 85.920],
-  ["M9", 52.760, 95.520], ["M9", 52.760, 99.520], ["M9", 52.760, 103.520], ["M9", 52.760, 107.520],
-  ["M9", 74.360, 9.120], ["M9", 74.360, 13.120], ["M9", 74.360, 17.120], ["M9", 74.360, 21.120],
-  ["M9", 74.360, 30.720], ["M9", 74.360, 34.720], ["M9", 74.360, 38.720], ["M9", 74.360, 42.720],
-  ["M9", 74.360, 52.320], ["M9", 74.360, 56.320], ["M9", 74.360, 60.320], ["M9", 74.360, 64.320],
-  ["M9", 74.360, 73.920], ["M9", 74.360, 77.920], ["M9", 74.360, 81.920], ["M9", 74.360, 85.920],
-  ["M9", 74.360, 95.520], ["M9", 74.360, 99.520], ["M9", 74.360, 103.520], ["M9", 74.360, 107.520],
-  ["M9", 95.960, 9.120], ["M9", 95.960, 13.120], ["M9", 95.960, 17.120], ["M9", 95.960, 21.120],
-  ["M9", 95.960, 30.720], ["M9", 95.960, 34.720], ["M9", 95.960, 38.720], ["M9", 95.960, 42.720],
-  ["M9", 95.960, 52.320], ["M9", 95.960, 56.320], ["M9", 95.960, 60.320], ["M9", 95.960, 64.320],
-  ["M9", 95.960, 73.920], ["M9", 95.960, 77.920], ["M9", 95.960, 81.920], ["M9", 95.960, 85.920],
-  ["M9", 95.960, 95.520], ["M9", 95.960, 99.520], ["M9", 95.960, 103.520], ["M9", 95.960, 107.520],
-  ["M9", 117.560, 9.120], ["M9", 117.560, 13.120], ["M9", 117.560, 17.120], ["M9", 117.560, 21.120],
-  ["M9", 117.560, 30.720], ["M9", 117.560, 34.720], ["M9", 117.560, 38.720], ["M9", 117.560, 42.720],
-  ["M9", 117.560, 52.320], ["M9", 117.560, 56.320], ["M9", 117.560, 60.320], ["M9", 117.560, 64.320],
-  ["M9", 117.560, 73.920], ["M9", 117.560, 77.920], ["M9", 117.560, 81.920], ["M9", 117.560, 85.920],
-  ["M9", 117.560, 95.520], ["M9", 117.560, 99.520], ["M9", 117.560, 103.520], ["M9", 117.560, 107.520],
-  ["M9", 139.160, 9.120], ["M9", 139.160, 13.120], ["M9", 139.160, 17.120], ["M9", 139.160, 21.120],
-  ["M9", 139.160, 30.720], ["M9", 139.160, 34.720], ["M9", 139.160, 38.720], ["M9", 139.160, 42.720],
-  ["M9", 139.160, 52.320], ["M9", 139.160, 56.320], ["M9", 139.160, 60.320], ["M9", 139.160, 64.320],
-  ["M9", 139.160, 73.920], ["M9", 139.160, 77.920], ["M9", 139.160, 81.920], ["M9", 139.160, 85.920],
-  ["M9", 139.160, 95.520], ["M9", 139.160, 99.520], ["M9", 139.160, 103.520], ["M9", 139.160, 107.520],
-  ["M9", 160.760, 9.120], ["M9", 160.760, 13.120], ["M9", 160.760, 17.120], ["M9", 160.760, 21.120],
-  ["M9", 160.760, 30.720], ["M9", 160.760, 34.720], ["M9", 160.760, 38.720], ["M9", 160.760, 42.720],
-  ["M9", 160.760, 52.320], ["M9", 160.760, 56.320], ["M9", 160.760, 60.320], ["M9", 160.760, 64.320],
-  ["M9", 160.760, 73.920], ["M9", 160.760, 77.920], ["M9", 160.760, 81.920], ["M9", 160.760, 85.920],
-  ["M9", 160.760, 95.520], ["M9", 160.760, 99.520], ["M9", 160.760, 103.520], ["M9", 160.760, 107.520],
-  ["M9", 182.360, 9.120], ["M9", 182.360, 13.120], ["M9", 182.360, 17.120], ["M9", 182.360, 21.120],
-  ["M9", 182.360, 30.720], ["M9", 182.360, 34.720], ["M9", 182.360, 38.720], ["M9", 182.360, 42.720],
-  ["M9", 182.360, 52.320], ["M9", 182.360, 56.320], ["M9", 182.360, 60.320], ["M9", 182.360, 64.320],
-  ["M9", 182.360, 73.920], ["M9", 182.360, 77.920], ["M9", 182.360, 81.920], ["M9", 182.360, 85.920],
-  ["M9", 182.360, 95.520], ["M9", 182.360, 99.520], ["M9", 182.360, 103.520], ["M9", 182.360, 107.520],
-  ["M9", 203.960, 9.120], ["M9", 203.960, 13.120], ["M9", 203.960, 17.120], ["M9", 203.960, 21.120],
-  ["M9", 203.960, 30.720], ["M9", 203.960, 34.720], ["M9", 203.960, 38.720], ["M9", 203.960, 42.720],
-  ["M9", 203.960, 52.320], ["M9", 203.960, 56.320], ["M9", 203.960, 60.320], ["M9", 203.960, 64.320],
-  ["M9", 203.960, 73.920], ["M9", 203.960, 77.920], ["M9", 203.960, 81.920], ["M9", 203.960, 85.920],
-  ["M9", 203.960, 95.520], ["M9", 203.960, 99.520], ["M9", 203.960, 103.520], ["M9", 203.960, 107.520],
-  ["M9", 225.560, 9.120], ["M9", 225.560, 13.120], ["M9", 225.560, 17.120], ["M9", 225.560, 21.120],
-  ["M9", 225.560, 30.720], ["M9", 225.560, 34.720], ["M9", 225.560, 38.720], ["M9", 225.560, 42.720],
-  ["M9", 225.560, 52.320], ["M9", 225.560, 56.320], ["M9", 225.560, 60.320], ["M9", 225.560, 64.320],
-  ["M9", 225.560, 73.920], ["M9", 225.560, 77.920], ["M9", 225.560, 81.920], ["M9", 225.560, 85.920],
-  ["M9", 225.560, 95.520], ["M9", 225.560, 99.520], ["M9", 225.560, 103.520], ["M9", 225.560, 107.520],
-  ["M9", 247.160, 9.120], ["M9", 247.160, 13.120], ["M9", 247.160, 17.120], ["M9", 247.160, 21.120],
-  ["M9", 247.160, 30.720], ["M9", 247.160, 34.720], ["M9", 247.160, 38.720], ["M9", 247.160, 42.720],
-  ["M9", 247.160, 52.320], ["M9", 247.160, 56.320], ["M9", 247.160, 60.320], ["M9", 247.160, 64.320],
-  ["M9", 247.160, 73.920], ["M9", 247.160, 77.920], ["M9", 247.160, 81.920], ["M9", 247.160, 85.920],
-  ["M9", 247.160, 95.520], ["M9", 247.160, 99.520], ["M9", 247.160, 103.520], ["M9", 247.160, 107.520],
-  ["M9", 268.760, 9.120], ["M9", 268.760, 13.120], ["M9", 268.760, 17.120], ["M9", 268.760, 21.120],
-  ["M9", 268.760, 30.720], ["M9", 268.760, 34.720], ["M9", 268.760, 38.720], ["M9", 268.760, 42.720],
-  ["M9", 268.760, 52.320], ["M9", 268.760, 56.320], ["M9", 268.760, 60.320], ["M9", 268.760, 64.320],
-  ["M9", 268.760, 73.920], ["M9", 268.760, 77.920], ["M9", 268.760, 81.920], ["M9", 268.760, 85.920],
-  ["M9", 268.760, 95.520], ["M9", 268.760, 99.520], ["M9", 268.760, 103.520], ["M9", 268.760, 107.520],
-  ["M9", 290.360, 9.120], ["M9", 290.360, 13.120], ["M9", 290.360, 17.120], ["M9", 290.360, 21.120],
-  ["M9", 290.360, 30.720], ["M9", 290.360, 34.720], ["M9", 290.360, 38.720], ["M9", 290.360, 42.720],
-  ["M9", 290.360, 52.320], ["M9", 290.360, 56.320], ["M9", 290.360, 60.320], ["M9", 290.360, 64.320],
-  ["M9", 290.360, 73.920], ["M9", 290.360, 77.920], ["M9", 290.360, 81.920], ["M9", 290.360, 85.920],
-  ["M9", 290.360, 95.520], ["M9", 290.360, 99.520], ["M9", 290.360, 103.520], ["M9", 290.360, 107.520],
-  ["M9", 311.960, 9.120], ["M9", 311.960, 13.120], ["M9", 311.960, 17.120], ["M9", 311.960, 21.120],
-  ["M9", 311.960, 30.720], ["M9", 311.960, 34.720], ["M9", 311.960, 38.720], ["M9", 311.960, 42.720],
-  ["M9", 311.960, 52.320], ["M9", 311.960, 56.320], ["M9", 311.960, 60.320], ["M9", 311.960, 64.320],
-  ["M9", 311.960, 73.920], ["M9", 311.960, 77.920], ["M9", 311.960, 81.920], ["M9", 311.960, 85.920],
-  ["M9", 311.960, 95.520], ["M9", 311.960, 99.520], ["M9", 311.960, 103.520], ["M9", 311.960, 107.520],
-  ["M9", 333.560, 9.120], ["M9", 333.560, 13.120], ["M9", 333.560, 17.120], ["M9", 333.560, 21.120],
-  ["M9", 333.560, 30.720], ["M9", 333.560, 34.720], ["M9", 333.560, 38.720], ["M9", 333.560, 42.720],
-  ["M9", 333.560, 52.320], ["M9", 333.560, 56.320], ["M9", 333.560, 60.320], ["M9", 333.560, 64.320],
-  ["M9", 333.560, 73.920], ["M9", 333.560, 77.920], ["M9", 333.560, 81.920], ["M9", 333.560, 85.920],
-  ["M9", 333.560, 95.520], ["M9", 333.560, 99.520], ["M9", 333.560, 103.520], ["M9", 333.560, 107.520],
-  ["M9", 355.160, 9.120], ["M9", 355.160, 13.120], ["M9", 355.160, 17.120], ["M9", 355.160, 21.120],
-  ["M9", 355.160, 30.720], ["M9", 355.160, 34.720], ["M9", 355.160, 38.720], ["M9", 355.160, 42.720],
-  ["M9", 355.160, 52.320], ["M9", 355.160, 56.320], ["M9", 355.160, 60.320], ["M9", 355.160, 64.320],
-  ["M9", 355.160, 73.920], ["M9", 355.160, 77.920], ["M9", 355.160, 81.920], ["M9", 355.160, 85.920],
-  ["M9", 355.160, 95.520], ["M9", 355.160, 99.520], ["M9", 355.160, 103.520], ["M9", 355.160, 107.520],
-  ["M9", 376.760, 9.120], ["M9", 376.760, 13.120], ["M9", 376.760, 17.120], ["M9", 376.760, 21.120],
-  ["M9", 376.760, 30.720], ["M9", 376.760, 34.720], ["M9", 376.760, 38.720], ["M9", 376.760, 42.720],
-  ["M9", 376.760, 52.320], ["M9", 376.760, 56.320], ["M9", 376.760, 60.320], ["M9", 376.760, 64.320],
-  ["M9", 376.760, 73.920], ["M9", 376.760, 77.920], ["M9", 376.760, 81.920], ["M9", 376.760, 85.920],
-  ["M9", 376.760, 95.520], ["M9", 376.760, 99.520], ["M9", 376.760, 103.520], ["M9", 376.760, 107.520],
-  ["M9", 398.360, 9.120], ["M9", 398.360, 13.120], ["M9", 398.360, 17.120], ["M9", 398.360, 21.120],
-  ["M9", 398.360, 30.720], ["M9", 398.360, 34.720], ["M9", 398.360, 38.720], ["M9", 398.360, 42.720],
-  ["M9", 398.360, 52.320], ["M9", 398.360, 56.320], ["M9", 398.360, 60.320], ["M9", 398.360, 64.320],
-  ["M9", 398.360, 73.920], ["M9", 398.360, 77.920], ["M9", 398.360, 81.920], ["M9", 398.360, 85.920],
-  ["M9", 398.360, 95.520], ["M9", 398.360, 99.520], ["M9", 398.360, 103.520], ["M9", 398.360, 107.520],
-  ["M9", 419.960, 9.120], ["M9", 419.960, 13.120], ["M9", 419.960, 17.120], ["M9", 419.960, 21.120],
-  ["M9", 419.960, 30.720], ["M9", 419.960, 34.720], ["M9", 419.960, 38.720], ["M9", 419.960, 42.720],
-  ["M9", 419.960, 52.320], ["M9", 419.960, 56.320], ["M9", 419.960, 60.320], ["M9", 419.960, 64.320],
-  ["M9", 419.960, 73.920], ["M9", 419.960, 77.920], ["M9", 419.960, 81.920], ["M9", 419.960, 85.920],
-  ["M9", 419.960, 95.520], ["M9", 419.960, 99.520], ["M9", 419.960, 103.520], ["M9", 419.960, 107.520],
-  ["M9", 441.560, 9.120], ["M9", 441.560, 13.120], ["M9", 441.560, 17.120], ["M9", 441.560, 21.120],
-  ["M9", 441.560, 30.720], ["M9", 441.560, 34.720], ["M9", 441.560, 38.720], ["M9", 441.560, 42.720],
-  ["M9", 441.560, 52.320], ["M9", 441.560, 56.320], ["M9", 441.560, 60.320], ["M9", 441.560, 64.320],
-  ["M9", 441.560, 73.920], ["M9", 441.560, 77.920], ["M9", 441.560, 81.920], ["M9", 441.560, 85.920],
-  ["M9", 441.560, 95.520], ["M9", 441.560, 99.520], ["M9", 441.560, 103.520], ["M9", 441.560, 107.520],
-  ["M9", 463.160, 9.120], ["M9", 463.160, 13.120], ["M9", 463.160, 17.120], ["M9", 463.160, 21.120],
-  ["M9", 463.160, 30.720], ["M9", 463.160, 34.720], ["M9", 463.160, 38.720], ["M9", 463.160, 42.720],
-  ["M9", 463.160, 52.320], ["M9", 463.160, 56.320], ["M9", 463.160, 60.320], ["M9", 463.160, 64.320],
-  ["M9", 463.160, 73.920], ["M9", 463.160, 77.920], ["M9", 463.160, 81.920], ["M9", 463.160, 85.920],
-  ["M9", 463.160, 95.520], ["M9", 463.160, 99.520], ["M9", 463.160, 103.520], ["M9", 463.160, 107.520],
-  ["M9", 484.760, 9.120], ["M9", 484.760, 13.120], ["M9", 484.760, 17.120], ["M9", 484.760, 21.120],
-  ["M9", 484.760, 30.720], ["M9", 484.760, 34.720], ["M9", 484.760, 38.720], ["M9", 484.760, 42.720],
-  ["M9", 484.760, 52.320], ["M9", 484.760, 56.320], ["M9", 484.760, 60.320], ["M9", 484.760, 64.320],
-  ["M9", 484.760, 73.920], ["M9", 484.760, 77.920], ["M9", 484.760, 81.920], ["M9", 484.760, 85.920],
-  ["M9", 484.760, 95.520], ["M9", 484.760, 99.520], ["M9", 484.760, 103.520], ["M9", 484.760, 107.520],
+  ["M9", 18.740, 14.520], ["M9", 18.740, 18.520], ["M9", 18.740, 22.520], ["M9", 18.740, 26.520],
+  ["M9", 18.740, 36.120], ["M9", 18.740, 40.120], ["M9", 18.740, 44.120], ["M9", 18.740, 48.120],
+  ["M9", 18.740, 57.720], ["M9", 18.740, 61.720], ["M9", 18.740, 65.720], ["M9", 18.740, 69.720],
+  ["M9", 18.740, 79.320], ["M9", 18.740, 83.320], ["M9", 18.740, 87.320], ["M9", 18.740, 91.320],
+  ["M9", 18.740, 100.920], ["M9", 18.740, 104.920], ["M9", 18.740, 108.920], ["M9", 18.740, 112.920],
+  ["M9", 18.740, 122.520], ["M9", 18.740, 126.520], ["M9", 18.740, 130.520], ["M9", 18.740, 134.520],
+  ["M9", 40.340, 14.520], ["M9", 40.340, 18.520], ["M9", 40.340, 22.520], ["M9", 40.340, 26.520],
+  ["M9", 40.340, 36.120], ["M9", 40.340, 40.120], ["M9", 40.340, 44.120], ["M9", 40.340, 48.120],
+  ["M9", 40.340, 57.720], ["M9", 40.340, 61.720], ["M9", 40.340, 65.720], ["M9", 40.340, 69.720],
+  ["M9", 40.340, 79.320], ["M9", 40.340, 83.320], ["M9", 40.340, 87.320], ["M9", 40.340, 91.320],
+  ["M9", 40.340, 100.920], ["M9", 40.340, 104.920], ["M9", 40.340, 108.920], ["M9", 40.340, 112.920],
+  ["M9", 40.340, 122.520], ["M9", 40.340, 126.520], ["M9", 40.340, 130.520], ["M9", 40.340, 134.520],
+  ["M9", 61.940, 14.520], ["M9", 61.940, 18.520], ["M9", 61.940, 22.520], ["M9", 61.940, 26.520],
+  ["M9", 61.940, 36.120], ["M9", 61.940, 40.120], ["M9", 61.940, 44.120], ["M9", 61.940, 48.120],
+  ["M9", 61.940, 57.720], ["M9", 61.940, 61.720], ["M9", 61.940, 65.720], ["M9", 61.940, 69.720],
+  ["M9", 61.940, 79.320], ["M9", 61.940, 83.320], ["M9", 61.940, 87.320], ["M9", 61.940, 91.320],
+  ["M9", 61.940, 100.920], ["M9", 61.940, 104.920], ["M9", 61.940, 108.920], ["M9", 61.940, 112.920],
+  ["M9", 61.940, 122.520], ["M9", 61.940, 126.520], ["M9", 61.940, 130.520], ["M9", 61.940, 134.520],
+  ["M9", 83.540, 14.520], ["M9", 83.540, 18.520], ["M9", 83.540, 22.520], ["M9", 83.540, 26.520],
+  ["M9", 83.540, 36.120], ["M9", 83.540, 40.120], ["M9", 83.540, 44.120], ["M9", 83.540, 48.120],
+  ["M9", 83.540, 57.720], ["M9", 83.540, 61.720], ["M9", 83.540, 65.720], ["M9", 83.540, 69.720],
+  ["M9", 83.540, 79.320], ["M9", 83.540, 83.320], ["M9", 83.540, 87.320], ["M9", 83.540, 91.320],
+  ["M9", 83.540, 100.920], ["M9", 83.540, 104.920], ["M9", 83.540, 108.920], ["M9", 83.540, 112.920],
+  ["M9", 83.540, 122.520], ["M9", 83.540, 126.520], ["M9", 83.540, 130.520], ["M9", 83.540, 134.520],
+  ["M9", 105.140, 14.520], ["M9", 105.140, 18.520], ["M9", 105.140, 22.520], ["M9", 105.140, 26.520],
+  ["M9", 105.140, 36.120], ["M9", 105.140, 40.120], ["M9", 105.140, 44.120], ["M9", 105.140, 48.120],
+  ["M9", 105.140, 57.720], ["M9", 105.140, 61.720], ["M9", 105.140, 65.720], ["M9", 105.140, 69.720],
+  ["M9", 105.140, 79.320], ["M9", 105.140, 83.320], ["M9", 105.140, 87.320], ["M9", 105.140, 91.320],
+  ["M9", 105.140, 100.920], ["M9", 105.140, 104.920], ["M9", 105.140, 108.920], ["M9", 105.140, 112.920],
+  ["M9", 105.140, 122.520], ["M9", 105.140, 126.520], ["M9", 105.140, 130.520], ["M9", 105.140, 134.520],
+  ["M9", 126.740, 14.520], ["M9", 126.740, 18.520], ["M9", 126.740, 22.520], ["M9", 126.740, 26.520],
+  ["M9", 126.740, 36.120], ["M9", 126.740, 40.120], ["M9", 126.740, 44.120], ["M9", 126.740, 48.120],
+  ["M9", 126.740, 57.720], ["M9", 126.740, 61.720], ["M9", 126.740, 65.720], ["M9", 126.740, 69.720],
+  ["M9", 126.740, 79.320], ["M9", 126.740, 83.320], ["M9", 126.740, 87.320], ["M9", 126.740, 91.320],
+  ["M9", 126.740, 100.920], ["M9", 126.740, 104.920], ["M9", 126.740, 108.920], ["M9", 126.740, 112.920],
+  ["M9", 126.740, 122.520], ["M9", 126.740, 126.520], ["M9", 126.740, 130.520], ["M9", 126.740, 134.520],
+  ["M9", 148.340, 14.520], ["M9", 148.340, 18.520], ["M9", 148.340, 22.520], ["M9", 148.340, 26.520],
+  ["M9", 148.340, 36.120], ["M9", 148.340, 40.120], ["M9", 148.340, 44.120], ["M9", 148.340, 48.120],
+  ["M9", 148.340, 57.720], ["M9", 148.340, 61.720], ["M9", 148.340, 65.720], ["M9", 148.340, 69.720],
+  ["M9", 148.340, 79.320], ["M9", 148.340, 83.320], ["M9", 148.340, 87.320], ["M9", 148.340, 91.320],
+  ["M9", 148.340, 100.920], ["M9", 148.340, 104.920], ["M9", 148.340, 108.920], ["M9", 148.340, 112.920],
+  ["M9", 148.340, 122.520], ["M9", 148.340, 126.520], ["M9", 148.340, 130.520], ["M9", 148.340, 134.520],
+  ["M9", 169.940, 14.520], ["M9", 169.940, 18.520], ["M9", 169.940, 22.520], ["M9", 169.940, 26.520],
+  ["M9", 169.940, 36.120], ["M9", 169.940, 40.120], ["M9", 169.940, 44.120], ["M9", 169.940, 48.120],
+  ["M9", 169.940, 57.720], ["M9", 169.940, 61.720], ["M9", 169.940, 65.720], ["M9", 169.940, 69.720],
+  ["M9", 169.940, 79.320], ["M9", 169.940, 83.320], ["M9", 169.940, 87.320], ["M9", 169.940, 91.320],
+  ["M9", 169.940, 100.920], ["M9", 169.940, 104.920], ["M9", 169.940, 108.920], ["M9", 169.940, 112.920],
+  ["M9", 169.940, 122.520], ["M9", 169.940, 126.520], ["M9", 169.940, 130.520], ["M9", 169.940, 134.520],
+  ["M9", 191.540, 14.520], ["M9", 191.540, 18.520], ["M9", 191.540, 22.520], ["M9", 191.540, 26.520],
+  ["M9", 191.540, 36.120], ["M9", 191.540, 40.120], ["M9", 191.540, 44.120], ["M9", 191.540, 48.120],
+  ["M9", 191.540, 57.720], ["M9", 191.540, 61.720], ["M9", 191.540, 65.720], ["M9", 191.540, 69.720],
+  ["M9", 191.540, 79.320], ["M9", 191.540, 83.320], ["M9", 191.540, 87.320], ["M9", 191.540, 91.320],
+  ["M9", 191.540, 100.920], ["M9", 191.540, 104.920], ["M9", 191.540, 108.920], ["M9", 191.540, 112.920],
+  ["M9", 191.540, 122.520], ["M9", 191.540, 126.520], ["M9", 191.540, 130.520], ["M9", 191.540, 134.520],
+  ["M9", 213.140, 14.520], ["M9", 213.140, 18.520], ["M9", 213.140, 22.520], ["M9", 213.140, 26.520],
+  ["M9", 213.140, 36.120], ["M9", 213.140, 40.120], ["M9", 213.140, 44.120], ["M9", 213.140, 48.120],
+  ["M9", 213.140, 57.720], ["M9", 213.140, 61.720], ["M9", 213.140, 65.720], ["M9", 213.140, 69.720],
+  ["M9", 213.140, 79.320], ["M9", 213.140, 83.320], ["M9", 213.140, 87.320], ["M9", 213.140, 91.320],
+  ["M9", 213.140, 100.920], ["M9", 213.140, 104.920], ["M9", 213.140, 108.920], ["M9", 213.140, 112.920],
+  ["M9", 213.140, 122.520], ["M9", 213.140, 126.520], ["M9", 213.140, 130.520], ["M9", 213.140, 134.520],
+  ["M9", 234.740, 14.520], ["M9", 234.740, 18.520], ["M9", 234.740, 22.520], ["M9", 234.740, 26.520],
+  ["M9", 234.740, 36.120], ["M9", 234.740, 40.120], ["M9", 234.740, 44.120], ["M9", 234.740, 48.120],
+  ["M9", 234.740, 57.720], ["M9", 234.740, 61.720], ["M9", 234.740, 65.720], ["M9", 234.740, 69.720],
+  ["M9", 234.740, 79.320], ["M9", 234.740, 83.320], ["M9", 234.740, 87.320], ["M9", 234.740, 91.320],
+  ["M9", 234.740, 100.920], ["M9", 234.740, 104.920], ["M9", 234.740, 108.920], ["M9", 234.740, 112.920],
+  ["M9", 234.740, 122.520], ["M9", 234.740, 126.520], ["M9", 234.740, 130.520], ["M9", 234.740, 134.520],
+  ["M9", 256.340, 14.520], ["M9", 256.340, 18.520], ["M9", 256.340, 22.520], ["M9", 256.340, 26.520],
+  ["M9", 256.340, 36.120], ["M9", 256.340, 40.120], ["M9", 256.340, 44.120], ["M9", 256.340, 48.120],
+  ["M9", 256.340, 57.720], ["M9", 256.340, 61.720], ["M9", 256.340, 65.720], ["M9", 256.340, 69.720],
+  ["M9", 256.340, 79.320], ["M9", 256.340, 83.320], ["M9", 256.340, 87.320], ["M9", 256.340, 91.320],
+  ["M9", 256.340, 100.920], ["M9", 256.340, 104.920], ["M9", 256.340, 108.920], ["M9", 256.340, 112.920],
+  ["M9", 256.340, 122.520], ["M9", 256.340, 126.520], ["M9", 256.340, 130.520], ["M9", 256.340, 134.520],
+  ["M9", 277.940, 14.520], ["M9", 277.940, 18.520], ["M9", 277.940, 22.520], ["M9", 277.940, 26.520],
+  ["M9", 277.940, 36.120], ["M9", 277.940, 40.120], ["M9", 277.940, 44.120], ["M9", 277.940, 48.120],
+  ["M9", 277.940, 57.720], ["M9", 277.940, 61.720], ["M9", 277.940, 65.720], ["M9", 277.940, 69.720],
+  ["M9", 277.940, 79.320], ["M9", 277.940, 83.320], ["M9", 277.940, 87.320], ["M9", 277.940, 91.320],
+  ["M9", 277.940, 100.920], ["M9", 277.940, 104.920], ["M9", 277.940, 108.920], ["M9", 277.940, 112.920],
+  ["M9", 277.940, 122.520], ["M9", 277.940, 126.520], ["M9", 277.940, 130.520], ["M9", 277.940, 134.520],
+  ["M9", 299.540, 14.520], ["M9", 299.540, 18.520], ["M9", 299.540, 22.520], ["M9", 299.540, 26.520],
+  ["M9", 299.540, 36.120], ["M9", 299.540, 40.120], ["M9", 299.540, 44.120], ["M9", 299.540, 48.120],
+  ["M9", 299.540, 57.720], ["M9", 299.540, 61.720], ["M9", 299.540, 65.720], ["M9", 299.540, 69.720],
+  ["M9", 299.540, 79.320], ["M9", 299.540, 83.320], ["M9", 299.540, 87.320], ["M9", 299.540, 91.320],
+  ["M9", 299.540, 100.920], ["M9", 299.540, 104.920], ["M9", 299.540, 108.920], ["M9", 299.540, 112.920],
+  ["M9", 299.540, 122.520], ["M9", 299.540, 126.520], ["M9", 299.540, 130.520], ["M9", 299.540, 134.520],
+  ["M9", 321.140, 14.520], ["M9", 321.140, 18.520], ["M9", 321.140, 22.520], ["M9", 321.140, 26.520],
+  ["M9", 321.140, 36.120], ["M9", 321.140, 40.120], ["M9", 321.140, 44.120], ["M9", 321.140, 48.120],
+  ["M9", 321.140, 57.720], ["M9", 321.140, 61.720], ["M9", 321.140, 65.720], ["M9", 321.140, 69.720],
+  ["M9", 321.140, 79.320], ["M9", 321.140, 83.320], ["M9", 321.140, 87.320], ["M9", 321.140, 91.320],
+  ["M9", 321.140, 100.920], ["M9", 321.140, 104.920], ["M9", 321.140, 108.920], ["M9", 321.140, 112.920],
+  ["M9", 321.140, 122.520], ["M9", 321.140, 126.520], ["M9", 321.140, 130.520], ["M9", 321.140, 134.520],
+  ["M9", 342.740, 14.520], ["M9", 342.740, 18.520], ["M9", 342.740, 22.520], ["M9", 342.740, 26.520],
+  ["M9", 342.740, 36.120], ["M9", 342.740, 40.120], ["M9", 342.740, 44.120], ["M9", 342.740, 48.120],
+  ["M9", 342.740, 57.720], ["M9", 342.740, 61.720], ["M9", 342.740, 65.720], ["M9", 342.740, 69.720],
+  ["M9", 342.740, 79.320], ["M9", 342.740, 83.320], ["M9", 342.740, 87.320], ["M9", 342.740, 91.320],
+  ["M9", 342.740, 100.920], ["M9", 342.740, 104.920], ["M9", 342.740, 108.920], ["M9", 342.740, 112.920],
+  ["M9", 342.740, 122.520], ["M9", 342.740, 126.520], ["M9", 342.740, 130.520], ["M9", 342.740, 134.520],
+  ["M9", 364.340, 14.520], ["M9", 364.340, 18.520], ["M9", 364.340, 22.520], ["M9", 364.340, 26.520],
+  ["M9", 364.340, 36.120], ["M9", 364.340, 40.120], ["M9", 364.340, 44.120], ["M9", 364.340, 48.120],
+  ["M9", 364.340, 57.720], ["M9", 364.340, 61.720], ["M9", 364.340, 65.720], ["M9", 364.340, 69.720],
+  ["M9", 364.340, 79.320], ["M9", 364.340, 83.320], ["M9", 364.340, 87.320], ["M9", 364.340, 91.320],
+  ["M9", 364.340, 100.920], ["M9", 364.340, 104.920], ["M9", 364.340, 108.920], ["M9", 364.340, 112.920],
+  ["M9", 364.340, 122.520], ["M9", 364.340, 126.520], ["M9", 364.340, 130.520], ["M9", 364.340, 134.520],
 ]
 sources.VSS = [
-  ["M9", 14.960, 19.920], ["M9", 14.960, 23.920], ["M9", 14.960, 27.920], ["M9", 14.960, 31.920],
-  ["M9", 14.960, 41.520], ["M9", 14.960, 45.520], ["M9", 14.960, 49.520], ["M9", 14.960, 53.520],
-  ["M9", 14.960, 63.120], ["M9", 14.960, 67.120], ["M9", 14.960, 71.120], ["M9", 14.960, 75.120],
-  ["M9", 14.960, 84.720], ["M9", 14.960, 88.720], ["M9", 14.960, 92.720], ["M9", 14.960, 96.720],
-  ["M9", 14.960, 106.320], ["M9", 14.960, 110.320], ["M9", 14.960, 114.320], ["M9", 14.960, 118.320],
-  ["M9", 36.560, 19.920], ["M9", 36.560, 23.920], ["M9", 36.560, 27.920], ["M9", 36.560, 31.920],
-  ["M9", 36.560, 41.520], ["M9", 36.560, 45.520], ["M9", 36.560, 49.520], ["M9", 36.560, 53.520],
-  ["M9", 36.560, 63.120], ["M9", 36.560, 67.120], ["M9", 36.560, 71.120], ["M9", 36.560, 75.120],
-  ["M9", 36.560, 84.720], ["M9", 36.560, 88.720], ["M9", 36.560, 92.720], ["M9", 36.560, 96.720],
-  ["M9", 36.560, 106.320], ["M9", 36.560, 110.320], ["M9", 36.560, 114.320], ["M9", 36.560, 118.320],
-  ["M9", 58.160, 19.920], ["M9", 58.160, 23.920], ["M9", 58.160, 27.920], ["M9", 58.160, 31.920],
-  ["M9", 58.160, 41.520], ["M9", 58.160, 45.520], ["M9", 58.160, 49.520], ["M9", 58.160, 53.520],
-  ["M9", 58.160, 63.120], ["M9", 58.160, 67.120], ["M9", 58.160, 71.120], ["M9", 58.160, 75.120],
-  ["M9", 58.160, 84.720], ["M9", 58.160, 88.720], ["M9", 58.160, 92.720], ["M9", 58.160, 96.720],
-  ["M9", 58.160, 106.320], ["M9", 58.160, 110.320], ["M9", 58.160, 114.320], ["M9", 58.160, 118.320],
-  ["M9", 79.760, 19.920], ["M9", 79.760, 23.920], ["M9", 79.760, 27.920], ["M9", 79.760, 31.920],
-  ["M9", 79.760, 41.520], ["M9", 79.760, 45.520], ["M9", 79.760, 49.520], ["M9", 79.760, 53.520],
-  ["M9", 79.760, 63.120], ["M9", 79.760, 67.120], ["M9", 79.760, 71.120], ["M9", 79.760, 75.120],
-  ["M9", 79.760, 84.720], ["M9", 79.760, 88.720], ["M9", 79.760, 92.720], ["M9", 79.760, 96.720],
-  ["M9", 79.760, 106.320], ["M9", 79.760, 110.320], ["M9", 79.760, 114.320], ["M9", 79.760, 118.320],
-  ["M9", 101.360, 19.920], ["M9", 101.360, 23.920], ["M9", 101.360, 27.920], ["M9", 101.360, 31.920],
-  ["M9", 101.360, 41.520], ["M9", 101.360, 45.520], ["M9", 101.360, 49.520], ["M9", 101.360, 53.520],
-  ["M9", 101.360, 63.120], ["M9", 101.360, 67.120], ["M9", 101.360, 71.120], ["M9", 101.360, 75.120],
-  ["M9", 101.360, 84.720], ["M9", 101.360, 88.720], ["M9", 101.360, 92.720], ["M9", 101.360, 96.720],
-  ["M9", 101.360, 106.320], ["M9", 101.360, 110.320], ["M9", 101.360, 114.320], ["M9", 101.360, 118.320],
-  ["M9", 122.960, 19.920], ["M9", 122.960, 23.920], ["M9", 122.960, 27.920], ["M9", 122.960, 31.920],
-  ["M9", 122.960, 41.520], ["M9", 122.960, 45.520], ["M9", 122.960, 49.520], ["M9", 122.960, 53.520],
-  ["M9", 122.960, 63.120], ["M9", 122.960, 67.120], ["M9", 122.960, 71.120], ["M9", 122.960, 75.120],
-  ["M9", 122.960, 84.720], ["M9", 122.960, 88.720], ["M9", 122.960, 92.720], ["M9", 122.960, 96.720],
-  ["M9", 122.960, 106.320], ["M9", 122.960, 110.320], ["M9", 122.960, 114.320], ["M9", 122.960, 118.320],
-  ["M9", 144.560, 19.920], ["M9", 144.560, 23.920], ["M9", 144.560, 27.920], ["M9", 144.560, 31.920],
-  ["M9", 144.560, 41.520], ["M9", 144.560, 45.520], ["M9", 144.560, 49.520], ["M9", 144.560, 53.520],
-  ["M9", 144.560, 63.120], ["M9", 144.560, 67.120], ["M9", 144.560, 71.120], ["M9", 144.560, 75.120],
-  ["M9", 144.560, 84.720], ["M9", 144.560, 88.720], ["M9", 144.560, 92.720], ["M9", 144.560, 96.720],
-  ["M9", 144.560, 106.320], ["M9", 144.560, 110.320], ["M9", 144.560, 114.320], ["M9", 144.560, 118.320],
-  ["M9", 166.160, 19.920], ["M9", 166.160, 23.920], ["M9", 166.160, 27.920], ["M9", 166.160, 31.920],
-  ["M9", 166.160, 41.520], ["M9", 166.160, 45.520], ["M9", 166.160, 49.520], ["M9", 166.160, 53.520],
-  ["M9", 166.160, 63.120], ["M9", 166.160, 67.120], ["M9", 166.160, 71.120], ["M9", 166.160, 75.120],
-  ["M9", 166.160, 84.720], ["M9", 166.160, 88.720], ["M9", 166.160, 92.720], ["M9", 166.160, 96.720],
-  ["M9", 166.160, 106.320], ["M9", 166.160, 110.320], ["M9", 166.160, 114.320], ["M9", 166.160, 118.320],
-  ["M9", 187.760, 19.920], ["M9", 187.760, 23.920], ["M9", 187.760, 27.920], ["M9", 187.760, 31.920],
-  ["M9", 187.760, 41.520], ["M9", 187.760, 45.520], ["M9", 187.760, 49.520], ["M9", 187.760, 53.520],
-  ["M9", 187.760, 63.120], ["M9", 187.760, 67.120], ["M9", 187.760, 71.120], ["M9", 187.760, 75.120],
-  ["M9", 187.760, 84.720], ["M9", 187.760, 88.720], ["M9", 187.760, 92.720], ["M9", 187.760, 96.720],
-  ["M9", 187.760, 106.320], ["M9", 187.760, 110.320], ["M9", 187.760, 114.320], ["M9", 187.760, 118.320],
-  ["M9", 209.360, 19.920], ["M9", 209.360, 23.920], ["M9", 209.360, 27.920], ["M9", 209.360, 31.920],
-  ["M9", 209.360, 41.520], ["M9", 209.360, 45.520], ["M9", 209.360, 49.520], ["M9", 209.360, 53.520],
-  ["M9", 209.360, 63.120], ["M9", 209.360, 67.120], ["M9", 209.360, 71.120], ["M9", 209.360, 75.120],
-  ["M9", 209.360, 84.720], ["M9", 209.360, 88.720], ["M9", 209.360, 92.720], ["M9", 209.360, 96.720],
-  ["M9", 209.360, 106.320], ["M9", 209.360, 110.320], ["M9", 209.360, 114.320], ["M9", 209.360, 118.320],
-  ["M9", 230.960, 19.920], ["M9", 230.960, 23.920], ["M9", 230.960, 27.920], ["M9", 230.960, 31.920],
-  ["M9", 230.960, 41.520], ["M9", 230.960, 45.520], ["M9", 230.960, 49.520], ["M9", 230.960, 53.520],
-  ["M9", 230.960, 63.120], ["M9", 230.960, 67.120], ["M9", 230.960, 71.120], ["M9", 230.960, 75.120],
-  ["M9", 230.960, 84.720], ["M9", 230.960, 88.720], ["M9", 230.960, 92.720], ["M9", 230.960, 96.720],
-  ["M9", 230.960, 106.320], ["M9", 230.960, 110.320], ["M9", 230.960, 114.320], ["M9", 230.960, 118.320],
-  ["M9", 252.560, 19.920], ["M9", 252.560, 23.920], ["M9", 252.560, 27.920], ["M9", 252.560, 31.920],
-  ["M9", 252.560, 41.520], ["M9", 252.560, 45.520], ["M9", 252.560, 49.520], ["M9", 252.560, 53.520],
-  ["M9", 252.560, 63.120], ["M9", 252.560, 67.120], ["M9", 252.560, 71.120], ["M9", 252.560, 75.120],
-  ["M9", 252.560, 84.720], ["M9", 252.560, 88.720], ["M9", 252.560, 92.720], ["M9", 252.560, 96.720],
-  ["M9", 252.560, 106.320], ["M9", 252.560, 110.320], ["M9", 252.560, 114.320], ["M9", 252.560, 118.320],
-  ["M9", 274.160, 19.920], ["M9", 274.160, 23.920], ["M9", 274.160, 27.920], ["M9", 274.160, 31.920],
-  ["M9", 274.160, 41.520], ["M9", 274.160, 45.520], ["M9", 274.160, 49.520], ["M9", 274.160, 53.520],
-  ["M9", 274.160, 63.120], ["M9", 274.160, 67.120], ["M9", 274.160, 71.120], ["M9", 274.160, 75.120],
-  ["M9", 274.160, 84.720], ["M9", 274.160, 88.720], ["M9", 274.160, 92.720], ["M9", 274.160, 96.720],
-  ["M9", 274.160, 106.320], ["M9", 274.160, 110.320], ["M9", 274.160, 114.320], ["M9", 274.160, 118.320],
-  ["M9", 295.760, 19.920], ["M9", 295.760, 23.920], ["M9", 295.760, 27.920], ["M9", 295.760, 31.920],
-  ["M9", 295.760, 41.520], ["M9", 295.760, 45.520], ["M9", 295.760, 49.520], ["M9", 295.760, 53.520],
-  ["M9", 295.760, 63.120], ["M9", 295.760, 67.120], ["M9", 295.760, 71.120], ["M9", 295.760, 75.120],
-  ["M9", 295.760, 84.720], ["M9", 295.760, 88.720], ["M9", 295.760, 92.720], ["M9", 295.760, 96.720],
-  ["M9", 295.760, 106.320], ["M9", 295.760, 110.320], ["M9", 295.760, 114.320], ["M9", 295.760, 118.320],
-  ["M9", 317.360, 19.920], ["M9", 317.360, 23.920], ["M9", 317.360, 27.920], ["M9", 317.360, 31.920],
-  ["M9", 317.360, 41.520], ["M9", 317.360, 45.520], ["M9", 317.360, 49.520], ["M9", 317.360, 53.520],
-  ["M9", 317.360, 63.120], ["M9", 317.360, 67.120], ["M9", 317.360, 71.120], ["M9", 317.360, 75.120],
-  ["M9", 317.360, 84.720], ["M9", 317.360, 88.720], ["M9", 317.360, 92.720], ["M9", 317.360, 96.720],
-  ["M9", 317.360, 106.320], ["M9", 317.360, 110.320], ["M9", 317.360, 114.320], ["M9", 317.360, 118.320],
-  ["M9", 338.960, 19.920], ["M9", 338.960, 23.920], ["M9", 338.960, 27.920], ["M9", 338.960, 31.920],
-  ["M9", 338.960, 41.520], ["M9", 338.960, 45.520], ["M9", 338.960, 49.520], ["M9", 338.960, 53.520],
-  ["M9", 338.960, 63.120], ["M9", 338.960, 67.120], ["M9", 338.960, 71.120], ["M9", 338.960, 75.120],
-  ["M9", 338.960, 84.720], ["M9", 338.960, 88.720], ["M9", 338.960, 92.720], ["M9", 338.960, 96.720],
-  ["M9", 338.960, 106.320], ["M9", 338.960, 110.320], ["M9", 338.960, 114.320], ["M9", 338.960, 118.320],
-  ["M9", 360.560, 19.920], ["M9", 360.560, 23.920], ["M9", 360.560, 27.920], ["M9", 360.560, 31.920],
-  ["M9", 360.560, 41.520], ["M9", 360.560, 45.520], ["M9", 360.560, 49.520], ["M9", 360.560, 53.520],
-  ["M9", 360.560, 63.120], ["M9", 360.560, 67.120], ["M9", 360.560, 71.120], ["M9", 360.560, 75.120],
-  ["M9", 360.560, 84.720], ["M9", 360.560, 88.720], ["M9", 360.560, 92.720], ["M9", 360.560, 96.720],
-  ["M9", 360.560, 106.320], ["M9", 360.560, 110.320], ["M9", 360.560, 114.320], ["M9", 360.560, 118.320],
-  ["M9", 382.160, 19.920], ["M9", 382.160, 23.920], ["M9", 382.160, 27.920], ["M9", 382.160, 31.920],
-  ["M9", 382.160, 41.520], ["M9", 382.160, 45.520], ["M9", 382.160, 49.520], ["M9", 382.160, 53.520],
-  ["M9", 382.160, 63.120], ["M9", 382.160, 67.120], ["M9", 382.160, 71.120], ["M9", 382.160, 75.120],
-  ["M9", 382.160, 84.720], ["M9", 382.160, 88.720], ["M9", 382.160, 92.720], ["M9", 382.160, 96.720],
-  ["M9", 382.160, 106.320], ["M9", 382.160, 110.320], ["M9", 382.160, 114.320], ["M9", 382.160, 118.320],
-  ["M9", 403.760, 19.920], ["M9", 403.760, 23.920], ["M9", 403.760, 27.920], ["M9", 403.760, 31.920],
-  ["M9", 403.760, 41.520], ["M9", 403.760, 45.520], ["M9", 403.760, 49.520], ["M9", 403.760, 53.520],
-  ["M9", 403.760, 63.120], ["M9", 403.760, 67.120], ["M9", 403.760, 71.120], ["M9", 403.760, 75.120],
-  ["M9", 403.760, 84.720], ["M9", 403.760, 88.720], ["M9", 403.760, 92.720], ["M9", 403.760, 96.720],
-  ["M9", 403.760, 106.320], ["M9", 403.760, 110.320], ["M9", 403.760, 114.320], ["M9", 403.760, 118.320],
-  ["M9", 425.360, 19.920], ["M9", 425.360, 23.920], ["M9", 425.360, 27.920], ["M9", 425.360, 31.920],
-  ["M9", 425.360, 41.520], ["M9", 425.360, 45.520], ["M9", 425.360, 49.520], ["M9", 425.360, 53.520],
-  ["M9", 425.360, 63.120], ["M9", 425.360, 67.120], ["M9", 425.360, 71.120], ["M9", 425.360, 75.120],
-  ["M9", 425.360, 84.720], ["M9", 425.360, 88.720], ["M9", 425.360, 92.720], ["M9", 425.360, 96.720],
-  ["M9", 425.360, 106.320], ["M9", 425.360, 110.320], ["M9", 425.360, 114.320], ["M9", 425.360, 118.320],
-  ["M9", 446.960, 19.920], ["M9", 446.960, 23.920], ["M9", 446.960, 27.920], ["M9", 446.960, 31.920],
-  ["M9", 446.960, 41.520], ["M9", 446.960, 45.520], ["M9", 446.960, 49.520], ["M9", 446.960, 53.520],
-  ["M9", 446.960, 63.120], ["M9", 446.960, 67.120], ["M9", 446.960, 71.120], ["M9", 446.960, 75.120],
-  ["M9", 446.960, 84.720], ["M9", 446.960, 88.720], ["M9", 446.960, 92.720], ["M9", 446.960, 96.720],
-  ["M9", 446.960, 106.320], ["M9", 446.960, 110.320], ["M9", 446.960, 114.320], ["M9", 446.960, 118.320],
-  ["M9", 468.560, 19.920], ["M9", 468.560, 23.920], ["M9", 468.560, 27.920], ["M9", 468.560, 31.920],
-  ["M9", 468.560, 41.520], ["M9", 468.560, 45.520], ["M9", 468.560, 49.520], ["M9", 468.560, 53.520],
-  ["M9", 468.560, 63.120], ["M9", 468.560, 67.120], ["M9", 468.560, 71.120], ["M9", 468.560, 75.120],
-  ["M9", 468.560, 84.720], ["M9", 468.560, 88.720], ["M9", 468.560, 92.720], ["M9", 468.560, 96.720],
-  ["M9", 468.560, 106.320], ["M9", 468.560, 110.320], ["M9", 468.560, 114.320], ["M9", 468.560, 118.320],
+  ["M9", 24.140, 3.720], ["M9", 24.140, 7.720], ["M9", 24.140, 11.720], ["M9", 24.140, 15.720],
+  ["M9", 24.140, 25.320], ["M9", 24.140, 29.320], ["M9", 24.140, 33.320], ["M9", 24.140, 37.320],
+  ["M9", 24.140, 46.920], ["M9", 24.140, 50.920], ["M9", 24.140, 54.920], ["M9", 24.140, 58.920],
+  ["M9", 24.140, 68.520], ["M9", 24.140, 72.520], ["M9", 24.140, 76.520], ["M9", 24.140, 80.520],
+  ["M9", 24.140, 90.120], ["M9", 24.140, 94.120], ["M9", 24.140, 98.120], ["M9", 24.140, 102.120],
+  ["M9", 24.140, 111.720], ["M9", 24.140, 115.720], ["M9", 24.140, 119.720], ["M9", 24.140, 123.720],
+  ["M9", 45.740, 3.720], ["M9", 45.740, 7.720], ["M9", 45.740, 11.720], ["M9", 45.740, 15.720],
+  ["M9", 45.740, 25.320], ["M9", 45.740, 29.320], ["M9", 45.740, 33.320], ["M9", 45.740, 37.320],
+  ["M9", 45.740, 46.920], ["M9", 45.740, 50.920], ["M9", 45.740, 54.920], ["M9", 45.740, 58.920],
+  ["M9", 45.740, 68.520], ["M9", 45.740, 72.520], ["M9", 45.740, 76.520], ["M9", 45.740, 80.520],
+  ["M9", 45.740, 90.120], ["M9", 45.740, 94.120], ["M9", 45.740, 98.120], ["M9", 45.740, 102.120],
+  ["M9", 45.740, 111.720], ["M9", 45.740, 115.720], ["M9", 45.740, 119.720], ["M9", 45.740, 123.720],
+  ["M9", 67.340, 3.720], ["M9", 67.340, 7.720], ["M9", 67.340, 11.720], ["M9", 67.340, 15.720],
+  ["M9", 67.340, 25.320], ["M9", 67.340, 29.320], ["M9", 67.340, 33.320], ["M9", 67.340, 37.320],
+  ["M9", 67.340, 46.920], ["M9", 67.340, 50.920], ["M9", 67.340, 54.920], ["M9", 67.340, 58.920],
+  ["M9", 67.340, 68.520], ["M9", 67.340, 72.520], ["M9", 67.340, 76.520], ["M9", 67.340, 80.520],
+  ["M9", 67.340, 90.120], ["M9", 67.340, 94.120], ["M9", 67.340, 98.120], ["M9", 67.340, 102.120],
+  ["M9", 67.340, 111.720], ["M9", 67.340, 115.720], ["M9", 67.340, 119.720], ["M9", 67.340, 123.720],
+  ["M9", 88.940, 3.720], ["M9", 88.940, 7.720], ["M9", 88.940, 11.720], ["M9", 88.940, 15.720],
+  ["M9", 88.940, 25.320], ["M9", 88.940, 29.320], ["M9", 88.940, 33.320], ["M9", 88.940, 37.320],
+  ["M9", 88.940, 46.920], ["M9", 88.940, 50.920], ["M9", 88.940, 54.920], ["M9", 88.940, 58.920],
+  ["M9", 88.940, 68.520], ["M9", 88.940, 72.520], ["M9", 88.940, 76.520], ["M9", 88.940, 80.520],
+  ["M9", 88.940, 90.120], ["M9", 88.940, 94.120], ["M9", 88.940, 98.120], ["M9", 88.940, 102.120],
+  ["M9", 88.940, 111.720], ["M9", 88.940, 115.720], ["M9", 88.940, 119.720], ["M9", 88.940, 123.720],
+  ["M9", 110.540, 3.720], ["M9", 110.540, 7.720], ["M9", 110.540, 11.720], ["M9", 110.540, 15.720],
+  ["M9", 110.540, 25.320], ["M9", 110.540, 29.320], ["M9", 110.540, 33.320], ["M9", 110.540, 37.320],
+  ["M9", 110.540, 46.920], ["M9", 110.540, 50.920], ["M9", 110.540, 54.920], ["M9", 110.540, 58.920],
+  ["M9", 110.540, 68.520], ["M9", 110.540, 72.520], ["M9", 110.540, 76.520], ["M9", 110.540, 80.520],
+  ["M9", 110.540, 90.120], ["M9", 110.540, 94.120], ["M9", 110.540, 98.120], ["M9", 110.540, 102.120],
+  ["M9", 110.540, 111.720], ["M9", 110.540, 115.720], ["M9", 110.540, 119.720], ["M9", 110.540, 123.720],
+  ["M9", 132.140, 3.720], ["M9", 132.140, 7.720], ["M9", 132.140, 11.720], ["M9", 132.140, 15.720],
+  ["M9", 132.140, 25.320], ["M9", 132.140, 29.320], ["M9", 132.140, 33.320], ["M9", 132.140, 37.320],
+  ["M9", 132.140, 46.920], ["M9", 132.140, 50.920], ["M9", 132.140, 54.920], ["M9", 132.140, 58.920],
+  ["M9", 132.140, 68.520], ["M9", 132.140, 72.520], ["M9", 132.140, 76.520], ["M9", 132.140, 80.520],
+  ["M9", 132.140, 90.120], ["M9", 132.140, 94.120], ["M9", 132.140, 98.120], ["M9", 132.140, 102.120],
+  ["M9", 132.140, 111.720], ["M9", 132.140, 115.720], ["M9", 132.140, 119.720], ["M9", 132.140, 123.720],
+  ["M9", 153.740, 3.720], ["M9", 153.740, 7.720], ["M9", 153.740, 11.720], ["M9", 153.740, 15.720],
+  ["M9", 153.740, 25.320], ["M9", 153.740, 29.320], ["M9", 153.740, 33.320], ["M9", 153.740, 37.320],
+  ["M9", 153.740, 46.920], ["M9", 153.740, 50.920], ["M9", 153.740, 54.920], ["M9", 153.740, 58.920],
+  ["M9", 153.740, 68.520], ["M9", 153.740, 72.520], ["M9", 153.740, 76.520], ["M9", 153.740, 80.520],
+  ["M9", 153.740, 90.120], ["M9", 153.740, 94.120], ["M9", 153.740, 98.120], ["M9", 153.740, 102.120],
+  ["M9", 153.740, 111.720], ["M9", 153.740, 115.720], ["M9", 153.740, 119.720], ["M9", 153.740, 123.720],
+  ["M9", 175.340, 3.720], ["M9", 175.340, 7.720], ["M9", 175.340, 11.720], ["M9", 175.340, 15.720],
+  ["M9", 175.340, 25.320], ["M9", 175.340, 29.320], ["M9", 175.340, 33.320], ["M9", 175.340, 37.320],
+  ["M9", 175.340, 46.920], ["M9", 175.340, 50.920], ["M9", 175.340, 54.920], ["M9", 175.340, 58.920],
+  ["M9", 175.340, 68.520], ["M9", 175.340, 72.520], ["M9", 175.340, 76.520], ["M9", 175.340, 80.520],
+  ["M9", 175.340, 90.120], ["M9", 175.340, 94.120], ["M9", 175.340, 98.120], ["M9", 175.340, 102.120],
+  ["M9", 175.340, 111.720], ["M9", 175.340, 115.720], ["M9", 175.340, 119.720], ["M9", 175.340, 123.720],
+  ["M9", 196.940, 3.720], ["M9", 196.940, 7.720], ["M9", 196.940, 11.720], ["M9", 196.940, 15.720],
+  ["M9", 196.940, 25.320], ["M9", 196.940, 29.320], ["M9", 196.940, 33.320], ["M9", 196.940, 37.320],
+  ["M9", 196.940, 46.920], ["M9", 196.940, 50.920], ["M9", 196.940, 54.920], ["M9", 196.940, 58.920],
+  ["M9", 196.940, 68.520], ["M9", 196.940, 72.520], ["M9", 196.940, 76.520], ["M9", 196.940, 80.520],
+  ["M9", 196.940, 90.120], ["M9", 196.940, 94.120], ["M9", 196.940, 98.120], ["M9", 196.940, 102.120],
+  ["M9", 196.940, 111.720], ["M9", 196.940, 115.720], ["M9", 196.940, 119.720], ["M9", 196.940, 123.720],
+  ["M9", 218.540, 3.720], ["M9", 218.540, 7.720], ["M9", 218.540, 11.720], ["M9", 218.540, 15.720],
+  ["M9", 218.540, 25.320], ["M9", 218.540, 29.320], ["M9", 218.540, 33.320], ["M9", 218.540, 37.320],
+  ["M9", 218.540, 46.920], ["M9", 218.540, 50.920], ["M9", 218.540, 54.920], ["M9", 218.540, 58.920],
+  ["M9", 218.540, 68.520], ["M9", 218.540, 72.520], ["M9", 218.540, 76.520], ["M9", 218.540, 80.520],
+  ["M9", 218.540, 90.120], ["M9", 218.540, 94.120], ["M9", 218.540, 98.120], ["M9", 218.540, 102.120],
+  ["M9", 218.540, 111.720], ["M9", 218.540, 115.720], ["M9", 218.540, 119.720], ["M9", 218.540, 123.720],
+  ["M9", 240.140, 3.720], ["M9", 240.140, 7.720], ["M9", 240.140, 11.720], ["M9", 240.140, 15.720],
+  ["M9", 240.140, 25.320], ["M9", 240.140, 29.320], ["M9", 240.140, 33.320], ["M9", 240.140, 37.320],
+  ["M9", 240.140, 46.920], ["M9", 240.140, 50.920], ["M9", 240.140, 54.920], ["M9", 240.140, 58.920],
+  ["M9", 240.140, 68.520], ["M9", 240.140, 72.520], ["M9", 240.140, 76.520], ["M9", 240.140, 80.520],
+  ["M9", 240.140, 90.120], ["M9", 240.140, 94.120], ["M9", 240.140, 98.120], ["M9", 240.140, 102.120],
+  ["M9", 240.140, 111.720], ["M9", 240.140, 115.720], ["M9", 240.140, 119.720], ["M9", 240.140, 123.720],
+  ["M9", 261.740, 3.720], ["M9", 261.740, 7.720], ["M9", 261.740, 11.720], ["M9", 261.740, 15.720],
+  ["M9", 261.740, 25.320], ["M9", 261.740, 29.320], ["M9", 261.740, 33.320], ["M9", 261.740, 37.320],
+  ["M9", 261.740, 46.920], ["M9", 261.740, 50.920], ["M9", 261.740, 54.920], ["M9", 261.740, 58.920],
+  ["M9", 261.740, 68.520], ["M9", 261.740, 72.520], ["M9", 261.740, 76.520], ["M9", 261.740, 80.520],
+  ["M9", 261.740, 90.120], ["M9", 261.740, 94.120], ["M9", 261.740, 98.120], ["M9", 261.740, 102.120],
+  ["M9", 261.740, 111.720], ["M9", 261.740, 115.720], ["M9", 261.740, 119.720], ["M9", 261.740, 123.720],
+  ["M9", 283.340, 3.720], ["M9", 283.340, 7.720], ["M9", 283.340, 11.720], ["M9", 283.340, 15.720],
+  ["M9", 283.340, 25.320], ["M9", 283.340, 29.320], ["M9", 283.340, 33.320], ["M9", 283.340, 37.320],
+  ["M9", 283.340, 46.920], ["M9", 283.340, 50.920], ["M9", 283.340, 54.920], ["M9", 283.340, 58.920],
+  ["M9", 283.340, 68.520], ["M9", 283.340, 72.520], ["M9", 283.340, 76.520], ["M9", 283.340, 80.520],
+  ["M9", 283.340, 90.120], ["M9", 283.340, 94.120], ["M9", 283.340, 98.120], ["M9", 283.340, 102.120],
+  ["M9", 283.340, 111.720], ["M9", 283.340, 115.720], ["M9", 283.340, 119.720], ["M9", 283.340, 123.720],
+  ["M9", 304.940, 3.720], ["M9", 304.940, 7.720], ["M9", 304.940, 11.720], ["M9", 304.940, 15.720],
+  ["M9", 304.940, 25.320], ["M9", 304.940, 29.320], ["M9", 304.940, 33.320], ["M9", 304.940, 37.320],
+  ["M9", 304.940, 46.920], ["M9", 304.940, 50.920], ["M9", 304.940, 54.920], ["M9", 304.940, 58.920],
+  ["M9", 304.940, 68.520], ["M9", 304.940, 72.520], ["M9", 304.940, 76.520], ["M9", 304.940, 80.520],
+  ["M9", 304.940, 90.120], ["M9", 304.940, 94.120], ["M9", 304.940, 98.120], ["M9", 304.940, 102.120],
+  ["M9", 304.940, 111.720], ["M9", 304.940, 115.720], ["M9", 304.940, 119.720], ["M9", 304.940, 123.720],
+  ["M9", 326.540, 3.720], ["M9", 326.540, 7.720], ["M9", 326.540, 11.720], ["M9", 326.540, 15.720],
+  ["M9", 326.540, 25.320], ["M9", 326.540, 29.320], ["M9", 326.540, 33.320], ["M9", 326.540, 37.320],
+  ["M9", 326.540, 46.920], ["M9", 326.540, 50.920], ["M9", 326.540, 54.920], ["M9", 326.540, 58.920],
+  ["M9", 326.540, 68.520], ["M9", 326.540, 72.520], ["M9", 326.540, 76.520], ["M9", 326.540, 80.520],
+  ["M9", 326.540, 90.120], ["M9", 326.540, 94.120], ["M9", 326.540, 98.120], ["M9", 326.540, 102.120],
+  ["M9", 326.540, 111.720], ["M9", 326.540, 115.720], ["M9", 326.540, 119.720], ["M9", 326.540, 123.720],
+  ["M9", 348.140, 3.720], ["M9", 348.140, 7.720], ["M9", 348.140, 11.720], ["M9", 348.140, 15.720],
+  ["M9", 348.140, 25.320], ["M9", 348.140, 29.320], ["M9", 348.140, 33.320], ["M9", 348.140, 37.320],
+  ["M9", 348.140, 46.920], ["M9", 348.140, 50.920], ["M9", 348.140, 54.920], ["M9", 348.140, 58.920],
+  ["M9", 348.140, 68.520], ["M9", 348.140, 72.520], ["M9", 348.140, 76.520], ["M9", 348.140, 80.520],
+  ["M9", 348.140, 90.120], ["M9", 348.140, 94.120], ["M9", 348.140, 98.120], ["M9", 348.140, 102.120],
+  ["M9", 348.140, 111.720], ["M9", 348.140, 115.720], ["M9", 348.140, 119.720], ["M9", 348.140, 123.720],
+  ["M9", 369.740, 3.720], ["M9", 369.740, 7.720], ["M9", 369.740, 11.720], ["M9", 369.740, 15.720],
+  ["M9", 369.740, 25.320], ["M9", 369.740, 29.320], ["M9", 369.740, 33.320], ["M9", 369.740, 37.320],
+  ["M9", 369.740, 46.920], ["M9", 369.740, 50.920], ["M9", 369.740, 54.920], ["M9", 369.740, 58.920],
+  ["M9", 369.740, 68.520], ["M9", 369.740, 72.520], ["M9", 369.740, 76.520], ["M9", 369.740, 80.520],
+  ["M9", 369.740, 90.120], ["M9", 369.740, 94.120], ["M9", 369.740, 98.120], ["M9", 369.740, 102.120],
+  ["M9", 369.740, 111.720], ["M9", 369.740, 115.720], ["M9", 369.740, 119.720], ["M9", 369.740, 123.720],
 ]
