@@ -239,8 +239,8 @@ endef
 $(eval $(call target_rules,tdr_lane))
 $(eval $(call target_rules,sigtuna_tdr))
 
-# Placed cells by class, and the nets across the band beside each SRAM pair.
-# Both are figures without a verdict.
+# Placed cells by class, repair cells by class, cause and stage, and the nets
+# across the band beside each SRAM pair. All are figures without a verdict.
 CELL_DIR        := $(CHECKS)/cells
 
 define cell_rules
@@ -251,10 +251,14 @@ cells-$(1):
 	IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1).rpt \
 	  $$(CHECK_RUN) scripts/cell_counts.tcl > $(CELL_DIR)/$(1).log 2>&1 || $$(call show_log,$(CELL_DIR)/$(1).log)
 	@cat $(CELL_DIR)/$(1).rpt
+	IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1)_repair.rpt \
+	  $$(CHECK_RUN) scripts/repair_cells.tcl > $(CELL_DIR)/$(1)_repair.log 2>&1 || $$(call show_log,$(CELL_DIR)/$(1)_repair.log)
+	$(PYTHON) scripts/repair_stages.py $(BUILD)/$(1)/logs $$($(2)) > $(CELL_DIR)/$(1)_stages.rpt
+	@cat $(CELL_DIR)/$(1)_repair.rpt $(CELL_DIR)/$(1)_stages.rpt
 endef
 
-$(eval $(call cell_rules,tdr_lane))
-$(eval $(call cell_rules,sigtuna_tdr))
+$(eval $(call cell_rules,tdr_lane,LANE_STAGES))
+$(eval $(call cell_rules,sigtuna_tdr,TOP_STAGES))
 
 .PHONY: report-band
 report-band:
