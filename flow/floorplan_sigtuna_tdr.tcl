@@ -12,7 +12,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set utilization   0.52
 set core_margin   0.54
 set west_strip    6.48
-set channel       4.32
+set channel       6.48
 set site_width    0.054
 set row_height    0.270
 

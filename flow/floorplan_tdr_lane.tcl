@@ -25,7 +25,7 @@ set row_height    0.270
 # and the logic strip (52.38 um). The partition is made as wide as the top's
 # die-area goal allows, less 200 um2 for the snapping to rows and sites.
 set top_area      54000.0
-set top_strips    19.98
+set top_strips    26.46
 set top_band      52.38
 
 # ----------------------------------------------------------------------------

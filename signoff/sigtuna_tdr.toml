@@ -138,210 +138,210 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # 102 VDD and 102 VSS bumps of 16 um at 21.6 um for each rail.
 [power]
 sources.VDD = [
-  ["M9", 18.740, 14.520], ["M9", 18.740, 18.520], ["M9", 18.740, 22.520], ["M9", 18.740, 26.520],
-  ["M9", 18.740, 36.120], ["M9", 18.740, 40.120], ["M9", 18.740, 44.120], ["M9", 18.740, 48.120],
-  ["M9", 18.740, 57.720], ["M9", 18.740, 61.720], ["M9", 18.740, 65.720], ["M9", 18.740, 69.720],
-  ["M9", 18.740, 79.320], ["M9", 18.740, 83.320], ["M9", 18.740, 87.320], ["M9", 18.740, 91.320],
-  ["M9", 18.740, 100.920], ["M9", 18.740, 104.920], ["M9", 18.740, 108.920], ["M9", 18.740, 112.920],
-  ["M9", 18.740, 122.520], ["M9", 18.740, 126.520], ["M9", 18.740, 130.520], ["M9", 18.740, 134.520],
-  ["M9", 40.340, 14.520], ["M9", 40.340, 18.520], ["M9", 40.340, 22.520], ["M9", 40.340, 26.520],
-  ["M9", 40.340, 36.120], ["M9", 40.340, 40.120], ["M9", 40.340, 44.120], ["M9", 40.340, 48.120],
-  ["M9", 40.340, 57.720], ["M9", 40.340, 61.720], ["M9", 40.340, 65.720], ["M9", 40.340, 69.720],
-  ["M9", 40.340, 79.320], ["M9", 40.340, 83.320], ["M9", 40.340, 87.320], ["M9", 40.340, 91.320],
-  ["M9", 40.340, 100.920], ["M9", 40.340, 104.920], ["M9", 40.340, 108.920], ["M9", 40.340, 112.920],
-  ["M9", 40.340, 122.520], ["M9", 40.340, 126.520], ["M9", 40.340, 130.520], ["M9", 40.340, 134.520],
-  ["M9", 61.940, 14.520], ["M9", 61.940, 18.520], ["M9", 61.940, 22.520], ["M9", 61.940, 26.520],
-  ["M9", 61.940, 36.120], ["M9", 61.940, 40.120], ["M9", 61.940, 44.120], ["M9", 61.940, 48.120],
-  ["M9", 61.940, 57.720], ["M9", 61.940, 61.720], ["M9", 61.940, 65.720], ["M9", 61.940, 69.720],
-  ["M9", 61.940, 79.320], ["M9", 61.940, 83.320], ["M9", 61.940, 87.320], ["M9", 61.940, 91.320],
-  ["M9", 61.940, 100.920], ["M9", 61.940, 104.920], ["M9", 61.940, 108.920], ["M9", 61.940, 112.920],
-  ["M9", 61.940, 122.520], ["M9", 61.940, 126.520], ["M9", 61.940, 130.520], ["M9", 61.940, 134.520],
-  ["M9", 83.540, 14.520], ["M9", 83.540, 18.520], ["M9", 83.540, 22.520], ["M9", 83.540, 26.520],
-  ["M9", 83.540, 36.120], ["M9", 83.540, 40.120], ["M9", 83.540, 44.120], ["M9", 83.540, 48.120],
-  ["M9", 83.540, 57.720], ["M9", 83.540, 61.720], ["M9", 83.540, 65.720], ["M9", 83.540, 69.720],
-  ["M9", 83.540, 79.320], ["M9", 83.540, 83.320], ["M9", 83.540, 87.320], ["M9", 83.540, 91.320],
-  ["M9", 83.540, 100.920], ["M9", 83.540, 104.920], ["M9", 83.540, 108.920], ["M9", 83.540, 112.920],
-  ["M9", 83.540, 122.520], ["M9", 83.540, 126.520], ["M9", 83.540, 130.520], ["M9", 83.540, 134.520],
-  ["M9", 105.140, 14.520], ["M9", 105.140, 18.520], ["M9", 105.140, 22.520], ["M9", 105.140, 26.520],
-  ["M9", 105.140, 36.120], ["M9", 105.140, 40.120], ["M9", 105.140, 44.120], ["M9", 105.140, 48.120],
-  ["M9", 105.140, 57.720], ["M9", 105.140, 61.720], ["M9", 105.140, 65.720], ["M9", 105.140, 69.720],
-  ["M9", 105.140, 79.320], ["M9", 105.140, 83.320], ["M9", 105.140, 87.320], ["M9", 105.140, 91.320],
-  ["M9", 105.140, 100.920], ["M9", 105.140, 104.920], ["M9", 105.140, 108.920], ["M9", 105.140, 112.920],
-  ["M9", 105.140, 122.520], ["M9", 105.140, 126.520], ["M9", 105.140, 130.520], ["M9", 105.140, 134.520],
-  ["M9", 126.740, 14.520], ["M9", 126.740, 18.520], ["M9", 126.740, 22.520], ["M9", 126.740, 26.520],
-  ["M9", 126.740, 36.120], ["M9", 126.740, 40.120], ["M9", 126.740, 44.120], ["M9", 126.740, 48.120],
-  ["M9", 126.740, 57.720], ["M9", 126.740, 61.720], ["M9", 126.740, 65.720], ["M9", 126.740, 69.720],
-  ["M9", 126.740, 79.320], ["M9", 126.740, 83.320], ["M9", 126.740, 87.320], ["M9", 126.740, 91.320],
-  ["M9", 126.740, 100.920], ["M9", 126.740, 104.920], ["M9", 126.740, 108.920], ["M9", 126.740, 112.920],
-  ["M9", 126.740, 122.520], ["M9", 126.740, 126.520], ["M9", 126.740, 130.520], ["M9", 126.740, 134.520],
-  ["M9", 148.340, 14.520], ["M9", 148.340, 18.520], ["M9", 148.340, 22.520], ["M9", 148.340, 26.520],
-  ["M9", 148.340, 36.120], ["M9", 148.340, 40.120], ["M9", 148.340, 44.120], ["M9", 148.340, 48.120],
-  ["M9", 148.340, 57.720], ["M9", 148.340, 61.720], ["M9", 148.340, 65.720], ["M9", 148.340, 69.720],
-  ["M9", 148.340, 79.320], ["M9", 148.340, 83.320], ["M9", 148.340, 87.320], ["M9", 148.340, 91.320],
-  ["M9", 148.340, 100.920], ["M9", 148.340, 104.920], ["M9", 148.340, 108.920], ["M9", 148.340, 112.920],
-  ["M9", 148.340, 122.520], ["M9", 148.340, 126.520], ["M9", 148.340, 130.520], ["M9", 148.340, 134.520],
-  ["M9", 169.940, 14.520], ["M9", 169.940, 18.520], ["M9", 169.940, 22.520], ["M9", 169.940, 26.520],
-  ["M9", 169.940, 36.120], ["M9", 169.940, 40.120], ["M9", 169.940, 44.120], ["M9", 169.940, 48.120],
-  ["M9", 169.940, 57.720], ["M9", 169.940, 61.720], ["M9", 169.940, 65.720], ["M9", 169.940, 69.720],
-  ["M9", 169.940, 79.320], ["M9", 169.940, 83.320], ["M9", 169.940, 87.320], ["M9", 169.940, 91.320],
-  ["M9", 169.940, 100.920], ["M9", 169.940, 104.920], ["M9", 169.940, 108.920], ["M9", 169.940, 112.920],
-  ["M9", 169.940, 122.520], ["M9", 169.940, 126.520], ["M9", 169.940, 130.520], ["M9", 169.940, 134.520],
-  ["M9", 191.540, 14.520], ["M9", 191.540, 18.520], ["M9", 191.540, 22.520], ["M9", 191.540, 26.520],
-  ["M9", 191.540, 36.120], ["M9", 191.540, 40.120], ["M9", 191.540, 44.120], ["M9", 191.540, 48.120],
-  ["M9", 191.540, 57.720], ["M9", 191.540, 61.720], ["M9", 191.540, 65.720], ["M9", 191.540, 69.720],
-  ["M9", 191.540, 79.320], ["M9", 191.540, 83.320], ["M9", 191.540, 87.320], ["M9", 191.540, 91.320],
-  ["M9", 191.540, 100.920], ["M9", 191.540, 104.920], ["M9", 191.540, 108.920], ["M9", 191.540, 112.920],
-  ["M9", 191.540, 122.520], ["M9", 191.540, 126.520], ["M9", 191.540, 130.520], ["M9", 191.540, 134.520],
-  ["M9", 213.140, 14.520], ["M9", 213.140, 18.520], ["M9", 213.140, 22.520], ["M9", 213.140, 26.520],
-  ["M9", 213.140, 36.120], ["M9", 213.140, 40.120], ["M9", 213.140, 44.120], ["M9", 213.140, 48.120],
-  ["M9", 213.140, 57.720], ["M9", 213.140, 61.720], ["M9", 213.140, 65.720], ["M9", 213.140, 69.720],
-  ["M9", 213.140, 79.320], ["M9", 213.140, 83.320], ["M9", 213.140, 87.320], ["M9", 213.140, 91.320],
-  ["M9", 213.140, 100.920], ["M9", 213.140, 104.920], ["M9", 213.140, 108.920], ["M9", 213.140, 112.920],
-  ["M9", 213.140, 122.520], ["M9", 213.140, 126.520], ["M9", 213.140, 130.520], ["M9", 213.140, 134.520],
-  ["M9", 234.740, 14.520], ["M9", 234.740, 18.520], ["M9", 234.740, 22.520], ["M9", 234.740, 26.520],
-  ["M9", 234.740, 36.120], ["M9", 234.740, 40.120], ["M9", 234.740, 44.120], ["M9", 234.740, 48.120],
-  ["M9", 234.740, 57.720], ["M9", 234.740, 61.720], ["M9", 234.740, 65.720], ["M9", 234.740, 69.720],
-  ["M9", 234.740, 79.320], ["M9", 234.740, 83.320], ["M9", 234.740, 87.320], ["M9", 234.740, 91.320],
-  ["M9", 234.740, 100.920], ["M9", 234.740, 104.920], ["M9", 234.740, 108.920], ["M9", 234.740, 112.920],
-  ["M9", 234.740, 122.520], ["M9", 234.740, 126.520], ["M9", 234.740, 130.520], ["M9", 234.740, 134.520],
-  ["M9", 256.340, 14.520], ["M9", 256.340, 18.520], ["M9", 256.340, 22.520], ["M9", 256.340, 26.520],
-  ["M9", 256.340, 36.120], ["M9", 256.340, 40.120], ["M9", 256.340, 44.120], ["M9", 256.340, 48.120],
-  ["M9", 256.340, 57.720], ["M9", 256.340, 61.720], ["M9", 256.340, 65.720], ["M9", 256.340, 69.720],
-  ["M9", 256.340, 79.320], ["M9", 256.340, 83.320], ["M9", 256.340, 87.320], ["M9", 256.340, 91.320],
-  ["M9", 256.340, 100.920], ["M9", 256.340, 104.920], ["M9", 256.340, 108.920], ["M9", 256.340, 112.920],
-  ["M9", 256.340, 122.520], ["M9", 256.340, 126.520], ["M9", 256.340, 130.520], ["M9", 256.340, 134.520],
-  ["M9", 277.940, 14.520], ["M9", 277.940, 18.520], ["M9", 277.940, 22.520], ["M9", 277.940, 26.520],
-  ["M9", 277.940, 36.120], ["M9", 277.940, 40.120], ["M9", 277.940, 44.120], ["M9", 277.940, 48.120],
-  ["M9", 277.940, 57.720], ["M9", 277.940, 61.720], ["M9", 277.940, 65.720], ["M9", 277.940, 69.720],
-  ["M9", 277.940, 79.320], ["M9", 277.940, 83.320], ["M9", 277.940, 87.320], ["M9", 277.940, 91.320],
-  ["M9", 277.940, 100.920], ["M9", 277.940, 104.920], ["M9", 277.940, 108.920], ["M9", 277.940, 112.920],
-  ["M9", 277.940, 122.520], ["M9", 277.940, 126.520], ["M9", 277.940, 130.520], ["M9", 277.940, 134.520],
-  ["M9", 299.540, 14.520], ["M9", 299.540, 18.520], ["M9", 299.540, 22.520], ["M9", 299.540, 26.520],
-  ["M9", 299.540, 36.120], ["M9", 299.540, 40.120], ["M9", 299.540, 44.120], ["M9", 299.540, 48.120],
-  ["M9", 299.540, 57.720], ["M9", 299.540, 61.720], ["M9", 299.540, 65.720], ["M9", 299.540, 69.720],
-  ["M9", 299.540, 79.320], ["M9", 299.540, 83.320], ["M9", 299.540, 87.320], ["M9", 299.540, 91.320],
-  ["M9", 299.540, 100.920], ["M9", 299.540, 104.920], ["M9", 299.540, 108.920], ["M9", 299.540, 112.920],
-  ["M9", 299.540, 122.520], ["M9", 299.540, 126.520], ["M9", 299.540, 130.520], ["M9", 299.540, 134.520],
-  ["M9", 321.140, 14.520], ["M9", 321.140, 18.520], ["M9", 321.140, 22.520], ["M9", 321.140, 26.520],
-  ["M9", 321.140, 36.120], ["M9", 321.140, 40.120], ["M9", 321.140, 44.120], ["M9", 321.140, 48.120],
-  ["M9", 321.140, 57.720], ["M9", 321.140, 61.720], ["M9", 321.140, 65.720], ["M9", 321.140, 69.720],
-  ["M9", 321.140, 79.320], ["M9", 321.140, 83.320], ["M9", 321.140, 87.320], ["M9", 321.140, 91.320],
-  ["M9", 321.140, 100.920], ["M9", 321.140, 104.920], ["M9", 321.140, 108.920], ["M9", 321.140, 112.920],
-  ["M9", 321.140, 122.520], ["M9", 321.140, 126.520], ["M9", 321.140, 130.520], ["M9", 321.140, 134.520],
-  ["M9", 342.740, 14.520], ["M9", 342.740, 18.520], ["M9", 342.740, 22.520], ["M9", 342.740, 26.520],
-  ["M9", 342.740, 36.120], ["M9", 342.740, 40.120], ["M9", 342.740, 44.120], ["M9", 342.740, 48.120],
-  ["M9", 342.740, 57.720], ["M9", 342.740, 61.720], ["M9", 342.740, 65.720], ["M9", 342.740, 69.720],
-  ["M9", 342.740, 79.320], ["M9", 342.740, 83.320], ["M9", 342.740, 87.320], ["M9", 342.740, 91.320],
-  ["M9", 342.740, 100.920], ["M9", 342.740, 104.920], ["M9", 342.740, 108.920], ["M9", 342.740, 112.920],
-  ["M9", 342.740, 122.520], ["M9", 342.740, 126.520], ["M9", 342.740, 130.520], ["M9", 342.740, 134.520],
-  ["M9", 364.340, 14.520], ["M9", 364.340, 18.520], ["M9", 364.340, 22.520], ["M9", 364.340, 26.520],
-  ["M9", 364.340, 36.120], ["M9", 364.340, 40.120], ["M9", 364.340, 44.120], ["M9", 364.340, 48.120],
-  ["M9", 364.340, 57.720], ["M9", 364.340, 61.720], ["M9", 364.340, 65.720], ["M9", 364.340, 69.720],
-  ["M9", 364.340, 79.320], ["M9", 364.340, 83.320], ["M9", 364.340, 87.320], ["M9", 364.340, 91.320],
-  ["M9", 364.340, 100.920], ["M9", 364.340, 104.920], ["M9", 364.340, 108.920], ["M9", 364.340, 112.920],
-  ["M9", 364.340, 122.520], ["M9", 364.340, 126.520], ["M9", 364.340, 130.520], ["M9", 364.340, 134.520],
+  ["M9", 18.740, 16.950], ["M9", 18.740, 20.950], ["M9", 18.740, 24.950], ["M9", 18.740, 28.950],
+  ["M9", 18.740, 38.550], ["M9", 18.740, 42.550], ["M9", 18.740, 46.550], ["M9", 18.740, 50.550],
+  ["M9", 18.740, 60.150], ["M9", 18.740, 64.150], ["M9", 18.740, 68.150], ["M9", 18.740, 72.150],
+  ["M9", 18.740, 81.750], ["M9", 18.740, 85.750], ["M9", 18.740, 89.750], ["M9", 18.740, 93.750],
+  ["M9", 18.740, 103.350], ["M9", 18.740, 107.350], ["M9", 18.740, 111.350], ["M9", 18.740, 115.350],
+  ["M9", 18.740, 124.950], ["M9", 18.740, 128.950], ["M9", 18.740, 132.950], ["M9", 18.740, 136.950],
+  ["M9", 40.340, 16.950], ["M9", 40.340, 20.950], ["M9", 40.340, 24.950], ["M9", 40.340, 28.950],
+  ["M9", 40.340, 38.550], ["M9", 40.340, 42.550], ["M9", 40.340, 46.550], ["M9", 40.340, 50.550],
+  ["M9", 40.340, 60.150], ["M9", 40.340, 64.150], ["M9", 40.340, 68.150], ["M9", 40.340, 72.150],
+  ["M9", 40.340, 81.750], ["M9", 40.340, 85.750], ["M9", 40.340, 89.750], ["M9", 40.340, 93.750],
+  ["M9", 40.340, 103.350], ["M9", 40.340, 107.350], ["M9", 40.340, 111.350], ["M9", 40.340, 115.350],
+  ["M9", 40.340, 124.950], ["M9", 40.340, 128.950], ["M9", 40.340, 132.950], ["M9", 40.340, 136.950],
+  ["M9", 61.940, 16.950], ["M9", 61.940, 20.950], ["M9", 61.940, 24.950], ["M9", 61.940, 28.950],
+  ["M9", 61.940, 38.550], ["M9", 61.940, 42.550], ["M9", 61.940, 46.550], ["M9", 61.940, 50.550],
+  ["M9", 61.940, 60.150], ["M9", 61.940, 64.150], ["M9", 61.940, 68.150], ["M9", 61.940, 72.150],
+  ["M9", 61.940, 81.750], ["M9", 61.940, 85.750], ["M9", 61.940, 89.750], ["M9", 61.940, 93.750],
+  ["M9", 61.940, 103.350], ["M9", 61.940, 107.350], ["M9", 61.940, 111.350], ["M9", 61.940, 115.350],
+  ["M9", 61.940, 124.950], ["M9", 61.940, 128.950], ["M9", 61.940, 132.950], ["M9", 61.940, 136.950],
+  ["M9", 83.540, 16.950], ["M9", 83.540, 20.950], ["M9", 83.540, 24.950], ["M9", 83.540, 28.950],
+  ["M9", 83.540, 38.550], ["M9", 83.540, 42.550], ["M9", 83.540, 46.550], ["M9", 83.540, 50.550],
+  ["M9", 83.540, 60.150], ["M9", 83.540, 64.150], ["M9", 83.540, 68.150], ["M9", 83.540, 72.150],
+  ["M9", 83.540, 81.750], ["M9", 83.540, 85.750], ["M9", 83.540, 89.750], ["M9", 83.540, 93.750],
+  ["M9", 83.540, 103.350], ["M9", 83.540, 107.350], ["M9", 83.540, 111.350], ["M9", 83.540, 115.350],
+  ["M9", 83.540, 124.950], ["M9", 83.540, 128.950], ["M9", 83.540, 132.950], ["M9", 83.540, 136.950],
+  ["M9", 105.140, 16.950], ["M9", 105.140, 20.950], ["M9", 105.140, 24.950], ["M9", 105.140, 28.950],
+  ["M9", 105.140, 38.550], ["M9", 105.140, 42.550], ["M9", 105.140, 46.550], ["M9", 105.140, 50.550],
+  ["M9", 105.140, 60.150], ["M9", 105.140, 64.150], ["M9", 105.140, 68.150], ["M9", 105.140, 72.150],
+  ["M9", 105.140, 81.750], ["M9", 105.140, 85.750], ["M9", 105.140, 89.750], ["M9", 105.140, 93.750],
+  ["M9", 105.140, 103.350], ["M9", 105.140, 107.350], ["M9", 105.140, 111.350], ["M9", 105.140, 115.350],
+  ["M9", 105.140, 124.950], ["M9", 105.140, 128.950], ["M9", 105.140, 132.950], ["M9", 105.140, 136.950],
+  ["M9", 126.740, 16.950], ["M9", 126.740, 20.950], ["M9", 126.740, 24.950], ["M9", 126.740, 28.950],
+  ["M9", 126.740, 38.550], ["M9", 126.740, 42.550], ["M9", 126.740, 46.550], ["M9", 126.740, 50.550],
+  ["M9", 126.740, 60.150], ["M9", 126.740, 64.150], ["M9", 126.740, 68.150], ["M9", 126.740, 72.150],
+  ["M9", 126.740, 81.750], ["M9", 126.740, 85.750], ["M9", 126.740, 89.750], ["M9", 126.740, 93.750],
+  ["M9", 126.740, 103.350], ["M9", 126.740, 107.350], ["M9", 126.740, 111.350], ["M9", 126.740, 115.350],
+  ["M9", 126.740, 124.950], ["M9", 126.740, 128.950], ["M9", 126.740, 132.950], ["M9", 126.740, 136.950],
+  ["M9", 148.340, 16.950], ["M9", 148.340, 20.950], ["M9", 148.340, 24.950], ["M9", 148.340, 28.950],
+  ["M9", 148.340, 38.550], ["M9", 148.340, 42.550], ["M9", 148.340, 46.550], ["M9", 148.340, 50.550],
+  ["M9", 148.340, 60.150], ["M9", 148.340, 64.150], ["M9", 148.340, 68.150], ["M9", 148.340, 72.150],
+  ["M9", 148.340, 81.750], ["M9", 148.340, 85.750], ["M9", 148.340, 89.750], ["M9", 148.340, 93.750],
+  ["M9", 148.340, 103.350], ["M9", 148.340, 107.350], ["M9", 148.340, 111.350], ["M9", 148.340, 115.350],
+  ["M9", 148.340, 124.950], ["M9", 148.340, 128.950], ["M9", 148.340, 132.950], ["M9", 148.340, 136.950],
+  ["M9", 169.940, 16.950], ["M9", 169.940, 20.950], ["M9", 169.940, 24.950], ["M9", 169.940, 28.950],
+  ["M9", 169.940, 38.550], ["M9", 169.940, 42.550], ["M9", 169.940, 46.550], ["M9", 169.940, 50.550],
+  ["M9", 169.940, 60.150], ["M9", 169.940, 64.150], ["M9", 169.940, 68.150], ["M9", 169.940, 72.150],
+  ["M9", 169.940, 81.750], ["M9", 169.940, 85.750], ["M9", 169.940, 89.750], ["M9", 169.940, 93.750],
+  ["M9", 169.940, 103.350], ["M9", 169.940, 107.350], ["M9", 169.940, 111.350], ["M9", 169.940, 115.350],
+  ["M9", 169.940, 124.950], ["M9", 169.940, 128.950], ["M9", 169.940, 132.950], ["M9", 169.940, 136.950],
+  ["M9", 191.540, 16.950], ["M9", 191.540, 20.950], ["M9", 191.540, 24.950], ["M9", 191.540, 28.950],
+  ["M9", 191.540, 38.550], ["M9", 191.540, 42.550], ["M9", 191.540, 46.550], ["M9", 191.540, 50.550],
+  ["M9", 191.540, 60.150], ["M9", 191.540, 64.150], ["M9", 191.540, 68.150], ["M9", 191.540, 72.150],
+  ["M9", 191.540, 81.750], ["M9", 191.540, 85.750], ["M9", 191.540, 89.750], ["M9", 191.540, 93.750],
+  ["M9", 191.540, 103.350], ["M9", 191.540, 107.350], ["M9", 191.540, 111.350], ["M9", 191.540, 115.350],
+  ["M9", 191.540, 124.950], ["M9", 191.540, 128.950], ["M9", 191.540, 132.950], ["M9", 191.540, 136.950],
+  ["M9", 213.140, 16.950], ["M9", 213.140, 20.950], ["M9", 213.140, 24.950], ["M9", 213.140, 28.950],
+  ["M9", 213.140, 38.550], ["M9", 213.140, 42.550], ["M9", 213.140, 46.550], ["M9", 213.140, 50.550],
+  ["M9", 213.140, 60.150], ["M9", 213.140, 64.150], ["M9", 213.140, 68.150], ["M9", 213.140, 72.150],
+  ["M9", 213.140, 81.750], ["M9", 213.140, 85.750], ["M9", 213.140, 89.750], ["M9", 213.140, 93.750],
+  ["M9", 213.140, 103.350], ["M9", 213.140, 107.350], ["M9", 213.140, 111.350], ["M9", 213.140, 115.350],
+  ["M9", 213.140, 124.950], ["M9", 213.140, 128.950], ["M9", 213.140, 132.950], ["M9", 213.140, 136.950],
+  ["M9", 234.740, 16.950], ["M9", 234.740, 20.950], ["M9", 234.740, 24.950], ["M9", 234.740, 28.950],
+  ["M9", 234.740, 38.550], ["M9", 234.740, 42.550], ["M9", 234.740, 46.550], ["M9", 234.740, 50.550],
+  ["M9", 234.740, 60.150], ["M9", 234.740, 64.150], ["M9", 234.740, 68.150], ["M9", 234.740, 72.150],
+  ["M9", 234.740, 81.750], ["M9", 234.740, 85.750], ["M9", 234.740, 89.750], ["M9", 234.740, 93.750],
+  ["M9", 234.740, 103.350], ["M9", 234.740, 107.350], ["M9", 234.740, 111.350], ["M9", 234.740, 115.350],
+  ["M9", 234.740, 124.950], ["M9", 234.740, 128.950], ["M9", 234.740, 132.950], ["M9", 234.740, 136.950],
+  ["M9", 256.340, 16.950], ["M9", 256.340, 20.950], ["M9", 256.340, 24.950], ["M9", 256.340, 28.950],
+  ["M9", 256.340, 38.550], ["M9", 256.340, 42.550], ["M9", 256.340, 46.550], ["M9", 256.340, 50.550],
+  ["M9", 256.340, 60.150], ["M9", 256.340, 64.150], ["M9", 256.340, 68.150], ["M9", 256.340, 72.150],
+  ["M9", 256.340, 81.750], ["M9", 256.340, 85.750], ["M9", 256.340, 89.750], ["M9", 256.340, 93.750],
+  ["M9", 256.340, 103.350], ["M9", 256.340, 107.350], ["M9", 256.340, 111.350], ["M9", 256.340, 115.350],
+  ["M9", 256.340, 124.950], ["M9", 256.340, 128.950], ["M9", 256.340, 132.950], ["M9", 256.340, 136.950],
+  ["M9", 277.940, 16.950], ["M9", 277.940, 20.950], ["M9", 277.940, 24.950], ["M9", 277.940, 28.950],
+  ["M9", 277.940, 38.550], ["M9", 277.940, 42.550], ["M9", 277.940, 46.550], ["M9", 277.940, 50.550],
+  ["M9", 277.940, 60.150], ["M9", 277.940, 64.150], ["M9", 277.940, 68.150], ["M9", 277.940, 72.150],
+  ["M9", 277.940, 81.750], ["M9", 277.940, 85.750], ["M9", 277.940, 89.750], ["M9", 277.940, 93.750],
+  ["M9", 277.940, 103.350], ["M9", 277.940, 107.350], ["M9", 277.940, 111.350], ["M9", 277.940, 115.350],
+  ["M9", 277.940, 124.950], ["M9", 277.940, 128.950], ["M9", 277.940, 132.950], ["M9", 277.940, 136.950],
+  ["M9", 299.540, 16.950], ["M9", 299.540, 20.950], ["M9", 299.540, 24.950], ["M9", 299.540, 28.950],
+  ["M9", 299.540, 38.550], ["M9", 299.540, 42.550], ["M9", 299.540, 46.550], ["M9", 299.540, 50.550],
+  ["M9", 299.540, 60.150], ["M9", 299.540, 64.150], ["M9", 299.540, 68.150], ["M9", 299.540, 72.150],
+  ["M9", 299.540, 81.750], ["M9", 299.540, 85.750], ["M9", 299.540, 89.750], ["M9", 299.540, 93.750],
+  ["M9", 299.540, 103.350], ["M9", 299.540, 107.350], ["M9", 299.540, 111.350], ["M9", 299.540, 115.350],
+  ["M9", 299.540, 124.950], ["M9", 299.540, 128.950], ["M9", 299.540, 132.950], ["M9", 299.540, 136.950],
+  ["M9", 321.140, 16.950], ["M9", 321.140, 20.950], ["M9", 321.140, 24.950], ["M9", 321.140, 28.950],
+  ["M9", 321.140, 38.550], ["M9", 321.140, 42.550], ["M9", 321.140, 46.550], ["M9", 321.140, 50.550],
+  ["M9", 321.140, 60.150], ["M9", 321.140, 64.150], ["M9", 321.140, 68.150], ["M9", 321.140, 72.150],
+  ["M9", 321.140, 81.750], ["M9", 321.140, 85.750], ["M9", 321.140, 89.750], ["M9", 321.140, 93.750],
+  ["M9", 321.140, 103.350], ["M9", 321.140, 107.350], ["M9", 321.140, 111.350], ["M9", 321.140, 115.350],
+  ["M9", 321.140, 124.950], ["M9", 321.140, 128.950], ["M9", 321.140, 132.950], ["M9", 321.140, 136.950],
+  ["M9", 342.740, 16.950], ["M9", 342.740, 20.950], ["M9", 342.740, 24.950], ["M9", 342.740, 28.950],
+  ["M9", 342.740, 38.550], ["M9", 342.740, 42.550], ["M9", 342.740, 46.550], ["M9", 342.740, 50.550],
+  ["M9", 342.740, 60.150], ["M9", 342.740, 64.150], ["M9", 342.740, 68.150], ["M9", 342.740, 72.150],
+  ["M9", 342.740, 81.750], ["M9", 342.740, 85.750], ["M9", 342.740, 89.750], ["M9", 342.740, 93.750],
+  ["M9", 342.740, 103.350], ["M9", 342.740, 107.350], ["M9", 342.740, 111.350], ["M9", 342.740, 115.350],
+  ["M9", 342.740, 124.950], ["M9", 342.740, 128.950], ["M9", 342.740, 132.950], ["M9", 342.740, 136.950],
+  ["M9", 364.340, 16.950], ["M9", 364.340, 20.950], ["M9", 364.340, 24.950], ["M9", 364.340, 28.950],
+  ["M9", 364.340, 38.550], ["M9", 364.340, 42.550], ["M9", 364.340, 46.550], ["M9", 364.340, 50.550],
+  ["M9", 364.340, 60.150], ["M9", 364.340, 64.150], ["M9", 364.340, 68.150], ["M9", 364.340, 72.150],
+  ["M9", 364.340, 81.750], ["M9", 364.340, 85.750], ["M9", 364.340, 89.750], ["M9", 364.340, 93.750],
+  ["M9", 364.340, 103.350], ["M9", 364.340, 107.350], ["M9", 364.340, 111.350], ["M9", 364.340, 115.350],
+  ["M9", 364.340, 124.950], ["M9", 364.340, 128.950], ["M9", 364.340, 132.950], ["M9", 364.340, 136.950],
 ]
 sources.VSS = [
-  ["M9", 24.140, 3.720], ["M9", 24.140, 7.720], ["M9", 24.140, 11.720], ["M9", 24.140, 15.720],
-  ["M9", 24.140, 25.320], ["M9", 24.140, 29.320], ["M9", 24.140, 33.320], ["M9", 24.140, 37.320],
-  ["M9", 24.140, 46.920], ["M9", 24.140, 50.920], ["M9", 24.140, 54.920], ["M9", 24.140, 58.920],
-  ["M9", 24.140, 68.520], ["M9", 24.140, 72.520], ["M9", 24.140, 76.520], ["M9", 24.140, 80.520],
-  ["M9", 24.140, 90.120], ["M9", 24.140, 94.120], ["M9", 24.140, 98.120], ["M9", 24.140, 102.120],
-  ["M9", 24.140, 111.720], ["M9", 24.140, 115.720], ["M9", 24.140, 119.720], ["M9", 24.140, 123.720],
-  ["M9", 45.740, 3.720], ["M9", 45.740, 7.720], ["M9", 45.740, 11.720], ["M9", 45.740, 15.720],
-  ["M9", 45.740, 25.320], ["M9", 45.740, 29.320], ["M9", 45.740, 33.320], ["M9", 45.740, 37.320],
-  ["M9", 45.740, 46.920], ["M9", 45.740, 50.920], ["M9", 45.740, 54.920], ["M9", 45.740, 58.920],
-  ["M9", 45.740, 68.520], ["M9", 45.740, 72.520], ["M9", 45.740, 76.520], ["M9", 45.740, 80.520],
-  ["M9", 45.740, 90.120], ["M9", 45.740, 94.120], ["M9", 45.740, 98.120], ["M9", 45.740, 102.120],
-  ["M9", 45.740, 111.720], ["M9", 45.740, 115.720], ["M9", 45.740, 119.720], ["M9", 45.740, 123.720],
-  ["M9", 67.340, 3.720], ["M9", 67.340, 7.720], ["M9", 67.340, 11.720], ["M9", 67.340, 15.720],
-  ["M9", 67.340, 25.320], ["M9", 67.340, 29.320], ["M9", 67.340, 33.320], ["M9", 67.340, 37.320],
-  ["M9", 67.340, 46.920], ["M9", 67.340, 50.920], ["M9", 67.340, 54.920], ["M9", 67.340, 58.920],
-  ["M9", 67.340, 68.520], ["M9", 67.340, 72.520], ["M9", 67.340, 76.520], ["M9", 67.340, 80.520],
-  ["M9", 67.340, 90.120], ["M9", 67.340, 94.120], ["M9", 67.340, 98.120], ["M9", 67.340, 102.120],
-  ["M9", 67.340, 111.720], ["M9", 67.340, 115.720], ["M9", 67.340, 119.720], ["M9", 67.340, 123.720],
-  ["M9", 88.940, 3.720], ["M9", 88.940, 7.720], ["M9", 88.940, 11.720], ["M9", 88.940, 15.720],
-  ["M9", 88.940, 25.320], ["M9", 88.940, 29.320], ["M9", 88.940, 33.320], ["M9", 88.940, 37.320],
-  ["M9", 88.940, 46.920], ["M9", 88.940, 50.920], ["M9", 88.940, 54.920], ["M9", 88.940, 58.920],
-  ["M9", 88.940, 68.520], ["M9", 88.940, 72.520], ["M9", 88.940, 76.520], ["M9", 88.940, 80.520],
-  ["M9", 88.940, 90.120], ["M9", 88.940, 94.120], ["M9", 88.940, 98.120], ["M9", 88.940, 102.120],
-  ["M9", 88.940, 111.720], ["M9", 88.940, 115.720], ["M9", 88.940, 119.720], ["M9", 88.940, 123.720],
-  ["M9", 110.540, 3.720], ["M9", 110.540, 7.720], ["M9", 110.540, 11.720], ["M9", 110.540, 15.720],
-  ["M9", 110.540, 25.320], ["M9", 110.540, 29.320], ["M9", 110.540, 33.320], ["M9", 110.540, 37.320],
-  ["M9", 110.540, 46.920], ["M9", 110.540, 50.920], ["M9", 110.540, 54.920], ["M9", 110.540, 58.920],
-  ["M9", 110.540, 68.520], ["M9", 110.540, 72.520], ["M9", 110.540, 76.520], ["M9", 110.540, 80.520],
-  ["M9", 110.540, 90.120], ["M9", 110.540, 94.120], ["M9", 110.540, 98.120], ["M9", 110.540, 102.120],
-  ["M9", 110.540, 111.720], ["M9", 110.540, 115.720], ["M9", 110.540, 119.720], ["M9", 110.540, 123.720],
-  ["M9", 132.140, 3.720], ["M9", 132.140, 7.720], ["M9", 132.140, 11.720], ["M9", 132.140, 15.720],
-  ["M9", 132.140, 25.320], ["M9", 132.140, 29.320], ["M9", 132.140, 33.320], ["M9", 132.140, 37.320],
-  ["M9", 132.140, 46.920], ["M9", 132.140, 50.920], ["M9", 132.140, 54.920], ["M9", 132.140, 58.920],
-  ["M9", 132.140, 68.520], ["M9", 132.140, 72.520], ["M9", 132.140, 76.520], ["M9", 132.140, 80.520],
-  ["M9", 132.140, 90.120], ["M9", 132.140, 94.120], ["M9", 132.140, 98.120], ["M9", 132.140, 102.120],
-  ["M9", 132.140, 111.720], ["M9", 132.140, 115.720], ["M9", 132.140, 119.720], ["M9", 132.140, 123.720],
-  ["M9", 153.740, 3.720], ["M9", 153.740, 7.720], ["M9", 153.740, 11.720], ["M9", 153.740, 15.720],
-  ["M9", 153.740, 25.320], ["M9", 153.740, 29.320], ["M9", 153.740, 33.320], ["M9", 153.740, 37.320],
-  ["M9", 153.740, 46.920], ["M9", 153.740, 50.920], ["M9", 153.740, 54.920], ["M9", 153.740, 58.920],
-  ["M9", 153.740, 68.520], ["M9", 153.740, 72.520], ["M9", 153.740, 76.520], ["M9", 153.740, 80.520],
-  ["M9", 153.740, 90.120], ["M9", 153.740, 94.120], ["M9", 153.740, 98.120], ["M9", 153.740, 102.120],
-  ["M9", 153.740, 111.720], ["M9", 153.740, 115.720], ["M9", 153.740, 119.720], ["M9", 153.740, 123.720],
-  ["M9", 175.340, 3.720], ["M9", 175.340, 7.720], ["M9", 175.340, 11.720], ["M9", 175.340, 15.720],
-  ["M9", 175.340, 25.320], ["M9", 175.340, 29.320], ["M9", 175.340, 33.320], ["M9", 175.340, 37.320],
-  ["M9", 175.340, 46.920], ["M9", 175.340, 50.920], ["M9", 175.340, 54.920], ["M9", 175.340, 58.920],
-  ["M9", 175.340, 68.520], ["M9", 175.340, 72.520], ["M9", 175.340, 76.520], ["M9", 175.340, 80.520],
-  ["M9", 175.340, 90.120], ["M9", 175.340, 94.120], ["M9", 175.340, 98.120], ["M9", 175.340, 102.120],
-  ["M9", 175.340, 111.720], ["M9", 175.340, 115.720], ["M9", 175.340, 119.720], ["M9", 175.340, 123.720],
-  ["M9", 196.940, 3.720], ["M9", 196.940, 7.720], ["M9", 196.940, 11.720], ["M9", 196.940, 15.720],
-  ["M9", 196.940, 25.320], ["M9", 196.940, 29.320], ["M9", 196.940, 33.320], ["M9", 196.940, 37.320],
-  ["M9", 196.940, 46.920], ["M9", 196.940, 50.920], ["M9", 196.940, 54.920], ["M9", 196.940, 58.920],
-  ["M9", 196.940, 68.520], ["M9", 196.940, 72.520], ["M9", 196.940, 76.520], ["M9", 196.940, 80.520],
-  ["M9", 196.940, 90.120], ["M9", 196.940, 94.120], ["M9", 196.940, 98.120], ["M9", 196.940, 102.120],
-  ["M9", 196.940, 111.720], ["M9", 196.940, 115.720], ["M9", 196.940, 119.720], ["M9", 196.940, 123.720],
-  ["M9", 218.540, 3.720], ["M9", 218.540, 7.720], ["M9", 218.540, 11.720], ["M9", 218.540, 15.720],
-  ["M9", 218.540, 25.320], ["M9", 218.540, 29.320], ["M9", 218.540, 33.320], ["M9", 218.540, 37.320],
-  ["M9", 218.540, 46.920], ["M9", 218.540, 50.920], ["M9", 218.540, 54.920], ["M9", 218.540, 58.920],
-  ["M9", 218.540, 68.520], ["M9", 218.540, 72.520], ["M9", 218.540, 76.520], ["M9", 218.540, 80.520],
-  ["M9", 218.540, 90.120], ["M9", 218.540, 94.120], ["M9", 218.540, 98.120], ["M9", 218.540, 102.120],
-  ["M9", 218.540, 111.720], ["M9", 218.540, 115.720], ["M9", 218.540, 119.720], ["M9", 218.540, 123.720],
-  ["M9", 240.140, 3.720], ["M9", 240.140, 7.720], ["M9", 240.140, 11.720], ["M9", 240.140, 15.720],
-  ["M9", 240.140, 25.320], ["M9", 240.140, 29.320], ["M9", 240.140, 33.320], ["M9", 240.140, 37.320],
-  ["M9", 240.140, 46.920], ["M9", 240.140, 50.920], ["M9", 240.140, 54.920], ["M9", 240.140, 58.920],
-  ["M9", 240.140, 68.520], ["M9", 240.140, 72.520], ["M9", 240.140, 76.520], ["M9", 240.140, 80.520],
-  ["M9", 240.140, 90.120], ["M9", 240.140, 94.120], ["M9", 240.140, 98.120], ["M9", 240.140, 102.120],
-  ["M9", 240.140, 111.720], ["M9", 240.140, 115.720], ["M9", 240.140, 119.720], ["M9", 240.140, 123.720],
-  ["M9", 261.740, 3.720], ["M9", 261.740, 7.720], ["M9", 261.740, 11.720], ["M9", 261.740, 15.720],
-  ["M9", 261.740, 25.320], ["M9", 261.740, 29.320], ["M9", 261.740, 33.320], ["M9", 261.740, 37.320],
-  ["M9", 261.740, 46.920], ["M9", 261.740, 50.920], ["M9", 261.740, 54.920], ["M9", 261.740, 58.920],
-  ["M9", 261.740, 68.520], ["M9", 261.740, 72.520], ["M9", 261.740, 76.520], ["M9", 261.740, 80.520],
-  ["M9", 261.740, 90.120], ["M9", 261.740, 94.120], ["M9", 261.740, 98.120], ["M9", 261.740, 102.120],
-  ["M9", 261.740, 111.720], ["M9", 261.740, 115.720], ["M9", 261.740, 119.720], ["M9", 261.740, 123.720],
-  ["M9", 283.340, 3.720], ["M9", 283.340, 7.720], ["M9", 283.340, 11.720], ["M9", 283.340, 15.720],
-  ["M9", 283.340, 25.320], ["M9", 283.340, 29.320], ["M9", 283.340, 33.320], ["M9", 283.340, 37.320],
-  ["M9", 283.340, 46.920], ["M9", 283.340, 50.920], ["M9", 283.340, 54.920], ["M9", 283.340, 58.920],
-  ["M9", 283.340, 68.520], ["M9", 283.340, 72.520], ["M9", 283.340, 76.520], ["M9", 283.340, 80.520],
-  ["M9", 283.340, 90.120], ["M9", 283.340, 94.120], ["M9", 283.340, 98.120], ["M9", 283.340, 102.120],
-  ["M9", 283.340, 111.720], ["M9", 283.340, 115.720], ["M9", 283.340, 119.720], ["M9", 283.340, 123.720],
-  ["M9", 304.940, 3.720], ["M9", 304.940, 7.720], ["M9", 304.940, 11.720], ["M9", 304.940, 15.720],
-  ["M9", 304.940, 25.320], ["M9", 304.940, 29.320], ["M9", 304.940, 33.320], ["M9", 304.940, 37.320],
-  ["M9", 304.940, 46.920], ["M9", 304.940, 50.920], ["M9", 304.940, 54.920], ["M9", 304.940, 58.920],
-  ["M9", 304.940, 68.520], ["M9", 304.940, 72.520], ["M9", 304.940, 76.520], ["M9", 304.940, 80.520],
-  ["M9", 304.940, 90.120], ["M9", 304.940, 94.120], ["M9", 304.940, 98.120], ["M9", 304.940, 102.120],
-  ["M9", 304.940, 111.720], ["M9", 304.940, 115.720], ["M9", 304.940, 119.720], ["M9", 304.940, 123.720],
-  ["M9", 326.540, 3.720], ["M9", 326.540, 7.720], ["M9", 326.540, 11.720], ["M9", 326.540, 15.720],
-  ["M9", 326.540, 25.320], ["M9", 326.540, 29.320], ["M9", 326.540, 33.320], ["M9", 326.540, 37.320],
-  ["M9", 326.540, 46.920], ["M9", 326.540, 50.920], ["M9", 326.540, 54.920], ["M9", 326.540, 58.920],
-  ["M9", 326.540, 68.520], ["M9", 326.540, 72.520], ["M9", 326.540, 76.520], ["M9", 326.540, 80.520],
-  ["M9", 326.540, 90.120], ["M9", 326.540, 94.120], ["M9", 326.540, 98.120], ["M9", 326.540, 102.120],
-  ["M9", 326.540, 111.720], ["M9", 326.540, 115.720], ["M9", 326.540, 119.720], ["M9", 326.540, 123.720],
-  ["M9", 348.140, 3.720], ["M9", 348.140, 7.720], ["M9", 348.140, 11.720], ["M9", 348.140, 15.720],
-  ["M9", 348.140, 25.320], ["M9", 348.140, 29.320], ["M9", 348.140, 33.320], ["M9", 348.140, 37.320],
-  ["M9", 348.140, 46.920], ["M9", 348.140, 50.920], ["M9", 348.140, 54.920], ["M9", 348.140, 58.920],
-  ["M9", 348.140, 68.520], ["M9", 348.140, 72.520], ["M9", 348.140, 76.520], ["M9", 348.140, 80.520],
-  ["M9", 348.140, 90.120], ["M9", 348.140, 94.120], ["M9", 348.140, 98.120], ["M9", 348.140, 102.120],
-  ["M9", 348.140, 111.720], ["M9", 348.140, 115.720], ["M9", 348.140, 119.720], ["M9", 348.140, 123.720],
-  ["M9", 369.740, 3.720], ["M9", 369.740, 7.720], ["M9", 369.740, 11.720], ["M9", 369.740, 15.720],
-  ["M9", 369.740, 25.320], ["M9", 369.740, 29.320], ["M9", 369.740, 33.320], ["M9", 369.740, 37.320],
-  ["M9", 369.740, 46.920], ["M9", 369.740, 50.920], ["M9", 369.740, 54.920], ["M9", 369.740, 58.920],
-  ["M9", 369.740, 68.520], ["M9", 369.740, 72.520], ["M9", 369.740, 76.520], ["M9", 369.740, 80.520],
-  ["M9", 369.740, 90.120], ["M9", 369.740, 94.120], ["M9", 369.740, 98.120], ["M9", 369.740, 102.120],
-  ["M9", 369.740, 111.720], ["M9", 369.740, 115.720], ["M9", 369.740, 119.720], ["M9", 369.740, 123.720],
+  ["M9", 24.140, 6.150], ["M9", 24.140, 10.150], ["M9", 24.140, 14.150], ["M9", 24.140, 18.150],
+  ["M9", 24.140, 27.750], ["M9", 24.140, 31.750], ["M9", 24.140, 35.750], ["M9", 24.140, 39.750],
+  ["M9", 24.140, 49.350], ["M9", 24.140, 53.350], ["M9", 24.140, 57.350], ["M9", 24.140, 61.350],
+  ["M9", 24.140, 70.950], ["M9", 24.140, 74.950], ["M9", 24.140, 78.950], ["M9", 24.140, 82.950],
+  ["M9", 24.140, 92.550], ["M9", 24.140, 96.550], ["M9", 24.140, 100.550], ["M9", 24.140, 104.550],
+  ["M9", 24.140, 114.150], ["M9", 24.140, 118.150], ["M9", 24.140, 122.150], ["M9", 24.140, 126.150],
+  ["M9", 45.740, 6.150], ["M9", 45.740, 10.150], ["M9", 45.740, 14.150], ["M9", 45.740, 18.150],
+  ["M9", 45.740, 27.750], ["M9", 45.740, 31.750], ["M9", 45.740, 35.750], ["M9", 45.740, 39.750],
+  ["M9", 45.740, 49.350], ["M9", 45.740, 53.350], ["M9", 45.740, 57.350], ["M9", 45.740, 61.350],
+  ["M9", 45.740, 70.950], ["M9", 45.740, 74.950], ["M9", 45.740, 78.950], ["M9", 45.740, 82.950],
+  ["M9", 45.740, 92.550], ["M9", 45.740, 96.550], ["M9", 45.740, 100.550], ["M9", 45.740, 104.550],
+  ["M9", 45.740, 114.150], ["M9", 45.740, 118.150], ["M9", 45.740, 122.150], ["M9", 45.740, 126.150],
+  ["M9", 67.340, 6.150], ["M9", 67.340, 10.150], ["M9", 67.340, 14.150], ["M9", 67.340, 18.150],
+  ["M9", 67.340, 27.750], ["M9", 67.340, 31.750], ["M9", 67.340, 35.750], ["M9", 67.340, 39.750],
+  ["M9", 67.340, 49.350], ["M9", 67.340, 53.350], ["M9", 67.340, 57.350], ["M9", 67.340, 61.350],
+  ["M9", 67.340, 70.950], ["M9", 67.340, 74.950], ["M9", 67.340, 78.950], ["M9", 67.340, 82.950],
+  ["M9", 67.340, 92.550], ["M9", 67.340, 96.550], ["M9", 67.340, 100.550], ["M9", 67.340, 104.550],
+  ["M9", 67.340, 114.150], ["M9", 67.340, 118.150], ["M9", 67.340, 122.150], ["M9", 67.340, 126.150],
+  ["M9", 88.940, 6.150], ["M9", 88.940, 10.150], ["M9", 88.940, 14.150], ["M9", 88.940, 18.150],
+  ["M9", 88.940, 27.750], ["M9", 88.940, 31.750], ["M9", 88.940, 35.750], ["M9", 88.940, 39.750],
+  ["M9", 88.940, 49.350], ["M9", 88.940, 53.350], ["M9", 88.940, 57.350], ["M9", 88.940, 61.350],
+  ["M9", 88.940, 70.950], ["M9", 88.940, 74.950], ["M9", 88.940, 78.950], ["M9", 88.940, 82.950],
+  ["M9", 88.940, 92.550], ["M9", 88.940, 96.550], ["M9", 88.940, 100.550], ["M9", 88.940, 104.550],
+  ["M9", 88.940, 114.150], ["M9", 88.940, 118.150], ["M9", 88.940, 122.150], ["M9", 88.940, 126.150],
+  ["M9", 110.540, 6.150], ["M9", 110.540, 10.150], ["M9", 110.540, 14.150], ["M9", 110.540, 18.150],
+  ["M9", 110.540, 27.750], ["M9", 110.540, 31.750], ["M9", 110.540, 35.750], ["M9", 110.540, 39.750],
+  ["M9", 110.540, 49.350], ["M9", 110.540, 53.350], ["M9", 110.540, 57.350], ["M9", 110.540, 61.350],
+  ["M9", 110.540, 70.950], ["M9", 110.540, 74.950], ["M9", 110.540, 78.950], ["M9", 110.540, 82.950],
+  ["M9", 110.540, 92.550], ["M9", 110.540, 96.550], ["M9", 110.540, 100.550], ["M9", 110.540, 104.550],
+  ["M9", 110.540, 114.150], ["M9", 110.540, 118.150], ["M9", 110.540, 122.150], ["M9", 110.540, 126.150],
+  ["M9", 132.140, 6.150], ["M9", 132.140, 10.150], ["M9", 132.140, 14.150], ["M9", 132.140, 18.150],
+  ["M9", 132.140, 27.750], ["M9", 132.140, 31.750], ["M9", 132.140, 35.750], ["M9", 132.140, 39.750],
+  ["M9", 132.140, 49.350], ["M9", 132.140, 53.350], ["M9", 132.140, 57.350], ["M9", 132.140, 61.350],
+  ["M9", 132.140, 70.950], ["M9", 132.140, 74.950], ["M9", 132.140, 78.950], ["M9", 132.140, 82.950],
+  ["M9", 132.140, 92.550], ["M9", 132.140, 96.550], ["M9", 132.140, 100.550], ["M9", 132.140, 104.550],
+  ["M9", 132.140, 114.150], ["M9", 132.140, 118.150], ["M9", 132.140, 122.150], ["M9", 132.140, 126.150],
+  ["M9", 153.740, 6.150], ["M9", 153.740, 10.150], ["M9", 153.740, 14.150], ["M9", 153.740, 18.150],
+  ["M9", 153.740, 27.750], ["M9", 153.740, 31.750], ["M9", 153.740, 35.750], ["M9", 153.740, 39.750],
+  ["M9", 153.740, 49.350], ["M9", 153.740, 53.350], ["M9", 153.740, 57.350], ["M9", 153.740, 61.350],
+  ["M9", 153.740, 70.950], ["M9", 153.740, 74.950], ["M9", 153.740, 78.950], ["M9", 153.740, 82.950],
+  ["M9", 153.740, 92.550], ["M9", 153.740, 96.550], ["M9", 153.740, 100.550], ["M9", 153.740, 104.550],
+  ["M9", 153.740, 114.150], ["M9", 153.740, 118.150], ["M9", 153.740, 122.150], ["M9", 153.740, 126.150],
+  ["M9", 175.340, 6.150], ["M9", 175.340, 10.150], ["M9", 175.340, 14.150], ["M9", 175.340, 18.150],
+  ["M9", 175.340, 27.750], ["M9", 175.340, 31.750], ["M9", 175.340, 35.750], ["M9", 175.340, 39.750],
+  ["M9", 175.340, 49.350], ["M9", 175.340, 53.350], ["M9", 175.340, 57.350], ["M9", 175.340, 61.350],
+  ["M9", 175.340, 70.950], ["M9", 175.340, 74.950], ["M9", 175.340, 78.950], ["M9", 175.340, 82.950],
+  ["M9", 175.340, 92.550], ["M9", 175.340, 96.550], ["M9", 175.340, 100.550], ["M9", 175.340, 104.550],
+  ["M9", 175.340, 114.150], ["M9", 175.340, 118.150], ["M9", 175.340, 122.150], ["M9", 175.340, 126.150],
+  ["M9", 196.940, 6.150], ["M9", 196.940, 10.150], ["M9", 196.940, 14.150], ["M9", 196.940, 18.150],
+  ["M9", 196.940, 27.750], ["M9", 196.940, 31.750], ["M9", 196.940, 35.750], ["M9", 196.940, 39.750],
+  ["M9", 196.940, 49.350], ["M9", 196.940, 53.350], ["M9", 196.940, 57.350], ["M9", 196.940, 61.350],
+  ["M9", 196.940, 70.950], ["M9", 196.940, 74.950], ["M9", 196.940, 78.950], ["M9", 196.940, 82.950],
+  ["M9", 196.940, 92.550], ["M9", 196.940, 96.550], ["M9", 196.940, 100.550], ["M9", 196.940, 104.550],
+  ["M9", 196.940, 114.150], ["M9", 196.940, 118.150], ["M9", 196.940, 122.150], ["M9", 196.940, 126.150],
+  ["M9", 218.540, 6.150], ["M9", 218.540, 10.150], ["M9", 218.540, 14.150], ["M9", 218.540, 18.150],
+  ["M9", 218.540, 27.750], ["M9", 218.540, 31.750], ["M9", 218.540, 35.750], ["M9", 218.540, 39.750],
+  ["M9", 218.540, 49.350], ["M9", 218.540, 53.350], ["M9", 218.540, 57.350], ["M9", 218.540, 61.350],
+  ["M9", 218.540, 70.950], ["M9", 218.540, 74.950], ["M9", 218.540, 78.950], ["M9", 218.540, 82.950],
+  ["M9", 218.540, 92.550], ["M9", 218.540, 96.550], ["M9", 218.540, 100.550], ["M9", 218.540, 104.550],
+  ["M9", 218.540, 114.150], ["M9", 218.540, 118.150], ["M9", 218.540, 122.150], ["M9", 218.540, 126.150],
+  ["M9", 240.140, 6.150], ["M9", 240.140, 10.150], ["M9", 240.140, 14.150], ["M9", 240.140, 18.150],
+  ["M9", 240.140, 27.750], ["M9", 240.140, 31.750], ["M9", 240.140, 35.750], ["M9", 240.140, 39.750],
+  ["M9", 240.140, 49.350], ["M9", 240.140, 53.350], ["M9", 240.140, 57.350], ["M9", 240.140, 61.350],
+  ["M9", 240.140, 70.950], ["M9", 240.140, 74.950], ["M9", 240.140, 78.950], ["M9", 240.140, 82.950],
+  ["M9", 240.140, 92.550], ["M9", 240.140, 96.550], ["M9", 240.140, 100.550], ["M9", 240.140, 104.550],
+  ["M9", 240.140, 114.150], ["M9", 240.140, 118.150], ["M9", 240.140, 122.150], ["M9", 240.140, 126.150],
+  ["M9", 261.740, 6.150], ["M9", 261.740, 10.150], ["M9", 261.740, 14.150], ["M9", 261.740, 18.150],
+  ["M9", 261.740, 27.750], ["M9", 261.740, 31.750], ["M9", 261.740, 35.750], ["M9", 261.740, 39.750],
+  ["M9", 261.740, 49.350], ["M9", 261.740, 53.350], ["M9", 261.740, 57.350], ["M9", 261.740, 61.350],
+  ["M9", 261.740, 70.950], ["M9", 261.740, 74.950], ["M9", 261.740, 78.950], ["M9", 261.740, 82.950],
+  ["M9", 261.740, 92.550], ["M9", 261.740, 96.550], ["M9", 261.740, 100.550], ["M9", 261.740, 104.550],
+  ["M9", 261.740, 114.150], ["M9", 261.740, 118.150], ["M9", 261.740, 122.150], ["M9", 261.740, 126.150],
+  ["M9", 283.340, 6.150], ["M9", 283.340, 10.150], ["M9", 283.340, 14.150], ["M9", 283.340, 18.150],
+  ["M9", 283.340, 27.750], ["M9", 283.340, 31.750], ["M9", 283.340, 35.750], ["M9", 283.340, 39.750],
+  ["M9", 283.340, 49.350], ["M9", 283.340, 53.350], ["M9", 283.340, 57.350], ["M9", 283.340, 61.350],
+  ["M9", 283.340, 70.950], ["M9", 283.340, 74.950], ["M9", 283.340, 78.950], ["M9", 283.340, 82.950],
+  ["M9", 283.340, 92.550], ["M9", 283.340, 96.550], ["M9", 283.340, 100.550], ["M9", 283.340, 104.550],
+  ["M9", 283.340, 114.150], ["M9", 283.340, 118.150], ["M9", 283.340, 122.150], ["M9", 283.340, 126.150],
+  ["M9", 304.940, 6.150], ["M9", 304.940, 10.150], ["M9", 304.940, 14.150], ["M9", 304.940, 18.150],
+  ["M9", 304.940, 27.750], ["M9", 304.940, 31.750], ["M9", 304.940, 35.750], ["M9", 304.940, 39.750],
+  ["M9", 304.940, 49.350], ["M9", 304.940, 53.350], ["M9", 304.940, 57.350], ["M9", 304.940, 61.350],
+  ["M9", 304.940, 70.950], ["M9", 304.940, 74.950], ["M9", 304.940, 78.950], ["M9", 304.940, 82.950],
+  ["M9", 304.940, 92.550], ["M9", 304.940, 96.550], ["M9", 304.940, 100.550], ["M9", 304.940, 104.550],
+  ["M9", 304.940, 114.150], ["M9", 304.940, 118.150], ["M9", 304.940, 122.150], ["M9", 304.940, 126.150],
+  ["M9", 326.540, 6.150], ["M9", 326.540, 10.150], ["M9", 326.540, 14.150], ["M9", 326.540, 18.150],
+  ["M9", 326.540, 27.750], ["M9", 326.540, 31.750], ["M9", 326.540, 35.750], ["M9", 326.540, 39.750],
+  ["M9", 326.540, 49.350], ["M9", 326.540, 53.350], ["M9", 326.540, 57.350], ["M9", 326.540, 61.350],
+  ["M9", 326.540, 70.950], ["M9", 326.540, 74.950], ["M9", 326.540, 78.950], ["M9", 326.540, 82.950],
+  ["M9", 326.540, 92.550], ["M9", 326.540, 96.550], ["M9", 326.540, 100.550], ["M9", 326.540, 104.550],
+  ["M9", 326.540, 114.150], ["M9", 326.540, 118.150], ["M9", 326.540, 122.150], ["M9", 326.540, 126.150],
+  ["M9", 348.140, 6.150], ["M9", 348.140, 10.150], ["M9", 348.140, 14.150], ["M9", 348.140, 18.150],
+  ["M9", 348.140, 27.750], ["M9", 348.140, 31.750], ["M9", 348.140, 35.750], ["M9", 348.140, 39.750],
+  ["M9", 348.140, 49.350], ["M9", 348.140, 53.350], ["M9", 348.140, 57.350], ["M9", 348.140, 61.350],
+  ["M9", 348.140, 70.950], ["M9", 348.140, 74.950], ["M9", 348.140, 78.950], ["M9", 348.140, 82.950],
+  ["M9", 348.140, 92.550], ["M9", 348.140, 96.550], ["M9", 348.140, 100.550], ["M9", 348.140, 104.550],
+  ["M9", 348.140, 114.150], ["M9", 348.140, 118.150], ["M9", 348.140, 122.150], ["M9", 348.140, 126.150],
+  ["M9", 369.740, 6.150], ["M9", 369.740, 10.150], ["M9", 369.740, 14.150], ["M9", 369.740, 18.150],
+  ["M9", 369.740, 27.750], ["M9", 369.740, 31.750], ["M9", 369.740, 35.750], ["M9", 369.740, 39.750],
+  ["M9", 369.740, 49.350], ["M9", 369.740, 53.350], ["M9", 369.740, 57.350], ["M9", 369.740, 61.350],
+  ["M9", 369.740, 70.950], ["M9", 369.740, 74.950], ["M9", 369.740, 78.950], ["M9", 369.740, 82.950],
+  ["M9", 369.740, 92.550], ["M9", 369.740, 96.550], ["M9", 369.740, 100.550], ["M9", 369.740, 104.550],
+  ["M9", 369.740, 114.150], ["M9", 369.740, 118.150], ["M9", 369.740, 122.150], ["M9", 369.740, 126.150],
 ]
