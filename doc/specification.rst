@@ -789,11 +789,11 @@ violations (runs r03 and r04). The SRAMs therefore stand upright, the self SRAM
 in R0 with its pins west and the aggressor SRAM in MY with its pins east, back
 to back above each partition.
 
-The partition is sized from its routed growth. Run r05 grew from 4,256 um2 of
-cells with scan flip-flops at the floorplan to 4,588 um2 after routing, for the
-clock trees, hold buffers and repair, and the lane inputs' hold, counted from
-the pin (section 8.1), adds about 2% more. The outline is therefore set for
-1.10 times the synthesized cells at 58%.
+The partition is sized from its routed growth. Up to run r08 it grew from
+4,256 um2 of cells with scan flip-flops at the floorplan to about 4,590 um2
+after routing, and the outline was set for 1.10 times the synthesized cells at
+58%. With the repair changes of section 11.2 it grows to 4,457 um2 (+4.7%),
+and the outline is set for 1.047 times the synthesized cells (section 5.7).
 
 Upright, the SRAMs make the band at least 42 um tall. With the pairs at the
 middle of their partitions (run r06), 827 nets crossed the band beside lane 1's
@@ -836,10 +836,80 @@ top utilization            52%                    27.5%                30.4%
 channels                   10 um                  9.99 um              9.61 to 10.04 um
 =========================  =====================  ===================  ===================
 
-The partition's die area meets its goal of 8,350 um2. The top misses its goal
-of 54,200 um2, its utilization of 52% and the aspect ratio of about 5, because
-the goal assumes the turned SRAM row, 16.72 um tall, and the SRAMs stand
-upright. Each miss is listed with this cause.
+In runs r07 and r08 the partition's die area met its goal of 8,350 um2, and
+the top missed its goal of 54,200 um2, its utilization of 52% and the aspect
+ratio of about 5, because the goal assumes the turned SRAM row, 16.72 um tall,
+and the SRAMs stand upright. Section 5.7 gives the outline that meets the
+die-area goal with upright SRAMs.
+
+5.7 Outline for upright SRAMs
+-----------------------------
+
+With upright SRAMs the band is 47.52 um tall over the whole width of the die,
+so every micron of width costs the band's area as well as the partitions'. The
+die is W x H, with four partitions of width w and die area A abreast, strips
+of total width s across and rows of total height b up.
+
+=========================  ==============================================  ==========
+Item                       Content                                         Size
+=========================  ==============================================  ==========
+A                          routed cells 4,457 um2 and taps at 58%           7,970 um2
+west strip                 core margin 0.54, corner pins ``core_clk`` and  6.48 um
+                           ``core_rst_n``, 3 um corner avoidance, lane
+                           0's 27 seed pins at 0.096 um
+channel                    two 1.08 um tap halos, seed pins, seed stage     6.48 um
+east margin                core margin                                     0.54 um
+s                          6.48 + 3 x 6.48 + 0.54                          26.46 um
+band                       SRAM 42.0 um and logic strip 5.4 um, in rows    47.52 um
+port strip                 14 rows of port buffers and the core margin     4.32 um
+north margin               core margin                                     0.54 um
+b                          47.52 + 4.32 + 0.54                             52.38 um
+=========================  ==============================================  ==========
+
+The die area is then (4 w + s) (A / w + b) = 4 A + s b + 4 b w + s A / w. It
+falls as the partitions get narrower and taller down to w = (s A / 4 b)^1/2 =
+31.7 um. The narrowest partition that upright SRAMs allow holds its SRAM pair
+(2 x 16.72 um and their 2.16 um halos, 37.8 um) and its 428 north pins at two
+M5 tracks (41 um), so w is at least about 43 um. The smallest outline that
+upright SRAMs allow is therefore about 198.5 x 237.7 um (47,200 um2), with
+partitions of 43 x 185 um and an aspect ratio of 0.84. Such partitions have
+their deskew and reference pins 185 um from their lane inputs.
+
+The partition is instead made as wide as the die-area goal allows, less 200
+um2 for the snapping of rows and sites, which keeps the outline as near 5:1 as
+the goal permits. That is the wider root of (4 w + s) (A / w + b) = 54,000
+um2, w = 87.86 um, so the partition is 87.86 x 90.72 um and the die 377.89 x
+143.10 um (54,076 um2, aspect ratio 2.64). A die of 5:1 with upright SRAMs and
+partitions of this area would need w of about 126 um and 61,900 um2. The goal
+is therefore met at the cost of the aspect ratio, which stays listed as a
+miss, as does the top utilization (40.3%), because the band's 42 um of SRAM
+height spans the die while the SRAMs take 5,618 um2 of it.
+
+The strips were sized from what they hold and judged at global route. A port
+strip of 2.16 um overflowed there, with up to 41 lane-input wires on 25 tracks
+beside the channels, and 4.32 um routed. With channels of 4.32 um, lane 1's
+seed stage was strung along its channel and its ``seed1_ready`` paths ended
++12.3 ps at SS at sign-off, below the top's +13.5 ps of release 1.0, so the
+channels are 6.48 um.
+
+The outline of run r09 is listed below against release 1.0 (run r08).
+
+=========================  ===================  ===================
+Item                       Run r08              Run r09
+=========================  ===================  ===================
+partition outline          113.51 x 73.44 um    87.86 x 90.72 um
+partition die area         8,336 um2            7,970 um2
+partition utilization      58.4% after routing  58.4% after routing
+west strip                 10.0 um              6.48 um
+channels                   9.61 to 10.04 um     6.48 um
+port strip with margin     4.32 um              4.32 um
+core margins               2.16 um              0.54 um
+band                       47.52 um             47.52 um
+die                        496.21 x 127.44 um   377.89 x 143.10 um
+die area                   63,237 um2           54,076 um2
+aspect ratio               3.89                 2.64
+top utilization            35.5% after routing  40.3% after routing
+=========================  ===================  ===================
 
 6 Clock distribution
 ====================
