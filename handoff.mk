@@ -23,10 +23,11 @@ corner_field     = $(word $(2),$(subst :, ,$(1)))
 # Inputs
 # ----------------------------------------------------------------------------
 
-handoff_db      = $(HANDOFF_FROM)/$(1)/final.odb
-handoff_gds     = $(HANDOFF_FROM)/$(1)/final.gds
-handoff_spef    = $(HANDOFF_FROM)/signoff/$(1)/parasitics/$(2).spef
-HANDOFF_LANE    := $(HANDOFF_FROM)/tdr_lane/views
+handoff_db         = $(HANDOFF_FROM)/$(1)/final.odb
+handoff_gds        = $(HANDOFF_FROM)/$(1)/final.gds
+handoff_spef       = $(HANDOFF_FROM)/signoff/$(1)/parasitics/$(2).spef
+handoff_signoff_db = $(HANDOFF_FROM)/signoff/$(1)/layout/final.odb
+HANDOFF_LANE       := $(HANDOFF_FROM)/tdr_lane/views
 
 # Environment of a view session of a level
 handoff_env = DESIGN=$(1) IN_DB=$(abspath $(call handoff_db,$(1))) \
@@ -42,7 +43,7 @@ handoff_env = DESIGN=$(1) IN_DB=$(abspath $(call handoff_db,$(1))) \
 #
 # handoff_session level, corner, file tag, sign-off tag, mode, layout views
 define handoff_session
-$(HANDOFF_DIR)/$(1)/$(1)_$(5)_$(3).lib $(6) &: $(HANDOFF_SCRIPT) flow/setup.tcl $(STAGE_HOOK_FILES) $(call handoff_db,$(1)) \
+$(HANDOFF_DIR)/$(1)/$(1)_$(5)_$(3).lib $(6) &: $(HANDOFF_SCRIPT) flow/handoff_parasitics.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(call handoff_db,$(1)) \
     $(call handoff_spef,$(1),$(4)) $(HANDOFF_WORK)/$(1)/$(1)_$(5)_model.sdc \
     $(if $(filter sigtuna_tdr,$(1)),$(HANDOFF_LANE)/tdr_lane_$(3).lib)
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)/logs
@@ -65,6 +66,88 @@ $(HANDOFF_WORK)/$(1)/$(1)_$(2)_model.sdc: constraints/$(1)_$(2).sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 endef
+
+# ----------------------------------------------------------------------------
+# Plain constraints
+# ----------------------------------------------------------------------------
+
+# The open timer writes them as sign-off times the level, from sign-off's
+# copy of the final layout, and reads them back on the hand-off netlist.
+# The read-back fails on any warning of read_sdc, on a port without an input
+# or output delay at either side and on a reference pin that its clock does
+# not reach rising.
+HANDOFF_WRITER     ?= openroad
+HANDOFF_READER     ?= sta
+HANDOFF_WRITER_RUN  = $(HANDOFF_WRITER) -threads $(NUM_THREADS) -no_splash -no_init -exit
+HANDOFF_READER_RUN  = $(HANDOFF_READER) -threads $(NUM_THREADS) -no_splash -no_init -exit
+
+# Ports that the constraints leave without an input delay on purpose:
+# scan_en is held by case analysis, and each reset is bounded by
+# set_max_delay alone.
+HANDOFF_FREE_tdr_lane    := scan_en rx_rst_n
+HANDOFF_FREE_sigtuna_tdr := scan_en core_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
+
+handoff_lane_lib = $(HANDOFF_LANE)/tdr_lane_$(1).lib
+
+# handoff_plain_sdc level, file tag, sign-off tag, mode
+define handoff_plain_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(4)_$(2).sdc: scripts/handoff_sdc.tcl scripts/corner_libraries.tcl flow/handoff_parasitics.tcl \
+    constraints/$(1)_$(4).sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(call handoff_signoff_db,$(1)) $(call handoff_spef,$(1),$(3)) \
+    $(if $(filter sigtuna_tdr,$(1)),$(call handoff_lane_lib,$(2)))
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)/logs
+	cd $(HANDOFF_WORK)/$(1) && DESIGN=$(1) CORNER=$(2) VIEW_MODE=$(4) SDC=$(abspath constraints/$(1)_$(4).sdc) \
+	  IN_DB=$(abspath $(call handoff_signoff_db,$(1))) SPEF=$(abspath $(call handoff_spef,$(1),$(3))) \
+	  LANE_LIB=$(abspath $(call handoff_lane_lib,$(2))) PLAIN_SDC=$(abspath $$@) \
+	  $(HANDOFF_WRITER_RUN) -log logs/sdc_$(4)_$(2).log $(abspath scripts/handoff_sdc.tcl)
+	@$(call HANDOFF_RECORD,$(1)) $$@ SDC $(3) $(4) \
+	  '$(HANDOFF_WRITER) scripts/handoff_sdc.tcl DESIGN=$(1) CORNER=$(2) VIEW_MODE=$(4) SDC=constraints/$(1)_$(4).sdc SPEF=$(call handoff_spef,$(1),$(3)) IN_DB=$(call handoff_signoff_db,$(1))'
+endef
+
+# handoff_read_back level, file tag, SDC, log
+handoff_read_back = DESIGN=$(1) CORNER=$(2) SDC=$(3) NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  LANE_LIB=$(call handoff_lane_lib,$(2)) FREE_PORTS="$(HANDOFF_FREE_$(1))" \
+  $(HANDOFF_READER_RUN) scripts/check_handoff_sdc.tcl > $(4) 2>&1
+
+# handoff_sdc_check level, file tag, mode: a stamp for each file that reads
+# back clean
+define handoff_sdc_check
+$(HANDOFF_WORK)/$(1)/checks/$(1)_$(3)_$(2).pass: $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(2).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+    scripts/check_handoff_sdc.tcl scripts/corner_libraries.tcl $(if $(filter sigtuna_tdr,$(1)),$(call handoff_lane_lib,$(2)))
+	@mkdir -p $$(@D)
+	@$(call handoff_read_back,$(1),$(2),$$<,$$(@D)/$(1)_$(3)_$(2).log) || { tail -n 30 $$(@D)/$(1)_$(3)_$(2).log; exit 1; }
+	@grep '^handoff sdc check' $$(@D)/$(1)_$(3)_$(2).log
+	@touch $$@
+endef
+
+# Inputs that the read-back must reject, each with its own message and no
+# other problem: the partition's functional SS file without its first
+# set_input_delay line, and the sign-off constraints, which source
+# /opt/signoff/sdc.tcl.
+HANDOFF_CASES    := $(HANDOFF_WORK)/cases
+HANDOFF_CASE_SDC := $(HANDOFF_DIR)/tdr_lane/tdr_lane_func_ss.sdc
+
+# handoff_case name, SDC, message
+define handoff_case
+	@echo "case $(1): expect the read-back of $(notdir $(2)) to fail"
+	@if $(call handoff_read_back,tdr_lane,ss,$(2),$(HANDOFF_CASES)/$(1).log); then \
+	  echo "  the read-back passed"; exit 1; \
+	fi
+	@grep '^handoff sdc' $(HANDOFF_CASES)/$(1).log | sed 's/^/  /'
+	@grep -q '$(3)' $(HANDOFF_CASES)/$(1).log || { echo "  the read-back failed without '$(3)'"; exit 1; }
+	@grep -q 'fails with 1 problem$$' $(HANDOFF_CASES)/$(1).log || { echo "  the read-back failed on more than the case"; exit 1; }
+
+endef
+
+$(HANDOFF_CASES)/cases.pass: $(HANDOFF_CASE_SDC) $(HANDOFF_DIR)/tdr_lane/tdr_lane.v constraints/tdr_lane_func.sdc \
+    scripts/check_handoff_sdc.tcl scripts/corner_libraries.tcl
+	@mkdir -p $(@D)
+	sed '0,/^set_input_delay/{/^set_input_delay/d}' $< > $(HANDOFF_CASES)/input_delay_missing.sdc
+	$(call handoff_case,input_delay_missing,$(HANDOFF_CASES)/input_delay_missing.sdc,has no m[ai][xn] input delay)
+	$(call handoff_case,signoff_constraints,constraints/tdr_lane_func.sdc,is not plain SDC)
+	@touch $@
+
+.PHONY: handoff-sdc-cases
+handoff-sdc-cases: $(HANDOFF_CASES)/cases.pass
 
 # ----------------------------------------------------------------------------
 # Copied views
@@ -97,16 +180,22 @@ HANDOFF_VIEWS_$(1) := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef 
   $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_pg.v \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(call corner_field,$(corner),2).lib)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(call corner_field,$(corner),2).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(call corner_field,$(corner),2).sdc))
+HANDOFF_CHECKS_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/$(1)/checks/$(1)_$(mode)_$(call corner_field,$(corner),2).pass))
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(call handoff_session,$(1),$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3),$(mode),$(call session_views,$(1),$(mode),$(corner)))$(newline)))
 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_model_sdc,$(1),$(mode))$(newline))
 
-# Sign-off writes the extraction in its whole run, which this target never
-# starts
-$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(call corner_field,$(corner),3))):
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_plain_sdc,$(1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3),$(mode))$(newline)\
+  $(call handoff_sdc_check,$(1),$(call corner_field,$(corner),2),$(mode))$(newline)))
+
+# Sign-off writes the extraction and its copy of the layout in its whole
+# run, which this target never starts
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(call corner_field,$(corner),3))) $(call handoff_signoff_db,$(1)):
 	@echo "handoff: $$@ is missing: sign-off must run first (make signoff)" >&2
 	@exit 1
 
@@ -115,12 +204,11 @@ $(call handoff_copy,$(1),$(call handoff_gds,$(1)),$(1).gds,GDS,-,-,klayout flow/
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(call handoff_copy,$(1),$(call handoff_spef,$(1),$(call corner_field,$(corner),3)),$(1)_$(call corner_field,$(corner),2).spef,SPEF,$(call corner_field,$(corner),3),-,$(SIGNOFF_COMMAND) run signoff/$(1).toml (make signoff))$(newline))
 
-$(foreach mode,$(HANDOFF_MODES),\
-  $(call handoff_copy,$(1),constraints/$(1)_$(mode).sdc,$(1)_$(mode).sdc,SDC,-,$(mode),)$(newline))
-
-$(HANDOFF_DIR)/$(1)/manifest.txt: $$(HANDOFF_VIEWS_$(1)) scripts/handoff_manifest.py handoff.mk
+$(HANDOFF_DIR)/$(1)/manifest.txt: $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_CHECKS_$(1)) scripts/handoff_manifest.py handoff.mk
 	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF_WORK)/$(1)/rows $$@ $(1) $$(HANDOFF_VIEWS_$(1)) \
-	  --note "Each SDC sources /opt/signoff/sdc.tcl, which the sign-off command installs, for the mean clock arrival of the port budgets. It must be present where the SDC is read." \
+	  --note "The SDC files are plain. $(1)_MODE_TAG.sdc holds the constraints of mode func or shift with each port budget resolved at corner SS, TT or FF, as write_sdc gives them from sign-off's copy of the final layout on that corner's extraction. They source nothing, name their units (ps, fF) and propagate every clock." \
+	  --note "A budget counts from the rising clock edge at the register clock pin that -reference_pin names, or from the clock pin where none is named. The corners differ in those pins$(if $(filter tdr_lane,$(1)), and in the maximum delay of the lane inputs), so each corner has its own file." \
+	  --note "Each SDC was read back in $(HANDOFF_READER) without /opt/signoff/sdc.tcl, on $(1).v and the Liberty of its corner$(if $(filter sigtuna_tdr,$(1)), with the SRAM's and the partition's), with no warning and with an input or output delay at both sides of every port but the clocks and $(HANDOFF_FREE_$(1))." \
 	  --note "Each Liberty model was written in a session with one corner loaded, on that corner's sign-off extraction, from a copy of the SDC without set_driving_cell." \
 	  --note "The models leave out path exceptions given with -through or -to, so they can be tighter than the layout." \
 	  --note "Both modes hold scan_en by case analysis, so the models give it no timing arcs." \
@@ -138,7 +226,7 @@ $(eval $(call handoff_level,tdr_lane))
 $(eval $(call handoff_level,sigtuna_tdr))
 
 .PHONY: handoff
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-sdc-cases
 
 # ----------------------------------------------------------------------------
 # Clock and Gray-bus reports

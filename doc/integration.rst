@@ -322,7 +322,9 @@ Liberty    SS, TT and FF for each mode, each written in a session with one
            constraints without the port driving cell
 netlist    the routed netlist, with and without supply pins
 SPEF       SS, TT and FF, copied from the sign-off extraction
-SDC        the constraints of the functional and shift modes
+SDC        plain constraints of each mode at SS, TT and FF, written by the
+           timer from sign-off's copy of the routed layout on that corner's
+           extraction (section 7.1)
 =========  ================================================================
 
 One corner is loaded per session, because with several loaded every model
@@ -330,11 +332,9 @@ took the slow clock-to-output. The driving cell is left out, because the model
 would count it into every arc, so the chip's timing adds its own driver. The
 top's models read the partition's Liberty view of the same corner in both
 modes. The models leave out path exceptions given with ``-through`` or
-``-to``, so they can be tighter than the layout. The SPEF and the models need
-the extraction of a whole sign-off run, so ``make signoff`` must have run on
-the same layouts first. Each SDC sources the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) for the mean clock arrival of the port budgets,
-which the chip's own constraints must provide in its place.
+``-to``, so they can be tighter than the layout. The SPEF, the models and the
+SDC need the extraction of a whole sign-off run, so ``make signoff`` must have
+run on the same layouts first.
 
 Some figures rest on models rather than on layouts. They are listed below.
 
@@ -354,6 +354,103 @@ partition power in the top's IR figures, 22.1 mW      the partition's own run (r
 Planned at SS with 0.32 ns of SRAM clock-to-output, the worst read path still
 keeps about 435 ps of slack. The flat timing across both levels uses the
 netlists and parasitics of both levels and no abstract.
+
+7.1 Constraint files
+--------------------
+
+The port budgets of both levels count from the mean arrival of each clock at
+the port registers, which the sign-off constraints in ``constraints/`` measure
+on the layout through ``/opt/signoff/sdc.tcl``, the sign-off command's SDC
+procedures. Those files still source it and are not part of the hand-off. The
+hand-off holds plain SDC instead, one file for each level, mode and corner,
+as listed below.
+
+============================  ===============  =====  ======
+File                          Level            Mode   Corner
+============================  ===============  =====  ======
+``tdr_lane_func_ss.sdc``      ``tdr_lane``     func   SS
+``tdr_lane_func_tt.sdc``      ``tdr_lane``     func   TT
+``tdr_lane_func_ff.sdc``      ``tdr_lane``     func   FF
+``tdr_lane_shift_ss.sdc``     ``tdr_lane``     shift  SS
+``tdr_lane_shift_tt.sdc``     ``tdr_lane``     shift  TT
+``tdr_lane_shift_ff.sdc``     ``tdr_lane``     shift  FF
+``sigtuna_tdr_func_ss.sdc``   ``sigtuna_tdr``  func   SS
+``sigtuna_tdr_func_tt.sdc``   ``sigtuna_tdr``  func   TT
+``sigtuna_tdr_func_ff.sdc``   ``sigtuna_tdr``  func   FF
+``sigtuna_tdr_shift_ss.sdc``  ``sigtuna_tdr``  shift  SS
+``sigtuna_tdr_shift_tt.sdc``  ``sigtuna_tdr``  shift  TT
+``sigtuna_tdr_shift_ff.sdc``  ``sigtuna_tdr``  shift  FF
+============================  ===============  =====  ======
+
+Each file is written by ``write_sdc`` in a session with one corner loaded,
+after the sign-off constraints of its mode have been read on sign-off's copy
+of the routed layout and that corner's extraction. It holds the constraints
+as the timer holds them: the propagated clocks with their uncertainty, the
+case analysis of ``scan_en``, the derates, the driving cell and load of the
+ports, the port delays and the path exceptions. It sources nothing and calls
+no procedure, and its first lines name the level, mode and corner and set
+the units (ps, fF).
+
+A budget counts from the rising edge of its clock at the register clock pin
+that ``-reference_pin`` names, which is the register nearest the mean arrival
+at that corner, so the chip's timer must propagate the block's clocks. The
+lane inputs name no pin, and their maximum delay holds the mean arrival as a
+number. At the top alone the lane input registers lie inside the partition's
+timing view, so the mean arrival of ``rx_clkK`` counts as 0 and the top's
+lane-input maximum is 450 ps from the pin, as sign-off timed the top. Only
+flat timing of both levels counts it from the mean arrival of section 3. The
+values of release 1.0 are listed below.
+
+====================================  ==========  ==========  ==========
+Item                                  SS          TT          FF
+====================================  ==========  ==========  ==========
+partition lane-input maximum, func    599.233 ps  559.819 ps  538.593 ps
+partition lane-input maximum, shift   599.458 ps  559.253 ps  537.117 ps
+top lane-input maximum, both modes    450.000 ps  450.000 ps  450.000 ps
+reference pins in each file           2           2           2
+====================================  ==========  ==========  ==========
+
+Every reference pin differs between the corners, so no file serves another
+corner. The modes differ in their clocks and case analysis, and also in the
+reference pins and the partition's lane-input maximum, because ``scan_en`` at
+1 changes the registers whose arrival counts. The functional files hold
+exactly the port delays and reference pins that sign-off timed in release 1.0.
+Sign-off's shift constraints are those that the mean arrival gives without
+the case analysis of ``scan_en``, so the shift files differ from them in the
+reference pins and by up to 1.5 ps in the partition's lane-input maximum.
+
+``make handoff`` reads every file back in the open timer (``sta``) without
+``/opt/signoff/sdc.tcl``, on the level's hand-off netlist and the Liberty of
+its corner, at the top with the SRAM's and the partition's view of that
+corner. The read-back fails on any warning or error of ``read_sdc``, on a
+file that holds anything but SDC commands, on a port without an input or
+output delay at either side, and on a reference pin that its clock does not
+reach rising. Clock ports are exempt, and so are the ports listed below,
+which the constraints leave without a port delay on purpose.
+
+=================  ==================================================  ================================
+Level              Ports                                               Constrained by
+=================  ==================================================  ================================
+``tdr_lane``       ``scan_en``                                         case analysis
+``tdr_lane``       ``rx_rst_n``                                        ``set_max_delay``
+``sigtuna_tdr``    ``scan_en``                                         case analysis
+``sigtuna_tdr``    ``core_rst_n``, ``ring_rst_n``, ``rx_rst_n0`` to    ``set_max_delay``
+                   ``rx_rst_n3``
+=================  ==================================================  ================================
+
+The same run must see the read-back fail on two wrong files, a copy of
+``tdr_lane_func_ss.sdc`` without its first ``set_input_delay`` line and the
+partition's sign-off constraints, or ``make handoff`` fails.
+
+The read-back lists the unconstrained endpoints inside each level without
+failing on them. In the shift mode ``sta`` and ``openroad`` pass only the
+falling clock edge through the kit's clock gates, whose test enable
+``scan_en`` holds at 1, so the registers behind them have no rising clock.
+This leaves 5,878 endpoints of the partition and 1,604 of the top
+unconstrained in those timers, with the sign-off constraints as with the
+plain files. In both
+modes the top's four ``u_laneK/rx_rst_n`` pins are unconstrained as well,
+because their 100 ps bound starts at ``rx_rst_nK``, which has no input delay.
 
 8 Open items
 ============

@@ -6,10 +6,10 @@
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(CORNER)
 
-if {![dict exists {ss SS ff FF} $corner]} {
-  error "corner must be ss or ff, not $corner"
+if {![dict exists {ss SS tt TT ff FF} $corner]} {
+  error "corner must be ss, tt or ff, not $corner"
 }
-set corner_tag [dict get {ss SS ff FF} $corner]
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 
 # Every threshold is read, so that a level links whichever the flow chose.
 # Where the kit holds two dates of one library, the older is the one that
