@@ -17,8 +17,8 @@ set estimates {tdr_lane 26000 sigtuna_tdr 17000}
 set classes {
   taps          {^(TAP_|PHY_)}
   clock_tree    {^(clkbuf|clkload|cts_|core_clk_(trunk|tap|left|right))}
-  port_buffers  {^(input|output|port_buffer)[_0-9]}
-  timing_repair {^(hold|rebuffer|load_slew|max_length|max_cap|wire|split|clone|remap|eco_)[_0-9]}
+  port_buffers  {^((input|output)[0-9]|port_buffer_)}
+  timing_repair {^((hold|rebuffer|load_slew|max_length|max_cap|wire|split|clone|remap)[0-9]|eco_|input_delay_)}
 }
 
 set counts {}
