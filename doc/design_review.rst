@@ -14,8 +14,9 @@ The plan of sigtuna-tdr, now its specification (sigtuna-tdr Specification),
 was reviewed against the requirements before design work. The review worked
 concrete cases through the plan, recomputed its budgets and reported only the
 faults that it could show. Findings R1 to R12 come from that review, cases
-S1 to S5 from a later reading of the plan, and findings L1 to L4 from a
-reading of the first full layouts (runs r05 and r06). L1 withdraws R10. Every finding held for the plan, and
+S1 to S5 from a later reading of the plan, findings L1 to L4 from a
+reading of the first full layouts (runs r05 and r06), and findings M1 to M6
+from a reading of release 1.0 (run r08). L1 withdraws R10. Every finding held for the plan, and
 each is settled in the specification or in the interface document
 (sigtuna-tdr Interface).
 
@@ -165,4 +166,37 @@ The findings are listed below.
 |      | hierarchy are at SS only, and the top's      |          | levels' sign-off extraction, at SS and FF,   | run r07                          |        |
 |      | clock figures use wires estimated from       |          | with every sink timed from its clock's own   |                                  |        |
 |      | placement.                                   |          | port.                                        |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| M1   | Repair added more cells than the logic at    | high     | The router's noise cures are off, since no   | Repair cell reports by class,    | passes |
+|      | the top (14,355 against 13,394 logic cells,  |          | limit asks for them. Scan chains are         | cause and stage of run r09       |        |
+|      | partition 4,712 against 22,576). Most were   |          | stitched again by clock leaf after the tree. | (partition 1,861, top 3,690);    |        |
+|      | noise cures on nets into or over the         |          | The lane inputs get HB4 delay cells ahead of | whole sign-off of both levels,   |        |
+|      | partitions, hold buffers on scan paths that  |          | hold repair, which pads only ends that miss  | run r09                          |        |
+|      | crossed clock leaves, and chains of small    |          | the margin.                                  |                                  |        |
+|      | buffers on the lane inputs.                  |          |                                              |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| M2   | The top's die area missed its goal by 16.7%  | medium   | Strips and margins are sized from what they  | Global route of each outline,    | passes |
+|      | after two attempts, with strips sized by     |          | hold, the partition from its routed cells,   | floorplan check, sign-off goal   |        |
+|      | rule.                                        |          | and the partition's width is the widest that | die_area_um2 (54,076 of 54,200   |        |
+|      |                                              |          | meets the die-area goal (specification,      | um2, run r09)                    |        |
+|      |                                              |          | Outline for upright SRAMs).                  |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| M3   | The hand-off SDC sourced the sign-off        | medium   | Plain SDC for each level, mode and corner,   | make handoff reads each file     | passes |
+|      | command's helper, which chip integration     |          | written with the budgets resolved on the     | back in a timer without the      |        |
+|      | cannot read.                                 |          | sign-off extraction.                         | helper (no error, no port        |        |
+|      |                                              |          |                                              | without delay) and fails on two  |        |
+|      |                                              |          |                                              | bad cases                        |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| M4   | Stage scripts used the router's own commands | medium   | The router's own steps and options stand in  | Search of flow/ against          | passes |
+|      | and options.                                 |          | tools/hooks, which the stage scripts source  | OpenROAD's commands (none        |        |
+|      |                                              |          | at named points.                             | found); both levels rebuilt to   |        |
+|      |                                              |          |                                              | the same DEF and SPEF checksums  |        |
+|      |                                              |          |                                              | as release 1.0                   |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| M5   | The top's pictures showed the supply straps  | low      | Pictures draw the cells with every net       | Pictures of run r09 and the      | passes |
+|      | over everything.                             |          | hidden, and the top's units are marked.      | README picture                   |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| M6   | The tag v1.0 was not in the landed history.  | low      | The README keeps a release table: release,   | README, release table            | passes |
+|      |                                              |          | commit built, commit of its records, verdict |                                  |        |
+|      |                                              |          | of each level.                               |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+

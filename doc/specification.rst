@@ -737,18 +737,18 @@ clock and reset branches to the stage.
 -------------
 
 The top's pin groups are listed below with the span that each takes in run
-r07. Pins on the south edge are on M5 and those on the west edge on M4, at
+r09. Pins on the south edge are on M5 and those on the west edge on M4, at
 least 0.096 um (two tracks) apart.
 
 ========================================  ==========  ===================================  ====  =====================
-Ports                                     Edge        Position                             Pins  Span (run r07)
+Ports                                     Edge        Position                             Pins  Span (run r09)
 ========================================  ==========  ===================================  ====  =====================
 ``core_clk``, ``core_rst_n``              south       west strip, at the corner            2     x = 1.2 to 1.8 um
-``rx_clkK``, ``rx_rst_nK``, ``laneK_*``   south       under partition K                    228   102.4 um
-``seedK_*``                               south       channel west of partition K          27    2.5 to 6.8 um
+``rx_clkK``, ``rx_rst_nK``, ``laneK_*``   south       under partition K                    228   83.6 um
+``seedK_*``                               south       channel west of partition K          27    2.5 to 5.7 um
                                                       (lane 0 in the west strip)
-``ring_*``                                west        beside the band                      18    y = 112.3 to 124.4 um
-``scan_*``                                west        below the ring pins                  21    y = 3.1 to 81.4 um
+``ring_*``                                west        west edge                            18    y = 3.0 to 90.9 um
+``scan_*``                                west        west edge                            21    y = 3.6 to 95.7 um
 ========================================  ==========  ===================================  ====  =====================
 
 The partition's pin groups are listed below. Both edges use M5.
@@ -756,8 +756,8 @@ The partition's pin groups are listed below. Both edges use M5.
 ======================================================================  =====  ====  ===========  ===========
 Ports                                                                   Edge   Pins  Span         Edge length
 ======================================================================  =====  ====  ===========  ===========
-``rx_clk``, ``rx_rst_n``, ``lane_*``                                    south  228   102.4 um     113.5 um
-``core_*``, ``dsk_*``, ``ref_dec_*``, ``ctl_*``, ``win_*``, ``scan_*``  north  428   111.5 um     113.5 um
+``rx_clk``, ``rx_rst_n``, ``lane_*``                                    south  228   83.6 um      87.9 um
+``core_*``, ``dsk_*``, ``ref_dec_*``, ``ctl_*``, ``win_*``, ``scan_*``  north  428   85.7 um      87.9 um
 ======================================================================  =====  ====  ===========  ===========
 
 ``core_clk`` is at the centre of the partition's north edge, with the ``dsk_*``
@@ -1311,26 +1311,44 @@ against this specification can. Line numbers are those of the RTL at commit
 =================================
 
 The placed cells of each level are listed below against the plan of section
-1.2, counted by the project's cell count report on the layouts of run r07 (the
-classes follow the names that the flow's steps give to the cells it adds).
+1.2, counted by the project's cell count report on the layouts of release 1.0
+(run r08) and of run r09. The classes follow the names that the flow's steps
+give to the cells that they add.
 
-==============  =========  =========
-Class           Partition  Top
-==============  =========  =========
-logic           22,576     13,394
-clock tree      215        284
-timing repair   4,712      14,355
-taps            1,076      5,047
-port buffers    651        1,025
-total           29,230     34,105
-planned         26,000     17,000
-==============  =========  =========
+==============  ==================  ==================  =========
+Class           Partition r08, r09  Top r08, r09        Planned
+==============  ==================  ==================  =========
+logic           22,576   22,540     13,394   13,369
+clock tree      215      304        284      257
+timing repair   4,712    1,861      14,355   3,690
+taps            1,076    1,165      5,047    5,253
+port buffers    651      652        1,025    1,052
+total           29,230   26,522     34,105   23,621     26,000 and 17,000
+==============  ==================  ==================  =========
 
-Altogether 151,025 cells are placed (4 x 29,230 + 34,105) against about
-121,000. The top's timing repair is mostly the slew repair after global route,
-which buffered 5,871 nets into and over the partitions, and rebuffering of the
-band's long buses. Its taps include the end caps of the rows beside every
-partition and SRAM.
+Altogether 129,709 cells are placed in run r09 (4 x 26,522 + 23,621) against
+about 121,000. The repair cells of release 1.0 came from three causes that no
+limit needed, each removed at its cause:
+
+- The router cured nets that switching neighbours may throw, sharpening edges
+  into and over the partitions (4,721 of the 5,502 nets that the top's repair
+  on global routes buffered). No limit of this specification asks for it, and
+  sign-off's electrical check reads Liberty's slew, capacitance and fanout
+  limits only, so the cures are off.
+- Scan chains stitched by location crossed clock leaves on half their shift
+  paths (3,441 of 6,719 in the partition), and hold repair padded those
+  (1,757 buffers, against 13 on the paths within a leaf). The chains are
+  stitched again by clock leaf once the trees stand, which leaves 262 leaf
+  crossings in the partition (3,609 by location) and 44 scan hold cells.
+- The lane inputs' hold delay, which section 8.1 needs, took eight small
+  buffers on each of the 226 inputs. The clock tree stage now places two HB4
+  delay cells on each (451 cells) before hold repair, which adds 170 more.
+  Hold repair pads only the ends that miss its 10 ps margin.
+
+The top's remaining repair is setup repair of the band's long buses (2,033
+rebuffer cells), hold repair on the paths into the partitions (1,168, of
+which 571 serve partition inputs) and limit repair (286). Its taps include the
+end caps of the rows beside every partition and SRAM.
 
 The figures listed below still rest on estimates or assumptions.
 
