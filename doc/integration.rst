@@ -18,8 +18,8 @@ receiver of its lane, and the block's pins are on the south and west edges
 only.
 
 The outline and the pins below are read from the routed DEF of each level of
-release 1.0 (run r08, the same layouts as run r07), and every figure of the
-later sections comes from that run unless another is named.
+release 1.1 (run r09), and every figure of the later sections comes from that
+run unless another is named.
 
 1.1 Outline
 -----------
@@ -30,20 +30,20 @@ southwest corner of the top's die.
 =========================  ====================================================
 Item                       Value
 =========================  ====================================================
-top die                    496.206 x 127.440 um (63,236 um2)
-core margin                2.16 um on every side
-partition die              113.508 x 73.440 um (8,336 um2), placed in R0
-partition origins          x = 9.936, 133.488, 257.040 and 380.160, y = 4.320
-west strip, channels       9.936 um, then 10.044, 10.044 and 9.612 um
-port buffer rows           y = 2.16 to 4.32, under the partitions
-north band                 47.52 um, SRAM row from y = 83.28 to 125.28
-SRAM pairs                 lanes 0 and 1 at x = 9.936 and 133.488, lanes 2
-                           and 3 at x = 336.960 and 452.736, 33.44 um each
+top die                    377.892 x 143.100 um (54,076 um2)
+core margin                0.54 um on every side
+partition die              87.858 x 90.720 um (7,970 um2), placed in R0
+partition origins          x = 6.480, 100.656, 195.264 and 289.440, y = 4.320
+west strip, channels       6.480 um, then 6.318, 6.750 and 6.318 um
+port buffer rows           y = 0.54 to 4.32, under the partitions
+north band                 47.52 um, SRAM row from y = 100.56 to 142.56
+SRAM pairs                 lanes 0 and 1 at x = 6.480 and 100.656, lanes 2
+                           and 3 at x = 249.696 and 337.824, 33.44 um each
 =========================  ====================================================
 
 Each SRAM stands upright, 16.72 x 42.0 um, the self SRAM in R0 with its pins
 west and the aggressor SRAM in MY with its pins east. Lane 3's partition
-ends 2.538 um from the east edge of the die.
+ends 0.594 um from the east edge of the die.
 
 1.2 Top pins
 ------------
@@ -58,25 +58,25 @@ or 0.288 um between neighbours. The groups are listed below.
 Group                                    Pins  Edge   Layer  Range (um)            Pitch (um)
 =======================================  ====  =====  =====  ====================  ==========
 ``core_clk``, ``core_rst_n``             2     south  M5     x 1.212 to 1.788      0.576
-``seed0_*``, west strip                  27    south  M5     x 6.876 to 9.372      0.096
-``rx_clk0``, ``rx_rst_n0``, ``lane0_*``  228   south  M5     x 17.388 to 119.820   0.096 min
-``seed1_*``, channel 1                   27    south  M5     x 129.852 to 132.924  0.096 min
-``rx_clk1``, ``rx_rst_n1``, ``lane1_*``  228   south  M5     x 140.940 to 243.372  0.096 min
-``seed2_*``, channel 2                   27    south  M5     x 247.548 to 254.364  0.096 min
-``rx_clk2``, ``rx_rst_n2``, ``lane2_*``  228   south  M5     x 264.492 to 366.924  0.096 min
-``seed3_*``, channel 3                   27    south  M5     x 371.100 to 373.596  0.096
-``rx_clk3``, ``rx_rst_n3``, ``lane3_*``  228   south  M5     x 387.612 to 490.044  0.096 min
-``scan_*``                               21    west   M4     y 3.132 to 81.372     0.096 min
-``ring_*``                               18    west   M4     y 112.284 to 124.380  0.096 min
+``seed0_*``, west strip                  27    south  M5     x 3.420 to 5.916      0.096
+``rx_clk0``, ``rx_rst_n0``, ``lane0_*``  228   south  M5     x 7.500 to 91.116     0.096 min
+``seed1_*``, channel 1                   27    south  M5     x 97.596 to 100.092   0.096
+``rx_clk1``, ``rx_rst_n1``, ``lane1_*``  228   south  M5     x 101.676 to 185.292  0.096 min
+``seed2_*``, channel 2                   27    south  M5     x 189.084 to 194.748  0.096 min
+``rx_clk2``, ``rx_rst_n2``, ``lane2_*``  228   south  M5     x 196.284 to 279.900  0.096 min
+``seed3_*``, channel 3                   27    south  M5     x 283.644 to 286.140  0.096
+``rx_clk3``, ``rx_rst_n3``, ``lane3_*``  228   south  M5     x 290.460 to 374.076  0.096 min
+``scan_*``                               21    west   M4     y 3.612 to 95.676     0.096 min
+``ring_*``                               18    west   M4     y 3.036 to 90.876     0.096 min
 =======================================  ====  =====  =====  ====================  ==========
 
 The single pins that the later sections name are placed as follows:
-``rx_clkK`` at x = 66.684, 190.236, 313.788 and 436.908 (the centre of
-partition K), ``rx_rst_nK`` at x = 111.468, 235.020, 358.572 and 481.692,
-``ring_clk`` at y = 112.284, ``ring_rst_n`` at y = 123.804 and ``scan_en`` at
-y = 81.372. The scan pins lie in three clusters, ``scan_in[0]`` and
-``scan_in[1]`` at y = 3.1, ``scan_out[0]`` and ``scan_out[1]`` at y = 62.7 and
-the lane chains' pins from y = 77.0 to 78.4.
+``rx_clkK`` at x = 50.412, 144.588, 239.196 and 333.372 (the centre of
+partition K), ``rx_rst_nK`` at x = 88.620, 182.796, 277.404 and 371.580,
+``ring_clk`` at y = 59.964, ``ring_rst_n`` at y = 90.876 and ``scan_en`` at
+y = 90.300. The scan pins lie in three clusters, ``scan_in[0]`` and
+``scan_in[1]`` at y = 3.6 to 3.7, ``scan_out[0]`` and ``scan_out[1]`` at
+y = 69.3 to 69.4 and the lane chains' pins from y = 94.2 to 95.7.
 
 1.3 Partition pins
 ------------------
@@ -87,10 +87,10 @@ on M5.
 =====================================  ====  =====  ===================  ==========
 Group                                  Pins  Edge   Range (um)           Pitch (um)
 =====================================  ====  =====  ===================  ==========
-``rx_clk``, ``rx_rst_n``, ``lane_*``   228   south  x 7.452 to 109.884   0.096 min
-``core_clk``                           1     north  x 56.748             \-
-``dsk_*``                              6     north  x 60.156 to 60.732   0.096 min
-other core-side ports, ``scan_*``      421   north  x 1.020 to 112.476   0.096 min
+``rx_clk``, ``rx_rst_n``, ``lane_*``   228   south  x 1.020 to 84.636    0.096 min
+``core_clk``                           1     north  x 43.932             \-
+``dsk_*``                              6     north  x 47.388 to 47.868   0.096 min
+other core-side ports, ``scan_*``      421   north  x 1.020 to 86.748    0.096 min
 =====================================  ====  =====  ===================  ==========
 
 2 Clocks and resets
@@ -108,7 +108,7 @@ Clock                       Pin                    Source                       
 ==========================  =====================  ====================================  ==========  ==========
 ``core_clk``                south, x = 1.212, M5   1.0625 GHz, 17/16 of the word rate    0.941 ns    10 ns
 ``rx_clk0`` to ``rx_clk3``  south, under lane K    recovered clock of lane K, 1.000 GHz  0.9997 ns   10 ns
-``ring_clk``                west, y = 112.284, M4  ring clock, 100 MHz                   10 ns       10 ns
+``ring_clk``                west, y = 59.964, M4   ring clock, 100 MHz                   10 ns       10 ns
 ==========================  =====================  ====================================  ==========  ==========
 
 The lane clocks range from +300 to -5,300 ppm, and the lane period is that of
@@ -122,23 +122,23 @@ the carried resets), each bounded to 0.70 ns without a hold check (sigtuna-tdr
 Specification, section 8.4, Crossings). No path between two clocks is timed at
 the pins, and the chip may treat the six clocks as asynchronous groups.
 
-The clock figures of run r08 are listed below. They come from the project's
+The clock figures of run r09 are listed below. They come from the project's
 flat report on both levels' sign-off extraction, every register of both levels
 timed from its clock's pin.
 
 ==============  ===========================  ==================  ==================  ==============
 Clock           Registers                    Insertion SS        Insertion FF        Limit
 ==============  ===========================  ==================  ==================  ==============
-``core_clk``    22,826 (4,110 top)           463.9 to 555.1 ps   300.9 to 368.1 ps   600 ps, 100 ps
-                                             skew 91.2 ps        skew 67.2 ps        skew
-``core_clk``    8 SRAM clock pins            475.2 to 539.0 ps   311.5 to 347.0 ps   600 ps
-``rx_clkK``     2,046 in partition K         156.7 to 168.5 ps   91.0 to 101.3 ps    350 ps, 80 ps
-                                             skew 11.7 ps        skew 10.3 ps        skew
-``ring_clk``    219                          191.2 to 195.1 ps   not limited         none
+``core_clk``    22,826 (4,110 top)           399.5 to 448.4 ps   257.4 to 298.9 ps   600 ps, 100 ps
+                                             skew 49.0 ps        skew 41.6 ps        skew
+``core_clk``    8 SRAM clock pins            416.5 to 458.0 ps   264.5 to 291.8 ps   600 ps
+``rx_clkK``     2,046 in partition K         138.6 to 151.7 ps   79.2 to 93.0 ps     350 ps, 80 ps
+                                             skew 13.1 ps        skew 13.8 ps        skew
+``ring_clk``    219                          172.1 to 174.7 ps   98.5 to 102.1 ps    none
 ==============  ===========================  ==================  ==================  ==============
 
-The Gray buses of each partition arrive within 123.4 ps of launch and 6.0 ps
-of each other at SS (56.6 ps and 2.2 ps at FF), against 700 ps and 200 ps.
+The Gray buses of each partition arrive within 144.3 ps of launch and 27.2 ps
+of each other at SS (65.0 ps and 11.0 ps at FF), against 700 ps and 200 ps.
 
 2.2 Resets
 ----------
@@ -202,7 +202,7 @@ input. Both modes' constraints of both levels state the lane inputs so, and
 the top's timing views carry this requirement. Chip integration times the lane
 inputs from the pins on those views, with its own driver and wire, because the
 views are written without a driving cell at the ports. The worst lane input at the top
-holds by 71.0 ps at SS and 35.9 ps at FF in run r08, counted from the pin.
+holds by 62.2 ps at SS and 33.8 ps at FF in run r09, counted from the pin.
 
 4 Seed and ring interfaces
 ==========================
@@ -260,15 +260,17 @@ drops add. The shares and the measured drops are listed below.
 ===========================================  =======  ===========================  ========
 Path                                         Share    Measured                     Run
 ===========================================  =======  ===========================  ========
-partition, M6 supply pins to any cell        0.5%     0.35% VDD, 0.39% VSS         r08
-top, M9 feeds to partition pins, top cells   1.5%     1.01% VDD, 1.13% VSS         r08
+partition, M6 supply pins to any cell        0.5%     0.32% VDD, 0.34% VSS         r09
+top, M9 feeds to partition pins, top cells   1.5%     0.91% VDD, 0.94% VSS         r09
 and SRAMs
-sum, worst rail                              2.0%     1.52% (VSS)                  r08
+sum, worst rail                              2.0%     1.28% (VSS)                  r09
 ===========================================  =======  ===========================  ========
 
-The top's drop takes each partition at its own workload power of 22.1 mW
-and the SRAMs at their Liberty power. The block draws 134.3 mW on the bench
-workload at TT, 124.4 mW of it in the SRAMs.
+The top's drop takes each partition at its own workload power of 21.6 mW
+and the SRAMs at their Liberty power. The block draws 130.2 mW on the bench
+workload at TT, 24.1 mW of it in the SRAMs by sign-off's instance table
+(release 1.0's notes gave 124.4 mW for the SRAMs, which that table does not
+support: it held 24.1 mW in run r08 too).
 
 6 Scan and test mode
 ====================
@@ -343,12 +345,13 @@ Figure                                                Rests on
 ====================================================  ==================================
 SRAM read timing, 0.218 ns typical clock-to-output,   the SRAM's typical-only model,
 0.24 ns with the 10% derate, 515.8 ps of slack on     derated by 10% either way
-the worst read path at SS (run r08)
-SRAM power in the IR figures, 124.4 mW for the        the typical-only model's power
+the worst read path at SS (run r08, not measured
+in run r09)
+SRAM power in the IR figures, 24.1 mW for the         the typical-only model's power
 eight on the bench workload                           tables
 the top's own timing, clock figures and lane-input    the partition's LEF abstract and
 hold                                                  its SS, TT and FF timing views
-partition power in the top's IR figures, 22.1 mW      the partition's own run (r08)
+partition power in the top's IR figures, 21.6 mW      the partition's own run (r09)
 ====================================================  ==================================
 
 Planned at SS with 0.32 ns of SRAM clock-to-output, the worst read path still
@@ -455,26 +458,22 @@ because their 100 ps bound starts at ``rx_rst_nK``, which has no input delay.
 8 Open items
 ============
 
-The partition is signed off (``SIGNOFF PASS tdr_lane``, run r08). The top's
-whole run ends ``SIGNOFF OPEN sigtuna_tdr``: every check passes but the goal
-on its die area, so the block is not signed off. The open items are listed
-below, the first from the sign-off pending list and the other two from the
-project's own floorplan check.
+Both levels are signed off (``SIGNOFF PASS tdr_lane`` and ``SIGNOFF PASS
+sigtuna_tdr``, run r09). Two targets that sign-off does not judge stay missed
+in the project's own checks and in the pending list, as listed below.
 
 =========================  ===============================  ==============================================
-Item                       Figure (run r08)                 Cause
+Item                       Figure (run r09)                 Cause
 =========================  ===============================  ==============================================
-top die area (goal)        63,237 um2 (496.21 x 127.44 um)  The goal assumes the SRAMs turned into a row
-                           against 54,200 um2               16.72 um tall. They stand upright, 42 um tall,
-                                                            because the turned row left 2,383 router
-                                                            violations at the SRAMs' M4 pins (runs r03 and
-                                                            r04), so the band is 47.52 um instead of about
-                                                            27 um.
-top utilization            30.4% by the floorplan check     The same upright SRAM row, and eight rows under
-                           against 52%                      the partitions for the lane port buffers.
-top aspect ratio           3.89:1 against about 5:1         The same upright SRAM row.
+top utilization            40.3% after routing against      The SRAMs stand upright, 42 um tall, because
+                           52%                              the turned row left 2,383 router violations
+                                                            at their M4 pins (runs r03 and r04), so the
+                                                            band is 47.52 um tall over the whole width.
+top aspect ratio           2.64:1 against about 5:1         The die-area goal is met with upright SRAMs
+                                                            only with partitions taller than wide
+                                                            (sigtuna-tdr Specification, section 5.7).
 =========================  ===============================  ==============================================
 
-The placed cells number 151,025 (4 x 29,230 + 34,105) against the planned
-121,000, most of the excess being the top's slew repair on nets into the
-partitions and on the band's long buses.
+The placed cells number 129,709 (4 x 26,522 + 23,621) against the planned
+121,000. The top's excess is mostly taps and end caps beside every partition
+and SRAM, and setup repair of the band's long buses.

@@ -29,4 +29,6 @@ r07    tdr_lane    sign-off, FAIL    +9.2       0          +9.4       0         
 r07    top         sign-off, FAIL    +13.5      0          +12.2      0         0     3,889
 r08    tdr_lane    release, PASS     +9.2       0          +9.4       0         0     4,719
 r08    top         release, OPEN     +13.5      0          +12.2      0         0     3,889
+r09    tdr_lane    release, PASS     +40.3      0          +9.3       0         0     4,506
+r09    top         release, PASS     +47.8      0          +11.4      0         0     2,946
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
