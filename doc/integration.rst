@@ -402,13 +402,13 @@ number. At the top alone the lane input registers lie inside the partition's
 timing view, so the mean arrival of ``rx_clkK`` counts as 0 and the top's
 lane-input maximum is 450 ps from the pin, as sign-off timed the top. Only
 flat timing of both levels counts it from the mean arrival of section 3. The
-values of release 1.0 are listed below.
+values of release 1.1 (run r09) are listed below.
 
 ====================================  ==========  ==========  ==========
 Item                                  SS          TT          FF
 ====================================  ==========  ==========  ==========
-partition lane-input maximum, func    599.233 ps  559.819 ps  538.593 ps
-partition lane-input maximum, shift   599.458 ps  559.253 ps  537.117 ps
+partition lane-input maximum, func    583.314 ps  548.499 ps  529.602 ps
+partition lane-input maximum, shift   581.047 ps  545.162 ps  525.119 ps
 top lane-input maximum, both modes    450.000 ps  450.000 ps  450.000 ps
 reference pins in each file           2           2           2
 ====================================  ==========  ==========  ==========
