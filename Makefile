@@ -18,7 +18,9 @@
 #                              the own checks
 #   make clean
 #
-# LEVEL is tdr_lane or sigtuna_tdr.
+# LEVEL is tdr_lane or sigtuna_tdr, or tdr_lane_ram16 or sigtuna_tdr_ram16
+# for the ram16 derivative, whose make signoff-ram16 signs off its two
+# levels as make signoff does the released ones.
 #
 # A stage runs again only when the content of its inputs changes: each stage
 # has a key file holding the hash of its inputs, rewritten only when it moves.
@@ -50,22 +52,46 @@ export FLOW_DIR := $(CURDIR)/flow
 RTL_PACKAGE     := $(RTL_DIR)/tdr_pkg.sv
 RTL_FILES       := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard $(RTL_DIR)/*.sv)))
 
-SRAM_LIB        := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-SRAM_LEF        := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The ram16 derivative differs in its profile memory only
+RTL_FILES_RAM16 := $(patsubst $(RTL_DIR)/tdr_sram_256x64.sv,$(RTL_DIR)/ram16/tdr_sram_256x64.sv,$(RTL_FILES))
+
+LANE_LEVELS     := tdr_lane tdr_lane_ram16
+TOP_LEVELS      := sigtuna_tdr sigtuna_tdr_ram16
+
+# Module, variant, partition level, SRAM macro and files of a level
+level_module    = $(patsubst %_ram16,%,$(1))
+level_variant   = $(if $(filter %_ram16,$(1)),ram16)
+level_lane      = tdr_lane$(if $(filter %_ram16,$(1)),_ram16)
+level_rtl       = $(if $(call level_variant,$(1)),$(RTL_FILES_RAM16),$(RTL_FILES))
+level_sram      = $(if $(call level_variant,$(1)),fakeram7_128x64,fakeram_256x64)
+sram_lib        = $(PLATFORM_DIR)/lib/NLDM/$(call level_sram,$(1)).lib
+sram_lef        = $(PLATFORM_DIR)/lef/$(call level_sram,$(1)).lef
+level_netlist_v = $(BUILD)/$(1)/synth/$(call level_module,$(1)).v
+
+# Constraints of a level in a mode: the derivative's partition is the
+# released one, and its top has its own generated copies
+mode_sdc        = $(if $(filter sigtuna_tdr_ram16,$(1)),constraints/ram16/sigtuna_tdr_$(2).sdc,constraints/$(call level_module,$(1))_$(2).sdc)
+func_sdc        = $(call mode_sdc,$(1),func)
+
+# Views of the partition level that a top instantiates
+views_dir       = $(BUILD)/$(call level_lane,$(1))/views
+views_lef       = $(call views_dir,$(1))/tdr_lane.lef
+views_libs      = $(foreach corner,ss tt ff,$(call views_dir,$(1))/tdr_lane_$(corner).lib)
+
+SRAM_LIB        := $(call sram_lib,sigtuna_tdr)
+SRAM_LEF        := $(call sram_lef,sigtuna_tdr)
 
 LANE_DIR        := $(BUILD)/tdr_lane
 TOP_DIR         := $(BUILD)/sigtuna_tdr
-LANE_VIEWS      := $(LANE_DIR)/views
-LANE_LEF        := $(LANE_VIEWS)/tdr_lane.lef
-LANE_LIBS       := $(foreach corner,ss tt ff,$(LANE_VIEWS)/tdr_lane_$(corner).lib)
-
-# Functional constraints of a level
-func_sdc = constraints/$(1)_func.sdc
+LANE_VIEWS      := $(call views_dir,tdr_lane)
+LANE_LEF        := $(call views_lef,tdr_lane)
+LANE_LIBS       := $(call views_libs,tdr_lane)
 
 # Environment of a layout script of a level
-layout_env = DESIGN=$(1) SDC=$(abspath $(call func_sdc,$(1))) \
-  LANE_LEF=$(abspath $(LANE_LEF)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
-  SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB)
+layout_env = DESIGN=$(call level_module,$(1)) LEVEL=$(1) VARIANT=$(call level_variant,$(1)) \
+  SDC=$(abspath $(call func_sdc,$(1))) \
+  LANE_LEF=$(abspath $(call views_lef,$(1))) LANE_VIEWS=$(abspath $(call views_dir,$(1))) \
+  SRAM_MACRO=$(call level_sram,$(1)) SRAM_LEF=$(call sram_lef,$(1)) SRAM_LIB=$(call sram_lib,$(1))
 
 # Hash of the named files and the settings, written to the target only when
 # it differs
@@ -89,22 +115,22 @@ FORCE:
 
 # synth_rules level blackboxes macro-libs macro-lefs
 define synth_rules
-$(BUILD)/$(1)/synth.key: $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(call func_sdc,$(1)) $(3) FORCE
+$(BUILD)/$(1)/synth.key: $(call level_rtl,$(1)) $(SYNTH_SCRIPT) tools/tools.mk $(call func_sdc,$(1)) $(3) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
+$(call level_netlist_v,$(1)): $(BUILD)/$(1)/synth.key
 	@mkdir -p $(BUILD)/$(1)/logs
-	DESIGN=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_VTS="$(SYNTH_VTS)" \
+	DESIGN=$(call level_module,$(1)) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_VTS="$(SYNTH_VTS)" \
 	BLACKBOXES="$(2)" MACRO_LIBS="$(3)" MACRO_LEFS="$(4)" \
-	RTL_FILES="$(RTL_FILES)" SDC=$(call func_sdc,$(1)) SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	RTL_FILES="$(call level_rtl,$(1))" SDC=$(call func_sdc,$(1)) SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log
 
 .PHONY: synth-$(1)
-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+synth-$(1): $(call level_netlist_v,$(1))
 endef
 
-$(eval $(call synth_rules,tdr_lane,,,))
-$(eval $(call synth_rules,sigtuna_tdr,tdr_lane,$(SRAM_LIB),$(SRAM_LEF)))
+$(foreach level,$(LANE_LEVELS),$(eval $(call synth_rules,$(level),,,)))
+$(foreach level,$(TOP_LEVELS),$(eval $(call synth_rules,$(level),tdr_lane,$(call sram_lib,$(level)),$(call sram_lef,$(level)))))
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -115,12 +141,15 @@ LANE_STAGES     := floorplan scan_swap pins tapcell pdn global_place scan_stitch
 TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place scan_stitch detail_place \
                    cts global_route detail_route eco final
 
-# Script of a stage: a level's own where it has one, else the shared one
-stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl) flow/$(2).tcl)
+# Script of a stage: a level's own where it has one, else its module's,
+# else the shared one
+stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl flow/$(2)_$(call level_module,$(1)).tcl) flow/$(2).tcl)
 
 # Inputs of every stage of a level beside its script and the previous database
-LANE_INPUTS     := flow/setup.tcl flow/scan_procs.tcl flow/scan_leaves.tcl $(STAGE_HOOK_FILES) $(call func_sdc,tdr_lane)
-TOP_INPUTS      := flow/setup.tcl flow/scan_procs.tcl flow/scan_leaves.tcl $(STAGE_HOOK_FILES) $(call func_sdc,sigtuna_tdr) $(LANE_LEF) $(LANE_LIBS)
+level_inputs    = flow/setup.tcl flow/scan_procs.tcl flow/scan_leaves.tcl $(STAGE_HOOK_FILES) $(call func_sdc,$(1)) \
+                  $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1)))
+LANE_INPUTS     := $(call level_inputs,tdr_lane)
+TOP_INPUTS      := $(call level_inputs,sigtuna_tdr)
 
 # stage_rules level stage previous-database extra-inputs
 define stage_rules
@@ -135,13 +164,13 @@ endef
 
 # chain level inputs stages: the first stage starts from the netlist
 define chain
-$(call stage_rules,$(1),$(firstword $(3)),$(BUILD)/$(1)/synth/$(1).v,$(2))
+$(call stage_rules,$(1),$(firstword $(3)),$(call level_netlist_v,$(1)),$(2))
 $(foreach i,$(wordlist 2,$(words $(3)),$(shell seq 1 $(words $(3)))),\
   $(call stage_rules,$(1),$(word $(i),$(3)),$(BUILD)/$(1)/$(word $(shell expr $(i) - 1),$(3)).odb,$(2))$(newline))
 endef
 
-$(eval $(call chain,tdr_lane,$(LANE_INPUTS),$(LANE_STAGES)))
-$(eval $(call chain,sigtuna_tdr,$(TOP_INPUTS),$(TOP_STAGES)))
+$(foreach level,$(LANE_LEVELS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(LANE_STAGES))))
+$(foreach level,$(TOP_LEVELS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(TOP_STAGES))))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -149,24 +178,32 @@ $(eval $(call chain,sigtuna_tdr,$(TOP_INPUTS),$(TOP_STAGES)))
 
 # The views come from the routed partition, each corner in a session of its
 # own, from constraints without the driving cells of the inputs
+views_session   = cd $(BUILD)/$(1) && $(call layout_env,$(1)) SDC=$(abspath $(call views_dir,$(1))/tdr_lane_views.sdc) \
+                    VIEW_CORNER=$(2) IN_DB=$(abspath $(BUILD)/$(1)/final.odb) \
+                    $(LAYOUT_RUN) -log logs/views_$(2).log $(abspath flow/views_tdr_lane.tcl)
+
+define views_rules
+$(call views_dir,$(1))/tdr_lane_views.sdc: $(call func_sdc,$(1))
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+$(call views_dir,$(1))/views.key: flow/views_tdr_lane.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/final.odb \
+    $(call views_dir,$(1))/tdr_lane_views.sdc FORCE
+	$$(stamp)
+
+$(call views_lef,$(1)) $(call views_libs,$(1)) &: $(call views_dir,$(1))/views.key
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(call views_session,$(1),slow)
+	$(call views_session,$(1),typical)
+	$(call views_session,$(1),fast)
+
+.PHONY: views-$(1)
+views-$(1): $(call views_lef,$(1)) $(call views_libs,$(1))
+endef
+
+$(foreach level,$(LANE_LEVELS),$(eval $(call views_rules,$(level))))
+
 LANE_VIEW_SDC   := $(LANE_VIEWS)/tdr_lane_views.sdc
-
-$(LANE_VIEW_SDC): $(call func_sdc,tdr_lane)
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-
-$(LANE_VIEWS)/views.key: flow/views_tdr_lane.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(LANE_DIR)/final.odb $(LANE_VIEW_SDC) FORCE
-	$(stamp)
-
-$(LANE_LEF) $(LANE_LIBS) &: $(LANE_VIEWS)/views.key
-	@mkdir -p $(LANE_DIR)/logs
-	$(foreach corner,slow typical fast,\
-	  cd $(LANE_DIR) && $(call layout_env,tdr_lane) SDC=$(abspath $(LANE_VIEW_SDC)) VIEW_CORNER=$(corner) \
-	    IN_DB=$(abspath $(LANE_DIR)/final.odb) \
-	    $(LAYOUT_RUN) -log logs/views_$(corner).log $(abspath flow/views_tdr_lane.tcl)$(newline))
-
-.PHONY: views-tdr_lane
-views-tdr_lane: $(LANE_LEF) $(LANE_LIBS)
 
 # ----------------------------------------------------------------------------
 # Timing, picture and trial route at placement
@@ -174,7 +211,7 @@ views-tdr_lane: $(LANE_LEF) $(LANE_LIBS)
 
 # place_report level
 define place_report
-$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
+$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/place_timing.rpt: $(BUILD)/$(1)/report.key
@@ -190,12 +227,11 @@ $(BUILD)/$(1)/pictures/$(1)_placed.png: $(BUILD)/$(1)/report.key flow/picture.tc
 place-$(1): $(BUILD)/$(1)/reports/place_timing.rpt $(BUILD)/$(1)/pictures/$(1)_placed.png
 endef
 
-$(eval $(call place_report,tdr_lane))
-$(eval $(call place_report,sigtuna_tdr))
+$(foreach level,$(LANE_LEVELS) $(TOP_LEVELS),$(eval $(call place_report,$(level))))
 
 # route_check level: nothing is kept but the router's report
 define route_check
-$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter sigtuna_tdr,$(1)),$(LANE_LEF) $(LANE_LIBS)) FORCE
+$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/route_check.rpt: $(BUILD)/$(1)/route_check.key
@@ -206,8 +242,7 @@ $(BUILD)/$(1)/reports/route_check.rpt: $(BUILD)/$(1)/route_check.key
 route-check-$(1): $(BUILD)/$(1)/reports/route_check.rpt
 endef
 
-$(eval $(call route_check,tdr_lane))
-$(eval $(call route_check,sigtuna_tdr))
+$(foreach level,$(LANE_LEVELS) $(TOP_LEVELS),$(eval $(call route_check,$(level))))
 
 # ----------------------------------------------------------------------------
 # Clock tree, route and GDS
@@ -234,17 +269,19 @@ $(BUILD)/$(1)/pictures/$(1)_routed.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
 	  $(VIEWER_RUN) -log logs/picture_routed.log $(abspath flow/picture.tcl)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $(3)
-	cd $(BUILD)/$(1) && klayout -zz -rd design=$(1) -rd technology=$(KLAYOUT_TECH) \
+	cd $(BUILD)/$(1) && klayout -zz -rd design=$(call level_module,$(1)) -rd technology=$(KLAYOUT_TECH) \
 	  -rd lefs="$(CELL_LEFS) $(2)" -rd cells="$(CELL_GDS) $(abspath $(3))" \
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd def_file=final.def -rd out_file=final.gds \
 	  -r $(abspath flow/gds_merge.py) 2>&1 | tee logs/gds.log
 endef
 
-$(eval $(call routed_rules,tdr_lane,,))
-$(eval $(call routed_rules,sigtuna_tdr,$(SRAM_LEF) $(abspath $(LANE_LEF)),$(LANE_DIR)/final.gds))
+$(foreach level,$(LANE_LEVELS),$(eval $(call routed_rules,$(level),,)))
+$(foreach level,$(TOP_LEVELS),$(eval $(call routed_rules,$(level),$(call sram_lef,$(level)) $(abspath $(call views_lef,$(level))),\
+  $(BUILD)/$(call level_lane,$(level))/final.gds)))
 
-.PHONY: final
+.PHONY: final final-ram16
 final: gds-tdr_lane views-tdr_lane gds-sigtuna_tdr
+final-ram16: gds-tdr_lane_ram16 views-tdr_lane_ram16 gds-sigtuna_tdr_ram16
 
 # ----------------------------------------------------------------------------
 # CI
@@ -287,28 +324,39 @@ endef
 
 signed_off = grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$(1).log
 
-.PHONY: signoff
-signoff:
-	$(SUB_MAKE) clean
-	@rm -rf $(SIGNOFF_LOGS)
-	@mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,gds-tdr_lane,$(SUB_MAKE) gds-tdr_lane)
-	$(call signoff_step,views-tdr_lane,$(SUB_MAKE) views-tdr_lane)
-	$(call signoff_step,gds-sigtuna_tdr,$(SUB_MAKE) gds-sigtuna_tdr)
-	$(call signoff_step,signoff-tdr_lane,$(SIGNOFF_COMMAND) run signoff/tdr_lane.toml -j $(SIGNOFF_JOBS),$(call signed_off,signoff-tdr_lane))
-	$(call signoff_step,signoff-sigtuna_tdr,$(SIGNOFF_COMMAND) run signoff/sigtuna_tdr.toml -j $(SIGNOFF_JOBS),$(call signed_off,signoff-sigtuna_tdr))
-	$(call signoff_step,checks,$(SUB_MAKE) -k checks)
-	@failed=$$(grep -c '^FAIL' $(SIGNOFF_LOGS)/results.txt); \
-	echo "make signoff: $$failed of $$(wc -l < $(SIGNOFF_LOGS)/results.txt) steps failed" | tee $(SIGNOFF_LOGS)/summary.txt; \
-	[ $$failed -eq 0 ]
+# signoff_rules target suffix: the released levels, or the derivative's with
+# _ram16, each with a log folder and clean target of its own
+define signoff_rules
+.PHONY: $(1)
+$(1): SIGNOFF_LOGS := $(BUILD)/$(subst -,_,$(1))_run
+$(1):
+	$$(SUB_MAKE) clean$(2)
+	@rm -rf $$(SIGNOFF_LOGS)
+	@mkdir -p $$(SIGNOFF_LOGS)
+	$$(call signoff_step,gds-tdr_lane$(2),$$(SUB_MAKE) gds-tdr_lane$(2))
+	$$(call signoff_step,views-tdr_lane$(2),$$(SUB_MAKE) views-tdr_lane$(2))
+	$$(call signoff_step,gds-sigtuna_tdr$(2),$$(SUB_MAKE) gds-sigtuna_tdr$(2))
+	$$(call signoff_step,signoff-tdr_lane$(2),$$(SIGNOFF_COMMAND) run signoff/tdr_lane$(2).toml -j $$(SIGNOFF_JOBS),$$(call signed_off,signoff-tdr_lane$(2)))
+	$$(call signoff_step,signoff-sigtuna_tdr$(2),$$(SIGNOFF_COMMAND) run signoff/sigtuna_tdr$(2).toml -j $$(SIGNOFF_JOBS),$$(call signed_off,signoff-sigtuna_tdr$(2)))
+	$$(call signoff_step,checks$(2),$$(SUB_MAKE) -k checks$(2))
+	@failed=$$$$(grep -c '^FAIL' $$(SIGNOFF_LOGS)/results.txt); \
+	echo "make $(1): $$$$failed of $$$$(wc -l < $$(SIGNOFF_LOGS)/results.txt) steps failed" | tee $$(SIGNOFF_LOGS)/summary.txt; \
+	[ $$$$failed -eq 0 ]
+endef
+
+$(eval $(call signoff_rules,signoff,))
+$(eval $(call signoff_rules,signoff-ram16,_ram16))
 
 # ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 
-.PHONY: clean
+.PHONY: clean clean_ram16
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR)
+
+clean_ram16:
+	rm -rf $(BUILD)/tdr_lane_ram16 $(BUILD)/sigtuna_tdr_ram16
 include ci.mk
 include handoff.mk
 include checks.mk
