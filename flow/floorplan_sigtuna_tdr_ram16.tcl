@@ -23,7 +23,7 @@ set port_rows     14
 # cut through the band, at 0.8 of the horizontal tracks that the cut
 # offers, where a cut through an SRAM offers only its M6 tracks
 # (specification, Outline of the ram16 derivative).
-set band          30.24
+set band          33.48
 
 # ----------------------------------------------------------------------------
 # Outline

@@ -109,6 +109,8 @@ foreach net [$block getNets] {
   if {!$in_band || [llength $xs] < 2} continue
   set first [expr {int(ceil(([tcl::mathfunc::min {*}$xs] - $x0) / $step))}]
   set last  [expr {int(floor(([tcl::mathfunc::max {*}$xs] - $x0) / $step))}]
+  set first [expr {max($first, 0)}]
+  set last  [expr {min($last, $cuts - 1)}]
   if {$last < $first} continue
   lset delta $first [expr {[lindex $delta $first] + 1}]
   lset delta [expr {$last + 1}] [expr {[lindex $delta [expr {$last + 1}]] - 1}]
