@@ -312,3 +312,4 @@ clean:
 include ci.mk
 include handoff.mk
 include checks.mk
+include tests/ram16/ram16.mk

@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# ============================================================================
+# sram_variants.py
+# Renamed released memory and ram16 memory mutants
+# ============================================================================
+
+"""Writes a copy of a profile memory wrapper for the comparison bench.
+
+  sram_variants.py released SOURCE OUT     the released wrapper, renamed
+  sram_variants.py mutant NAME SOURCE OUT  the ram16 wrapper with one fault
+  sram_variants.py list                    the mutants that must be caught
+
+Every edit must match its source exactly once, so that a changed wrapper
+stops the run instead of giving a copy without its fault.
+"""
+
+import sys
+
+MODULE = "module tdr_sram_256x64\n"
+
+SELECT_LOAD = "    if (ce)\n      half_q <= select_hi;\n"
+STEERING = "  assign rdata = half_q ? rdata_hi : rdata_lo;\n"
+LO_ENABLES = "    .we_in   (we & ~select_hi),\n    .wd_in   (wdata),\n    .clk     (clk),\n    .ce_in   (ce & ~select_hi)\n"
+HI_ENABLES = "    .we_in   (we & select_hi),\n    .wd_in   (wdata),\n    .clk     (clk),\n    .ce_in   (ce & select_hi)\n"
+HI_ADDRESS = "    .addr_in (addr[HALF_ADDR_WIDTH-1:0]),\n    .we_in   (we & select_hi),\n"
+
+# Mutants that the bench must catch: name, description, edits
+MUTANTS = {
+    "select_on_read": (
+        "half-select register loaded on reads only",
+        [(SELECT_LOAD, "    if (ce && !we)\n      half_q <= select_hi;\n")],
+    ),
+    "select_every_cycle": (
+        "half-select register loaded in idle cycles too",
+        [(SELECT_LOAD, "    half_q <= select_hi;\n")],
+    ),
+    "steer_by_address": (
+        "read data steered by the current addr[7]",
+        [(STEERING, "  assign rdata = select_hi ? rdata_hi : rdata_lo;\n")],
+    ),
+    "enables_both": (
+        "chip and write enable to both halves",
+        [
+            (LO_ENABLES, LO_ENABLES.replace("(we & ~select_hi)", "(we)").replace("(ce & ~select_hi)", "(ce)")),
+            (HI_ENABLES, HI_ENABLES.replace("(we & select_hi)", "(we)").replace("(ce & select_hi)", "(ce)")),
+        ],
+    ),
+    "write_data_low_only": (
+        "write data to the low half only",
+        [(HI_ENABLES, HI_ENABLES.replace("(wdata)", "('0)"))],
+    ),
+    "high_address_shifted": (
+        "high half addressed by addr[7:1]",
+        [(HI_ADDRESS, HI_ADDRESS.replace("[HALF_ADDR_WIDTH-1:0]", "[HALF_ADDR_WIDTH:1]"))],
+    ),
+}
+
+# Chip enable alone to both halves changes nothing at the ports: the
+# unselected half's output is steered out only after an access to that half,
+# which loads it again, and the model writes only when enabled. It is kept
+# for runs by hand and is not among the mutants that must be caught.
+EQUIVALENT = {
+    "chip_enable_both": (
+        "chip enable to both halves, write enable to the selected one",
+        [
+            (LO_ENABLES, LO_ENABLES.replace("(ce & ~select_hi)", "(ce)")),
+            (HI_ENABLES, HI_ENABLES.replace("(ce & select_hi)", "(ce)")),
+        ],
+    ),
+}
+
+
+def edit(text, edits, name):
+    for old, new in edits:
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"sram_variants: {name}: {count} matches of {old.strip()!r}")
+        text = text.replace(old, new)
+    return text
+
+
+def main(argv):
+    if argv[1:2] == ["list"]:
+        print(" ".join(MUTANTS))
+        return
+    if len(argv) == 4 and argv[1] == "released":
+        source, out = argv[2], argv[3]
+        text = edit(open(source).read(), [(MODULE, "module tdr_sram_256x64_released\n")], "released")
+    elif len(argv) == 5 and argv[1] == "mutant":
+        name, source, out = argv[2], argv[3], argv[4]
+        known = {**MUTANTS, **EQUIVALENT}
+        if name not in known:
+            sys.exit(f"sram_variants: no mutant {name}")
+        description, edits = known[name]
+        text = edit(open(source).read(), edits, name)
+        text = f"// Mutant {name}: {description}\n" + text
+    else:
+        sys.exit(__doc__)
+    with open(out, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main(sys.argv)
