@@ -360,3 +360,4 @@ clean_ram16:
 include ci.mk
 include handoff.mk
 include checks.mk
+include tests/ram16/ram16.mk
