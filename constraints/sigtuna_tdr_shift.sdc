@@ -24,9 +24,17 @@ set_clock_uncertainty -hold    8.0 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds scan_en high, so every scan flop takes its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the enable of every scan flop high, so each takes its scan
+# input. The value goes on the flops' pins rather than on scan_en, because a
+# constant high on the test pin of the kit's clock gate lets the timer pass
+# only the falling clock edge to the gated registers. The gates' test pins
+# stay free, where their default arc passes both edges. Before scan
+# insertion there is no scan flop to hold.
+set scan_flops   [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+set scan_enables [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -126,6 +134,11 @@ foreach lane {0 1 2 3} {
   set_output_delay {*}$rx_outside($lane) -max 100.0 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$rx_outside($lane) -min   0.0 [get_ports "scan_out\[$chain\]"]
 }
+
+# scan_en stays high through the shift, but reaches the clock gates' test
+# pins in every domain, so it starts like a core-side scan input.
+set_input_delay  {*}$core_outside -max  94.0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min   0.0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -18,9 +18,17 @@ set_clock_uncertainty -hold   8.0 [get_clocks {core_clk rx_clk}]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds scan_en high, so every scan flop takes its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the enable of every scan flop high, so each takes its scan
+# input. The value goes on the flops' pins rather than on scan_en, because a
+# constant high on the test pin of the kit's clock gate lets the timer pass
+# only the falling clock edge to the gated registers. The gates' test pins
+# stay free, where their default arc passes both edges. Before scan
+# insertion there is no scan flop to hold.
+set scan_flops   [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+set scan_enables [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -114,6 +122,11 @@ set_input_delay  {*}$rx_outside   -max 666.0 [get_ports {scan_in[1]}]
 set_input_delay  {*}$rx_outside   -min   0.0 [get_ports {scan_in[1]}]
 set_output_delay {*}$rx_outside   -max 666.0 [get_ports {scan_out[1]}]
 set_output_delay {*}$rx_outside   -min   0.0 [get_ports {scan_out[1]}]
+
+# scan_en stays high through the shift, but reaches the clock gates' test
+# pins in both domains, so it starts like the core-side scan input.
+set_input_delay  {*}$core_outside -max 627.0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min   0.0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Elastic buffer, rx_clk to core_clk
