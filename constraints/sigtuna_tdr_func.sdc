@@ -137,8 +137,13 @@ set_false_path -hold                      -from $reset_ports
 
 # Each lane reset goes from its south-edge pin straight to the partition
 # behind it, which synchronizes it in both of its clocks. The top keeps
-# 100 ps of the reset's 700 ps, and the partition the rest.
+# 100 ps of the reset's 700 ps, and the partition the rest. The partition
+# pin is timed only from a clocked start, so each reset port gets a zero
+# input delay on its lane clock, and the bound counts from the port.
 set lane_resets [get_pins u_lane*/rx_rst_n]
+foreach lane {0 1 2 3} {
+  set_input_delay -clock rx_clk$lane 0.0 [get_ports rx_rst_n$lane]
+}
 set_max_delay -ignore_clock_latency 100.0 -to $lane_resets
 set_false_path -hold                      -to $lane_resets
 
