@@ -122,7 +122,7 @@ close $sink_file
 # ----------------------------------------------------------------------------
 
 set text [list \
-  "clock report: $design at $corner from $in_db" \
+  "clock report: $level at $corner from $in_db" \
   "wires: $wires" \
   "late arrivals at every sink's clock pin from the clock's port, in ps; skew is the latest less the earliest" \
   "" \

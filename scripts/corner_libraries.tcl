@@ -3,8 +3,9 @@
 # Cell and SRAM libraries of one corner
 # ============================================================================
 
-set platform $::env(PLATFORM_DIR)
-set corner   $::env(CORNER)
+set platform   $::env(PLATFORM_DIR)
+set corner     $::env(CORNER)
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram_256x64"}]
 
 if {![dict exists {ss SS tt TT ff FF} $corner]} {
   error "corner must be ss, tt or ff, not $corner"
@@ -25,4 +26,4 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # The SRAM has a typical view only, which the constraints derate
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$sram_macro.lib

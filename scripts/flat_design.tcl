@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
 
+set top_level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "sigtuna_tdr"}]
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -33,7 +35,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$sram_macro.lef
 
 foreach file [list $::env(LANE_NETLIST) $::env(TOP_NETLIST)] {
   read_verilog $file

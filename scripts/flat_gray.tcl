@@ -112,7 +112,7 @@ foreach lane $lanes {
 
 set result [expr {$missed ? "$missed misses" : "pass"}]
 set text [list \
-  "flat gray report: sigtuna_tdr with u_lane0 to u_lane3 at $corner, $result" \
+  "flat gray report: $top_level with u_lane0 to u_lane3 at $corner, $result" \
   "netlists: $::env(TOP_NETLIST), $::env(LANE_NETLIST)" \
   "parasitics: $::env(TOP_SPEF), $::env(LANE_SPEF) on each partition" \
   "late times in ps: launch clock latency from the rx_clkK port, delay from the launch clock pin to the first synchronizer stage, and arrival from the port" \

@@ -37,7 +37,7 @@ proc worst_path {min_max} {
 }
 
 set text [list \
-  "flat timing: sigtuna_tdr with u_lane0 to u_lane3, $mode mode at $corner" \
+  "flat timing: $top_level with u_lane0 to u_lane3, $mode mode at $corner" \
   "netlists: $::env(TOP_NETLIST), $::env(LANE_NETLIST)" \
   "parasitics: $::env(TOP_SPEF), $::env(LANE_SPEF) on each partition" \
   "" \

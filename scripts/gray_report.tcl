@@ -96,7 +96,7 @@ if {$spread > $spread_limit} {
 # ----------------------------------------------------------------------------
 
 set text [list \
-  "gray report: $design at $corner from $in_db" \
+  "gray report: $level at $corner from $in_db" \
   "wires: $wires; clocks: $clocking" \
   "late times in ps: launch clock latency, delay from the launch clock pin to the first synchronizer stage, and arrival from the rx_clk port" \
   "the four partitions share this layout" \

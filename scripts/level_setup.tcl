@@ -4,6 +4,7 @@
 # ============================================================================
 
 set design  $::env(DESIGN)
+set level   [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set is_top  [expr {$design eq "sigtuna_tdr"}]
 set in_db   $::env(IN_DB)
 
@@ -30,7 +31,7 @@ if {[file extension $in_db] eq ".v"} {
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
   if {$is_top} {
-    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $platform/lef/$sram_macro.lef
     read_lef $::env(LANE_LEF)
   }
   read_verilog $in_db

@@ -3,9 +3,11 @@
 # Scan chain lengths and inversions traced in a netlist
 # ============================================================================
 
-set design   $::env(DESIGN)
-set platform $::env(PLATFORM_DIR)
-set is_top   [expr {$design eq "sigtuna_tdr"}]
+set design     $::env(DESIGN)
+set level      [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+set platform   $::env(PLATFORM_DIR)
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram_256x64"}]
+set is_top     [expr {$design eq "sigtuna_tdr"}]
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -16,7 +18,7 @@ foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 if {$is_top} {
-  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/$sram_macro.lef
   read_lef $::env(LANE_LEF)
 }
 read_verilog $::env(NETLIST)
@@ -136,7 +138,7 @@ foreach chain [lsort -integer [lmap bterm [$block getBTerms] {
 }
 
 if {[llength $report] != $chains} {
-  error "scan chains: $design has [llength $report] scan inputs, not $chains"
+  error "scan chains: $level has [llength $report] scan inputs, not $chains"
 }
 
 # ----------------------------------------------------------------------------
@@ -176,4 +178,4 @@ foreach line $report {
 }
 close $table
 close $arguments
-puts "scan chains: $design from $::env(NETLIST), $in_chains scan flops in [llength $report] chains"
+puts "scan chains: $level from $::env(NETLIST), $in_chains scan flops in [llength $report] chains"

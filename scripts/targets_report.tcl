@@ -4,6 +4,7 @@
 # ============================================================================
 
 set design $::env(DESIGN)
+set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set in_db  $::env(IN_DB)
 set is_top [expr {$design eq "sigtuna_tdr"}]
 
@@ -224,7 +225,7 @@ verdict "supply wires" [expr {$supply_top eq "" ? "none" : $supply_top}] $supply
 # ----------------------------------------------------------------------------
 
 set text [list \
-  "targets report: $design from $in_db" \
+  "targets report: $level from $in_db" \
   "" \
   [format "%-28s %12s %12s  %s" item measured limit verdict] \
   {*}$rows]
