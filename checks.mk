@@ -315,10 +315,10 @@ define expect_failure
 	@echo "failed as it must: $$(grep -m1 '$(2)' $(1))"
 endef
 
-.PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-gray bad-targets bad-ir-split \
-        bad-flat-timing
-check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-gray bad-targets \
-                  bad-ir-split bad-flat-timing bad-lags-per-cycle
+.PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 bad-flat-gray \
+        bad-targets bad-ir-split bad-flat-timing
+check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 \
+                  bad-flat-gray bad-targets bad-ir-split bad-flat-timing bad-lags-per-cycle
 
 # The RTL with seed_valid left out of the seed stage's reset
 bad-reset-sim:
@@ -350,12 +350,23 @@ bad-gray:
 	  IN_DB=$(CASES)/gray_report/slow_bit.v SDC=$(CASES)/gray_report/slow_bit.sdc \
 	  OUT=$(CASE_DIR)/gray/tdr_lane.rpt $(CHECK_RUN) scripts/gray_report.tcl)
 
-# A partition whose core clock flop sits twelve buffers below its pin
+# A partition whose core clock flop sits twelve buffers below its pin, in a
+# top without SRAMs
 bad-flat-clocks:
 	$(call expect_failure,$(CASE_DIR)/clocks/flat_ss.log,flat clock report: 1 misses,\
 	  $(call flat_env,$(CASE_DIR)/clocks,flat_ss,ss,func,$(CASES)/flat_clocks/top.v,$(CASES)/flat_clocks/lane.v,\
 	  $(CASES)/flat_clocks/top.sdc,$(CASES)/flat_clocks/lane.sdc,$(CASES)/flat_clocks/top.spef,$(CASES)/flat_clocks/lane.spef) \
-	  OUT_SINKS=$(CASE_DIR)/clocks/flat_ss_sinks.rpt $(CHECK_RUN) scripts/flat_clocks.tcl)
+	  SRAM_COUNT=0 OUT_SINKS=$(CASE_DIR)/clocks/flat_ss_sinks.rpt $(CHECK_RUN) scripts/flat_clocks.tcl)
+
+# A derivative top with fifteen of its sixteen SRAMs, one of them twelve
+# buffers behind the registers
+bad-flat-clocks-ram16:
+	$(call expect_failure,$(CASE_DIR)/clocks/flat_ram16_ss.log,flat clock report: 2 misses,\
+	  $(call flat_env,$(CASE_DIR)/clocks,flat_ram16_ss,ss,func,$(CASES)/flat_clocks_ram16/top.v,\
+	  $(CASES)/flat_clocks_ram16/lane.v,$(CASES)/flat_clocks/top.sdc,$(CASES)/flat_clocks/lane.sdc,\
+	  $(CASES)/flat_clocks/top.spef,$(CASES)/flat_clocks/lane.spef) \
+	  SRAM_MACRO=fakeram7_128x64 SRAM_COUNT=16 OUT_SINKS=$(CASE_DIR)/clocks/flat_ram16_ss_sinks.rpt \
+	  $(CHECK_RUN) scripts/flat_clocks.tcl)
 
 # Partitions whose Gray pointer bit 3 passes sixteen buffers more than the
 # other bits

@@ -34,7 +34,9 @@ dict for {clock limit} $limits {
   }
 }
 
-# Macros, the SRAMs among them, are the block masters of the LEF
+# Macros, the SRAMs among them, are the block masters of the LEF. Every
+# SRAM of the level must be reached by core_clk.
+set sram_count [expr {[info exists ::env(SRAM_COUNT)] ? $::env(SRAM_COUNT) : 8}]
 set macro_masters {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -52,6 +54,7 @@ file mkdir [file dirname $::env(OUT)]
 set sink_file [open $::env(OUT_SINKS) w]
 set rows {}
 set macro_rows {}
+set sram_arrivals {}
 set missed 0
 dict for {clock limit} $limits {
   set earliest {"" 1e30}
@@ -75,7 +78,11 @@ dict for {clock limit} $limits {
       error "flat clock report: no arrival of $clock at $name ('$arrival')"
     }
 
-    if {[get_property [$pin instance] ref_name] in $macro_masters} {
+    set master [get_property [$pin instance] ref_name]
+    if {$master in $macro_masters} {
+      if {$clock eq "core_clk" && $master eq $sram_macro} {
+        lappend sram_arrivals [list $name $arrival]
+      }
       set verdict "-"
       set limit_text "-"
       if {[llength $limit]} {
@@ -112,6 +119,10 @@ dict for {clock limit} $limits {
     error "flat clock report: $clock has no register sinks"
   }
 
+  if {$clock eq "core_clk"} {
+    set register_span [list $earliest $latest $count]
+  }
+
   set low  [lindex $earliest 1]
   set high [lindex $latest 1]
   set skew [expr {$high - $low}]
@@ -138,12 +149,53 @@ if {![llength $macro_rows]} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The SRAMs are core_clk sinks of the top, so their clock pins and the
+# registers of both levels are held to the skew limit together.
+set sram_rows {}
+set found [llength $sram_arrivals]
+set verdict [expr {$found == $sram_count ? "pass" : "miss"}]
+if {$verdict eq "miss"} {
+  incr missed
+}
+lappend sram_rows [format "%s clock pins reached by core_clk: %d, expected %d  %s" $sram_macro $found $sram_count $verdict]
+
+if {$found} {
+  lassign [dict get $limits core_clk] insertion_limit skew_limit
+  lassign $register_span earliest latest registers
+  foreach entry $sram_arrivals {
+    if {[lindex $entry 1] < [lindex $earliest 1]} {
+      set earliest $entry
+    }
+    if {[lindex $entry 1] > [lindex $latest 1]} {
+      set latest $entry
+    }
+  }
+  set low  [lindex $earliest 1]
+  set high [lindex $latest 1]
+  set skew [expr {$high - $low}]
+  set verdict pass
+  if {$high > $insertion_limit || $skew > $skew_limit} {
+    set verdict miss
+    incr missed
+  }
+  lappend sram_rows "" \
+    [format "%-10s %7s %7s %9s %9s %9s %10s  %s" clock sinks srams min_ps max_ps skew_ps limit_ps verdict] \
+    [format "%-10s %7d %7d %9.1f %9.1f %9.1f %10s  %s" core_clk [expr {$registers + $found}] $found \
+      $low $high $skew "$insertion_limit/$skew_limit" $verdict] \
+    [format "  earliest %s" [lindex $earliest 0]] \
+    [format "  latest   %s" [lindex $latest 0]]
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 set result [expr {$missed ? "$missed misses" : "pass"}]
 set text [list \
-  "flat clock report: sigtuna_tdr with u_lane0 to u_lane3 at $corner, $result" \
+  "flat clock report: $top_level with u_lane0 to u_lane3 at $corner, $result" \
   "netlists: $::env(TOP_NETLIST), $::env(LANE_NETLIST)" \
   "parasitics: $::env(TOP_SPEF), $::env(LANE_SPEF) on each partition" \
   "late arrivals at the register clock pins of both levels from the clock's port, in ps; skew is the latest less the earliest" \
@@ -154,7 +206,11 @@ set text [list \
   "macro clock pins, outside the register skew, against the insertion limit" \
   "" \
   [format "%-10s %-40s %9s %10s  %s" clock pin arrival_ps limit_ps verdict] \
-  {*}$macro_rows]
+  {*}$macro_rows \
+  "" \
+  "SRAM clock pins with the core_clk registers of both levels, against the core_clk limits" \
+  "" \
+  {*}$sram_rows]
 set out [open $::env(OUT) w]
 puts $out [join $text "\n"]
 close $out
