@@ -58,12 +58,14 @@ RTL_FILES_RAM16 := $(patsubst $(RTL_DIR)/tdr_sram_256x64.sv,$(RTL_DIR)/ram16/tdr
 LANE_LEVELS     := tdr_lane tdr_lane_ram16
 TOP_LEVELS      := sigtuna_tdr sigtuna_tdr_ram16
 
-# Module, variant, partition level, SRAM macro and files of a level
+# Module, variant, partition level, SRAM macro and files of a level. The
+# top's eight profile memories hold one macro each, or two in the derivative.
 level_module    = $(patsubst %_ram16,%,$(1))
 level_variant   = $(if $(filter %_ram16,$(1)),ram16)
 level_lane      = tdr_lane$(if $(filter %_ram16,$(1)),_ram16)
 level_rtl       = $(if $(call level_variant,$(1)),$(RTL_FILES_RAM16),$(RTL_FILES))
 level_sram      = $(if $(call level_variant,$(1)),fakeram7_128x64,fakeram_256x64)
+level_srams     = $(if $(call level_variant,$(1)),16,8)
 sram_lib        = $(PLATFORM_DIR)/lib/NLDM/$(call level_sram,$(1)).lib
 sram_lef        = $(PLATFORM_DIR)/lef/$(call level_sram,$(1)).lef
 level_netlist_v = $(BUILD)/$(1)/synth/$(call level_module,$(1)).v

@@ -26,7 +26,13 @@ MUTANT_RUN      := signoff run -j 12
 #   sigtuna_tdr.aspect        The upright SRAM row makes the band 47.5 um
 #                             tall, so the die is 3.9 times as wide as tall
 #                             against about five.
-FLOORPLAN_MISSES := sigtuna_tdr.utilization sigtuna_tdr.aspect
+#   sigtuna_tdr_ram16.utilization
+#                             The derivative's band is 33.48 um tall over
+#                             the width of the four partitions, as the nets
+#                             across its SRAM pairs need, so its cells and
+#                             SRAMs fill 41.7% placed and 43.7% routed
+#                             against 52%.
+FLOORPLAN_MISSES := sigtuna_tdr.utilization sigtuna_tdr.aspect sigtuna_tdr_ram16.utilization
 
 # ----------------------------------------------------------------------------
 # CI
@@ -105,8 +111,9 @@ early-sigtuna_tdr: $(TOP_DIR)/synth/sigtuna_tdr.v $(LANE_LEF) $(LANE_LIB)
 # ----------------------------------------------------------------------------
 
 # floorplan_check level, DEF, settings, misses
-floorplan_check = DESIGN=$(1) DEF=$(2) SETTINGS=$(3) MISSES="$(4)" \
-  SRAM_LEF=$(SRAM_LEF) LANE_LEF=$(LANE_LEF) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+floorplan_check = DESIGN=$(call level_module,$(1)) LEVEL=$(1) DEF=$(2) SETTINGS=$(3) MISSES="$(4)" \
+  SRAM_MACRO=$(call level_sram,$(1)) SRAM_COUNT=$(call level_srams,$(1)) SRAM_LEF=$(call sram_lef,$(1)) \
+  LANE_LEF=$(call views_lef,$(1)) $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 .PHONY: floorplan-check-tdr_lane floorplan-check-sigtuna_tdr floorplan-cases
 floorplan-check-tdr_lane: $(LANE_DIR)/scan_stitch.odb
@@ -114,6 +121,17 @@ floorplan-check-tdr_lane: $(LANE_DIR)/scan_stitch.odb
 
 floorplan-check-sigtuna_tdr: $(TOP_DIR)/detail_place.odb
 	$(call floorplan_check,sigtuna_tdr,$(TOP_DIR)/detail_place.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
+
+# The ram16 derivative
+LANE_RAM16_DIR  := $(BUILD)/tdr_lane_ram16
+TOP_RAM16_DIR   := $(BUILD)/sigtuna_tdr_ram16
+
+.PHONY: floorplan-check-tdr_lane_ram16 floorplan-check-sigtuna_tdr_ram16 floorplan-cases-ram16
+floorplan-check-tdr_lane_ram16: $(LANE_RAM16_DIR)/scan_stitch.odb
+	$(call floorplan_check,tdr_lane_ram16,$(LANE_RAM16_DIR)/scan_stitch.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
+
+floorplan-check-sigtuna_tdr_ram16: $(TOP_RAM16_DIR)/detail_place.odb
+	$(call floorplan_check,sigtuna_tdr_ram16,$(TOP_RAM16_DIR)/detail_place.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
 
 # ----------------------------------------------------------------------------
 # Inputs that the floorplan check must reject
@@ -127,11 +145,11 @@ bad_def = DEF=$(LANE_DIR)/scan_stitch.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
 bad_def_top = DEF=$(TOP_DIR)/detail_place.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
   SRAM_LEF=$(SRAM_LEF) LANE_LEF=$(LANE_LEF) $(LAYOUT_RUN) tests/cases/$(1).tcl > $(CI_DIR)/cases/$(1).make.log 2>&1
 
-# bad_input case, item, DEF, settings[, level]: passes only when the check
-# fails on the named item
+# bad_input case, item, DEF, settings[, level[, environment]]: passes only
+# when the check fails on the named item
 define bad_input
 	@echo "case $(1): expect $(or $(5),tdr_lane).$(2) to fail"
-	@if $(call floorplan_check,$(or $(5),tdr_lane),$(3),$(4),) > $(CI_DIR)/cases/$(1).log 2>&1; then \
+	@if $(6) $(call floorplan_check,$(or $(5),tdr_lane),$(3),$(4),) > $(CI_DIR)/cases/$(1).log 2>&1; then \
 	  echo "  the check passed"; exit 1; \
 	fi
 	@grep -E '^(PASS|FAIL|MISS)|^        ' $(CI_DIR)/cases/$(1).log | sed 's/^/  /'
@@ -148,3 +166,24 @@ floorplan-cases: $(LANE_DIR)/scan_stitch.odb $(TOP_DIR)/detail_place.odb
 	$(call bad_input,layers_partition_m7,layers,$(LANE_DIR)/scan_stitch.def,tests/cases/layers_partition_m7.tcl)
 	@$(call bad_def_top,aspect_top_square)
 	$(call bad_input,aspect_top_square,aspect,$(CI_DIR)/cases/aspect_top_square.def,flow/setup.tcl,sigtuna_tdr)
+
+# The derivative's placed top short of one SRAM, and a copy of the flow whose
+# floorplan script of the derivative's partition routes on M7. The released
+# partition, which does not run that script, must pass on the same copy.
+CASE_FLOW       := $(abspath $(CI_DIR)/cases/flow_ram16)
+
+floorplan-cases-ram16: $(LANE_DIR)/scan_stitch.odb $(LANE_RAM16_DIR)/scan_stitch.odb $(TOP_RAM16_DIR)/detail_place.odb
+	@mkdir -p $(CI_DIR)/cases
+	@DEF=$(TOP_RAM16_DIR)/detail_place.def BAD_DEF=$(CI_DIR)/cases/srams_top_ram16_missing.def \
+	  SRAM_LEF=$(call sram_lef,sigtuna_tdr_ram16) LANE_LEF=$(call views_lef,sigtuna_tdr_ram16) \
+	  $(LAYOUT_RUN) tests/cases/srams_top_ram16_missing.tcl > $(CI_DIR)/cases/srams_top_ram16_missing.make.log 2>&1
+	$(call bad_input,srams_top_ram16_missing,keepout,$(CI_DIR)/cases/srams_top_ram16_missing.def,flow/setup.tcl,sigtuna_tdr_ram16)
+	@rm -rf $(CASE_FLOW) && cp -r flow $(CASE_FLOW)
+	@cp tests/cases/layers_lane_ram16_m7.tcl $(CASE_FLOW)/floorplan_tdr_lane_ram16.tcl
+	$(call bad_input,layers_lane_ram16_m7,layers,$(LANE_RAM16_DIR)/scan_stitch.def,flow/setup.tcl,tdr_lane_ram16,FLOW_DIR=$(CASE_FLOW))
+	@echo "case layers_lane_ram16_m7: expect tdr_lane.layers to pass"
+	@FLOW_DIR=$(CASE_FLOW) $(call floorplan_check,tdr_lane,$(LANE_DIR)/scan_stitch.def,flow/setup.tcl,) \
+	  > $(CI_DIR)/cases/layers_lane_ram16_m7_released.log 2>&1 || true
+	@grep -E '^(PASS|FAIL) +tdr_lane\.layers' $(CI_DIR)/cases/layers_lane_ram16_m7_released.log | sed 's/^/  /'
+	@grep -q '^PASS  tdr_lane\.layers ' $(CI_DIR)/cases/layers_lane_ram16_m7_released.log || \
+	  { echo "  tdr_lane.layers did not pass"; exit 1; }

@@ -4,6 +4,7 @@
 # ============================================================================
 
 set design   $::env(DESIGN)
+set level    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set platform $::env(PLATFORM_DIR)
 set is_top   [expr {$design eq "sigtuna_tdr"}]
 
@@ -27,7 +28,8 @@ set aspect_band   0.5
 # Highest signal layer of each level
 set top_layer [dict create tdr_lane M6 sigtuna_tdr M7]
 
-set sram_master  fakeram_256x64
+set sram_master  [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram_256x64"}]
+set sram_count   [expr {[info exists ::env(SRAM_COUNT)] ? $::env(SRAM_COUNT) : 8}]
 set lane_master  tdr_lane
 set sram_keepout 2.0
 
@@ -94,7 +96,7 @@ proc check {name body} {
   if {[catch {uplevel #0 $body} message]} {
     set ::failures [list "check could not run: $message"]
   }
-  lappend ::results [list "$::design.$name" $::failures $::summary]
+  lappend ::results [list "$::level.$name" $::failures $::summary]
 }
 
 proc fail {text} {
@@ -208,8 +210,8 @@ proc keepout_gap {inst} {
 if {$is_top} {
   check keepout {
     set srams [instances_of $sram_master]
-    if {[llength $srams] != 8} {
-      fail "expected 8 SRAMs, found [llength $srams]"
+    if {[llength $srams] != $sram_count} {
+      fail "expected $sram_count SRAMs, found [llength $srams]"
     }
     foreach inst $srams {
       set nearest [keepout_gap $inst]
@@ -607,24 +609,34 @@ proc layer_number {name} {
   return $number
 }
 
-# Other flow scripts are read as text. A script shared by both levels is
-# held to the partition's limit, because it runs for the partition too.
+# A stage script named after a level (floorplan_tdr_lane_ram16.tcl) runs
+# for that level alone, and one named after a module (floorplan_tdr_lane.tcl)
+# for every level of the module. Scripts shared by all levels are held to
+# the partition's limit, because they run for the partition too.
+proc runs_for {file level} {
+  set name [file rootname [file tail $file]]
+  if {![regexp {_(tdr_lane|sigtuna_tdr)(_[a-z0-9]+)?$} $name -> module variant]} {
+    return 1
+  }
+  if {$variant ne ""} {
+    return [expr {$level eq "$module$variant"}]
+  }
+  expr {$level eq $module || [string match ${module}_* $level]}
+}
+
+# Other flow scripts are read as text
 proc stage_layers {folder} {
   set found {}
   foreach file [lsort [glob -directory $folder *.tcl]] {
-    if {[file tail $file] eq "setup.tcl"} {
+    if {[file tail $file] eq "setup.tcl" || ![runs_for $file $::level]} {
       continue
-    }
-    set levels [expr {[string match *_sigtuna_tdr.tcl $file] ? "sigtuna_tdr" : "tdr_lane sigtuna_tdr"}]
-    if {[string match *_tdr_lane.tcl $file]} {
-      set levels tdr_lane
     }
     set channel [open $file]
     set number 0
     while {[gets $channel line] >= 0} {
       incr number
       foreach {-> layer} [regexp -all -inline {(?:-signal|-clock|-top_routing_layer|-max_routing_layer)\s+(?:M\d+-)?(M\d+)} $line] {
-        lappend found [list [file tail $file]:$number $layer $levels]
+        lappend found [list [file tail $file]:$number $layer]
       }
     }
     close $channel
@@ -636,7 +648,7 @@ check layers {
   set limit [layer_number [dict get $top_layer $design]]
   set calls [settings_layers $::env(SETTINGS)]
   if {[llength $calls] == 0} {
-    fail "[file tail $::env(SETTINGS)] sets no routing layers for $design"
+    fail "[file tail $::env(SETTINGS)] sets no routing layers for $level"
   }
   foreach call $calls {
     foreach {option range} $call {
@@ -650,8 +662,8 @@ check layers {
     }
   }
   foreach entry [stage_layers $::env(FLOW_DIR)] {
-    lassign $entry where layer levels
-    if {$design in $levels && [layer_number $layer] > $limit} {
+    lassign $entry where layer
+    if {[layer_number $layer] > $limit} {
       fail "$where routes on $layer, above [dict get $top_layer $design]"
     }
   }
@@ -691,8 +703,8 @@ foreach result $results {
 }
 
 if {$errors} {
-  puts "floorplan check $design: $errors failed"
+  puts "floorplan check $level: $errors failed"
   exit 1
 }
-puts "floorplan check $design: clean"
+puts "floorplan check $level: clean"
 exit 0
