@@ -316,9 +316,9 @@ define expect_failure
 endef
 
 .PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 bad-flat-gray \
-        bad-targets bad-ir-split bad-flat-timing
+        bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing
 check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 \
-                  bad-flat-gray bad-targets bad-ir-split bad-flat-timing bad-lags-per-cycle
+                  bad-flat-gray bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-lags-per-cycle
 
 # The RTL with seed_valid left out of the seed stage's reset
 bad-reset-sim:
@@ -386,6 +386,13 @@ bad-targets:
 bad-ir-split:
 	$(call expect_failure,$(CASE_DIR)/ir/ir_split.log,ir split: 2 misses,$(PYTHON) scripts/ir_split.py \
 	  $(CASES)/ir_split signoff $(CASE_DIR)/ir/ir_split.rpt)
+
+# Drops within their shares, but the derivative top's limits give power to
+# the released macro alone and its power table holds fifteen SRAMs
+bad-ir-split-ram16:
+	$(call expect_failure,$(CASE_DIR)/ir/ir_split_ram16.log,ir split: 2 misses,$(PYTHON) scripts/ir_split.py \
+	  $(CASES)/ir_split_ram16 $(CASES)/ir_split_ram16 $(CASE_DIR)/ir/ir_split_ram16.rpt \
+	  --levels tdr_lane_ram16 sigtuna_tdr_ram16 --macro fakeram7_128x64 --macros 16)
 
 # A top flop that feeds each partition's flop behind six clock buffers
 bad-flat-timing:
