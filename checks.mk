@@ -4,11 +4,19 @@
 # ============================================================================
 
 # Each check reads the build as it stands and rebuilds nothing. Reports and
-# logs go to build/checks.
+# logs go to build/checks, and those of the ram16 derivative, which make
+# checks_ram16 runs as the same targets with CHECK_VARIANT=ram16, to
+# build/checks_ram16.
 
 include tools/sim.mk
 
-CHECKS          := $(BUILD)/checks
+CHECK_VARIANT   ?=
+ifneq ($(filter-out ram16,$(CHECK_VARIANT)),)
+$(error CHECK_VARIANT is empty or ram16, not $(CHECK_VARIANT))
+endif
+variant_suffix  := $(if $(CHECK_VARIANT),_$(CHECK_VARIANT))
+
+CHECKS          := $(BUILD)/checks$(variant_suffix)
 CHECK_THREADS   := 3
 CHECK_CORNERS   := ss ff
 CHECK_MODES     := func shift
@@ -17,11 +25,29 @@ PYTHON          ?= python3
 CHECK_TARGETS   := check-reset-sim check-scan report-clocks report-gray report-targets \
                    report-cells report-band check-ir-split flat-timing
 
-.PHONY: checks check-bad-inputs $(CHECK_TARGETS)
+.PHONY: checks checks_ram16 check-bad-inputs $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
+
+checks_ram16:
+	$(MAKE) --no-print-directory CHECK_VARIANT=ram16 checks
 
 # One tool run at a time, within the checks' threads
 .NOTPARALLEL: checks check-bad-inputs $(CHECK_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# Partition and top of the checked variant, with the top's SRAM macro, its
+# model and the number of macros
+CHECK_LANE      := tdr_lane$(variant_suffix)
+CHECK_TOP       := sigtuna_tdr$(variant_suffix)
+CHECK_RTL       := $(call level_rtl,$(CHECK_TOP))
+CHECK_SRAM      := $(call level_sram,$(CHECK_TOP))
+CHECK_SRAMS     := $(call level_srams,$(CHECK_TOP))
+SRAM_MODEL      := model/$(CHECK_SRAM).sv
+
+sram_env        = SRAM_MACRO=$(CHECK_SRAM) SRAM_COUNT=$(CHECK_SRAMS)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -36,17 +62,20 @@ level_db        = $(call first_file,$(addprefix $(BUILD)/$(1)/,final.odb detail_
                     global_route.odb cts.odb detail_place.odb))
 level_netlist   = $(call first_file,$(addprefix $(BUILD)/$(1)/,final.v cts.v detail_place.v scan_stitch.v))
 
-# Sign-off's layout netlist and extraction of a level at a corner (SS, FF)
+# Sign-off's layout netlist and extraction of a level at a corner (SS, FF).
+# Sign-off writes each level's whole run to build/signoff/LEVEL, and
+# SIGNOFF_RUNS may name another folder that holds runs by level.
+SIGNOFF_RUNS    ?= $(BUILD)/signoff
 upper           = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(1)))
-signoff_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-signoff_spef    = $(BUILD)/signoff/$(1)/parasitics/$(call upper,$(2)).spef
+signoff_netlist = $(SIGNOFF_RUNS)/$(1)/layout/final.v
+signoff_spef    = $(SIGNOFF_RUNS)/$(1)/parasitics/$(call upper,$(2)).spef
 
 # Reports read sign-off's extraction with the final layout, and estimate
 # wires from placement before it
 report_spef     = $(if $(filter %/final.odb,$(call level_db,$(1))),$(wildcard $(call signoff_spef,$(1),$(2))))
 
-lane_lib        = $(BUILD)/tdr_lane/views/tdr_lane_$(1).lib
-lane_lef        = $(BUILD)/tdr_lane/views/tdr_lane.lef
+lane_lib        = $(call views_dir,$(CHECK_TOP))/tdr_lane_$(1).lib
+lane_lef        = $(call views_lef,$(CHECK_TOP))
 
 # A tool's output goes to its log, whose end is shown on a failure
 show_log        = { tail -n 30 $(1); exit 1; }
@@ -78,9 +107,9 @@ $(CHECKS)/cells/%_SL.v:
 # ----------------------------------------------------------------------------
 
 RESET_DIR       := $(CHECKS)/reset
-RESET_RTL        = $(RTL_FILES) model/fakeram_256x64.sv scripts/models/icg_cell.sv
-RESET_LANE_SYNTH = $(BUILD)/tdr_lane/synth/tdr_lane.v
-RESET_TOP_SYNTH  = $(BUILD)/sigtuna_tdr/synth/sigtuna_tdr.v
+RESET_RTL        = $(CHECK_RTL) $(SRAM_MODEL) scripts/models/icg_cell.sv
+RESET_LANE_SYNTH = $(call level_netlist_v,$(CHECK_LANE))
+RESET_TOP_SYNTH  = $(call level_netlist_v,$(CHECK_TOP))
 
 # reset_sim folder name simulation bench files: writes the file list, runs
 # it and keeps the verdict line
@@ -103,32 +132,32 @@ reset-lane-rtl:
 
 reset-lane-synth: $(CELL_COPIES)
 	$(call reset_sim,$(RESET_DIR),lane_synth,sim_gate,reset_lane_tb,$(CELL_FILES) $(firstword $(RTL_FILES)) \
-	  model/fakeram_256x64.sv $(RESET_LANE_SYNTH) scripts/reset_lane_tb.sv)
+	  $(SRAM_MODEL) $(RESET_LANE_SYNTH) scripts/reset_lane_tb.sv)
 
 reset-top-synth: $(CELL_COPIES)
 	$(call reset_sim,$(RESET_DIR),top_synth,sim_gate,reset_top_tb,$(CELL_FILES) $(firstword $(RTL_FILES)) \
-	  model/fakeram_256x64.sv $(RESET_LANE_SYNTH) $(RESET_TOP_SYNTH) scripts/reset_top_tb.sv)
+	  $(SRAM_MODEL) $(RESET_LANE_SYNTH) $(RESET_TOP_SYNTH) scripts/reset_top_tb.sv)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
 SCAN_DIR        := $(CHECKS)/scan
-SCAN_LANE       ?= $(call level_netlist,tdr_lane)
-SCAN_TOP        ?= $(call level_netlist,sigtuna_tdr)
+SCAN_LANE       ?= $(call level_netlist,$(CHECK_LANE))
+SCAN_TOP        ?= $(call level_netlist,$(CHECK_TOP))
 
-# scan_chains folder design netlist: chain lengths and inversions traced in
+# scan_chains folder level netlist: chain lengths and inversions traced in
 # the netlist, as a table and as simulator arguments
 define scan_chains
 	@mkdir -p $(1)
 	@test -f "$(3)" || { echo "scan: no stitched netlist of $(2)"; exit 1; }
-	DESIGN=$(2) NETLIST=$(3) LANE_LEF=$(call lane_lef) LANE_CHAINS=$(1)/tdr_lane_chains.rpt \
-	  OUT=$(1)/$(2)_chains.rpt OUT_ARGS=$(1)/$(2)_chains.args \
+	DESIGN=$(call level_module,$(2)) LEVEL=$(2) NETLIST=$(3) LANE_LEF=$(call lane_lef) \
+	  LANE_CHAINS=$(1)/$(CHECK_LANE)_chains.rpt OUT=$(1)/$(2)_chains.rpt OUT_ARGS=$(1)/$(2)_chains.args $(sram_env) \
 	  $(CHECK_RUN) scripts/scan_chains.tcl > $(1)/$(2)_chains.log 2>&1 || $(call show_log,$(1)/$(2)_chains.log)
 	@grep -h '^scan chains' $(1)/$(2)_chains.log
 endef
 
-# scan_sim folder design bench files: the flush, with the traced chains
+# scan_sim folder level bench files: the flush, with the traced chains
 define scan_sim
 	@printf '%s\n' $(CELL_FILES) $(firstword $(RTL_FILES)) $(4) > $(1)/$(2).f
 	@cat $(1)/$(2)_chains.args >> $(1)/$(2).f
@@ -136,16 +165,16 @@ define scan_sim
 	@grep -h '^scan' $(1)/$(2).log
 endef
 
-.PHONY: scan-tdr_lane scan-sigtuna_tdr
-check-scan: scan-tdr_lane scan-sigtuna_tdr
+.PHONY: scan-$(CHECK_LANE) scan-$(CHECK_TOP)
+check-scan: scan-$(CHECK_LANE) scan-$(CHECK_TOP)
 
-scan-tdr_lane: $(CELL_COPIES)
-	$(call scan_chains,$(SCAN_DIR),tdr_lane,$(SCAN_LANE))
-	$(call scan_sim,$(SCAN_DIR),tdr_lane,scan_lane_tb,$(SCAN_LANE) scripts/scan_chain_check.sv scripts/scan_lane_tb.sv)
+scan-$(CHECK_LANE): $(CELL_COPIES)
+	$(call scan_chains,$(SCAN_DIR),$(CHECK_LANE),$(SCAN_LANE))
+	$(call scan_sim,$(SCAN_DIR),$(CHECK_LANE),scan_lane_tb,$(SCAN_LANE) scripts/scan_chain_check.sv scripts/scan_lane_tb.sv)
 
-scan-sigtuna_tdr: scan-tdr_lane
-	$(call scan_chains,$(SCAN_DIR),sigtuna_tdr,$(SCAN_TOP))
-	$(call scan_sim,$(SCAN_DIR),sigtuna_tdr,scan_top_tb,model/fakeram_256x64.sv $(SCAN_LANE) $(SCAN_TOP) \
+scan-$(CHECK_TOP): scan-$(CHECK_LANE)
+	$(call scan_chains,$(SCAN_DIR),$(CHECK_TOP),$(SCAN_TOP))
+	$(call scan_sim,$(SCAN_DIR),$(CHECK_TOP),scan_top_tb,$(SRAM_MODEL) $(SCAN_LANE) $(SCAN_TOP) \
 	  scripts/scan_chain_check.sv scripts/scan_top_tb.sv)
 
 # ----------------------------------------------------------------------------
@@ -157,24 +186,25 @@ GRAY_DIR        := $(CHECKS)/gray
 
 # level_env level corner: the database, constraints, views and wires of a
 # level at a corner
-level_env       = DESIGN=$(1) CORNER=$(2) IN_DB=$(call level_db,$(1)) SDC=constraints/$(1)_func.sdc \
-                  LANE_LIB=$(call lane_lib,$(2)) LANE_LEF=$(call lane_lef) SPEF=$(call report_spef,$(1),$(2))
+level_env       = DESIGN=$(call level_module,$(1)) LEVEL=$(1) CORNER=$(2) IN_DB=$(call level_db,$(1)) \
+                  SDC=$(call func_sdc,$(1)) LANE_LIB=$(call lane_lib,$(2)) LANE_LEF=$(call lane_lef) \
+                  SPEF=$(call report_spef,$(1),$(2)) $(sram_env)
 
 # The top adds each partition's own latency, so the partition runs first
 define clock_rules
 .PHONY: clocks-$(1)-$(2)
 report-clocks: clocks-$(1)-$(2)
-clocks-$(1)-$(2): $(if $(filter sigtuna_tdr,$(1)),clocks-tdr_lane-$(2))
+clocks-$(1)-$(2): $(if $(filter $(CHECK_TOP),$(1)),clocks-$(CHECK_LANE)-$(2))
 	@mkdir -p $(CLOCK_DIR)
 	@test -n "$$(call level_db,$(1))" || { echo "clock report: no layout of $(1)"; exit 1; }
-	$$(call level_env,$(1),$(2)) LANE_CLOCKS=$(CLOCK_DIR)/tdr_lane_$(2).rpt \
+	$$(call level_env,$(1),$(2)) LANE_CLOCKS=$(CLOCK_DIR)/$(CHECK_LANE)_$(2).rpt \
 	  OUT=$(CLOCK_DIR)/$(1)_$(2).rpt OUT_SINKS=$(CLOCK_DIR)/$(1)_$(2)_sinks.rpt \
 	  $$(CHECK_RUN) scripts/clock_report.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1 || $$(call show_log,$(CLOCK_DIR)/$(1)_$(2).log)
 	@cat $(CLOCK_DIR)/$(1)_$(2).rpt
 endef
 
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_rules,tdr_lane,$(corner))))
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_rules,sigtuna_tdr,$(corner))))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_rules,$(CHECK_LANE),$(corner))))
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_rules,$(CHECK_TOP),$(corner))))
 
 # The Gray pointers cross inside the partition, which is the same layout in
 # all four places
@@ -183,19 +213,19 @@ define gray_rules
 report-gray: gray-$(1)
 gray-$(1):
 	@mkdir -p $(GRAY_DIR)
-	@test -n "$$(call level_db,tdr_lane)" || { echo "gray report: no layout of tdr_lane"; exit 1; }
-	$$(call level_env,tdr_lane,$(1)) OUT=$(GRAY_DIR)/tdr_lane_$(1).rpt \
-	  $$(CHECK_RUN) scripts/gray_report.tcl > $(GRAY_DIR)/tdr_lane_$(1).log 2>&1 || $$(call show_log,$(GRAY_DIR)/tdr_lane_$(1).log)
-	@cat $(GRAY_DIR)/tdr_lane_$(1).rpt
+	@test -n "$$(call level_db,$(CHECK_LANE))" || { echo "gray report: no layout of $(CHECK_LANE)"; exit 1; }
+	$$(call level_env,$(CHECK_LANE),$(1)) OUT=$(GRAY_DIR)/$(CHECK_LANE)_$(1).rpt \
+	  $$(CHECK_RUN) scripts/gray_report.tcl > $(GRAY_DIR)/$(CHECK_LANE)_$(1).log 2>&1 || $$(call show_log,$(GRAY_DIR)/$(CHECK_LANE)_$(1).log)
+	@cat $(GRAY_DIR)/$(CHECK_LANE)_$(1).rpt
 endef
 
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call gray_rules,$(corner))))
 
-# flat_signoff folder name corner: both levels flat on sign-off's layout
-# netlists and extraction, in the functional mode
-flat_signoff    = $(call flat_env,$(1),$(2),$(3),func,$(call signoff_netlist,sigtuna_tdr),$(call signoff_netlist,tdr_lane),\
-                  constraints/sigtuna_tdr_func.sdc,constraints/tdr_lane_func.sdc,$(call signoff_spef,sigtuna_tdr,$(3)),\
-                  $(call signoff_spef,tdr_lane,$(3)))
+# flat_levels folder name corner mode: both levels flat on sign-off's layout
+# netlists and extraction
+flat_levels     = $(call flat_env,$(1),$(2),$(3),$(4),$(call signoff_netlist,$(CHECK_TOP)),$(call signoff_netlist,$(CHECK_LANE)),\
+                  $(call mode_sdc,$(CHECK_TOP),$(4)),$(call mode_sdc,$(CHECK_LANE),$(4)),$(call signoff_spef,$(CHECK_TOP),$(3)),\
+                  $(call signoff_spef,$(CHECK_LANE),$(3))) TOP_LEVEL=$(CHECK_TOP) $(sram_env)
 
 # Clocks and Gray buses across the hierarchy, on both levels linked flat.
 # Every partition register counts as a sink, in place of the partition's
@@ -206,12 +236,12 @@ report-clocks: clocks-flat-$(1)
 report-gray: gray-flat-$(1)
 clocks-flat-$(1):
 	@mkdir -p $(CLOCK_DIR)
-	$$(call flat_signoff,$(CLOCK_DIR),flat_$(1),$(1)) OUT_SINKS=$(CLOCK_DIR)/flat_$(1)_sinks.rpt \
+	$$(call flat_levels,$(CLOCK_DIR),flat_$(1),$(1),func) OUT_SINKS=$(CLOCK_DIR)/flat_$(1)_sinks.rpt \
 	  $$(CHECK_RUN) scripts/flat_clocks.tcl > $(CLOCK_DIR)/flat_$(1).log 2>&1 || $$(call show_log,$(CLOCK_DIR)/flat_$(1).log)
 	@cat $(CLOCK_DIR)/flat_$(1).rpt
 gray-flat-$(1):
 	@mkdir -p $(GRAY_DIR)
-	$$(call flat_signoff,$(GRAY_DIR),flat_$(1),$(1)) \
+	$$(call flat_levels,$(GRAY_DIR),flat_$(1),$(1),func) \
 	  $$(CHECK_RUN) scripts/flat_gray.tcl > $(GRAY_DIR)/flat_$(1).log 2>&1 || $$(call show_log,$(GRAY_DIR)/flat_$(1).log)
 	@cat $(GRAY_DIR)/flat_$(1).rpt
 endef
@@ -231,13 +261,13 @@ report-targets: targets-$(1)
 targets-$(1):
 	@mkdir -p $(TARGET_DIR)
 	@test -n "$$(call level_db,$(1))" || { echo "targets report: no layout of $(1)"; exit 1; }
-	DESIGN=$(1) IN_DB=$$(call level_db,$(1)) OUT=$(TARGET_DIR)/$(1).rpt \
+	DESIGN=$(call level_module,$(1)) LEVEL=$(1) IN_DB=$$(call level_db,$(1)) OUT=$(TARGET_DIR)/$(1).rpt \
 	  $$(CHECK_RUN) scripts/targets_report.tcl > $(TARGET_DIR)/$(1).log 2>&1 || $$(call show_log,$(TARGET_DIR)/$(1).log)
 	@cat $(TARGET_DIR)/$(1).rpt
 endef
 
-$(eval $(call target_rules,tdr_lane))
-$(eval $(call target_rules,sigtuna_tdr))
+$(eval $(call target_rules,$(CHECK_LANE)))
+$(eval $(call target_rules,$(CHECK_TOP)))
 
 # Placed cells by class, repair cells by class, cause and stage, and the nets
 # across the band beside each SRAM pair. All are figures without a verdict.
@@ -248,29 +278,35 @@ define cell_rules
 report-cells: cells-$(1)
 cells-$(1):
 	@test -n "$$(call level_db,$(1))" || { echo "cell counts: no layout of $(1)"; exit 1; }
-	IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1).rpt \
+	LEVEL=$(1) IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1).rpt \
 	  $$(CHECK_RUN) scripts/cell_counts.tcl > $(CELL_DIR)/$(1).log 2>&1 || $$(call show_log,$(CELL_DIR)/$(1).log)
 	@cat $(CELL_DIR)/$(1).rpt
-	IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1)_repair.rpt \
+	LEVEL=$(1) IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1)_repair.rpt \
 	  $$(CHECK_RUN) scripts/repair_cells.tcl > $(CELL_DIR)/$(1)_repair.log 2>&1 || $$(call show_log,$(CELL_DIR)/$(1)_repair.log)
 	$(PYTHON) scripts/repair_stages.py $(BUILD)/$(1)/logs $$($(2)) > $(CELL_DIR)/$(1)_stages.rpt
 	@cat $(CELL_DIR)/$(1)_repair.rpt $(CELL_DIR)/$(1)_stages.rpt
 endef
 
-$(eval $(call cell_rules,tdr_lane,LANE_STAGES))
-$(eval $(call cell_rules,sigtuna_tdr,TOP_STAGES))
+$(eval $(call cell_rules,$(CHECK_LANE),LANE_STAGES))
+$(eval $(call cell_rules,$(CHECK_TOP),TOP_STAGES))
+
+# The released top is cut beside each SRAM pair and in each channel, the
+# derivative's at every upright cut of its band
+BAND_REPORT     := $(if $(CHECK_VARIANT),band_cuts,band_crossings)
 
 .PHONY: report-band
 report-band:
 	@mkdir -p $(CELL_DIR)
-	@test -n "$(call level_db,sigtuna_tdr)" || { echo "band crossings: no layout of sigtuna_tdr"; exit 1; }
-	IN_DB=$(call level_db,sigtuna_tdr) REPORT=$(CELL_DIR)/band_crossings.rpt \
-	  $(CHECK_RUN) scripts/band_crossings.tcl > $(CELL_DIR)/band_crossings.log 2>&1 || $(call show_log,$(CELL_DIR)/band_crossings.log)
-	@head -n 10 $(CELL_DIR)/band_crossings.rpt
+	@test -n "$(call level_db,$(CHECK_TOP))" || { echo "band crossings: no layout of $(CHECK_TOP)"; exit 1; }
+	IN_DB=$(call level_db,$(CHECK_TOP)) REPORT=$(CELL_DIR)/$(BAND_REPORT).rpt \
+	  $(CHECK_RUN) scripts/$(BAND_REPORT).tcl > $(CELL_DIR)/$(BAND_REPORT).log 2>&1 || $(call show_log,$(CELL_DIR)/$(BAND_REPORT).log)
+	@head -n 10 $(CELL_DIR)/$(BAND_REPORT).rpt
 
-# The drops are sign-off's figures from its last whole run of each level
+# The drops are sign-off's figures from its last whole run of each level,
+# and the top's SRAMs are counted in that run's power table
 check-ir-split:
-	$(PYTHON) scripts/ir_split.py $(BUILD)/signoff signoff $(IR_DIR)/ir_split.rpt
+	$(PYTHON) scripts/ir_split.py $(SIGNOFF_RUNS) signoff $(IR_DIR)/ir_split.rpt \
+	  --levels $(CHECK_LANE) $(CHECK_TOP) --macro $(CHECK_SRAM) --macros $(CHECK_SRAMS)
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -289,9 +325,7 @@ define flat_rules
 flat-timing: flat-$(1)-$(2)
 flat-$(1)-$(2):
 	@mkdir -p $(FLAT_DIR)
-	$$(call flat_env,$(FLAT_DIR),$(1)_$(2),$(2),$(1),$$(call signoff_netlist,sigtuna_tdr),$$(call signoff_netlist,tdr_lane),\
-	  constraints/sigtuna_tdr_$(1).sdc,constraints/tdr_lane_$(1).sdc,$$(call signoff_spef,sigtuna_tdr,$(2)),\
-	  $$(call signoff_spef,tdr_lane,$(2))) \
+	$$(call flat_levels,$(FLAT_DIR),$(1)_$(2),$(2),$(1)) \
 	  $$(CHECK_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || $$(call show_log,$(FLAT_DIR)/$(1)_$(2).log)
 	@cat $(FLAT_DIR)/$(1)_$(2).rpt
 endef

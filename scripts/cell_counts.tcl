@@ -9,6 +9,7 @@
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set design [$block getName]
+set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 
 # Planned placed cells of each level, without fill
 set estimates {tdr_lane 26000 sigtuna_tdr 17000}
@@ -55,7 +56,7 @@ if {$total == 0} {
   error "cell counts: no placed cells in $::env(IN_DB)"
 }
 
-set lines [list "cell counts: $design from $::env(IN_DB)" \
+set lines [list "cell counts: $level from $::env(IN_DB)" \
   [format "%-14s %8s %7s" class cells share]]
 foreach class {logic clock_tree timing_repair taps port_buffers} {
   set count [dict get $counts $class]

@@ -21,6 +21,7 @@
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set design [$block getName]
+set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 
 # Name prefixes that the repair steps give their cells
 set repair_classes {
@@ -184,7 +185,7 @@ if {$total == 0} {
   error "repair cells: no repair cells in $::env(IN_DB)"
 }
 
-set lines [list "repair cells: $design from $::env(IN_DB)" \
+set lines [list "repair cells: $level from $::env(IN_DB)" \
   [format "%-12s %7s %9s   %7s %7s %7s %7s %7s" class cells "area um2" scan_in port_in blk_in blk_out logic]]
 foreach {class pattern} $repair_classes {
   set row [format "%-12s %7d %9.1f  " $class [dict get $counts $class] [dict get $class_area $class]]
