@@ -422,9 +422,10 @@ bad-ir-split:
 	  $(CASES)/ir_split signoff $(CASE_DIR)/ir/ir_split.rpt)
 
 # Drops within their shares, but the derivative top's limits give power to
-# the released macro alone and its power table holds fifteen SRAMs
+# the released macro alone, its power table holds fifteen SRAMs, and its
+# macro power leaves out the partitions
 bad-ir-split-ram16:
-	$(call expect_failure,$(CASE_DIR)/ir/ir_split_ram16.log,ir split: 2 misses,$(PYTHON) scripts/ir_split.py \
+	$(call expect_failure,$(CASE_DIR)/ir/ir_split_ram16.log,ir split: 3 misses,$(PYTHON) scripts/ir_split.py \
 	  $(CASES)/ir_split_ram16 $(CASES)/ir_split_ram16 $(CASE_DIR)/ir/ir_split_ram16.rpt \
 	  --levels tdr_lane_ram16 sigtuna_tdr_ram16 --macro fakeram7_128x64 --macros 16)
 

@@ -17,6 +17,11 @@ RAIL_LIMIT_PCT = 2.0
 # Power of each SRAM macro in the top's drop
 MACRO_MW = 1.5
 
+# Partition cell at the top, and the share by which the top's macro power
+# may fall short of the sum of its parts
+PARTITION_CELL = "tdr_lane"
+POWER_TOLERANCE = 0.01
+
 
 def fail(message):
     print(f"ir split: {message}")
@@ -64,6 +69,16 @@ def level_drop(report_file):
     return max(drops)
 
 
+# A figure of a level's sign-off run
+def run_figure(report_file, name):
+    figures = read_report(report_file).get("figures", {})
+    value = figures.get(name)
+    value = value.get("value") if isinstance(value, dict) else value
+    if not isinstance(value, (int, float)):
+        fail(f"{report_file} holds no {name} figure")
+    return float(value)
+
+
 # Power that the top's limits give each instance of the macro
 def limits_macro_mw(limits_file, macro):
     macro_mw = read_limits(limits_file).get("power", {}).get("macro_mw", {})
@@ -71,16 +86,17 @@ def limits_macro_mw(limits_file, macro):
     return float(value) if isinstance(value, (int, float)) else None
 
 
-# Instances of the macro in sign-off's power table, with their power in mW.
-# The table holds each macro's Liberty power, without what the limits add.
-def table_macros(table_file, macro):
+# Instances of a cell in sign-off's power table, with their power in mW.
+# The table holds each macro's Liberty power, without what the limits or a
+# partition's own run add.
+def table_cells(table_file, cell):
     if not table_file.exists():
         fail(f"no sign-off power table {table_file}")
     with open(table_file, newline="") as stream:
         rows = list(csv.DictReader(stream, delimiter="\t"))
     if not rows or not {"cell", "total_w"} <= rows[0].keys():
         fail(f"{table_file} has no cell and total_w columns")
-    return [1e3 * float(row["total_w"]) for row in rows if row["cell"] == macro]
+    return [1e3 * float(row["total_w"]) for row in rows if row["cell"] == cell]
 
 
 def main():
@@ -120,11 +136,23 @@ def main():
     shown = "none" if given is None else f"{given:.2f}"
     macro_rows = [f"{'macro_mw.' + macro + ', mW':<38} {shown:>9} {MACRO_MW:9.2f}  {verdict}"]
 
-    powers = table_macros(arguments.reports / top / "power" / "instances.tsv", macro)
+    table = arguments.reports / top / "power" / "instances.tsv"
+    powers = table_cells(table, macro)
     verdict = "pass" if len(powers) == arguments.macros else "miss"
     missed += verdict == "miss"
     macro_rows.append(f"{'instances in the power table':<38} {len(powers):9d} {arguments.macros:9d}  {verdict}")
     macro_rows.append(f"{'their Liberty power, mW':<38} {sum(powers):9.2f} {'-':>9}  -")
+
+    # Each partition instance draws its own run's power in the top's drop.
+    # A top run that found no such run takes the partitions at nothing.
+    partition = arguments.levels[0]
+    partitions = len(table_cells(table, PARTITION_CELL))
+    partition_mw = run_figure(arguments.reports / partition / "report.json", "power_mw")
+    expected = sum(powers) + len(powers) * MACRO_MW + partitions * partition_mw
+    drawn = run_figure(arguments.reports / top / "report.json", "macro_power_mw")
+    verdict = "pass" if drawn >= (1 - POWER_TOLERANCE) * expected else "miss"
+    missed += verdict == "miss"
+    macro_rows.append(f"{f'macro power with {partitions} partitions, mW':<38} {drawn:9.2f} {expected:9.2f}  {verdict}")
 
     text = "\n".join([
         f"ir split: sign-off drops from {arguments.reports}",
@@ -132,7 +160,8 @@ def main():
         f"{'level':<{width}} {'drop_pct':>9} {'limit':>9}  verdict",
         *rows,
         "",
-        f"SRAM macros in the top's drop, {arguments.macros} of {macro} at {MACRO_MW} mW each",
+        f"macros in the top's drop: {arguments.macros} of {macro} at their Liberty power and {MACRO_MW} mW each,",
+        f"and each partition at its own run's power",
         "",
         f"{'item':<38} {'measured':>9} {'limit':>9}  verdict",
         *macro_rows,
