@@ -350,9 +350,10 @@ define expect_failure
 endef
 
 .PHONY: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 bad-flat-gray \
-        bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing
+        bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-flat-timing-shift
 check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 \
-                  bad-flat-gray bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-lags-per-cycle
+                  bad-flat-gray bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-flat-timing-shift \
+                  bad-lags-per-cycle
 
 # The RTL with seed_valid left out of the seed stage's reset
 bad-reset-sim:
@@ -435,6 +436,14 @@ bad-flat-timing:
 	  $(call flat_env,$(CASE_DIR)/flat,func_ff,ff,func,$(CASES)/flat_timing/top.v,$(CASES)/flat_timing/lane.v,\
 	  $(CASES)/flat_timing/top.sdc,$(CASES)/flat_timing/lane.sdc,$(CASES)/flat_timing/top.spef,$(CASES)/flat_timing/lane.spef) \
 	  $(CHECK_RUN) scripts/flat_timing.tcl)
+
+# The same in the shift mode, whose partition constraints find the scan
+# enables by filters
+bad-flat-timing-shift:
+	$(call expect_failure,$(CASE_DIR)/flat/shift_ff.log,shift at ff misses,\
+	  $(call flat_env,$(CASE_DIR)/flat,shift_ff,ff,shift,$(CASES)/flat_timing/top.v,$(CASES)/flat_timing/lane.v,\
+	  $(CASES)/flat_timing/top.sdc,$(CASES)/flat_timing/lane_shift.sdc,$(CASES)/flat_timing/top.spef,\
+	  $(CASES)/flat_timing/lane.spef) $(CHECK_RUN) scripts/flat_timing.tcl)
 
 # ----------------------------------------------------------------------------
 # Bench at other values of P, outside sign-off

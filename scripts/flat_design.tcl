@@ -96,15 +96,33 @@ foreach command $exceptions {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-# Each partition's own exceptions, from its constraints read on its
-# instance. Its clocks, port delays, derates and drivers are the top's and
-# are not read again.
+# Each partition's own exceptions and the constants on its own cells, from
+# its constraints read on its instance. Its clocks, port delays, derates,
+# drivers and the constants on its ports are the top's and are not read
+# again.
 set lane_skipped {
-  create_clock set_clock_uncertainty set_case_analysis set_timing_derate
-  set_driving_cell set_load set_input_delay set_output_delay at_mean_arrival
-  mean_clock_arrival
+  create_clock set_clock_uncertainty set_timing_derate set_driving_cell
+  set_load set_input_delay set_output_delay at_mean_arrival mean_clock_arrival
 }
-set lane_queries {get_ports get_cells get_pins get_clocks source}
+set lane_queries {get_ports get_cells get_pins get_clocks source set_case_analysis}
+
+# A query's patterns take the partition's path, its option values do not
+proc lane_query {command arguments} {
+  set words {}
+  while {[llength $arguments]} {
+    set word [lindex $arguments 0]
+    set arguments [lrange $arguments 1 end]
+    if {$word in {-filter -of_objects -hsc}} {
+      lappend words $word [lindex $arguments 0]
+      set arguments [lrange $arguments 1 end]
+    } elseif {[string match -* $word]} {
+      lappend words $word
+    } else {
+      lappend words [lmap name $word { string cat $::lane_prefix / $name }]
+    }
+  }
+  $command {*}$words
+}
 
 foreach lane $lanes {
   regexp {(\d+)$} $lane -> number
@@ -123,13 +141,23 @@ foreach lane $lanes {
     return 0.0
   }
   proc ::get_ports {args} {
-    ::lane_saved_get_pins {*}[lrange $args 0 end-1] [lmap name [lindex $args end] { string cat $::lane_prefix / $name }]
+    lane_query ::lane_saved_get_pins $args
   }
   proc ::get_cells {args} {
-    ::lane_saved_get_cells {*}[lrange $args 0 end-1] [lmap name [lindex $args end] { string cat $::lane_prefix / $name }]
+    lane_query ::lane_saved_get_cells $args
   }
   proc ::get_pins {args} {
-    ::lane_saved_get_pins {*}[lrange $args 0 end-1] [lmap name [lindex $args end] { string cat $::lane_prefix / $name }]
+    lane_query ::lane_saved_get_pins $args
+  }
+  # The partition's ports are pins of its instance here
+  proc ::set_case_analysis {value objects} {
+    set inside [lmap object $objects {
+      if {[get_property $object is_hierarchical]} continue
+      set object
+    }]
+    if {[llength $inside]} {
+      ::lane_saved_set_case_analysis $value $inside
+    }
   }
   proc ::get_clocks {args} {
     ::lane_saved_get_clocks {*}[lrange $args 0 end-1] [lmap name [lindex $args end] {
