@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
 
+set top_level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "sigtuna_tdr"}]
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -33,7 +35,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$sram_macro.lef
 
 foreach file [list $::env(LANE_NETLIST) $::env(TOP_NETLIST)] {
   read_verilog $file
@@ -94,15 +96,33 @@ foreach command $exceptions {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-# Each partition's own exceptions, from its constraints read on its
-# instance. Its clocks, port delays, derates and drivers are the top's and
-# are not read again.
+# Each partition's own exceptions and the constants on its own cells, from
+# its constraints read on its instance. Its clocks, port delays, derates,
+# drivers and the constants on its ports are the top's and are not read
+# again.
 set lane_skipped {
-  create_clock set_clock_uncertainty set_case_analysis set_timing_derate
-  set_driving_cell set_load set_input_delay set_output_delay at_mean_arrival
-  mean_clock_arrival
+  create_clock set_clock_uncertainty set_timing_derate set_driving_cell
+  set_load set_input_delay set_output_delay at_mean_arrival mean_clock_arrival
 }
-set lane_queries {get_ports get_cells get_pins get_clocks source}
+set lane_queries {get_ports get_cells get_pins get_clocks source set_case_analysis}
+
+# A query's patterns take the partition's path, its option values do not
+proc lane_query {command arguments} {
+  set words {}
+  while {[llength $arguments]} {
+    set word [lindex $arguments 0]
+    set arguments [lrange $arguments 1 end]
+    if {$word in {-filter -of_objects -hsc}} {
+      lappend words $word [lindex $arguments 0]
+      set arguments [lrange $arguments 1 end]
+    } elseif {[string match -* $word]} {
+      lappend words $word
+    } else {
+      lappend words [lmap name $word { string cat $::lane_prefix / $name }]
+    }
+  }
+  $command {*}$words
+}
 
 foreach lane $lanes {
   regexp {(\d+)$} $lane -> number
@@ -121,13 +141,23 @@ foreach lane $lanes {
     return 0.0
   }
   proc ::get_ports {args} {
-    ::lane_saved_get_pins {*}[lrange $args 0 end-1] [lmap name [lindex $args end] { string cat $::lane_prefix / $name }]
+    lane_query ::lane_saved_get_pins $args
   }
   proc ::get_cells {args} {
-    ::lane_saved_get_cells {*}[lrange $args 0 end-1] [lmap name [lindex $args end] { string cat $::lane_prefix / $name }]
+    lane_query ::lane_saved_get_cells $args
   }
   proc ::get_pins {args} {
-    ::lane_saved_get_pins {*}[lrange $args 0 end-1] [lmap name [lindex $args end] { string cat $::lane_prefix / $name }]
+    lane_query ::lane_saved_get_pins $args
+  }
+  # The partition's ports are pins of its instance here
+  proc ::set_case_analysis {value objects} {
+    set inside [lmap object $objects {
+      if {[get_property $object is_hierarchical]} continue
+      set object
+    }]
+    if {[llength $inside]} {
+      ::lane_saved_set_case_analysis $value $inside
+    }
   }
   proc ::get_clocks {args} {
     ::lane_saved_get_clocks {*}[lrange $args 0 end-1] [lmap name [lindex $args end] {
