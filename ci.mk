@@ -59,9 +59,12 @@ ci:
 	@mkdir -p $(CI_DIR)/logs
 	$(call ci_step,signoff-sigtuna_tdr,$(SIGNOFF_RUN) signoff/sigtuna_tdr.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_top)
 	$(call ci_step,signoff-tdr_lane,$(SIGNOFF_RUN) signoff/tdr_lane.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_lane)
+	$(call ci_step,ram16-sram-check,$(CI_MAKE) ram16-sram-check)
+	$(call ci_step,signoff-ram16,$(SIGNOFF_RUN) signoff/sigtuna_tdr_ram16.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_top_ram16)
 ifeq ($(CI_MUTANTS),1)
 	$(call ci_step,mutants-sigtuna_tdr,$(MUTANT_RUN) signoff/sigtuna_tdr.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_top)
 	$(call ci_step,mutants-tdr_lane,$(MUTANT_RUN) signoff/tdr_lane.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_lane)
+	$(call ci_step,mutants-ram16,$(MUTANT_RUN) signoff/sigtuna_tdr_ram16.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_top_ram16)
 else
 	@echo "OFF   mutants                  until the testbench passes (CI_MUTANTS=1)"
 endif
@@ -72,6 +75,9 @@ endif
 	$(call ci_step,floorplan-tdr_lane,$(CI_MAKE) floorplan-check-tdr_lane)
 	$(call ci_step,floorplan-sigtuna_tdr,$(CI_MAKE) floorplan-check-sigtuna_tdr)
 	$(call ci_step,floorplan-cases,$(CI_MAKE) floorplan-cases)
+	$(call ci_step,floorplan-lane_ram16,$(CI_MAKE) floorplan-check-tdr_lane_ram16)
+	$(call ci_step,floorplan-top_ram16,$(CI_MAKE) floorplan-check-sigtuna_tdr_ram16)
+	$(call ci_step,floorplan-cases-ram16,$(CI_MAKE) floorplan-cases-ram16)
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results.txt); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
