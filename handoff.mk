@@ -74,18 +74,21 @@ endef
 # The open timer writes them as sign-off times the level, from sign-off's
 # copy of the final layout, and reads them back on the hand-off netlist.
 # The read-back fails on any warning of read_sdc, on a port without an input
-# or output delay at either side and on a reference pin that its clock does
-# not reach rising.
+# or output delay at either side, on a reference pin that its clock does
+# not reach rising and on any unconstrained endpoint.
 HANDOFF_WRITER     ?= openroad
 HANDOFF_READER     ?= sta
 HANDOFF_WRITER_RUN  = $(HANDOFF_WRITER) -threads $(NUM_THREADS) -no_splash -no_init -exit
 HANDOFF_READER_RUN  = $(HANDOFF_READER) -threads $(NUM_THREADS) -no_splash -no_init -exit
 
-# Ports that the constraints leave without an input delay on purpose:
-# scan_en is held by case analysis, and each reset is bounded by
-# set_max_delay alone.
-HANDOFF_FREE_tdr_lane    := scan_en rx_rst_n
-HANDOFF_FREE_sigtuna_tdr := scan_en core_rst_n ring_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
+# Ports of each mode that the constraints leave without an input delay on
+# purpose. The functional mode holds scan_en by case analysis, and a
+# set_max_delay from the port alone times each of these resets. The
+# read-back lists each with its reason.
+HANDOFF_FREE_tdr_lane_func     := scan_en rx_rst_n
+HANDOFF_FREE_tdr_lane_shift    := rx_rst_n
+HANDOFF_FREE_sigtuna_tdr_func  := scan_en core_rst_n ring_rst_n
+HANDOFF_FREE_sigtuna_tdr_shift := core_rst_n ring_rst_n
 
 handoff_lane_lib = $(HANDOFF_LANE)/tdr_lane_$(1).lib
 
@@ -103,10 +106,10 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(4)_$(2).sdc: scripts/handoff_sdc.tcl scripts/corner_l
 	  '$(HANDOFF_WRITER) scripts/handoff_sdc.tcl DESIGN=$(1) CORNER=$(2) VIEW_MODE=$(4) SDC=constraints/$(1)_$(4).sdc SPEF=$(call handoff_spef,$(1),$(3)) IN_DB=$(call handoff_signoff_db,$(1))'
 endef
 
-# handoff_read_back level, file tag, SDC, log
-handoff_read_back = DESIGN=$(1) CORNER=$(2) SDC=$(3) NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-  LANE_LIB=$(call handoff_lane_lib,$(2)) FREE_PORTS="$(HANDOFF_FREE_$(1))" \
-  $(HANDOFF_READER_RUN) scripts/check_handoff_sdc.tcl > $(4) 2>&1
+# handoff_read_back level, file tag, mode, SDC, log
+handoff_read_back = DESIGN=$(1) CORNER=$(2) SDC=$(4) NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  LANE_LIB=$(call handoff_lane_lib,$(2)) FREE_PORTS="$(HANDOFF_FREE_$(1)_$(3))" \
+  $(HANDOFF_READER_RUN) scripts/check_handoff_sdc.tcl > $(5) 2>&1
 
 # handoff_sdc_check level, file tag, mode: a stamp for each file that reads
 # back clean
@@ -114,36 +117,45 @@ define handoff_sdc_check
 $(HANDOFF_WORK)/$(1)/checks/$(1)_$(3)_$(2).pass: $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(2).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
     scripts/check_handoff_sdc.tcl scripts/corner_libraries.tcl $(if $(filter sigtuna_tdr,$(1)),$(call handoff_lane_lib,$(2)))
 	@mkdir -p $$(@D)
-	@$(call handoff_read_back,$(1),$(2),$$<,$$(@D)/$(1)_$(3)_$(2).log) || { tail -n 30 $$(@D)/$(1)_$(3)_$(2).log; exit 1; }
-	@grep '^handoff sdc check' $$(@D)/$(1)_$(3)_$(2).log
+	@$(call handoff_read_back,$(1),$(2),$(3),$$<,$$(@D)/$(1)_$(3)_$(2).log) || { tail -n 30 $$(@D)/$(1)_$(3)_$(2).log; exit 1; }
+	@grep '^handoff sdc \(check\|free\)' $$(@D)/$(1)_$(3)_$(2).log
 	@touch $$@
 endef
 
-# Inputs that the read-back must reject, each with its own message and no
-# other problem: the partition's functional SS file without its first
-# set_input_delay line, and the sign-off constraints, which source
-# /opt/signoff/sdc.tcl.
-HANDOFF_CASES    := $(HANDOFF_WORK)/cases
-HANDOFF_CASE_SDC := $(HANDOFF_DIR)/tdr_lane/tdr_lane_func_ss.sdc
+# Inputs that the read-back must reject, each with its own problems and no
+# other: the partition's functional SS file without its first
+# set_input_delay line, the sign-off constraints, which source
+# /opt/signoff/sdc.tcl, and the shift SS file with scan_en held in place of
+# the scan flops' enables. Held scan_en leaves the gated registers without a
+# rising clock, so their endpoints go untimed, and so do the reference pins
+# among them.
+HANDOFF_CASES     := $(HANDOFF_WORK)/cases
+HANDOFF_CASE_SDC  := $(HANDOFF_DIR)/tdr_lane/tdr_lane_func_ss.sdc
+HANDOFF_SHIFT_SDC := $(HANDOFF_DIR)/tdr_lane/tdr_lane_shift_ss.sdc
 
-# handoff_case name, SDC, message
+# handoff_case name, mode, SDC, message, other problems that may come with
+# it. Without others, the message must be the only problem.
 define handoff_case
-	@echo "case $(1): expect the read-back of $(notdir $(2)) to fail"
-	@if $(call handoff_read_back,tdr_lane,ss,$(2),$(HANDOFF_CASES)/$(1).log); then \
+	@echo "case $(1): expect the read-back of $(notdir $(3)) to fail"
+	@if $(call handoff_read_back,tdr_lane,ss,$(2),$(3),$(HANDOFF_CASES)/$(1).log); then \
 	  echo "  the read-back passed"; exit 1; \
 	fi
 	@grep '^handoff sdc' $(HANDOFF_CASES)/$(1).log | sed 's/^/  /'
-	@grep -q '$(3)' $(HANDOFF_CASES)/$(1).log || { echo "  the read-back failed without '$(3)'"; exit 1; }
-	@grep -q 'fails with 1 problem$$' $(HANDOFF_CASES)/$(1).log || { echo "  the read-back failed on more than the case"; exit 1; }
+	@grep -q '$(4)' $(HANDOFF_CASES)/$(1).log || { echo "  the read-back failed without '$(4)'"; exit 1; }
+	@$(if $(5),! grep '^handoff sdc: ' $(HANDOFF_CASES)/$(1).log | grep -v '$(4)\|$(5)',grep -q 'fails with 1 problem$$' $(HANDOFF_CASES)/$(1).log) \
+	  || { echo "  the read-back failed on more than the case"; exit 1; }
 
 endef
 
-$(HANDOFF_CASES)/cases.pass: $(HANDOFF_CASE_SDC) $(HANDOFF_DIR)/tdr_lane/tdr_lane.v constraints/tdr_lane_func.sdc \
+$(HANDOFF_CASES)/cases.pass: $(HANDOFF_CASE_SDC) $(HANDOFF_SHIFT_SDC) $(HANDOFF_DIR)/tdr_lane/tdr_lane.v constraints/tdr_lane_func.sdc \
     scripts/check_handoff_sdc.tcl scripts/corner_libraries.tcl
 	@mkdir -p $(@D)
 	sed '0,/^set_input_delay/{/^set_input_delay/d}' $< > $(HANDOFF_CASES)/input_delay_missing.sdc
-	$(call handoff_case,input_delay_missing,$(HANDOFF_CASES)/input_delay_missing.sdc,has no m[ai][xn] input delay)
-	$(call handoff_case,signoff_constraints,constraints/tdr_lane_func.sdc,is not plain SDC)
+	$(call handoff_case,input_delay_missing,func,$(HANDOFF_CASES)/input_delay_missing.sdc,has no m[ai][xn] input delay)
+	$(call handoff_case,signoff_constraints,func,constraints/tdr_lane_func.sdc,is not plain SDC)
+	sed -e '/^set_case_analysis 1 \[get_pins /d' -e '$$a set_case_analysis 1 [get_ports {scan_en}]' \
+	  $(HANDOFF_SHIFT_SDC) > $(HANDOFF_CASES)/scan_en_held.sdc
+	$(call handoff_case,scan_en_held,shift,$(HANDOFF_CASES)/scan_en_held.sdc,unconstrained endpoints,has no rising arrival)
 	@touch $@
 
 .PHONY: handoff-sdc-cases
@@ -208,10 +220,10 @@ $(HANDOFF_DIR)/$(1)/manifest.txt: $$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_CHECKS_$(1))
 	$(PYTHON) scripts/handoff_manifest.py write $(HANDOFF_WORK)/$(1)/rows $$@ $(1) $$(HANDOFF_VIEWS_$(1)) \
 	  --note "The SDC files are plain. $(1)_MODE_TAG.sdc holds the constraints of mode func or shift with each port budget resolved at corner SS, TT or FF, as write_sdc gives them from sign-off's copy of the final layout on that corner's extraction. They source nothing, name their units (ps, fF) and propagate every clock." \
 	  --note "A budget counts from the rising clock edge at the register clock pin that -reference_pin names, or from the clock pin where none is named. The corners differ in those pins$(if $(filter tdr_lane,$(1)), and in the maximum delay of the lane inputs), so each corner has its own file." \
-	  --note "Each SDC was read back in $(HANDOFF_READER) without /opt/signoff/sdc.tcl, on $(1).v and the Liberty of its corner$(if $(filter sigtuna_tdr,$(1)), with the SRAM's and the partition's), with no warning and with an input or output delay at both sides of every port but the clocks and $(HANDOFF_FREE_$(1))." \
+	  --note "Each SDC was read back in $(HANDOFF_READER) without /opt/signoff/sdc.tcl, on $(1).v and the Liberty of its corner$(if $(filter sigtuna_tdr,$(1)), with the SRAM's and the partition's), with no warning, no unconstrained endpoint and an input or output delay at both sides of every port but the clocks and the free ports, which the read-back logs with their reasons ($(HANDOFF_FREE_$(1)_func) in mode func, $(HANDOFF_FREE_$(1)_shift) in mode shift)." \
 	  --note "Each Liberty model was written in a session with one corner loaded, on that corner's sign-off extraction, from a copy of the SDC without set_driving_cell." \
 	  --note "The models leave out path exceptions given with -through or -to, so they can be tighter than the layout." \
-	  --note "Both modes hold scan_en by case analysis, so the models give it no timing arcs." \
+	  --note "Mode func holds scan_en low by case analysis, so its models give scan_en no timing arcs. Mode shift holds the SE pin of every scan flop high instead and gives scan_en an input delay, because the clock gates pass only the falling clock edge where a constant holds their test pin high. Its models time scan_en into the gates' test pins." \
 	  --note "The netlist without supplies leaves out cells without signal pins, as sign-off's netlists do; the one with supplies keeps taps and decaps and leaves out the empty fillers." \
 	  $(if $(filter sigtuna_tdr,$(1)),--note "$(HANDOFF_TOP_NOTE)")
 

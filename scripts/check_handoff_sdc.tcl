@@ -29,7 +29,7 @@ set sdc_commands {
   current_design set_units
   create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_uncertainty
   set_clock_transition set_propagated_clock set_clock_gating_check set_clock_sense
-  set_max_delay set_min_delay set_false_path set_multicycle_path group_path
+  set_min_delay set_false_path set_multicycle_path group_path
   set_disable_timing set_case_analysis set_logic_zero set_logic_one set_timing_derate
   set_load set_driving_cell set_drive set_input_transition set_max_transition set_max_capacitance
   set_max_fanout set_fanout_load set_operating_conditions set_wire_load_model set_wire_load_mode
@@ -50,11 +50,13 @@ proc all_ports {args} {
 }
 
 # stated(input|output,min|max,port) marks each port named in a delay,
-# wildcards(input|output,min|max) holds the patterns, and references the pin
-# and clock of every -reference_pin
+# wildcards(input|output,min|max) holds the patterns, references the pin
+# and clock of every -reference_pin, and bounded the ports that start a
+# set_max_delay
 array set stated {}
 array set wildcards {}
 set references {}
+set bounded {}
 
 proc record_delay {direction args} {
   set sides {}
@@ -99,6 +101,17 @@ proc record_delay {direction args} {
   }
 }
 
+proc record_bound {args} {
+  set at [lsearch -exact $args -from]
+  if {$at >= 0} {
+    foreach item [lindex $args [expr {$at + 1}]] {
+      if {[string match @port:* $item]} {
+        lappend ::bounded [string range $item 6 end]
+      }
+    }
+  }
+}
+
 set sandbox [interp create -safe]
 foreach command [$sandbox eval {info commands}] {
   $sandbox hide $command
@@ -114,6 +127,7 @@ $sandbox alias all_outputs all_ports
 $sandbox alias list concat
 $sandbox alias set_input_delay record_delay input
 $sandbox alias set_output_delay record_delay output
+$sandbox alias set_max_delay record_bound
 
 set file [open $sdc]
 set text [read $file]
@@ -167,10 +181,32 @@ proc matches {name patterns} {
   return 0
 }
 
+# A free port may go without an input delay only where case analysis holds
+# it, so that it has no timing meaning, or where a set_max_delay from the
+# port times it alone. The log lists each with its reason. The record of a
+# file that is not plain stops short, so its free ports are not judged.
+set reasons {}
 foreach pattern $free {
-  if {![llength [get_ports -quiet $pattern]]} {
+  set ports [get_ports -quiet $pattern]
+  if {![llength $ports]} {
     problem "no port matches $pattern, which the list of free ports names"
   }
+  foreach port [expr {$plain ? $ports : {}}] {
+    set name  [get_full_name $port]
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {[info exists stated(input,min,$name)] || [info exists stated(input,max,$name)]} {
+      problem "free port $name has an input delay, so the list of free ports must not name it"
+    } elseif {$value in {0 1}} {
+      lappend reasons $name "held at $value by case analysis"
+    } elseif {[matches $name $bounded]} {
+      lappend reasons $name "timed by set_max_delay from the port alone"
+    } else {
+      problem "free port $name is neither held by case analysis nor the start of a set_max_delay"
+    }
+  }
+}
+foreach {name reason} $reasons {
+  puts "handoff sdc free port: $name, $reason"
 }
 
 set clock_ports {}
@@ -238,14 +274,20 @@ foreach {name clock} [lsort -unique -stride 2 $references] {
   }
 }
 
-# Endpoints inside the level turn on the design as much as on the
-# constraints, so they are listed in the log without failing the check.
+# ----------------------------------------------------------------------------
+# Endpoints
+# ----------------------------------------------------------------------------
+
+# Every endpoint must be timed in the reading timer. The list goes to the
+# log, and the count is one problem.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set said [sta::redirect_string_end]
-set inside [llength [regexp -all -inline -line {^\s+\S.*$} $said]]
-if {$inside} {
+set endpoints [lmap item [regexp -all -inline -line {^\s+\S.*$} $said] {string trim $item}]
+if {[llength $endpoints]} {
   puts -nonewline $said
+  problem "[llength $endpoints] unconstrained [expr {[llength $endpoints] == 1 ? "endpoint" : "endpoints"}],\
+    [join [lrange $endpoints 0 2] {, }][expr {[llength $endpoints] > 3 ? " and more" : ""}]"
 }
 
 # ----------------------------------------------------------------------------
@@ -259,4 +301,4 @@ if {$count} {
 }
 set pins [llength [lsort -unique [lmap {name clock} $references {set name}]]]
 puts "handoff sdc check: [file tail $sdc] passes, $timed ports with both delays, $pins reference pins,\
-  free ports $free, $inside unconstrained endpoints inside"
+  no unconstrained endpoint, free ports [expr {[llength $reasons] ? [join [dict keys $reasons] {, }] : "none"}]"
