@@ -61,12 +61,6 @@ name     = "scan_en"
 modes    = ["shift"]
 input_ns = [0.0, 0.094]
 
-# Lane resets start their 100 ps bound from a zero delay at the pin
-[[timing.port]]
-name     = "rx_rst_n*"
-input_ns = [0.0, 0.0]
-against  = "pin"
-
 # Scan shift keeps the functional budgets
 [[timing.port]]
 name     = "lane*"
