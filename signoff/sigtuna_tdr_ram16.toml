@@ -55,6 +55,12 @@ name      = ["scan_in*", "scan_out*"]
 input_ns  = [0.0, 0.094]
 output_ns = [0.0, 0.094]
 
+# Scan enable in shift, where it starts like a core-side scan input
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 0.094]
+
 # Scan shift keeps the functional budgets
 [[timing.port]]
 name     = "lane*"

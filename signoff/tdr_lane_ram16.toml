@@ -47,6 +47,12 @@ input_ns = [0.0, 0.627]
 name      = ["dsk_ovf", "dsk_down", "ref_dec_out*", "win_*", "scan_out*"]
 output_ns = [0.0, 0.627]
 
+# Scan enable in shift, where it starts like the core-side scan input
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 0.627]
+
 # Core reset: the top's last register sits above the partition
 [[timing.port]]
 name     = "core_rst"
