@@ -289,10 +289,16 @@ Chain  Contents                Clock         Flip-flops
 =====  ======================  ============  ==========
 
 ``scan_en`` is 0 in the functional mode and 1 in the shift mode. It is also
-the test enable of every clock gate, which is open in shift. Each mode fixes
-``scan_en`` by case analysis, so its switching is not timed and must be
-complete before the first clock edge of the new mode. The shift mode runs
-every clock pin at 100 MHz under its functional name. The reset synchronizers
+the test enable of every clock gate, which is open in shift. The functional
+mode holds ``scan_en`` at 0 by case analysis. The shift mode holds the scan
+enable (SE) of every scan flip-flop at 1 instead and leaves the test pins of
+the clock gates free, because ``sta`` and ``openroad`` pass only the falling
+clock edge through the kit's clock gates where a constant holds their test
+pin at 1. ``scan_en`` then has the input delay of a core-side scan input
+(627 ps in the partition, 94 ps at the top) and is timed into the gates'
+test pins. Its switching between the modes is not timed and must be complete
+before the first clock edge of the new mode. The shift mode runs every clock
+pin at 100 MHz under its functional name. The reset synchronizers
 stay out of the chains, and the reset inputs must be held high during shift.
 Only the two modes are timed.
 
@@ -389,7 +395,7 @@ Each file is written by ``write_sdc`` in a session with one corner loaded,
 after the sign-off constraints of its mode have been read on sign-off's copy
 of the routed layout and that corner's extraction. It holds the constraints
 as the timer holds them: the propagated clocks with their uncertainty, the
-case analysis of ``scan_en``, the derates, the driving cell and load of the
+case analysis of the mode, the derates, the driving cell and load of the
 ports, the port delays and the path exceptions. It sources nothing and calls
 no procedure, and its first lines name the level, mode and corner and set
 the units (ps, fF).
@@ -402,58 +408,56 @@ number. At the top alone the lane input registers lie inside the partition's
 timing view, so the mean arrival of ``rx_clkK`` counts as 0 and the top's
 lane-input maximum is 450 ps from the pin, as sign-off timed the top. Only
 flat timing of both levels counts it from the mean arrival of section 3. The
-values of release 1.1 (run r09) are listed below.
+values on the layouts of release 1.1 are listed below.
 
 ====================================  ==========  ==========  ==========
 Item                                  SS          TT          FF
 ====================================  ==========  ==========  ==========
-partition lane-input maximum, func    583.314 ps  548.499 ps  529.602 ps
-partition lane-input maximum, shift   581.047 ps  545.162 ps  525.119 ps
+partition lane-input maximum, both    583.314 ps  548.499 ps  529.602 ps
+modes
 top lane-input maximum, both modes    450.000 ps  450.000 ps  450.000 ps
 reference pins in each file           2           2           2
 ====================================  ==========  ==========  ==========
 
 Every reference pin differs between the corners, so no file serves another
-corner. The modes differ in their clocks and case analysis, and also in the
-reference pins and the partition's lane-input maximum, because ``scan_en`` at
-1 changes the registers whose arrival counts. The functional files hold
-exactly the port delays and reference pins that sign-off timed in release 1.0.
-Sign-off's shift constraints are those that the mean arrival gives without
-the case analysis of ``scan_en``, so the shift files differ from them in the
-reference pins and by up to 1.5 ps in the partition's lane-input maximum.
+corner. The modes differ in their clocks, their case analysis and the input
+delay of ``scan_en``. The registers behind the clock gates keep their rising
+clock in both modes, so both modes have the same reference pins and
+lane-input maximum, and every file holds exactly the port delays and
+reference pins that sign-off timed.
 
 ``make handoff`` reads every file back in the open timer (``sta``) without
 ``/opt/signoff/sdc.tcl``, on the level's hand-off netlist and the Liberty of
 its corner, at the top with the SRAM's and the partition's view of that
 corner. The read-back fails on any warning or error of ``read_sdc``, on a
 file that holds anything but SDC commands, on a port without an input or
-output delay at either side, and on a reference pin that its clock does not
-reach rising. Clock ports are exempt, and so are the ports listed below,
-which the constraints leave without a port delay on purpose.
+output delay at either side, on a reference pin that its clock does not
+reach rising, and on any unconstrained endpoint. Clock ports are exempt,
+and so are the ports listed below, which the constraints leave without a
+port delay on purpose. The read-back accepts such a port only where case
+analysis holds it or a ``set_max_delay`` from the port times it, and its
+log gives each with that reason.
 
-=================  ==================================================  ================================
-Level              Ports                                               Constrained by
-=================  ==================================================  ================================
-``tdr_lane``       ``scan_en``                                         case analysis
-``tdr_lane``       ``rx_rst_n``                                        ``set_max_delay``
-``sigtuna_tdr``    ``scan_en``                                         case analysis
-``sigtuna_tdr``    ``core_rst_n``, ``ring_rst_n``, ``rx_rst_n0`` to    ``set_max_delay``
-                   ``rx_rst_n3``
-=================  ==================================================  ================================
+=================  =========  ======================================  ====================================
+Level              Mode       Ports                                   Reason
+=================  =========  ======================================  ====================================
+``tdr_lane``       func       ``scan_en``                             held at 0 by case analysis
+``tdr_lane``       both       ``rx_rst_n``                            timed by ``set_max_delay`` alone
+``sigtuna_tdr``    func       ``scan_en``                             held at 0 by case analysis
+``sigtuna_tdr``    both       ``core_rst_n``, ``ring_rst_n``          timed by ``set_max_delay`` alone
+=================  =========  ======================================  ====================================
 
-The same run must see the read-back fail on two wrong files, a copy of
-``tdr_lane_func_ss.sdc`` without its first ``set_input_delay`` line and the
-partition's sign-off constraints, or ``make handoff`` fails.
+Each ``rx_rst_nK`` of the top has a zero input delay on ``rx_clkK``, from
+which the 100 ps bound to the partition's ``rx_rst_n`` pin counts. Without
+it that pin has no clocked start and is an unconstrained endpoint.
 
-The read-back lists the unconstrained endpoints inside each level without
-failing on them. In the shift mode ``sta`` and ``openroad`` pass only the
-falling clock edge through the kit's clock gates, whose test enable
-``scan_en`` holds at 1, so the registers behind them have no rising clock.
-This leaves 5,878 endpoints of the partition and 1,604 of the top
-unconstrained in those timers, with the sign-off constraints as with the
-plain files. In both
-modes the top's four ``u_laneK/rx_rst_n`` pins are unconstrained as well,
-because their 100 ps bound starts at ``rx_rst_nK``, which has no input delay.
+The same run must see the read-back fail on three wrong files, or ``make
+handoff`` fails. They are a copy of ``tdr_lane_func_ss.sdc`` without its
+first ``set_input_delay`` line, the partition's sign-off constraints, and a
+copy of ``tdr_lane_shift_ss.sdc`` that holds ``scan_en`` at 1 in place of
+the scan flip-flops' enables. In the last, ``sta`` passes only the falling
+clock edge through the clock gates, so 5,957 endpoints of the partition and
+the reference pins among the gated registers go untimed.
 
 8 Open items
 ============

@@ -132,9 +132,13 @@ Mode       Clocks                        ``scan_en``  Use
 ``shift``  10 ns on every clock pin      1            scan shift, clocks keep their names
 =========  ============================  ===========  ========================================
 
-``scan_en`` is fixed by case analysis in each mode. The setup uncertainty is 30
-ps on ``core_clk`` and the lane clocks and 300 ps on ``ring_clk`` in both
-modes. The hold uncertainty is 8 ps.
+The functional mode holds ``scan_en`` at 0 by case analysis. The shift mode
+holds the enable of every scan flip-flop at 1 instead and leaves the test
+pins of the clock gates free, because the open timers pass only the falling
+clock edge through the kit's clock gates where a constant holds that pin
+high. In shift, ``scan_en`` has the input delay of a core-side scan input.
+The setup uncertainty is 30 ps on ``core_clk`` and the lane clocks and 300
+ps on ``ring_clk`` in both modes. The hold uncertainty is 8 ps.
 
 3 Data path
 ===========
