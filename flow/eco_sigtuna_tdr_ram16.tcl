@@ -1,0 +1,81 @@
+# ============================================================================
+# eco_sigtuna_tdr_ram16.tcl
+# Derivative top: scan enable slew and seed input hold
+# ============================================================================
+
+set ::clock_tree_built 1
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Scan enable seen as a signal
+# ----------------------------------------------------------------------------
+
+# Case analysis holds scan_en, so the repairs before routing saw no slew on
+# it, while sign-off reads one: a BUFx2 left by setup repair drove 43 scan
+# enable pins in lane 3's accumulator at 374 ps against 320 ps (run r05).
+# This stage times scan_en as a signal on extracted wires and repairs only
+# what then breaks a limit.
+set rules $platform/rcx_patterns.rules
+unset_case_analysis [get_ports scan_en]
+extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
+
+set before [llength [get_cells -hierarchical *]]
+
+# ----------------------------------------------------------------------------
+# Seed input hold across the hierarchy
+# ----------------------------------------------------------------------------
+
+# The top's input budgets count from the mean arrival of its own registers,
+# while flat timing counts them from the mean over both levels, which comes
+# 12 ps earlier at FF on this die (run r10). The seed stages' registers sit on
+# the latest leaves, and their inputs from the ports ended 2.5 ps short at FF
+# in flat timing. Each register fed from a top input within 20 ps of its hold
+# at FF here, and with 40 ps of setup at SS, gets one buffer ahead of its D.
+set padded 0
+foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max 20.0 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < 40.0} {
+    puts [format "eco: %s keeps its hold, setup %.1f ps" [get_full_name $pin] $setup]
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+    -buffer_name eco_hold_$padded -net_name eco_hold_net_$padded
+  puts [format "eco: %s hold %.1f ps, setup %.1f ps, padded" [get_full_name $pin] [get_property $path slack] $setup]
+  incr padded
+}
+puts "eco: $padded seed input ends padded"
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+
+puts "eco: [expr {[llength [get_cells -hierarchical *]] - $before}] cells added"
+
+# ----------------------------------------------------------------------------
+# Route the changed nets
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc reports/eco_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -droute_end_iter 64
+global_connect
+
+# ----------------------------------------------------------------------------
+# Check on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
+report_check_types -max_slew -max_capacitance -violators > reports/eco_limits.rpt
+report_checks -path_delay max -group_path_count 5 > reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 > reports/eco_hold.rpt
+
+save_stage eco
