@@ -30,13 +30,13 @@ set before [llength [get_cells -hierarchical *]]
 # while flat timing counts them from the mean over both levels, which comes
 # 12 ps earlier at FF on this die (run r10). The seed stages' registers sit on
 # the latest leaves, and their inputs from the ports ended 2.5 ps short at FF
-# in flat timing. Each register fed from a top input within 20 ps of its hold
-# at FF here, and with 40 ps of setup at SS, gets one buffer ahead of its D.
+# in flat timing. Each register input (D or SI) fed from a top input within
+# 25 ps of its hold at FF here, and with 40 ps of setup, gets one buffer.
 set padded 0
-foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max 20.0 \
+foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max 25.0 \
     -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] ne "D"} {
+  if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] ni {D SI}} {
     continue
   }
   set setup [get_property $pin slack_max]
