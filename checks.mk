@@ -23,7 +23,7 @@ CHECK_MODES     := func shift
 PYTHON          ?= python3
 
 CHECK_TARGETS   := check-reset-sim check-scan report-clocks report-gray report-targets \
-                   report-cells report-band check-ir-split flat-timing
+                   report-cells report-band check-ir-split flat-timing check-gated-hold
 
 .PHONY: checks checks_ram16 check-bad-inputs $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
@@ -333,6 +333,34 @@ endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
+# Shift hold behind the clock gates
+# ----------------------------------------------------------------------------
+
+# Scan-input hold of every register behind a clock gate, in shift at FF, on
+# sign-off's layout and extraction with the kit's Liberty. It fails on a scan
+# input that the open timer leaves untimed, as it does where a constant holds
+# a gate's test pin high.
+GATED_DIR       := $(CHECKS)/gated
+GATED_RUN        = $(VIEWER_TOOL) -threads $(CHECK_THREADS) -no_splash -no_init -exit
+
+# gated_env level, shift constraints, report
+gated_env       = DESIGN=$(call level_module,$(1)) CORNER=ff $(sram_env) IN_DB=$(SIGNOFF_RUNS)/$(1)/layout/final.odb \
+                  SPEF=$(call signoff_spef,$(1),ff) SDC=$(2) LANE_LIB=$(call lane_lib,ff) REPORT=$(3)
+
+define gated_rules
+.PHONY: gated-$(1)
+check-gated-hold: gated-$(1)
+gated-$(1):
+	@mkdir -p $(GATED_DIR)
+	$$(call gated_env,$(1),$(call mode_sdc,$(1),shift),$(GATED_DIR)/$(1)_shift_ff.rpt) \
+	  $$(GATED_RUN) scripts/gated_hold.tcl > $(GATED_DIR)/$(1).log 2>&1 || $$(call show_log,$(GATED_DIR)/$(1).log)
+	@sed -n 2,3p $(GATED_DIR)/$(1)_shift_ff.rpt
+endef
+
+$(eval $(call gated_rules,$(CHECK_LANE)))
+$(eval $(call gated_rules,$(CHECK_TOP)))
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -353,7 +381,7 @@ endef
         bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-flat-timing-shift
 check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 \
                   bad-flat-gray bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-flat-timing-shift \
-                  bad-lags-per-cycle
+                  bad-lags-per-cycle bad-gated-hold
 
 # The RTL with seed_valid left out of the seed stage's reset
 bad-reset-sim:
@@ -444,6 +472,17 @@ bad-flat-timing-shift:
 	  $(call flat_env,$(CASE_DIR)/flat,shift_ff,ff,shift,$(CASES)/flat_timing/top.v,$(CASES)/flat_timing/lane.v,\
 	  $(CASES)/flat_timing/top.sdc,$(CASES)/flat_timing/lane_shift.sdc,$(CASES)/flat_timing/top.spef,\
 	  $(CASES)/flat_timing/lane.spef) $(CHECK_RUN) scripts/flat_timing.tcl)
+
+# The partition's shift constraints with scan_en held in place of the scan
+# flops' enables, which leaves the gated registers without a rising clock
+.PHONY: bad-gated-hold
+bad-gated-hold:
+	@mkdir -p $(CASE_DIR)/gated
+	sed -e '/^  set_case_analysis 1 $$scan_enables/d' -e '$$a set_case_analysis 1 [get_ports scan_en]' \
+	  $(call mode_sdc,$(CHECK_LANE),shift) > $(CASE_DIR)/gated/scan_en_held.sdc
+	$(call expect_failure,$(CASE_DIR)/gated/$(CHECK_LANE).log,gated hold: tdr_lane misses,\
+	  $(call gated_env,$(CHECK_LANE),$(CASE_DIR)/gated/scan_en_held.sdc,$(CASE_DIR)/gated/$(CHECK_LANE).rpt) \
+	  $(GATED_RUN) scripts/gated_hold.tcl)
 
 # ----------------------------------------------------------------------------
 # Bench at other values of P, outside sign-off

@@ -102,3 +102,8 @@ if {$worst ne ""} {
   sta::redirect_file_end
 }
 puts [exec cat $::env(REPORT)]
+
+if {$untimed || $violations || $worst eq ""} {
+  puts "gated hold: $design misses ($untimed untimed, $violations violations)"
+  exit 1
+}
