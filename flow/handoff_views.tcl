@@ -9,9 +9,12 @@ set ::clock_tree_built 1
 set timing_corners $::env(VIEW_CORNER)
 source $::env(FLOW_DIR)/setup.tcl
 
-set mode $::env(VIEW_MODE)
-set out  $::env(VIEW_DIR)
-set view [dict get $corner_views $timing_corners]
+# The files take the level's name, which a derivative's adds to the
+# module's, and the cells inside keep the module's
+set mode  $::env(VIEW_MODE)
+set out   $::env(VIEW_DIR)
+set level $::env(LEVEL)
+set view  [dict get $corner_views $timing_corners]
 
 source $::env(FLOW_DIR)/handoff_parasitics.tcl
 
@@ -39,10 +42,10 @@ if {$::env(LAYOUT_VIEWS)} {
       }
     }
   }
-  write_verilog -remove_cells $physical $out/$design.v
-  write_verilog -include_pwr_gnd -remove_cells $fillers $out/${design}_pg.v
+  write_verilog -remove_cells $physical $out/$level.v
+  write_verilog -include_pwr_gnd -remove_cells $fillers $out/${level}_pg.v
   if {$is_top} {
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
   }
 }
 
@@ -55,5 +58,5 @@ if {$::env(LAYOUT_VIEWS)} {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set name ${design}_${mode}_$view
+set name ${level}_${mode}_$view
 write_timing_model -library_name $name -cell_name $design $out/$name.lib

@@ -6,6 +6,7 @@
 # One corner a session, as for the models, so that every port budget takes
 # the mean clock arrival of that corner
 set design $::env(DESIGN)
+set level  $::env(LEVEL)
 set mode   $::env(VIEW_MODE)
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
@@ -44,7 +45,7 @@ if {$at < 0} {
   error "write_sdc gave no current_design line in $plain.written"
 }
 set lines [linsert $lines [expr {$at + 1}] \
-  "# $design, $mode mode, corner $corner_tag, on sign-off's $corner_tag extraction of the final layout" \
+  "# $level, $mode mode, corner $corner_tag, on sign-off's $corner_tag extraction of the final layout" \
   "set_units $units"]
 
 set target [open $plain w]
