@@ -139,7 +139,8 @@ endef
 # sign-off constraints, which source /opt/signoff/sdc.tcl, and the shift SS
 # file with scan_en held in place of the scan flops' enables. Held scan_en
 # leaves the gated registers without a rising clock, so their endpoints go
-# untimed, and so do the reference pins among them.
+# untimed, and so do the reference pins among them. The released partition
+# and the derivative's top each get the three cases.
 HANDOFF_CASES     := $(HANDOFF_WORK)/cases
 
 # handoff_case level, folder, name, mode, SDC, message, other problems that
@@ -174,6 +175,7 @@ $(3): $(2)/cases.pass
 endef
 
 $(eval $(call handoff_cases,tdr_lane,$(HANDOFF_CASES),handoff-sdc-cases))
+$(eval $(call handoff_cases,sigtuna_tdr_ram16,$(HANDOFF_CASES)_ram16,handoff-sdc-cases-ram16))
 
 # ----------------------------------------------------------------------------
 # Copied views
@@ -260,14 +262,14 @@ $(foreach level,$(LANE_LEVELS),$(eval $(call handoff_copy,$(level),$(call handof
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 .PHONY: handoff
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-sdc-cases
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-sdc-cases handoff-sdc-cases-ram16
 
 # ----------------------------------------------------------------------------
 # Clock and Gray-bus reports
 # ----------------------------------------------------------------------------
 
 # Across the hierarchy at SS and FF, on the same sign-off extraction as the
-# views.
+# views. The derivative's come from the own checks of CHECK_VARIANT=ram16.
 #
 # handoff_reports target, make options, checks folder, reports folder
 define handoff_reports
@@ -284,3 +286,4 @@ handoff: $(1)
 endef
 
 $(eval $(call handoff_reports,handoff-reports,,$$(CHECKS),$(HANDOFF_DIR)/reports))
+$(eval $(call handoff_reports,handoff-reports-ram16,CHECK_VARIANT=ram16,$(BUILD)/checks_ram16,$(HANDOFF_DIR)/reports_ram16))
