@@ -257,8 +257,8 @@ endef
 
 # A partition's abstract is the one that its top reads. A top writes its
 # own from the final layout.
-$(foreach level,$(LANE_LEVELS),$(eval $(call handoff_copy,$(level),$(call handoff_lane,$(level))/tdr_lane.lef,$(level).lef,LEF,-,-,\
-  $(LAYOUT_TOOL) flow/views_tdr_lane.tcl VIEW_CORNER=slow (make views-$(level)))))
+handoff_lef_command = $(LAYOUT_TOOL) flow/views_tdr_lane.tcl VIEW_CORNER=slow (make views-$(1))
+$(foreach level,$(LANE_LEVELS),$(eval $(call handoff_copy,$(level),$(call handoff_lane,$(level))/tdr_lane.lef,$(level).lef,LEF,-,-,$(call handoff_lef_command,$(level)))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 .PHONY: handoff
