@@ -11,7 +11,7 @@
 #   make views-tdr_lane        partition abstract and Liberty at SS, TT and FF
 #   make final                 both levels to GDS, the top on the routed
 #                              partition's views
-#   make handoff               views of both levels for chip integration
+#   make handoff               views of all four levels for chip integration
 #   make route-check-LEVEL     trial route of a placed level, for pin access
 #   make ci-flow               partition to global placement, with the CI checks
 #   make signoff               clean rebuild to GDS, sign-off of both levels and

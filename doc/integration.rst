@@ -313,7 +313,8 @@ netlists.
 =======
 
 ``make handoff`` builds the views of each level into ``build/handoff/LEVEL/``,
-where LEVEL is ``tdr_lane`` or ``sigtuna_tdr``, together with a manifest that
+where LEVEL is ``tdr_lane`` or ``sigtuna_tdr`` or a level of the ram16
+derivative (section 7.2), together with a manifest that
 gives each file's kind, corner, mode and the command that wrote it. The views
 are listed below.
 
@@ -458,6 +459,29 @@ copy of ``tdr_lane_shift_ss.sdc`` that holds ``scan_en`` at 1 in place of
 the scan flip-flops' enables. In the last, ``sta`` passes only the falling
 clock edge through the clock gates, so 5,957 endpoints of the partition and
 the reference pins among the gated registers go untimed.
+
+7.2 The ram16 derivative
+------------------------
+
+The ram16 derivative holds sixteen ``fakeram7_128x64`` SRAMs in place of the
+eight ``fakeram_256x64``, and its partition is the released partition RTL at
+another outline. ``make handoff`` builds its two levels, ``tdr_lane_ram16``
+and ``sigtuna_tdr_ram16``, as it does the released ones, and ``make
+handoff-LEVEL`` builds a single level. The files take the level's name (for
+example ``sigtuna_tdr_ram16_func_ss.sdc``), while the modules and cells inside
+keep the released names ``tdr_lane`` and ``sigtuna_tdr``. The views of a
+released level and those of its derivative must therefore never be read into
+one design.
+
+The derivative's top is written and read back with the LEF and Liberty of
+``fakeram7_128x64`` and with the views of ``tdr_lane_ram16``. Its constraints
+are the generated copies in ``constraints/ram16/``, which leave the same ports
+free as the released top's. The three wrong files of section 7.1 are also made
+from the derivative top's own files, and its read-back must fail on each. The
+clock and Gray-bus reports of the derivative come from its own checks and are
+copied to ``build/handoff/reports_ram16/``. The SPEF, the models and the SDC
+need the extraction of a whole sign-off run of the derivative's levels
+(``make signoff-ram16``).
 
 8 Open items
 ============
