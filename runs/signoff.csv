@@ -13,8 +13,25 @@ sigtuna_tdr,period_ns,0.941
 sigtuna_tdr,power_mw,130.249
 sigtuna_tdr,setup_slack_ns,0.047831
 sigtuna_tdr,synth_cells,13607
-sigtuna_tdr,timed_endpoints,21232
+sigtuna_tdr,timed_endpoints,21244
 sigtuna_tdr,wire_length_um,302789
+sigtuna_tdr_ram16,bench_sweep_end_ns,47274
+sigtuna_tdr_ram16,bench_sweep_start_ns,3256
+sigtuna_tdr_ram16,bench_sweep_words,44032
+sigtuna_tdr_ram16,cell_area_um2,3040.8
+sigtuna_tdr_ram16,core_area_um2,52415.2
+sigtuna_tdr_ram16,die_area_um2,53074.3
+sigtuna_tdr_ram16,die_aspect,4.83608
+sigtuna_tdr_ram16,excepted_endpoints,660
+sigtuna_tdr_ram16,exceptions,30
+sigtuna_tdr_ram16,hold_slack_ns,0.008557
+sigtuna_tdr_ram16,max_delays_ns,0.8
+sigtuna_tdr_ram16,period_ns,0.941
+sigtuna_tdr_ram16,power_mw,166.396
+sigtuna_tdr_ram16,setup_slack_ns,0.032071
+sigtuna_tdr_ram16,synth_cells,14212
+sigtuna_tdr_ram16,timed_endpoints,22428
+sigtuna_tdr_ram16,wire_length_um,356516
 tdr_lane,bench_sweep_end_ns,47274
 tdr_lane,bench_sweep_start_ns,3256
 tdr_lane,bench_sweep_words,44032
@@ -29,5 +46,21 @@ tdr_lane,period_ns,0.9997
 tdr_lane,power_mw,21.6319
 tdr_lane,setup_slack_ns,0.040256
 tdr_lane,synth_cells,22695
-tdr_lane,timed_endpoints,27606
+tdr_lane,timed_endpoints,27618
 tdr_lane,wire_length_um,138798
+tdr_lane_ram16,bench_sweep_end_ns,47274
+tdr_lane_ram16,bench_sweep_start_ns,3256
+tdr_lane_ram16,bench_sweep_words,44032
+tdr_lane_ram16,cell_area_um2,4497.8
+tdr_lane_ram16,core_area_um2,7772.98
+tdr_lane_ram16,die_area_um2,7973.19
+tdr_lane_ram16,excepted_endpoints,944
+tdr_lane_ram16,exceptions,22
+tdr_lane_ram16,hold_slack_ns,0.009605
+tdr_lane_ram16,max_delays_ns,1.3
+tdr_lane_ram16,period_ns,0.9997
+tdr_lane_ram16,power_mw,21.4861
+tdr_lane_ram16,setup_slack_ns,0.030332
+tdr_lane_ram16,synth_cells,22695
+tdr_lane_ram16,timed_endpoints,27618
+tdr_lane_ram16,wire_length_um,134154
