@@ -15,8 +15,10 @@ was reviewed against the requirements before design work. The review worked
 concrete cases through the plan, recomputed its budgets and reported only the
 faults that it could show. Findings R1 to R12 come from that review, cases
 S1 to S5 from a later reading of the plan, findings L1 to L4 from a
-reading of the first full layouts (runs r05 and r06), and findings M1 to M6
-from a reading of release 1.0 (run r08). L1 withdraws R10. Every finding held for the plan, and
+reading of the first full layouts (runs r05 and r06), findings M1 to M6
+from a reading of release 1.0 (run r08), findings N1 to N3 from a reading of
+release 1.1 (run r09), and findings D1 and D2 from a review of the plan of
+the ram16 derivative (sigtuna-tdr Specification, section 12). L1 withdraws R10. Every finding held for the plan, and
 each is settled in the specification or in the interface document
 (sigtuna-tdr Interface).
 
@@ -199,4 +201,42 @@ The findings are listed below.
 | M6   | The tag v1.0 was not in the landed history.  | low      | The README keeps a release table: release,   | README, release table            | passes |
 |      |                                              |          | commit built, commit of its records, verdict |                                  |        |
 |      |                                              |          | of each level.                               |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| N1   | In shift mode scan_en was held at 1 by case  | high     | The shift constraints hold the scan          | Read-back of the 12 hand-off SDC | passes |
+|      | analysis, so the open timers passed only the |          | flip-flops' SE pins at 1 and leave the       | files (0 unconstrained           |        |
+|      | falling clock edge through the kit's clock   |          | gates' test pins free, with an input delay   | endpoints) and its scan_en_held  |        |
+|      | gates. The registers behind them (4,087 in   |          | on scan_en, in the sign-off and hand-off     | case; gated hold check at FF     |        |
+|      | each partition, 1,604 at the top) had no     |          | files alike. Each lane reset port gets a     | (+9.30 ps partition, +12.32 ps   |        |
+|      | rising clock in those timers, and chip       |          | zero input delay on its lane clock. The      | top, 0 untimed) and its bad      |        |
+|      | integration could not time their shift hold  |          | hand-off read-back fails on any              | case; whole sign-off of both     |        |
+|      | from the hand-off SDC. The top's four        |          | unconstrained endpoint and logs each free    | levels, run r10                  |        |
+|      | u_laneK/rx_rst_n bounds had no constrained   |          | port with its reason. The functional hold    |                                  |        |
+|      | start.                                       |          | repair already covered these paths, so no    |                                  |        |
+|      |                                              |          | layout changed.                              |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| N2   | The integration notes gave the SRAM          | low      | Flat timing reports the worst path from the  | Flat timing of run r10 at SS:    | passes |
+|      | read-path slack from run r08, on release     |          | SRAM clock pins at each corner and mode.     | +562.4 ps released, +409.1 ps    |        |
+|      | 1.0's layout.                                |          |                                              | ram16; integration notes         |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| N3   | The die-area goal assumed a rectangle of     | medium   | The released design keeps its listed rows.   | Whole sign-off of                | passes |
+|      | about 5:1, which release 1.1 meets only at   |          | The ram16 derivative, with 21.6 um SRAM      | sigtuna_tdr_ram16, run r10       |        |
+|      | 2.64:1 because of the 42 um upright SRAMs.   |          | halves in pairs, meets the aspect and        | (53,074 um2, 4.84:1); floorplan  |        |
+|      |                                              |          | die-area goals (specification, section 12).  | check and targets report (43.7%, |        |
+|      |                                              |          | Its top utilization is listed as a miss with | a listed miss)                   |        |
+|      |                                              |          | the band and crossing count.                 |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| D1   | A 27 um band would carry more nets across a  | high     | The halves of each memory face a shared 6.48 | Band cut counts at global        | passes |
+|      | cut through an SRAM pair than the cut has    |          | um pin channel. The band is derived from a   | placement for 30.24 and 33.48    |        |
+|      | tracks, and halves with their pins facing    |          | count of the nets across every cut of the    | um; global route with no edge    |        |
+|      | outward would add about 135 nets across each |          | derivative's own placement at 0.8 of the     | over its capacity; targets       |        |
+|      | pair.                                        |          | tracks (33.48 um: 788 nets on 1,022 tracks   | report (43.7%, listed)           |        |
+|      |                                              |          | at lane 1's aggressor pair). Lanes 0 and 3   |                                  |        |
+|      |                                              |          | keep their pairs on quiet cuts, and lanes 1  |                                  |        |
+|      |                                              |          | and 2 have none.                             |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| D2   | The released limits and constraints name     | high     | The derivative has its own locked limits     | signoff validate of both limits  | passes |
+|      | fakeram_256x64, so the derivative's 16 SRAMs |          | files and includes no other. Its top         | files; scripts/ram16_sdc.sh      |        |
+|      | would go uncounted in the IR figure and      |          | constraints are generated from the released  | --check; whole sign-off of       |        |
+|      | underated.                                   |          | ones with the derate on fakeram7_128x64.     | sigtuna_tdr_ram16 with power, ir |        |
+|      |                                              |          |                                              | and sdc passing, run r10         |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+

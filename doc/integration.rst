@@ -19,7 +19,10 @@ only.
 
 The outline and the pins below are read from the routed DEF of each level of
 release 1.1 (run r09), and every figure of the later sections comes from that
-run unless another is named.
+run unless another is named. Run r10 signed both levels off again with the
+shift constraints of section 6, on layouts with the same DEF checksums, and
+gave the same figures, with 12 more timed endpoints at each level (the test
+pins of the clock gates). Section 9 describes the ram16 derivative.
 
 1.1 Outline
 -----------
@@ -351,9 +354,9 @@ Some figures rest on models rather than on layouts. They are listed below.
 Figure                                                Rests on
 ====================================================  ==================================
 SRAM read timing, 0.218 ns typical clock-to-output,   the SRAM's typical-only model,
-0.24 ns with the 10% derate, 515.8 ps of slack on     derated by 10% either way
-the worst read path at SS (run r08, not measured
-in run r09)
+0.24 ns with the 10% derate, 562.4 ps of slack on     derated by 10% either way
+the worst read path at SS (run r10, flat timing
+from the SRAM clock pins)
 SRAM power in the IR figures, 24.1 mW for the         the typical-only model's power
 eight on the bench workload                           tables
 the top's own timing, clock figures and lane-input    the partition's LEF abstract and
@@ -502,6 +505,119 @@ top aspect ratio           2.64:1 against about 5:1         The die-area goal is
                                                             (sigtuna-tdr Specification, section 5.7).
 =========================  ===============================  ==============================================
 
+The ram16 derivative's two levels are signed off in run r10 as well. Its
+top utilization is 43.7% after routing against 52%, listed with its band of
+33.48 um and the 784 nets that cross its busiest SRAM cut (section 9).
+
 The placed cells number 129,709 (4 x 26,522 + 23,621) against the planned
 121,000. The top's excess is mostly taps and end caps beside every partition
 and SRAM, and setup repair of the band's long buses.
+
+9 The ram16 derivative
+======================
+
+The derivative ``ram16`` is the same design with each profile memory made of
+two ``fakeram7_128x64`` SRAMs of 16.72 x 21.6 um in place of one
+``fakeram_256x64`` (sigtuna-tdr Specification, section 12). Its ports,
+clocks, resets, modes, budgets and scan chains are those of the released
+block. Its levels are ``tdr_lane_ram16`` and ``sigtuna_tdr_ram16``, whose
+modules are still ``tdr_lane`` and ``sigtuna_tdr``, so the chip instantiates
+it under the same names. The figures below come from the derivative's
+sign-off runs of run r10.
+
+9.1 Outline
+-----------
+
+The outline is listed below, in micrometres from the southwest corner of the
+top's die.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+top die                    506.628 x 104.760 um (53,074 um2), aspect ratio 4.84
+core margin                0.54 um on every side
+partition die              120.042 x 66.420 um (7,973 um2), placed in R0
+partition origins          x = 6.480, 133.056, 259.632 and 385.776, y = 4.320
+west strip, channels       6.480 um, then 6.534, 6.534 and 6.102 um
+port buffer rows           y = 0.54 to 4.32, under the partitions
+north band                 33.48 um, SRAM row from y = 82.608 to 104.208
+=========================  ====================================================
+
+The SRAM pairs stand as listed below. In each pair the low half is mirrored
+(MY) with its pins east and the high half stands in R0 with its pins west, so
+both face the 6.48 um pin channel between them.
+
+============  ======================  =====================  ======================
+Memory        ``u_lo`` (MY), x        ``u_hi`` (R0), x       Above
+============  ======================  =====================  ======================
+self, lane 0  6.480 to 23.200         29.808 to 46.528       partition 0, west end
+aggr, lane 0  46.656 to 63.376        69.984 to 86.704       partition 0
+self, lane 1  133.056 to 149.776      156.384 to 173.104     partition 1, west end
+aggr, lane 1  173.232 to 189.952      196.560 to 213.280     partition 1
+aggr, lane 2  299.376 to 316.096      322.704 to 339.424     partition 2
+self, lane 2  339.552 to 356.272      362.880 to 379.600     partition 2, east end
+aggr, lane 3  419.904 to 436.624      443.232 to 459.952     partition 3
+self, lane 3  460.080 to 476.800      483.408 to 500.128     partition 3, east end
+============  ======================  =====================  ======================
+
+The SRAM instances are ``u_ram_selfK.u_lo``, ``u_ram_selfK.u_hi``,
+``u_ram_aggrK.u_lo`` and ``u_ram_aggrK.u_hi`` for lane K. ``u_lo`` holds
+words 0 to 127 and ``u_hi`` words 128 to 255 of the memory.
+
+9.2 Pins
+--------
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge, on M5 along the
+south edge and on M4 along the west edge, in the same order as in section 1.2.
+The groups are listed below, as ``scripts/pin_groups.py`` reads them from the
+routed DEF.
+
+=======================================  ====  =====  =====  ====================  ==========
+Group                                    Pins  Edge   Layer  Range (um)            Pitch (um)
+=======================================  ====  =====  =====  ====================  ==========
+``core_clk``, ``core_rst_n``             2     south  M5     x 1.212 to 1.788      0.576
+``seed0_*``                              27    south  M5     x 3.420 to 5.916      0.096
+``rx_clk0``, ``rx_rst_n0``, ``lane0_*``  228   south  M5     x 11.244 to 122.700   0.096 min
+``seed1_*``                              27    south  M5     x 130.044 to 132.540  0.096
+``rx_clk1``, ``rx_rst_n1``, ``lane1_*``  228   south  M5     x 137.820 to 249.276  0.096 min
+``seed2_*``                              27    south  M5     x 253.692 to 258.108  0.096 min
+``rx_clk2``, ``rx_rst_n2``, ``lane2_*``  228   south  M5     x 264.396 to 375.852  0.096 min
+``seed3_*``                              27    south  M5     x 380.220 to 382.716  0.096
+``rx_clk3``, ``rx_rst_n3``, ``lane3_*``  228   south  M5     x 390.540 to 501.996  0.096 min
+``scan_*``                               21    west   M4     y 3.132 to 74.076     0.096 min
+``ring_*``                               18    west   M4     y 92.508 to 101.724   0.096 min
+=======================================  ====  =====  =====  ====================  ==========
+
+``rx_clkK`` stands at x = 66.492, 193.068, 319.644 and 445.788 (the centre of
+partition K), ``rx_rst_nK`` at x = 111.468, 238.044, 364.620 and 490.764,
+``ring_clk`` at y = 92.508, ``ring_rst_n`` at y = 101.052 and ``scan_en`` at
+y = 74.076. The partition's pins follow the released order along its wider
+edges, with ``core_clk`` at the middle of the north edge and ``rx_clk`` at
+the middle of the south edge.
+
+9.3 Differences from the released block
+---------------------------------------
+
+The differences that the chip sees are listed below.
+
+=========================  ===================================  ===================================
+Item                       Released (run r10)                   ram16 (run r10)
+=========================  ===================================  ===================================
+die                        377.892 x 143.100 um, 2.64:1         506.628 x 104.760 um, 4.84:1
+SRAMs                      8 ``fakeram_256x64``, upright        16 ``fakeram7_128x64`` in pairs
+placed cells               4 x 26,522 + 23,621                  4 x 26,311 + 24,286
+top utilization, routed    40.3% (listed miss)                  43.7% (listed miss)
+core_clk insertion, SS     399.5 to 448.4 ps, skew 49.0 ps      456.9 to 520.3 ps, skew 63.4 ps
+core_clk at the SRAMs, SS  416.5 to 458.0 ps                    466.8 to 517.4 ps
+top setup SS, hold FF      +47.8 ps, +11.4 ps                   +32.1 ps, +8.6 ps
+flat hold, FF              +9.3 ps                              +5.4 ps
+SRAM read path, SS (flat)  +562.4 ps                            +409.1 ps
+static IR drop, sum        1.28% (VSS)                          1.55%
+power, workload at TT      130.2 mW, 24.1 mW in SRAMs           166.4 mW, 71.8 mW in SRAMs
+=========================  ===================================  ===================================
+
+The hand-off of the derivative is built by ``make handoff`` beside the
+released one, in ``build/handoff/tdr_lane_ram16/`` and
+``build/handoff/sigtuna_tdr_ram16/``, with the same file kinds and names, the
+level name in place of the released one. Its plain SDC holds the derate of
+``fakeram7_128x64`` and every budget of the released block.

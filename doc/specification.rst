@@ -1363,3 +1363,187 @@ The figures listed below still rest on estimates or assumptions.
   along each rail, which the chip's grid must provide.
 - The top is timed on the partition's abstract and timing views. Flat timing
   across both levels checks it on both netlists.
+
+12 The ram16 derivative
+=======================
+
+The derivative ``ram16`` builds the same design with each profile memory made
+of two of the kit's 128 x 64 SRAMs (``fakeram7_128x64``, 16.72 x 21.6 um, the
+same pin names, pin layer and timing view as ``fakeram_256x64``). The SRAM row
+is then 21.6 um tall instead of 42 um, which lets the top reach the 5:1 outline
+of section 5.1 within its die-area goal. The derivative has two levels of its
+own, listed below. The released levels stay as they are.
+
+=====================  ===============  =====================================  ====================================
+Level                  Module           RTL                                    Limits
+=====================  ===============  =====================================  ====================================
+``tdr_lane_ram16``     ``tdr_lane``     the released partition RTL             as ``tdr_lane``
+``sigtuna_tdr_ram16``  ``sigtuna_tdr``  the released RTL, with                 as ``sigtuna_tdr``, 16 SRAMs of
+                                        ``rtl/ram16/tdr_sram_256x64.sv``       1.5 mW, die area 54,500 um2,
+                                                                               aspect ratio 4.5 to 5.5
+=====================  ===============  =====================================  ====================================
+
+12.1 Memory of the ram16 derivative
+-----------------------------------
+
+The derivative's ``tdr_sram_256x64`` keeps the module name, ports, read
+latency and read-first behaviour of the released wrapper, so no other RTL file
+changes. Its two halves are listed below.
+
+==========  ===============  =====================  ==========================
+Instance    Words            Chip and write enable  Write data and address
+==========  ===============  =====================  ==========================
+``u_lo``    0 to 127         ``ce``, ``we`` with    ``wdata``, ``addr[6:0]``
+                             ``addr[7]`` low
+``u_hi``    128 to 255       ``ce``, ``we`` with    ``wdata``, ``addr[6:0]``
+                             ``addr[7]`` high
+==========  ===============  =====================  ==========================
+
+The half-select register ``half_q`` is loaded with ``addr[7]`` on every access,
+read or write, and steers ``rdata`` to the half that was accessed last. A half
+that is not enabled holds its output, so an idle cycle gives the word of the
+last access, as the one macro does, and a write cycle gives the old word at the
+written address. ``half_q`` has no reset, like the macro's output, which is
+unknown until the first access. It is an ordinary register on ``core_clk``,
+which becomes a scan flip-flop with the others.
+
+The wrapper adds an AND gate ahead of each half's ``ce_in`` and ``we_in`` and a
+2:1 multiplexer after ``rd_out``. The read path from the SRAM clock is
+therefore one multiplexer longer than in the released design, and ``half_q``
+reaches the 64 multiplexers from a register launched on the same edge as the
+SRAM, well ahead of the 0.24 ns derated clock-to-output.
+
+The comparison testbench of ``make ram16-sram-check`` drives the released and
+the derivative wrapper with the same inputs and compares ``rdata`` twice in
+every cycle, after the clock edge and with the next inputs applied. It runs
+directed sequences and 200,000 random cycles in the four-state simulator and in
+Verilator, and six mutants of the derivative wrapper must each fail it. Chip
+enable sent to both halves, with write enable to the selected one only, cannot
+be seen at the ports, because the other half's output is used only after an
+access to that half, which reloads it.
+
+12.2 Outline of the ram16 derivative
+------------------------------------
+
+The two halves of a memory face each other across a 6.48 um pin channel: the
+low half is mirrored (MY) so that its pins face east, and the high half keeps
+its pins west. The channel holds each half's 2.16 um halo and two rows of
+cells, so that the pair's write data, address and read data stay between its
+halves and cross no other macro. A pair is 39.9 um wide. Each lane's self pair
+stands at the end of its partition's column away from the centre, with its
+aggressor pair beside it, as the released pairs do.
+
+The band's height is set by the nets that cross it. A net whose pins lie on
+both sides of an upright cut through the band takes a horizontal track there,
+because the partitions let only M7 pass. A cut through an SRAM offers the M6
+tracks over the SRAM (less the M6 straps) and the M2, M4 and M6 tracks of the
+logic strip under it, 61.9 tracks per um of strip. ``scripts/band_cuts.tcl``
+counts the crossing nets at every 0.432 um of a placed top. The strip is sized
+so that the busiest cut through an SRAM runs at 80% of its tracks.
+
+The counts at global placement are listed below for the first trial band
+(30.24 um) and for the band of the layout (33.48 um).
+
+=================================  ===================  ===================
+Item                               Band 30.24 um        Band 33.48 um
+=================================  ===================  ===================
+logic strip under the SRAMs        8.60 um              11.87 um
+tracks at a cut through an SRAM    823                  1,022
+busiest SRAM cut                   807 nets, lane 1's   788 nets, lane 1's
+                                   aggressor pair       aggressor pair
+share of its tracks                98%                  77%
+strip needed for 80%               11.58 um             11.27 um
+busiest cut beside the SRAMs       46%                  41%
+=================================  ===================  ===================
+
+The cuts near both ends of the die carry 300 to 500 nets and those between
+x = 150 and 370 um carry 700 to 860, because the lanes' buses run to the
+central units there. Lanes 0 and 3 keep their pairs on quiet cuts (at most 483
+nets). Lanes 1 and 2 have no quiet cut within their columns, since every cut
+between x = 150 and 370 um carries 700 or more nets, so their pairs set the
+strip. The band is 33.48 um, of which 21.6 um is SRAMs and their placement
+grid.
+
+The partition is made as wide as a top five times as wide as tall needs at
+the planned band: 4 w + s = 5 (A / w + b) with the partition die area A of
+section 5.7 (7,973 um2), the strips s = 26.46 um and b = 4.86 + 30.24 um, so
+w = 120.04 um and the partition is 120.04 x 66.42 um. The top built with the
+band of 33.48 um is listed below.
+
+=========================  ==================================  ====================
+Item                       Derivation                          Size
+=========================  ==================================  ====================
+partition                  58% after routing                   120.04 x 66.42 um
+die width                  6.48 + 4 x 120.04 + 3 x 6.48        506.63 um
+                           + 0.54
+die height                 4.32 + 66.42 + 33.48 + 0.54,        104.76 um
+                           in rows
+die area                   goal 54,500 um2                     53,074 um2
+aspect ratio               goal 4.5 to 5.5                     4.84
+top utilization            cells and SRAMs over the die less   43.7% after routing
+                           the partitions, 52% planned
+=========================  ==================================  ====================
+
+The top utilization misses 52% because the band, sized by its crossings at
+33.48 um, holds 5,778 um2 of SRAMs and about 3,040 um2 of cells in 20,200 um2.
+A 27 um band would have given about 51%, but its busiest SRAM cut would run at
+about 98% of its tracks. The miss is listed in the pending rows with the band
+and the crossing count.
+
+12.3 Clock of the ram16 derivative
+----------------------------------
+
+The trunk, its H and the taps above each partition follow section 6 on the
+wider die: the central point is above the middle channel at x = 253 um, and
+the farthest partition clock pin is about 525 um of trunk and tree from
+the corner pin, 515 um Manhattan. The sixteen SRAM clock pins are taken off the tree while it is
+built and hung on the register tree beside the nearest leaf. The figures at
+sign-off (run r10) are listed below.
+
+==============  ===========================  ==================  ==================  ==============
+Clock           Sinks                        SS                  FF                  Limit
+==============  ===========================  ==================  ==================  ==============
+``core_clk``    22,834 registers (4,118      456.9 to 520.3 ps,  289.7 to 335.0 ps,  600 ps, 100 ps
+                top)                         skew 63.4 ps        skew 45.3 ps        skew
+``core_clk``    16 SRAM clock pins           466.8 to 517.4 ps   up to 337.3 ps      600 ps
+``rx_clkK``     2,046 in partition K         146.3 to 161.0 ps,  85.0 to 97.5 ps,    350 ps, 80 ps
+                                             skew 14.1 ps        skew 12.2 ps        skew
+==============  ===========================  ==================  ==================  ==============
+
+The skew is 14.4 ps more than the released design's at SS, on a die 129 um
+wider, and the SRAM clock pins lie within the registers' spread. The Gray
+buses of each partition arrive within 120.3 ps of launch and 4.2 ps of each
+other at SS.
+
+12.4 Figures of the ram16 derivative
+------------------------------------
+
+The derivative's sign-off figures of run r10 are listed below beside the
+released design's.
+
+=============================  ====================  ====================
+Figure                         Released (run r10)    ram16 (run r10)
+=============================  ====================  ====================
+partition setup, SS            +40.3 ps              +30.3 ps
+partition hold, FF             +9.3 ps               +9.6 ps
+top setup, SS                  +47.8 ps              +32.1 ps
+top hold, FF                   +11.4 ps              +8.6 ps
+flat hold, FF                  +9.3 ps               +5.4 ps
+SRAM read path, SS (flat)      +562.4 ps             +409.1 ps
+partition die                  87.86 x 90.72 um      120.04 x 66.42 um
+top die                        377.89 x 143.10 um    506.63 x 104.76 um
+top die area                   54,076 um2            53,074 um2
+aspect ratio                   2.64                  4.84
+top utilization, routed        40.3%                 43.7%
+placed cells                   4 x 26,522 + 23,621   4 x 26,311 + 24,286
+static IR drop, sum            1.28%                 1.55%
+power, workload at TT          130.2 mW              166.4 mW
+=============================  ====================  ====================
+
+The derivative's power is higher mostly in its SRAMs, which sign-off's
+instance table takes at 71.8 mW for the sixteen halves against 24.1 mW for the
+eight released macros, from the macros' typical-only Liberty. The flat hold
+margin at FF is smaller because the top's port budgets count from the mean
+arrival of the top's own registers, which comes 12 ps later at FF than the
+mean over both levels on this die. The routed ECO stage puts a buffer ahead of
+each register input within 25 ps of hold at FF from a top port (34 buffers).
