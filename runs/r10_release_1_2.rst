@@ -68,9 +68,11 @@ to ``base_q[2]`` of the same unit, whose clock rises through
 ``u_window_gate.u_icg/GCLK`` (ICGx3) at 224.97 ps at FF. The full reports are
 ``r10/released_lane_gated_hold_ff.rpt`` and ``r10/released_top_gated_hold_ff.rpt``.
 
-The hand-off read-back now fails on any unconstrained endpoint. All twelve
-released files read back with none, and a shift file written with
-``scan_en`` held fails with 5,957 unconstrained endpoints.
+The hand-off read-back now fails on any unconstrained endpoint. ``make
+handoff`` on the r10 layouts and whole sign-off runs wrote the views of all
+four levels, and all 24 SDC files (12 of each design) read back with none.
+A shift file written with ``scan_en`` held fails with 5,957 unconstrained
+endpoints in the partition and 1,609 at the derivative's top.
 
 SRAM read path
 ==============
