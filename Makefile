@@ -311,6 +311,8 @@ ci-flow: $(LANE_DIR)/scan_stitch.odb
 SIGNOFF_LOGS    := $(BUILD)/signoff_run
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_COMMAND ?= signoff
+# SIGNOFF_ARGS=--release gives each level the release bars, with nothing open
+SIGNOFF_ARGS    ?=
 SUB_MAKE         = $(MAKE) --no-print-directory
 
 # signoff_step name, command, test of the log: each step's output goes to its
@@ -338,8 +340,8 @@ $(1):
 	$$(call signoff_step,gds-tdr_lane$(2),$$(SUB_MAKE) gds-tdr_lane$(2))
 	$$(call signoff_step,views-tdr_lane$(2),$$(SUB_MAKE) views-tdr_lane$(2))
 	$$(call signoff_step,gds-sigtuna_tdr$(2),$$(SUB_MAKE) gds-sigtuna_tdr$(2))
-	$$(call signoff_step,signoff-tdr_lane$(2),$$(SIGNOFF_COMMAND) run signoff/tdr_lane$(2).toml -j $$(SIGNOFF_JOBS),$$(call signed_off,signoff-tdr_lane$(2)))
-	$$(call signoff_step,signoff-sigtuna_tdr$(2),$$(SIGNOFF_COMMAND) run signoff/sigtuna_tdr$(2).toml -j $$(SIGNOFF_JOBS),$$(call signed_off,signoff-sigtuna_tdr$(2)))
+	$$(call signoff_step,signoff-tdr_lane$(2),$$(SIGNOFF_COMMAND) run signoff/tdr_lane$(2).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS),$$(call signed_off,signoff-tdr_lane$(2)))
+	$$(call signoff_step,signoff-sigtuna_tdr$(2),$$(SIGNOFF_COMMAND) run signoff/sigtuna_tdr$(2).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS),$$(call signed_off,signoff-sigtuna_tdr$(2)))
 	$$(call signoff_step,checks$(2),$$(SUB_MAKE) -k checks$(2))
 	@failed=$$$$(grep -c '^FAIL' $$(SIGNOFF_LOGS)/results.txt); \
 	echo "make $(1): $$$$failed of $$$$(wc -l < $$(SIGNOFF_LOGS)/results.txt) steps failed" | tee $$(SIGNOFF_LOGS)/summary.txt; \
