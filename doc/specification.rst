@@ -1415,12 +1415,15 @@ SRAM, well ahead of the 0.24 ns derated clock-to-output.
 
 The comparison testbench of ``make ram16-sram-check`` drives the released and
 the derivative wrapper with the same inputs and compares ``rdata`` twice in
-every cycle, after the clock edge and with the next inputs applied. It runs
-directed sequences and 200,000 random cycles in the four-state simulator and in
-Verilator, and six mutants of the derivative wrapper must each fail it. Chip
-enable sent to both halves, with write enable to the selected one only, cannot
-be seen at the ports, because the other half's output is used only after an
-access to that half, which reloads it.
+every cycle, after the clock edge and with the next inputs applied. With the
+next inputs applied it also reads each half's ``ce_in`` and ``we_in`` and
+requires the selected half's to equal ``ce`` and ``we`` and the other half's to
+be 0. It runs directed sequences and 200,000 random cycles in the four-state
+simulator and in Verilator, and eight mutants of the derivative wrapper must
+each fail it. Two of them, chip enable or write enable alone sent to both
+halves, change no port, because the other half's output is used only after an
+access to that half, which reloads it, and the model writes only when enabled:
+only the check at the halves' pins catches them.
 
 12.2 Outline of the ram16 derivative
 ------------------------------------

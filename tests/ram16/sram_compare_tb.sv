@@ -98,6 +98,35 @@ module sram_compare_tb;
   int    counted_defined = -1;
   int    counted_model = -1;
 
+  // The halves' enables are read at their pins with each cycle's inputs
+  // applied: chip and write enable go to the half that addr[7] selects and
+  // to no other (specification, section 12.1). An enable sent to the other
+  // half as well changes no port of the wrapper, so the comparison of rdata
+  // cannot see it.
+  int    enable_errors;
+  int    first_enable_error;
+  string first_enable_phase;
+
+  function automatic void check_enables(input string point);
+    logic       high;
+    logic [3:0] expected;
+    logic [3:0] actual;
+
+    high     = addr[RAM_ADDR_WIDTH-1];
+    expected = {ce & high, we & high, ce & ~high, we & ~high};
+    actual   = {u_ram16.u_hi.ce_in, u_ram16.u_hi.we_in, u_ram16.u_lo.ce_in, u_ram16.u_lo.we_in};
+    if (actual !== expected) begin
+      if (enable_errors == 0) begin
+        first_enable_error = cycles;
+        first_enable_phase = phase;
+      end
+      enable_errors++;
+      if (enable_errors <= REPORT_LIMIT)
+        $display("enable error: cycle %0d (%s, %s) with ce=%b we=%b addr=%0d: high ce,we %b%b, low ce,we %b%b",
+                 cycles, phase, point, ce, we, addr, actual[3], actual[2], actual[1], actual[0]);
+    end
+  endfunction
+
   // The access whose word is on the outputs
   logic                      access_ce;
   logic                      access_we;
@@ -208,6 +237,7 @@ module sram_compare_tb;
     wdata = data;
     #(PERIOD / 4);
     compare("next inputs");
+    check_enables("next inputs");
     if ($isunknown(rdata_released))
       undefined++;
     cycles++;
@@ -434,6 +464,7 @@ module sram_compare_tb;
 
     $display("sram compare: %0d cycles, %0d undefined, %0d mismatches (%0d of defined words), %0d reference errors",
              cycles, undefined, mismatches, defined_mismatches, model_errors);
+    $display("sram compare: %0d enable errors at the halves' pins", enable_errors);
     if (defined_mismatches != 0)
       $display("sram compare: first mismatch of defined words in cycle %0d (%s)", first_defined, first_defined_phase);
     $display("sram compare: reads %0d low %0d high, writes %0d low %0d high, %0d idles (%0d on the other half)",
@@ -445,6 +476,9 @@ module sram_compare_tb;
 
     if (mismatches != 0)
       fail($sformatf("%0d mismatches, the first in cycle %0d (%s)", mismatches, first_mismatch, first_phase));
+    if (enable_errors != 0)
+      fail($sformatf("%0d enable errors, the first in cycle %0d (%s)", enable_errors, first_enable_error,
+                     first_enable_phase));
     if (model_errors != 0)
       fail($sformatf("the released memory left its reference %0d times", model_errors));
     if (missed() != "")

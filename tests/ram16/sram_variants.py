@@ -45,6 +45,20 @@ MUTANTS = {
             (HI_ENABLES, HI_ENABLES.replace("(we & select_hi)", "(we)").replace("(ce & select_hi)", "(ce)")),
         ],
     ),
+    "chip_enable_both": (
+        "chip enable to both halves, write enable to the selected one",
+        [
+            (LO_ENABLES, LO_ENABLES.replace("(ce & ~select_hi)", "(ce)")),
+            (HI_ENABLES, HI_ENABLES.replace("(ce & select_hi)", "(ce)")),
+        ],
+    ),
+    "write_enable_both": (
+        "write enable to both halves, chip enable to the selected one",
+        [
+            (LO_ENABLES, LO_ENABLES.replace("(we & ~select_hi)", "(we)")),
+            (HI_ENABLES, HI_ENABLES.replace("(we & select_hi)", "(we)")),
+        ],
+    ),
     "write_data_low_only": (
         "write data to the low half only",
         [(HI_ENABLES, HI_ENABLES.replace("(wdata)", "('0)"))],
@@ -52,20 +66,6 @@ MUTANTS = {
     "high_address_shifted": (
         "high half addressed by addr[7:1]",
         [(HI_ADDRESS, HI_ADDRESS.replace("[HALF_ADDR_WIDTH-1:0]", "[HALF_ADDR_WIDTH:1]"))],
-    ),
-}
-
-# Chip enable alone to both halves changes nothing at the ports: the
-# unselected half's output is steered out only after an access to that half,
-# which loads it again, and the model writes only when enabled. It is kept
-# for runs by hand and is not among the mutants that must be caught.
-EQUIVALENT = {
-    "chip_enable_both": (
-        "chip enable to both halves, write enable to the selected one",
-        [
-            (LO_ENABLES, LO_ENABLES.replace("(ce & ~select_hi)", "(ce)")),
-            (HI_ENABLES, HI_ENABLES.replace("(ce & select_hi)", "(ce)")),
-        ],
     ),
 }
 
@@ -88,10 +88,9 @@ def main(argv):
         text = edit(open(source).read(), [(MODULE, "module tdr_sram_256x64_released\n")], "released")
     elif len(argv) == 5 and argv[1] == "mutant":
         name, source, out = argv[2], argv[3], argv[4]
-        known = {**MUTANTS, **EQUIVALENT}
-        if name not in known:
+        if name not in MUTANTS:
             sys.exit(f"sram_variants: no mutant {name}")
-        description, edits = known[name]
+        description, edits = MUTANTS[name]
         text = edit(open(source).read(), edits, name)
         text = f"// Mutant {name}: {description}\n" + text
     else:

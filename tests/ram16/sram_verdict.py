@@ -11,7 +11,8 @@
 Each run has a log for each simulator, FOLDER/NAME_SIMULATOR.log, ending
 with the line 'exit N' that the make target appends. The ram16 run passes
 on exit 0 with the bench's PASS line. A mutant is caught only where the
-bench ran to its FAIL line on mismatches, so a mutant that does not build
+bench ran to its FAIL line on mismatches or on enable errors at the
+halves' pins, so a mutant that does not build
 fails the check instead of counting as caught. The table of every run goes
 to FOLDER/results.txt and is shown when the check fails.
 """
@@ -23,7 +24,8 @@ from pathlib import Path
 SIMULATORS = ("four_state", "verilator")
 
 PASS_LINE = re.compile(r"^sram compare: PASS, (\d+) cycles", re.M)
-FAIL_LINE = re.compile(r"^sram compare: FAIL, (\d+) mismatches, the first in cycle (\d+) \(([^)]*)\)", re.M)
+FAIL_LINE = re.compile(r"^sram compare: FAIL, (\d+) (mismatches|enable errors), the first in cycle (\d+) \(([^)]*)\)",
+                       re.M)
 COUNT_LINE = re.compile(r"^sram compare: (\d+) cycles, (\d+) undefined, (\d+) mismatches \((\d+) of defined words\)", re.M)
 EXIT_LINE = re.compile(r"^exit (\d+)\s*\Z", re.M)
 
@@ -42,9 +44,12 @@ def outcome(log):
     if passed and code == 0:
         return "pass", cycles, f"{cycles} cycles, {counts.group(2)} undefined, 0 mismatches"
     if failed and code not in (None, 0) and int(failed.group(1)) > 0:
-        defined = counts.group(4) if counts else "?"
-        return "fail", cycles, (f"{failed.group(1)} mismatches ({defined} of defined words), "
-                                f"the first in cycle {failed.group(2)} ({failed.group(3)})")
+        if failed.group(2) == "mismatches":
+            defined = counts.group(4) if counts else "?"
+            what = f"{failed.group(1)} mismatches ({defined} of defined words)"
+        else:
+            what = f"{failed.group(1)} enable errors at the halves' pins"
+        return "fail", cycles, f"{what}, the first in cycle {failed.group(3)} ({failed.group(4)})"
     return "broken", cycles, f"no verdict of the bench, exit {code}"
 
 
