@@ -10,9 +10,11 @@ Run r10: shift constraints and ram16
 Run r10 is the layout of the released levels and of the ram16 derivative's
 two levels at commit 333c200. Each level was signed off whole with
 ``--record``, one run at a time, with eight cores (commit 59fdeef
-records the figures). It is not yet a release run: ``make signoff`` and
-``make signoff-ram16`` from a clean checkout, and ``signoff run --release``
-on each level, are still to be run.
+records the figures). The release run of release 1.2, ``make signoff`` and
+then ``make signoff-ram16``, each with ``SIGNOFF_ARGS=--release`` and
+``SIGNOFF_JOBS=8``, from a clean checkout of commit 8cfb17e with an empty
+build folder, rebuilt all four levels to the same final DEF files and signed
+each off with the release bars (section Release run).
 
 Sign-off
 ========
@@ -25,6 +27,57 @@ The four whole runs ended as listed below.
     SIGNOFF PASS sigtuna_tdr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS tdr_lane_ram16: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS sigtuna_tdr_ram16: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release run
+===========
+
+The release run was started at the beginning of a session, on a clean
+checkout of commit 8cfb17e with an empty build folder. Between 333c200 and
+8cfb17e no input of a layout stage changed: the own checks, the hand-off
+scripts, the sign-off target's ``SIGNOFF_ARGS``, the ram16 comparison bench,
+documents and records did. Each target rebuilt its two levels from synthesis
+with eight threads, signed off each level with ``--release`` and eight jobs,
+one at a time, and ran the project's own checks. Its steps ended as listed
+below (``build/signoff_run/results.txt`` and
+``build/signoff_ram16_run/results.txt``).
+
+.. code-block:: text
+
+    PASS  gds-tdr_lane                125 s
+    PASS  views-tdr_lane               23 s
+    PASS  gds-sigtuna_tdr             429 s
+    PASS  signoff-tdr_lane           1609 s
+    PASS  signoff-sigtuna_tdr        2379 s
+    FAIL  checks                      279 s
+    make signoff: 1 of 6 steps failed
+
+    PASS  gds-tdr_lane_ram16           92 s
+    PASS  views-tdr_lane_ram16         14 s
+    PASS  gds-sigtuna_tdr_ram16       157 s
+    PASS  signoff-tdr_lane_ram16     1573 s
+    PASS  signoff-sigtuna_tdr_ram16  2088 s
+    FAIL  checks_ram16                247 s
+    make signoff-ram16: 1 of 6 steps failed
+
+    SIGNOFF PASS tdr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sigtuna_tdr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tdr_lane_ram16: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sigtuna_tdr_ram16: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each checks step fails on its top's utilization in the targets report alone
+(40.3% and 43.7% against 49 to 55%), a listed miss in ``signoff/pending``;
+every other own check passes. The ``record`` check, which the record runs
+leave out, passes at every level against commit 59fdeef (18 of 18 items, 19 of 19
+at the derivative's top, which also records its aspect ratio).
+
+The four final DEF files have the same SHA-256 as those of the record runs.
+The GDS files differ only in the dates of their library and structure
+records, by a record-by-record comparison of the stream files (which reports
+a difference between the released and the derivative's partition). Sign-off's
+figures and item texts equal the record runs' but for the RTL simulation
+time, the record items and the paths of the log folders, and the own checks
+wrote every report byte for byte as on the record runs' layouts. The figures
+of this record therefore hold for the release run too.
 
 Shift constraints of the gated registers
 ========================================
@@ -188,10 +241,33 @@ utilization in the targets report, a listed miss.
 The reports are in ``r10/``: clocks and Gray buses at SS and FF of both
 designs, the SRAM read paths, the gated hold reports and the band cuts.
 
+ram16 comparison bench
+======================
+
+From commit 8cfb17e the comparison bench of ``make ram16-sram-check`` also
+reads each half's ``ce_in`` and ``we_in`` at its pins in every cycle, with
+the inputs applied, and requires the selected half's to equal ``ce`` and
+``we`` and the other half's to be 0. Chip enable alone or write enable alone
+sent to both halves changes no port of the wrapper, so the comparison of
+``rdata`` could not see it. Both are now among the mutants that must be
+caught. On the tree of commit 8cfb17e the check ended as listed below, and a
+CI run of that commit passed all 17 steps.
+
+.. code-block:: text
+
+    PASS    ram16, four_state                 201885 cycles, 265 undefined, 0 mismatches
+    PASS    ram16, verilator                  201880 cycles, 0 undefined, 0 mismatches
+    CAUGHT  chip_enable_both, four_state      110794 enable errors at the halves' pins, the first in cycle 4
+    CAUGHT  chip_enable_both, verilator       110513 enable errors at the halves' pins, the first in cycle 4
+    CAUGHT  write_enable_both, four_state     82632 enable errors at the halves' pins, the first in cycle 2
+    CAUGHT  write_enable_both, verilator      82299 enable errors at the halves' pins, the first in cycle 0
+    ram16-sram-check: PASS, ram16 memory equals the released one over 201880 cycles in 2 of 2
+    simulators, 8 of 8 mutants caught in both
+
+The other six mutants fail on mismatches of ``rdata``, as before.
+
 Not run
 =======
 
-- The release runs (``make signoff``, ``make signoff-ram16`` from a clean
-  checkout, and ``signoff run --release`` on each level).
 - The derivative's top clock tree was not planned apart from the released
   one: it is the released trunk, H and taps on the wider die.

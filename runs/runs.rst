@@ -31,8 +31,8 @@ r08    tdr_lane    release, PASS     +9.2       0          +9.4       0         
 r08    top         release, OPEN     +13.5      0          +12.2      0         0     3,889
 r09    tdr_lane    release, PASS     +40.3      0          +9.3       0         0     4,506
 r09    top         release, PASS     +47.8      0          +11.4      0         0     2,946
-r10    tdr_lane    sign-off, PASS    +40.3      0          +9.3       0         0     4,506
-r10    top         sign-off, PASS    +47.8      0          +11.4      0         0     2,946
-r10    lane ram16  sign-off, PASS    +30.3      0          +9.6       0         0     4,498
-r10    top ram16   sign-off, PASS    +32.1      0          +8.6       0         0     3,041
+r10    tdr_lane    release, PASS     +40.3      0          +9.3       0         0     4,506
+r10    top         release, PASS     +47.8      0          +11.4      0         0     2,946
+r10    lane ram16  release, PASS     +30.3      0          +9.6       0         0     4,498
+r10    top ram16   release, PASS     +32.1      0          +8.6       0         0     3,041
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
