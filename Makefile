@@ -138,9 +138,9 @@ $(foreach level,$(TOP_LEVELS),$(eval $(call synth_rules,$(level),tdr_lane,$(call
 # Layout stages
 # ----------------------------------------------------------------------------
 
-LANE_STAGES     := floorplan scan_swap pins tapcell pdn global_place scan_stitch detail_place \
+LANE_STAGES     := floorplan scan_swap pins tapcell pdn global_place spares scan_stitch detail_place \
                    cts global_route detail_route final
-TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place scan_stitch detail_place \
+TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place spares scan_stitch detail_place \
                    cts global_route detail_route eco final
 
 # Script of a stage: a level's own where it has one, else its module's,

@@ -5,6 +5,7 @@
 
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
+keep_spare_flops 0
 
 # Clock wires priced as the M5 and M6 they run on
 set_wire_rc -clock -layer M5
@@ -238,6 +239,7 @@ global_connect
 
 source $::env(FLOW_DIR)/scan_leaves.tcl
 global_connect
+keep_spare_flops
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree

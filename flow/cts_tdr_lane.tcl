@@ -5,6 +5,7 @@
 
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
+keep_spare_flops 0
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -37,6 +38,7 @@ global_connect
 
 source $::env(FLOW_DIR)/scan_leaves.tcl
 global_connect
+keep_spare_flops
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

@@ -25,6 +25,11 @@ global_connect
 
 detailed_placement
 optimize_mirroring
+
+# Spares stay where legalization put them
+foreach inst [spare_cells] {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/scan_procs.tcl
 # Chains by location
 # ----------------------------------------------------------------------------
 
+keep_spare_flops 0
 foreach {clock chain} $chains {
   stitch_chain $clock $chain [order_by_location [trace_domain $clock] $band_height]
 }
@@ -90,5 +91,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan: $buffered port buffers added"
 global_connect
+keep_spare_flops
 
 save_stage scan_stitch 1

@@ -121,6 +121,24 @@ proc save_stage {name {placed 0}} {
   }
 }
 
+# Spare cells by kind (dff, nand2, tielo and so on)
+proc spare_cells {{kind *}} {
+  lmap inst [$::block getInsts] {
+    if {![string match "spare_*_${kind}*" [$inst getName]]} {
+      continue
+    }
+    set inst
+  }
+}
+
+# Spare flops are let go while chains are stitched and clock trees built,
+# because the router refuses to reconnect a kept cell, and kept again after.
+proc keep_spare_flops {{keep 1}} {
+  foreach inst [spare_cells dff] {
+    $inst setDoNotTouch $keep
+  }
+}
+
 # Insertion delay and skew of a clock at its register clock pins, at each
 # corner, as the constraints measure the mean arrival. SRAM clock pins are
 # listed apart.
