@@ -23,9 +23,9 @@ CHECK_MODES     := func shift
 PYTHON          ?= python3
 
 CHECK_TARGETS   := check-reset-sim check-scan report-clocks report-gray report-targets \
-                   report-cells report-band check-ir-split flat-timing check-gated-hold
+                   report-cells report-band check-ir-split flat-timing check-gated-hold check-spares
 
-.PHONY: checks checks_ram16 check-bad-inputs $(CHECK_TARGETS)
+.PHONY: checks checks_ram16 check-bad-inputs check-spares $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
 checks_ram16:
@@ -268,6 +268,29 @@ endef
 
 $(eval $(call target_rules,$(CHECK_LANE)))
 $(eval $(call target_rules,$(CHECK_TOP)))
+
+# Spare cells of each level by domain and kind, against the clusters that
+# the table lists. The check fails on a missing, unfixed, resized, unclocked,
+# gated or untied spare, or a spare flop off its domain's chain.
+SPARE_DIR       := $(CHECKS)/spares
+SPARE_CLUSTERS  := scripts/spare_clusters.tsv
+SPARES_USED     ?=
+
+define spare_rules
+.PHONY: spares-$(1)
+check-spares: spares-$(1)
+spares-$(1):
+	@mkdir -p $(SPARE_DIR)
+	@test -n "$$(call level_db,$(1))" || { echo "spare check: no layout of $(1)"; exit 1; }
+	DESIGN=$(call level_module,$(1)) LEVEL=$(1) IN_DB=$$(call level_db,$(1)) CLUSTERS=$(SPARE_CLUSTERS) \
+	  USED=$$(SPARES_USED) OUT=$(SPARE_DIR)/$(1).rpt \
+	  $$(CHECK_RUN) scripts/spare_check.tcl > $(SPARE_DIR)/$(1).log 2>&1 || \
+	  { cat $(SPARE_DIR)/$(1).rpt 2>/dev/null || tail -n 20 $(SPARE_DIR)/$(1).log; exit 1; }
+	@cat $(SPARE_DIR)/$(1).rpt
+endef
+
+$(eval $(call spare_rules,$(CHECK_LANE)))
+$(eval $(call spare_rules,$(CHECK_TOP)))
 
 # Placed cells by class, repair cells by class, cause and stage, and the nets
 # across the band beside each SRAM pair. All are figures without a verdict.

@@ -78,6 +78,7 @@ endif
 	$(call ci_step,floorplan-lane_ram16,$(CI_MAKE) floorplan-check-tdr_lane_ram16)
 	$(call ci_step,floorplan-top_ram16,$(CI_MAKE) floorplan-check-sigtuna_tdr_ram16)
 	$(call ci_step,floorplan-cases-ram16,$(CI_MAKE) floorplan-cases-ram16)
+	$(call ci_step,spares-cases,$(CI_MAKE) spares-cases)
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results.txt); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
@@ -193,3 +194,32 @@ floorplan-cases-ram16: $(LANE_DIR)/scan_stitch.odb $(LANE_RAM16_DIR)/scan_stitch
 	@grep -E '^(PASS|FAIL) +tdr_lane\.layers' $(CI_DIR)/cases/layers_lane_ram16_m7_released.log | sed 's/^/  /'
 	@grep -q '^PASS  tdr_lane\.layers ' $(CI_DIR)/cases/layers_lane_ram16_m7_released.log || \
 	  { echo "  tdr_lane.layers did not pass"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare check passes on the placed partition, and fails on each copy of
+# it that tests/cases/spares_broken.tcl damages, with the fault's own message.
+SPARE_CASES     := missing:'1 nand2, not 2' unfixed:'not fixed' resized:'cell BUFx2' \
+                   unclocked:'unclocked' gated:'not on an ungated branch' off_chain:'off its chain' \
+                   untied:'not tied low'
+
+spare_check_ci  = DESIGN=tdr_lane LEVEL=tdr_lane IN_DB=$(1) CLUSTERS=scripts/spare_clusters.tsv OUT=$(2) \
+                  $(LAYOUT_RUN) scripts/spare_check.tcl
+
+.PHONY: spares-cases
+spares-cases: $(LANE_DIR)/detail_place.odb
+	@mkdir -p $(CI_DIR)/spares
+	@$(call spare_check_ci,$<,$(CI_DIR)/spares/placed.rpt) > $(CI_DIR)/spares/placed.log 2>&1 || \
+	  { cat $(CI_DIR)/spares/placed.rpt; echo "spare check failed on the placed partition"; exit 1; }
+	@cat $(CI_DIR)/spares/placed.rpt
+	@for entry in $(SPARE_CASES); do \
+	  fault=$${entry%%:*}; message=$${entry#*:}; \
+	  IN_DB=$< BAD_DB=$(CI_DIR)/spares/$$fault.odb FAULT=$$fault $(LAYOUT_RUN) tests/cases/spares_broken.tcl \
+	    > $(CI_DIR)/spares/$$fault.make.log 2>&1 || { tail -n 5 $(CI_DIR)/spares/$$fault.make.log; exit 1; }; \
+	  if $(call spare_check_ci,$(CI_DIR)/spares/$$fault.odb,$(CI_DIR)/spares/$$fault.rpt) \
+	    > $(CI_DIR)/spares/$$fault.log 2>&1; then echo "case $$fault: the check passed"; exit 1; fi; \
+	  grep -q "$$message" $(CI_DIR)/spares/$$fault.rpt || { echo "case $$fault: no '$$message'"; exit 1; }; \
+	  echo "case $$fault: failed as it must: $$(grep -m1 '^fault' $(CI_DIR)/spares/$$fault.rpt)"; \
+	done

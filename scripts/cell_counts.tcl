@@ -20,6 +20,7 @@ set classes {
   clock_tree    {^(clkbuf|clkload|cts_|core_clk_(trunk|tap|left|right))}
   port_buffers  {^((input|output)[0-9]|port_buffer_)}
   timing_repair {^((hold|rebuffer|load_slew|max_length|max_cap|wire|split|clone|remap)[0-9]|eco_|input_delay_)}
+  spares        {^spare_}
 }
 
 set counts {}
@@ -58,7 +59,7 @@ if {$total == 0} {
 
 set lines [list "cell counts: $level from $::env(IN_DB)" \
   [format "%-14s %8s %7s" class cells share]]
-foreach class {logic clock_tree timing_repair taps port_buffers} {
+foreach class {logic clock_tree timing_repair taps port_buffers spares} {
   set count [dict get $counts $class]
   lappend lines [format "%-14s %8d %6.1f%%" $class $count [expr {100.0 * $count / $total}]]
 }
