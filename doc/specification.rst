@@ -915,6 +915,90 @@ aspect ratio               3.89                 2.64
 top utilization            35.5% after routing  40.3% after routing
 =========================  ===================  ===================
 
+5.8 Spare cells
+---------------
+
+From release 1.3 every level holds spare cells, so that a later change of
+function can be made in metal and vias only, on base layers that stay as
+released. The spares stand in clusters spread over the logic of each clock
+domain. A cluster contains the cells below, 18 in all and 2.76 um2, all in
+LVT.
+
+=====  =======================  =====  ========================================
+Kind   Cell                     Count  Use
+=====  =======================  =====  ========================================
+dff    ``SDFHx1_ASAP7_75t_L``   4      new registers, clocked and in the chain
+nand2  ``NAND2x1_ASAP7_75t_L``  2      logic
+nor2   ``NOR2x1_ASAP7_75t_L``   2      logic
+inv    ``INVx2_ASAP7_75t_L``    2      logic, multiplexer select
+buf    ``BUFx4_ASAP7_75t_L``    2      long new nets
+ao22   ``AO22x1_ASAP7_75t_L``   2      multiplexer with an inverter, AND-OR
+oa21   ``OA21x2_ASAP7_75t_L``   1      OR-AND, hold and set terms
+xor2   ``XOR2x1_ASAP7_75t_L``   1      toggles and compares
+tielo  ``TIELOx1_ASAP7_75t_L``  1      ties every input of the cluster low
+tiehi  ``TIEHIx1_ASAP7_75t_L``  1      a constant 1 for the change, output open
+=====  =======================  =====  ========================================
+
+The kit has no two-input multiplexer, so an AO22 with an inverter stands in for
+one. The largest change planned is the run abort of release 1.4, about five
+registers and 20 to 40 gates at the top. Two clusters of its domain hold that
+much, and every domain of every level has two clusters at least.
+
+The number of clusters is one percent of the cell area at global placement,
+divided by the cluster's area and shared among the domains by their
+flip-flops, with two at least in each domain. The centres are chosen on the
+flip-flops of the domain after global placement, by farthest-point seeding
+and then twelve Lloyd steps, so that they follow the density of the logic
+while no part of it is left far from a cluster. Each centre is then moved onto
+its nearest flip-flop, because a centre between two groups of logic can fall
+on a macro. The cells of a cluster are laid in two rows about its centre,
+legalized with the logic and fixed after detailed placement. The reach of a
+domain is the Manhattan distance from each of its flip-flops to the nearest
+cluster of the domain.
+
+The table below gives the spares of run r11.
+
+==================  =========  ==========  ========  ======  ===========  ============
+Level               Domain     Flip-flops  Clusters  Cells   Mean reach   Worst reach
+==================  =========  ==========  ========  ======  ===========  ============
+tdr_lane            core_clk   4,677       11        198     11.0 um      31.5 um
+tdr_lane            rx_clk     2,042       5         90      9.8 um       22.0 um
+sigtuna_tdr         core_clk   4,106       10        180     19.0 um      67.4 um
+sigtuna_tdr         ring_clk   215         2         36      8.7 um       26.1 um
+tdr_lane_ram16      core_clk   4,677       11        198     11.7 um      32.0 um
+tdr_lane_ram16      rx_clk     2,042       5         90      10.1 um      21.3 um
+sigtuna_tdr_ram16   core_clk   4,114       10        180     21.2 um      68.9 um
+sigtuna_tdr_ram16   ring_clk   215         2         36      6.7 um       13.4 um
+==================  =========  ==========  ========  ======  ===========  ============
+
+Each partition holds 288 spare cells (44.1 um2, 1.00% of its cell area at
+global placement) and each top 216 (33.1 um2, 1.20% and 1.15%, because the
+ring domain takes its two clusters with 215 flip-flops). At the top the core
+clusters lie along the band above the partitions and at the central units,
+and the ring clusters at the west end beside the ring. The worst reach at the
+top, about 68 um, is that of the band's ends.
+
+A spare flip-flop has its clock pin on the clock net of its domain before the
+clock tree is built, so that the tree clocks it from an ungated branch, and it
+is stitched into its domain's chain with the other flip-flops. Its data input
+is tied low. Using one therefore adds no clock sink and breaks no chain. Every
+input of a spare gate is tied low by the cluster's TIELO cell, and every
+output is open. Spare gates, tie cells and tie nets are kept from repair from
+the start. Spare flip-flops are kept from repair once their chains are
+stitched by clock leaf, because the router refuses to reconnect a kept cell,
+and before that a repair had swapped them to RVT. The spares count in
+utilization and in the SLVT share.
+
+The spare check (``scripts/spare_check.tcl``) reads a level's layout and
+counts its spares by domain and kind against the clusters that
+``scripts/spare_clusters.tsv`` lists. It fails on a missing or resized spare,
+one that is not fixed, a spare flip-flop that is unclocked, clocked behind a
+clock gate or off its domain's chain, a spare gate input that is not tied low
+and a spare output that is connected. Spares that a metal change has taken
+into use are named to it, and keep only their cell, place, clock and chain.
+CI damages the placed partition in seven ways, once each, and the check must
+fail with the fault's own message.
+
 6 Clock distribution
 ====================
 
