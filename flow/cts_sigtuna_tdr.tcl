@@ -254,7 +254,9 @@ set_propagated_clock [all_clocks]
 # 375 ps against the 320 ps limit at the east end, where the placement
 # estimate had seen none (run r05).
 estimate_parasitics -placement
+keep_spare_flops 0
 repair_design {*}[hook_options repair_design] -slew_margin 30
+keep_spare_flops
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 {*}[hook_options hold_repair]
 global_connect

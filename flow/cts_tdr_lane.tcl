@@ -55,7 +55,9 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+keep_spare_flops 0
 repair_design {*}[hook_options repair_design]
+keep_spare_flops
 repair_timing -setup -setup_margin 10
 
 # The lane inputs' 40 ps hold minimum counts from the rx_clk pin, so each

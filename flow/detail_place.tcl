@@ -10,9 +10,12 @@ source $::env(FLOW_DIR)/setup.tcl
 # ----------------------------------------------------------------------------
 
 # scan_en is held by case analysis in both modes, and repair would otherwise
-# leave it one net to every scan flop instead of a buffer tree.
+# leave it one net to every scan flop instead of a buffer tree. The spare
+# flops are let go for it, or their enables stay on the root net.
 estimate_parasitics -placement
+keep_spare_flops 0
 repair_design {*}[hook_options repair_design]
+keep_spare_flops
 
 # Setup repair on placement wires, with the margin that the clock tree and
 # routing will take later

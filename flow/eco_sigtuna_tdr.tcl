@@ -23,7 +23,9 @@ extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
 set before [llength [get_cells -hierarchical *]]
 
 global_route -start_incremental
+keep_spare_flops 0
 repair_design -slew_margin 10 -cap_margin 10
+keep_spare_flops
 detailed_placement
 global_route -end_incremental
 

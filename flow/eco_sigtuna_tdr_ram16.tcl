@@ -52,7 +52,9 @@ foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] 
 puts "eco: $padded seed input ends padded"
 
 global_route -start_incremental
+keep_spare_flops 0
 repair_design -slew_margin 10 -cap_margin 10
+keep_spare_flops
 detailed_placement
 global_route -end_incremental
 

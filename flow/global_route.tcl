@@ -26,8 +26,20 @@ set_propagated_clock [all_clocks]
 
 # scan_en is held by case analysis, so its tree is repaired only when asked
 # for; sign-off still reads its slew.
+# Under that case analysis the router's timer sees almost no slew on the
+# tree, where sign-off's shift mode read 346 ps against 320 at SS on a
+# branch of the partition's 31 scan enables, nine of them spare flops'. The
+# partition's repair therefore sees scan_en switching.
 global_route -start_incremental
+if {!$is_top} {
+  unset_case_analysis [get_ports scan_en]
+}
+keep_spare_flops 0
 repair_design {*}[hook_options repair_design] -slew_margin 10
+keep_spare_flops
+if {!$is_top} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 {*}[hook_options hold_repair]
 detailed_placement

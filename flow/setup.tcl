@@ -131,8 +131,9 @@ proc spare_cells {{kind *}} {
   }
 }
 
-# Spare flops are let go while chains are stitched and clock trees built,
-# because the router refuses to reconnect a kept cell, and kept again after.
+# Spare flops are let go while chains are stitched, clock trees built and
+# design rules repaired, because the router refuses to reconnect a kept cell,
+# and kept again after. Setup repair swaps every free spare flop to RVT.
 proc keep_spare_flops {{keep 1}} {
   foreach inst [spare_cells dff] {
     $inst setDoNotTouch $keep

@@ -211,7 +211,9 @@ foreach {clock chain} $chains {
     set prefix [format "spare_%s_%02d" $clock $index]
     set insts {}
 
-    set tie_net [odb::dbNet_create $block ${prefix}_tielo]
+    # The net must not share its driver's name, or the timer reads its
+    # parasitics as partial
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     foreach {kind cell count} $spare_ties {
       set tie [odb::dbInst_create $block [spare_master $cell] ${prefix}_$kind]
       if {$kind eq "tielo"} {
