@@ -22,31 +22,36 @@ extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
 
 set before [llength [get_cells -hierarchical *]]
 
-global_route -start_incremental
-keep_spare_flops 0
-repair_design -slew_margin 10 -cap_margin 10
-keep_spare_flops
-detailed_placement
-global_route -end_incremental
+# Later rounds repair what the previous one's rerouting broke: in run r11 a
+# moved AO332 of the deconvolution stage got a 70 um wire from an INVx1 and
+# read 727 ps against 320.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  keep_spare_flops 0
+  repair_design -slew_margin 10 -cap_margin 10
+  keep_spare_flops
+  detailed_placement
+  global_route -end_incremental
 
-puts "eco: [expr {[llength [get_cells -hierarchical *]] - $before}] cells added"
+  detailed_route \
+    -output_drc reports/eco_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_end_iter 64
+  global_connect
 
-# ----------------------------------------------------------------------------
-# Route the changed nets
-# ----------------------------------------------------------------------------
-
-detailed_route \
-  -output_drc reports/eco_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -droute_end_iter 64
-global_connect
+  extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
+  set violations [sta::max_slew_violation_count]
+  puts "eco: round $round, [expr {[llength [get_cells -hierarchical *]] - $before}] cells added, $violations slew violations"
+  if {$violations == 0} {
+    break
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Check on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics {*}[hook_options extract_parasitics] -ext_model_file $rules
 report_check_types -max_slew -max_capacitance -violators > reports/eco_limits.rpt
 report_checks -path_delay max -group_path_count 5 > reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 > reports/eco_hold.rpt
