@@ -18,7 +18,8 @@ S1 to S5 from a later reading of the plan, findings L1 to L4 from a
 reading of the first full layouts (runs r05 and r06), findings M1 to M6
 from a reading of release 1.0 (run r08), findings N1 to N3 from a reading of
 release 1.1 (run r09), and findings D1 and D2 from a review of the plan of
-the ram16 derivative (sigtuna-tdr Specification, section 12). L1 withdraws R10. Every finding held for the plan, and
+the ram16 derivative (sigtuna-tdr Specification, section 12), and findings E1 to E4
+from a review of the plan of the run abort and its spare cells. L1 withdraws R10. Every finding held for the plan, and
 each is settled in the specification or in the interface document
 (sigtuna-tdr Interface).
 
@@ -239,4 +240,28 @@ The findings are listed below.
 |      | would go uncounted in the IR figure and      |          | constraints are generated from the released  | --check; whole sign-off of       |        |
 |      | underated.                                   |          | ones with the derate on fakeram7_128x64.     | sigtuna_tdr_ram16 with power, ir |        |
 |      |                                              |          |                                              | and sdc passing, run r10         |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| E1   | In the changed netlist the new held and      | high     | The changed top and the derivative get       | Whole sign-off of the changed    | open   |
+|      | synchronized registers of the run abort      |          | constraints in both modes and crossing       | top and of the derivative's top; |        |
+|      | carry spare-cell names, and in the           |          | entries of their own, naming the new         | hand-off read-back (release 1.4) |        |
+|      | derivative new RTL names, which the          |          | registers as each netlist names them;        |                                  |        |
+|      | constraints and the crossing list, written   |          | release 1.3's stay unchanged.                |                                  |        |
+|      | for release 1.3's names, do not match; the   |          |                                              |                                  |        |
+|      | ring_clk to core_clk path would then be      |          |                                              |                                  |        |
+|      | timed as one cycle.                          |          |                                              |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| E2   | Release 1.2 holds no spare cells, so a       | high     | Release 1.3 is the base with spare cells in  | Spare check and whole sign-off   | open   |
+|      | metal-only change would be proved against a  |          | every level and no change of function,       | of all four levels, run r11;     |        |
+|      | base that was never released.                |          | released on its own; release 1.4 changes     | release rows 1.3 and 1.4;        |        |
+|      |                                              |          | metal only on that base.                     | [frozen] of the changed top      |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| E3   | One testbench cannot serve the base and the  | high     | Release 1.3 keeps release 1.2's RTL,         | Clean make signoff of each       | open   |
+|      | new function: release 1.3's RTL ignores CTRL |          | testbench and model; release 1.4's commit    | release commit                   |        |
+|      | bit 2, so the abort tests fail on it.        |          | rebuilds release 1.3's top from committed    |                                  |        |
+|      |                                              |          | files as the start of its change.            |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| E4   | An ABORT that meets a window's end is        | medium   | A window is finished once its last word is   | Directed abort tests at the last | open   |
+|      | undecided, and a BUSY bound that counts only |          | tagged, and a later ABORT loses to it; the   | word and one cycle either side,  |        |
+|      | the crossing and the accumulator is too      |          | BUSY bound adds the window pipeline.         | with the BUSY bound asserted     |        |
+|      | short.                                       |          |                                              | (release 1.4)                    |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+

@@ -282,14 +282,16 @@ The block has ten scan chains, none of which mixes clock domains. Each chain
 starts and ends on the west edge. The chains are listed below with the
 flip-flops of each as stitched in the layouts of section 1.
 
-=====  ======================  ============  ==========
-Chain  Contents                Clock         Flip-flops
-=====  ======================  ============  ==========
-0      top, core side          ``core_clk``  4,106
-1      top, ring               ``ring_clk``  215
-2 + K  lane K, core side       ``core_clk``  4,677
-6 + K  lane K, receive side    ``rx_clkK``   2,042
-=====  ======================  ============  ==========
+=====  ======================  ============  ==========  ======
+Chain  Contents                Clock         Flip-flops  Spares
+=====  ======================  ============  ==========  ======
+0      top, core side          ``core_clk``  4,146       40
+1      top, ring               ``ring_clk``  223         8
+2 + K  lane K, core side       ``core_clk``  4,721       44
+6 + K  lane K, receive side    ``rx_clkK``   2,062       20
+=====  ======================  ============  ==========  ======
+
+The flip-flops of each chain include its spare flip-flops (section 6.1).
 
 ``scan_en`` is 0 in the functional mode and 1 in the shift mode. It is also
 the test enable of every clock gate, which is open in shift. The functional
@@ -311,6 +313,38 @@ ps on chains 6 to 9. In shift the top has +166.1 ps of setup slack at SS and the
 partition +195.9 ps, with +12.2 ps and +9.4 ps of hold at FF. All ten chains
 flushed with no wrong bit in the project's scan simulation of the routed
 netlists.
+
+6.1 Spare cells
+---------------
+
+From release 1.3 every level holds spare cells for a change of function in
+metal and vias only. They stand in clusters of 18 cells (4 ``SDFHx1``, 2
+``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx2``, 2 ``BUFx4``, 2 ``AO22x1``, 1
+``OA21x2``, 1 ``XOR2x1``, 1 ``TIELOx1`` and 1 ``TIEHIx1``, all LVT), spread
+over the logic of each clock domain. The clusters of each level are listed
+below.
+
+==================  ============  ========  =====  ==============================
+Level               Clock         Clusters  Cells  Places
+==================  ============  ========  =====  ==============================
+tdr_lane            ``core_clk``  11        198    over the partition's core logic
+tdr_lane            ``rx_clk``    5         90     along the receive side
+sigtuna_tdr         ``core_clk``  10        180    eight in the band above the
+                                                   partitions, two in the channels
+sigtuna_tdr         ``ring_clk``  2         36     among the ring's registers
+==================  ============  ========  =====  ==============================
+
+The ram16 derivative's levels hold the same numbers. The instances are named
+``spare_CLOCK_NN_KIND_I`` (for example ``spare_core_clk_03_nand2_1``), and
+``scripts/spare_clusters.tsv`` lists the clusters that the spare check
+expects. Spare flip-flops are clocked from the clock net of their domain on
+an ungated branch of its tree, have their data input tied low and sit in
+their domain's scan chain with the other flip-flops, so that the chain
+lengths above include them. Spare gate inputs are tied low by their
+cluster's ``TIELOx1``, their outputs are open, and every spare is placed
+fixed and kept from repair. An integrator must leave them in place, keep
+them out of any later repair, and shift the spare flip-flops with the rest
+of the chain. Their values carry no function.
 
 7 Views
 =======

@@ -973,9 +973,11 @@ sigtuna_tdr_ram16   ring_clk   215         2         36      6.7 um       13.4 u
 
 Each partition holds 288 spare cells (44.1 um2, 1.00% of its cell area at
 global placement) and each top 216 (33.1 um2, 1.20% and 1.15%, because the
-ring domain takes its two clusters with 215 flip-flops). At the top the core
-clusters lie along the band above the partitions and at the central units,
-and the ring clusters at the west end beside the ring. The worst reach at the
+ring domain takes its two clusters with 215 flip-flops). At the top eight of the ten core
+clusters lie along the band above the partitions, among the central units
+and the accumulators, and two in the channels between the partitions, at the
+seed stages. The two ring clusters stand among the ring's registers, which
+the placer keeps near the centre of the band (x of about 98 and 155 um). The worst reach at the
 top, about 68 um, is that of the band's ends.
 
 A spare flip-flop has its clock pin on the clock net of its domain before the

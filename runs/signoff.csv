@@ -35,19 +35,19 @@ sigtuna_tdr_ram16,wire_length_um,356516
 tdr_lane,bench_sweep_end_ns,47274
 tdr_lane,bench_sweep_start_ns,3256
 tdr_lane,bench_sweep_words,44032
-tdr_lane,cell_area_um2,4505.77
+tdr_lane,cell_area_um2,4545.24
 tdr_lane,core_area_um2,7778.78
 tdr_lane,die_area_um2,7970.48
 tdr_lane,excepted_endpoints,944
 tdr_lane,exceptions,22
-tdr_lane,hold_slack_ns,0.0093
+tdr_lane,hold_slack_ns,0.009524
 tdr_lane,max_delays_ns,1.3
 tdr_lane,period_ns,0.9997
-tdr_lane,power_mw,21.6319
-tdr_lane,setup_slack_ns,0.040256
+tdr_lane,power_mw,21.5656
+tdr_lane,setup_slack_ns,0.038628
 tdr_lane,synth_cells,22695
-tdr_lane,timed_endpoints,27618
-tdr_lane,wire_length_um,138798
+tdr_lane,timed_endpoints,27746
+tdr_lane,wire_length_um,139093
 tdr_lane_ram16,bench_sweep_end_ns,47274
 tdr_lane_ram16,bench_sweep_start_ns,3256
 tdr_lane_ram16,bench_sweep_words,44032
