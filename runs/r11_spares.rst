@@ -14,7 +14,7 @@ cells (4 scan flip-flops, 12 gates and 2 tie cells) over the logic of each
 clock domain, one percent of the placed cell area (specification, section
 5.8). All four levels were built at commit 773d074 with eight threads. The
 partition and the released top were signed off whole with ``--record``, one
-at a time. The derivative's two levels were built and pass the spare check,
+at a time, and both end ``SIGNOFF PASS``. The derivative's two levels were built and pass the spare check,
 and were not signed off whole in this run.
 
 Spares
@@ -92,22 +92,58 @@ two modes). The worst shift path is now the ``core_rst`` input into the
 receive-side reset synchronizer, at +148.3 ps, 200 ps below run r10's worst
 shift path. Its cause was not read in this run.
 
-The record file holds the partition's figures of this run. The top's run is
-given in section Top.
+The record file holds the partition's and the top's figures of this run.
 
 Top
 ===
 
-The top's whole run was started after the partition's, on the layout of
-commit 773d074.
+The top's whole run, on the layout of commit 773d074 with the partition's
+views of this run, ended as below.
+
+.. code-block:: text
+
+    SIGNOFF PASS sigtuna_tdr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==============  ==============
+Figure                      Run r10         Run r11
+==========================  ==============  ==============
+setup, func, SS             +47.8 ps        +52.2 ps
+setup, shift, SS            +161.2 ps       +156.5 ps
+hold, func and shift, FF    +11.4 ps        +8.8 ps
+cell area                   2,945.6 um2     2,964.3 um2
+utilization (targets)       40.3%           40.4%
+timed endpoints             21,244          21,340
+power, workload at TT       130.25 mW       130.08 mW
+static IR drop              0.94%           0.94%
+==========================  ==============  ==============
+
+The project's own checks of the released levels (``make -k checks``) passed
+but for the top's utilization, a listed miss: the four-state reset
+simulations, the scan flush of all ten chains, the clock and Gray reports,
+the gated-register hold check, flat timing and the spare check. Their main
+figures are below.
+
+.. code-block:: text
+
+    core_clk     23042    4150   18892     422.3     461.7      39.4    600/100  pass
+    worst delay 135.5 ps, limit 700.0 ps      (Gray, SS)
+    worst spread 16.2 ps, limit 200.0 ps
+    flat, func SS   setup 38.6   core_rst_lane[3]$_DFF_P_/QN -> u_lane3/u_core_reset_rx.sync_n$_DFF_PP0_/RESETN
+    flat, func FF   hold   0.5   scan_in[0] -> u_seed_fifo0.seed_coef[2]$_DFFE_PP_/SI
+
+Flat hold at FF fell from +9.3 ps in run r10 to +0.5 ps, on the top's scan
+input of chain 0 into its first flip-flop, which the stitch with the spares
+changed. The top alone reads +8.8 ps. It passes, but it leaves no margin,
+and the released figure's margin is not kept. Its repair was not made in
+this run. The top's hold at FF also fell by 2.6 ps.
 
 Not done in this run
 ====================
 
 - The derivative's levels were not signed off whole with the spares, and
   their records are still those of run r10.
-- The own checks (reset and scan simulations, flat timing, clock and Gray
-  reports) were not run on these layouts.
+- The own checks of the derivative were not run on its layouts.
+- ``make handoff`` was not run.
 - There is no release run of release 1.3 yet.
 
 .. figure:: r11/sigtuna_tdr_routed.png
