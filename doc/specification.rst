@@ -986,9 +986,10 @@ is stitched into its domain's chain with the other flip-flops. Its data input
 is tied low. Using one therefore adds no clock sink and breaks no chain. Every
 input of a spare gate is tied low by the cluster's TIELO cell, and every
 output is open. Spare gates, tie cells and tie nets are kept from repair from
-the start. Spare flip-flops are kept from repair once their chains are
-stitched by clock leaf, because the router refuses to reconnect a kept cell,
-and before that a repair had swapped them to RVT. The spares count in
+the start. Spare flip-flops are kept from repair too, but are let go while
+the chains are stitched, the clock trees built and design rules repaired,
+because the router refuses to reconnect a kept cell. Left free through setup
+repair, every one of them was swapped to RVT. The spares count in
 utilization and in the SLVT share.
 
 The spare check (``scripts/spare_check.tcl``) reads a level's layout and
