@@ -140,8 +140,11 @@ this run. The top's hold at FF also fell by 2.6 ps.
 Not done in this run
 ====================
 
-- The derivative's levels were not signed off whole with the spares, and
-  their records are still those of run r10.
+- The derivative's partition was signed off whole with ``--record`` after the
+  top (``SIGNOFF PASS tdr_lane_ram16: 27 passed``, +22.3 ps setup SS against
+  +30.3 in run r10, +9.2 ps hold FF against +9.6, 4,547.4 um2 of cells). The
+  derivative's top was not signed off whole with the spares, and its record is
+  still run r10's.
 - The own checks of the derivative were not run on its layouts.
 - ``make handoff`` was not run.
 - There is no release run of release 1.3 yet.

@@ -37,4 +37,5 @@ r10    lane ram16  release, PASS     +30.3      0          +9.6       0         
 r10    top ram16   release, PASS     +32.1      0          +8.6       0         0     3,041
 r11    tdr_lane    sign-off, PASS    +38.6      0          +9.5       0         0     4,545
 r11    top         sign-off, PASS    +52.2      0          +8.8       0         0     2,964
+r11    lane ram16  sign-off, PASS    +22.3      0          +9.2       0         0     4,547
 =====  ==========  ================  =========  =========  =========  ========  ====  ========

@@ -51,16 +51,16 @@ tdr_lane,wire_length_um,139093
 tdr_lane_ram16,bench_sweep_end_ns,47274
 tdr_lane_ram16,bench_sweep_start_ns,3256
 tdr_lane_ram16,bench_sweep_words,44032
-tdr_lane_ram16,cell_area_um2,4497.8
+tdr_lane_ram16,cell_area_um2,4547.36
 tdr_lane_ram16,core_area_um2,7772.98
 tdr_lane_ram16,die_area_um2,7973.19
 tdr_lane_ram16,excepted_endpoints,944
 tdr_lane_ram16,exceptions,22
-tdr_lane_ram16,hold_slack_ns,0.009605
+tdr_lane_ram16,hold_slack_ns,0.009195
 tdr_lane_ram16,max_delays_ns,1.3
 tdr_lane_ram16,period_ns,0.9997
-tdr_lane_ram16,power_mw,21.4861
-tdr_lane_ram16,setup_slack_ns,0.030332
+tdr_lane_ram16,power_mw,21.6661
+tdr_lane_ram16,setup_slack_ns,0.022265
 tdr_lane_ram16,synth_cells,22695
-tdr_lane_ram16,timed_endpoints,27618
-tdr_lane_ram16,wire_length_um,134154
+tdr_lane_ram16,timed_endpoints,27746
+tdr_lane_ram16,wire_length_um,135418
