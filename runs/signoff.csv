@@ -18,20 +18,20 @@ sigtuna_tdr,wire_length_um,307436
 sigtuna_tdr_ram16,bench_sweep_end_ns,47274
 sigtuna_tdr_ram16,bench_sweep_start_ns,3256
 sigtuna_tdr_ram16,bench_sweep_words,44032
-sigtuna_tdr_ram16,cell_area_um2,3040.8
+sigtuna_tdr_ram16,cell_area_um2,3103.76
 sigtuna_tdr_ram16,core_area_um2,52415.2
 sigtuna_tdr_ram16,die_area_um2,53074.3
 sigtuna_tdr_ram16,die_aspect,4.83608
 sigtuna_tdr_ram16,excepted_endpoints,660
 sigtuna_tdr_ram16,exceptions,30
-sigtuna_tdr_ram16,hold_slack_ns,0.008557
+sigtuna_tdr_ram16,hold_slack_ns,0.00894
 sigtuna_tdr_ram16,max_delays_ns,0.8
 sigtuna_tdr_ram16,period_ns,0.941
-sigtuna_tdr_ram16,power_mw,166.396
-sigtuna_tdr_ram16,setup_slack_ns,0.032071
+sigtuna_tdr_ram16,power_mw,167.241
+sigtuna_tdr_ram16,setup_slack_ns,0.024463
 sigtuna_tdr_ram16,synth_cells,14212
-sigtuna_tdr_ram16,timed_endpoints,22428
-sigtuna_tdr_ram16,wire_length_um,356516
+sigtuna_tdr_ram16,timed_endpoints,22524
+sigtuna_tdr_ram16,wire_length_um,351759
 tdr_lane,bench_sweep_end_ns,47274
 tdr_lane,bench_sweep_start_ns,3256
 tdr_lane,bench_sweep_words,44032
