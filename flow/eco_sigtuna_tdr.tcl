@@ -64,8 +64,8 @@ for {set round 1} {$round <= 3} {incr round} {
   # The reroutes took the top's worst hold at FF from the detailed route's
   # 10 ps margin to +8.8 ps in run r11 (register into SRAM write data,
   # against +11.4 ps in run r10), so each round pads the ends that its
-  # extracted wires put under 12 ps.
-  repair_timing -hold -hold_margin 12 {*}[hook_options hold_repair]
+  # extracted wires put under 14 ps. With 12 ps here, sign-off read +10.2.
+  repair_timing -hold -hold_margin 14 {*}[hook_options hold_repair]
   detailed_placement
   global_route -end_incremental
 

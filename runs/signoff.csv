@@ -2,19 +2,19 @@ name,figure,value
 sigtuna_tdr,bench_sweep_end_ns,47274
 sigtuna_tdr,bench_sweep_start_ns,3256
 sigtuna_tdr,bench_sweep_words,44032
-sigtuna_tdr,cell_area_um2,2964.26
+sigtuna_tdr,cell_area_um2,2970.51
 sigtuna_tdr,core_area_um2,53514.8
 sigtuna_tdr,die_area_um2,54076.3
 sigtuna_tdr,excepted_endpoints,660
 sigtuna_tdr,exceptions,30
-sigtuna_tdr,hold_slack_ns,0.008782
+sigtuna_tdr,hold_slack_ns,0.011225
 sigtuna_tdr,max_delays_ns,0.8
 sigtuna_tdr,period_ns,0.941
 sigtuna_tdr,power_mw,130.076
-sigtuna_tdr,setup_slack_ns,0.052247
+sigtuna_tdr,setup_slack_ns,0.052442
 sigtuna_tdr,synth_cells,13607
 sigtuna_tdr,timed_endpoints,21340
-sigtuna_tdr,wire_length_um,307436
+sigtuna_tdr,wire_length_um,307399
 sigtuna_tdr_ram16,bench_sweep_end_ns,47274
 sigtuna_tdr_ram16,bench_sweep_start_ns,3256
 sigtuna_tdr_ram16,bench_sweep_words,44032
