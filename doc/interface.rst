@@ -235,12 +235,12 @@ write. Fields marked "run" are sampled by the core when a run starts.
 Address  Name          Type  Fields (reset value)
 =======  ============  ====  ==========================================================================
 0x00     ID            RO    [31:8] 0x544452, [7:0] P
-0x01     CTRL          RW    [0] START, write 1 to start a run, reads 0; [1] AGGR, run mode (0)
+0x01     CTRL          RW    [0] START, write 1 to start a run, reads 0; [1] AGGR, run mode (0); [2] ABORT, write 1 to end the run in progress, reads 0
 0x02     RUN           RW    [10:0] SWEEPS, 1 to 1,024 (1), run; [19:16] WIN_LOG2, 4 to 10 (10), run
 0x03     AGGR_SEL      RW    [2K+1:2K] aggressor lane of lane K (K+1 mod 4), run
 0x04     DECONV        RW    [3:0] STRIP (3), run; [31:16] THRESHOLD, Q1.15 (0x0100), run
 0x05     MAIN_AMP      RW    [15:0] MAIN_AMP (0x0140), run
-0x08     STATUS        RO    [0] BUSY; [1] ALIGNED; [7:4] OVERFLOW of lane 3 to 0; [11:8] DROPPED of lane 3 to 0; [31:16] RUNS, runs completed, wraps
+0x08     STATUS        RO    [0] BUSY; [1] ALIGNED; [2] ABORTED, the last run was aborted; [7:4] OVERFLOW of lane 3 to 0; [11:8] DROPPED of lane 3 to 0; [31:16] RUNS, runs completed, wraps
 0x09     STATUS_CLR    WO    [7:4] write 1 to clear OVERFLOW; [11:8] write 1 to clear DROPPED
 0x0C     PROF_REQ      RW    [8:0] entry index; [9] 1 for the aggressor profile; [11:10] lane; a write starts a read
 0x0D     PROF_DATA     RO    [31:0] the entry of the last completed read
@@ -248,9 +248,8 @@ Address  Name          Type  Fields (reset value)
 =======  ============  ====  ==========================================================================
 
 A write to CTRL, RUN, AGGR_SEL, DECONV or MAIN_AMP sends the whole
-configuration set to the core, together with START. A read of STATUS_CLR
-returns 0. STATUS is a
-snapshot of the core's state, renewed at least every 64 core cycles, so it may
+configuration set to the core, together with START and ABORT. A read of
+STATUS_CLR returns 0. STATUS is a snapshot of the core's state, renewed at least every 64 core cycles, so it may
 be up to 200 ns old. RUN reads back the values written. When a run starts,
 WIN_LOG2 values below 4 are taken as 4 and above 10 as 10, and SWEEPS of 0 is
 taken as 1 and above 1,024 as 1,024. THRESHOLD is compared, as an unsigned
@@ -313,6 +312,24 @@ and ``seedK_ready`` are both 1. Once ``seedK_valid`` is 1 it stays 1, with the
 seed unchanged, until the transfer. A stalled stream holds back only its own
 lane.
 
+6.5 Run abort
+-------------
+
+Writing CTRL with ABORT at 1 while BUSY is 1 ends the run in progress. No
+window starts after the abort reaches the run control, the window in progress
+is discarded, and every window that ended before it is written into the
+profiles. A window has ended once the run control has tagged its last word,
+and an abort that reaches the run control in the cycle of that tag or later
+loses to the window (the specification, section 3.12). An abort that comes
+with or after the last word of the run's last window is ignored, and the run
+ends as usual.
+
+An aborted run starts no deconvolution, queues no seed and leaves RUNS
+unchanged. It sets ABORTED, which stays 1 until the next run starts or a core
+reset. Profile entries that the run did not reach keep what they held before.
+BUSY falls within the bound of the specification, section 3.12. ABORT written
+while BUSY is 0 is ignored.
+
 7 Resets
 ========
 
@@ -324,8 +341,8 @@ copies and the reset pipelines.
 Reset             Minimum length  Effect of this reset alone
 ================  ==============  ===========================================================
 ``core_rst_n``    40 ns           run, alignment, accumulator, deconvolution, seed FIFOs,
-                                  core-side configuration copy, RUNS, OVERFLOW and DROPPED
-                                  cleared; profiles and the ring's registers, PROF_DATA
+                                  core-side configuration copy, RUNS, OVERFLOW, DROPPED and
+                                  ABORTED cleared; profiles and the ring's registers, PROF_DATA
                                   included, unchanged;
                                   the ring re-sends the configuration once the reset ends
 ``rx_rst_nK``     16 ns           lane K's buffer emptied and its words ignored; alignment lost;
@@ -366,4 +383,17 @@ Pop during realignment                           Only the controller's per-lane 
 Flush and pop in one cycle                       The flush wins.
 Window end while the accumulator is busy         Cannot happen: a window lasts at least 16 words and the update of all
                                                  lanes takes at most 2 x ceil(P/2) + 4 = 16 cycles.
+ABORT with BUSY at 0                             Ignored. START in the same write starts a run as usual.
+ABORT in warm-up, counting or alignment loss     No window starts after it and the window in progress is discarded.
+                                                 Every window that ended before it is written, and an update already
+                                                 begun completes. ABORTED is set.
+ABORT at a window's last-word tag or after       That window has ended and is written. No later window starts, and
+                                                 ABORTED is set unless the window is the run's last.
+ABORT after the run's last window has ended      Ignored. Deconvolution and seeds complete and RUNS increments.
+ABORT and START in one write, BUSY at 1          The run ends as for ABORT alone and no run starts, because START
+                                                 during a run is ignored.
+ABORT and core reset                             The reset wins and ends the run as any core reset does. ABORTED is
+                                                 cleared.
+Ring reset with a CTRL write in the crossing     As for START. The command, ABORT included, is either taken whole
+                                                 before the carried reset reaches the core or lost.
 ===============================================  =======================================================================

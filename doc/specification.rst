@@ -493,7 +493,7 @@ Frames are at least 70 ns apart and status snapshots at least 64 core cycles
 ==========================  =========  ===============================================
 Transfer                    Direction  Sent
 ==========================  =========  ===============================================
-configuration set           to core    on every write to an RW register, with ``START``
+configuration set           to core    on every write to an RW register, with ``START`` and ``ABORT``
 status snapshot             to ring    at least every 64 core cycles
 profile read request        to core    on a write to ``PROF_REQ``
 profile read response       to ring    when the read's data are registered
@@ -512,6 +512,82 @@ SRAM for its 516 cycles, because a read taken between two scan reads would
 replace the word that the scan holds. A ring read of that SRAM can then wait
 up to 516 cycles, and any other read waits at most one accumulator update of 16
 cycles.
+
+3.12 Run abort
+--------------
+
+A run of 1,024 sweeps at P = 12 and 1,024-word windows takes about 45 ms. A
+core reset ends it early, but also loses the alignment and clears RUNS,
+OVERFLOW, DROPPED and the seed FIFOs. ``ABORT`` (CTRL bit 2) ends the run in
+progress and keeps everything else. The function arrives in release 1.4, which
+changes the top only and leaves the partitions as they are. Release 1.3
+ignores CTRL bit 2 and reads STATUS bit 2 as 0. The outcome at the registers is
+given in the interface document, sections 6.5 and 8.
+
+``ABORT`` crosses to the core with the configuration set, as one more held bit
+beside ``START`` under the same command toggle, and the core turns it into a
+one-cycle abort pulse beside the run request. The run control acts on the
+pulse only while it counts windows, which includes warm-up and alignment loss.
+It then goes to its drain state and marks the run aborted. The drain waits
+until the accumulator is idle, as at the end of every run, so a window whose
+``ctl_last`` was issued is written and an update already begun completes. An
+aborted run then returns to idle without deconvolution, so it queues no seed
+and leaves RUNS unchanged. In the drain, deconvolution and idle states the
+pulse is ignored.
+
+The run control issues ``ctl_last`` in the cycle t in which the window's last
+word is popped, into a register that the partitions see in cycle t+1. A
+window is finished once its ``ctl_last`` is issued. An abort pulse at the run
+control in cycle t or later therefore loses to the window, which is written,
+and a pulse in cycle t-1 or earlier discards it. When that window is the run's
+last, the run ends as if no abort had come. No ``ctl_first`` is issued in the
+cycle of the pulse, so no later window starts.
+
+The registers of the abort are listed below. Each is reset synchronously like
+its neighbours, or not at all where its neighbours are not.
+
+================================  ============  ===========  ======================================================
+Register                          Clock         Reset        Content
+================================  ============  ===========  ======================================================
+``u_ring.cmd_abort``              ``ring_clk``  synchronous  ``ABORT`` held with the command, beside ``cmd_start``
+``u_ring_core.abort_request``     ``core_clk``  synchronous  abort pulse, beside ``run_request``
+``u_sweep.aborted``               ``core_clk``  synchronous  ABORTED, set by an abort taken, cleared at run start
+``u_ring_core.status_data[2]``    ``core_clk``  none         ABORTED in the status snapshot
+``u_ring.status_q[2]``            ``ring_clk``  synchronous  STATUS bit 2
+================================  ============  ===========  ======================================================
+
+BUSY stays 1 until the accumulator is idle, so the longest abort is one that
+meets the last word of a window. Its steps are listed below, counted in core
+cycles from cycle t, in which the abort pulse is at the run control and the
+word is popped. The depths are those of the RTL at P = 12.
+
+==========================================================  =============
+Step                                                        Cycle
+==========================================================  =============
+abort pulse at the run control, last word popped            t
+``ctl_last`` at the partitions                              t+1
+partition's alignment registers, word at the correlator      t+5
+correlator stages 1 to 3, window sums loaded                t+8
+``win_valid`` and ``win_sum`` taken by the accumulator      t+9
+update steps 0 to 15, 2 x ceil(P/2) + 4 = 16 steps          t+10 to t+25
+accumulator idle, drain ends                                t+26
+BUSY at 0                                                   t+27
+==========================================================  =============
+
+BUSY is therefore 0 at the latest 27 core cycles after the abort pulse reaches
+the run control. This is the figure that verification asserts. A pulse in
+cycle t-1 discards the window and waits only for the update of the window
+before it, whose last word was popped at least 16 cycles earlier.
+
+The write is applied at the ``ring_clk`` edge that takes byte 6 of the CTRL
+frame, where ``cmd_toggle`` and ``cmd_abort`` change. They reach the core
+within 0.70 ns, the toggle passes two synchronizer edges, and the abort pulse
+is registered at the third core edge, 0.70 + 3 x 0.941 = 3.52 ns later, within
+one ring cycle. BUSY in the core is therefore 0 within 0.70 ns + 30 core
+cycles = 28.93 ns of that ring edge. STATUS takes it with the next snapshot,
+at most 64 core cycles later, and the status crossing adds 0.70 ns and three
+ring edges, so a read of STATUS shows BUSY at 0 and ABORTED at 1 within 28.93
++ 60.22 + 0.70 + 30.00 = 119.85 ns of the edge that applies the write.
 
 4 Resets
 ========
