@@ -314,6 +314,7 @@ module sigtuna_tdr
   logic                     cmd_toggle;
   logic                     cmd_config;
   logic                     cmd_start;
+  logic                     cmd_abort;
   logic [7:0]               cmd_clear;
   logic                     ring_aggr;
   logic [10:0]              ring_sweeps;
@@ -338,6 +339,7 @@ module sigtuna_tdr
     .cmd_toggle       (cmd_toggle),
     .cmd_config       (cmd_config),
     .cmd_start        (cmd_start),
+    .cmd_abort        (cmd_abort),
     .cmd_clear        (cmd_clear),
     .cfg_aggr         (ring_aggr),
     .cfg_sweeps       (ring_sweeps),
@@ -355,6 +357,8 @@ module sigtuna_tdr
   );
 
   logic                     run_request;
+  logic                     abort_request;
+  logic                     aborted;
   logic                     cfg_aggr;
   logic [10:0]              cfg_sweeps;
   logic [3:0]               cfg_win_log2;
@@ -380,6 +384,7 @@ module sigtuna_tdr
     .cmd_toggle       (cmd_toggle),
     .cmd_config       (cmd_config),
     .cmd_start        (cmd_start),
+    .cmd_abort        (cmd_abort),
     .cmd_clear        (cmd_clear),
     .ring_aggr        (ring_aggr),
     .ring_sweeps      (ring_sweeps),
@@ -389,6 +394,7 @@ module sigtuna_tdr
     .ring_threshold   (ring_threshold),
     .ring_main_amp    (ring_main_amp),
     .run_request      (run_request),
+    .abort_request    (abort_request),
     .cfg_aggr         (cfg_aggr),
     .cfg_sweeps       (cfg_sweeps),
     .cfg_win_log2     (cfg_win_log2),
@@ -398,6 +404,7 @@ module sigtuna_tdr
     .cfg_main_amp     (cfg_main_amp),
     .busy             (busy),
     .aligned          (locked),
+    .aborted          (aborted),
     .overflow         (dsk_ovf),
     .dropped          (dropped),
     .runs             (runs),
@@ -432,6 +439,7 @@ module sigtuna_tdr
     .clk             (core_clk),
     .rst             (core_rst),
     .run_request     (run_request),
+    .abort_request   (abort_request),
     .cfg_aggr        (cfg_aggr),
     .cfg_sweeps      (cfg_sweeps),
     .cfg_win_log2    (cfg_win_log2),
@@ -442,6 +450,7 @@ module sigtuna_tdr
     .dcv_done        (dcv_done),
     .dcv_start       (dcv_start),
     .busy            (busy),
+    .aborted         (aborted),
     .run_start       (run_start),
     .run_aggr        (run_aggr),
     .run_sweeps      (run_sweeps),

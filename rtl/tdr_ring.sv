@@ -18,6 +18,7 @@ module tdr_ring
   output logic                    cmd_toggle,
   output logic                    cmd_config,
   output logic                    cmd_start,
+  output logic                    cmd_abort,
   output logic [7:0]              cmd_clear,
   output logic                    cfg_aggr,
   output logic [10:0]             cfg_sweeps,
@@ -251,11 +252,13 @@ module tdr_ring
       cmd_toggle <= 1'b0;
       cmd_config <= 1'b0;
       cmd_start  <= 1'b0;
+      cmd_abort  <= 1'b0;
       cmd_clear  <= '0;
     end else if (send) begin
       cmd_toggle <= ~cmd_toggle;
       cmd_config <= resend | config_write;
       cmd_start  <= config_write & (addr_q == ADDR_CTRL) & data_q[0];
+      cmd_abort  <= config_write & (addr_q == ADDR_CTRL) & data_q[2];
       cmd_clear  <= clear_write ? data_q[11:4] : '0;
     end
   end

@@ -14,6 +14,7 @@ module tdr_ring_core
   input  logic                     cmd_toggle,
   input  logic                     cmd_config,
   input  logic                     cmd_start,
+  input  logic                     cmd_abort,
   input  logic [7:0]               cmd_clear,
   input  logic                     ring_aggr,
   input  logic [10:0]              ring_sweeps,
@@ -25,6 +26,7 @@ module tdr_ring_core
 
   // Configuration copy
   output logic                     run_request,
+  output logic                     abort_request,
   output logic                     cfg_aggr,
   output logic [10:0]              cfg_sweeps,
   output logic [3:0]               cfg_win_log2,
@@ -36,6 +38,7 @@ module tdr_ring_core
   // Status sources
   input  logic                     busy,
   input  logic                     aligned,
+  input  logic                     aborted,
   input  logic [LANES-1:0]         overflow,
   input  logic [LANES-1:0]         dropped,
   input  logic [15:0]              runs,
@@ -101,10 +104,13 @@ module tdr_ring_core
 
   // The run starts with the copy that this command brings
   always_ff @(posedge clk) begin
-    if (rst)
-      run_request <= 1'b0;
-    else
-      run_request <= cmd_pulse & cmd_start;
+    if (rst) begin
+      run_request   <= 1'b0;
+      abort_request <= 1'b0;
+    end else begin
+      run_request   <= cmd_pulse & cmd_start;
+      abort_request <= cmd_pulse & cmd_abort;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -151,7 +157,7 @@ module tdr_ring_core
 
   always_ff @(posedge clk) begin
     if (snapshot_count_q == '1)
-      status_data <= {runs, 4'd0, dropped_q, overflow_q, 2'd0, aligned, busy};
+      status_data <= {runs, 4'd0, dropped_q, overflow_q, 1'b0, aborted, aligned, busy};
   end
 
   // --------------------------------------------------------------------------

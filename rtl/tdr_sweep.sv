@@ -11,6 +11,7 @@ module tdr_sweep
 
   // Configuration copy
   input  logic                       run_request,
+  input  logic                       abort_request,
   input  logic                       cfg_aggr,
   input  logic [10:0]                cfg_sweeps,
   input  logic [3:0]                 cfg_win_log2,
@@ -27,6 +28,7 @@ module tdr_sweep
 
   // Run state
   output logic                       busy,
+  output logic                       aborted,
   output logic                       run_start,
   output logic                       run_aggr,
   output logic [10:0]                run_sweeps,
@@ -123,7 +125,7 @@ module tdr_sweep
       ctl_last  <= 1'b0;
     end else begin
       ctl_word  <= word_good;
-      ctl_first <= word_good & counting & at_first;
+      ctl_first <= word_good & counting & at_first & ~abort_request;
       ctl_last  <= word_good & counting & at_last;
     end
   end
@@ -146,6 +148,7 @@ module tdr_sweep
       run_start       <= 1'b0;
       dcv_start       <= 1'b0;
       runs            <= '0;
+      aborted         <= 1'b0;
       win_first_sweep <= 1'b0;
     end else begin
       run_start <= 1'b0;
@@ -159,9 +162,16 @@ module tdr_sweep
             sweep_q      <= '0;
             warm_q       <= '0;
             run_start    <= 1'b1;
+            aborted      <= 1'b0;
           end
         end
         COUNT: begin
+          // The word that ends the run's last window wins over an abort in
+          // the same cycle, and the run then completes as usual.
+          if (abort_request) begin
+            state_q <= DRAIN;
+            aborted <= 1'b1;
+          end
           if (!locked) begin
             word_count_q <= '0;
             warm_q       <= '0;
@@ -174,8 +184,10 @@ module tdr_sweep
               if (last_window) begin
                 lag_base_q <= '0;
                 sweep_q    <= sweep_q + 1'b1;
-                if (last_sweep)
+                if (last_sweep) begin
                   state_q <= DRAIN;
+                  aborted <= 1'b0;
+                end
               end else begin
                 lag_base_q <= lag_base_q + LAG_WIDTH'(LAGS_PER_CYCLE);
               end
@@ -186,7 +198,9 @@ module tdr_sweep
         end
         DRAIN: begin
           if (acc_idle) begin
-            if (run_aggr) begin
+            if (aborted) begin
+              state_q <= IDLE;
+            end else if (run_aggr) begin
               state_q <= IDLE;
               runs    <= runs + 1'b1;
             end else begin
