@@ -43,6 +43,46 @@ package tdr_model_pkg;
     return win_log2;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Run abort
+  // --------------------------------------------------------------------------
+
+  // Outcome of an ABORT at the run control. ended counts the run's windows
+  // whose last word was tagged in the abort's cycle or before it.
+  typedef struct {
+    bit taken;
+    bit aborted;
+    int windows;
+  } tdr_abort_t;
+
+  // Windows of a whole run
+  function automatic int run_windows(tdr_run_t run);
+    return clamp_sweeps(run.sweeps) * WINDOWS;
+  endfunction
+
+  function automatic tdr_abort_t abort_outcome(tdr_run_t run, bit busy, int ended);
+    tdr_abort_t outcome;
+    outcome.taken   = busy && ended < run_windows(run);
+    outcome.aborted = outcome.taken;
+    outcome.windows = outcome.taken ? ended : run_windows(run);
+    return outcome;
+  endfunction
+
+  // Sweeps that reached one entry in a run that wrote the given number of
+  // windows, sweeps one after another
+  function automatic int entry_sweeps(int windows, int entry);
+    int window = entry / LAGS_PER_CYCLE;
+    return windows / WINDOWS + ((window < windows % WINDOWS) ? 1 : 0);
+  endfunction
+
+  // One pass over the profiles: a run, its first counted word and the
+  // windows that it wrote
+  typedef struct {
+    tdr_run_t run;
+    longint   first_word;
+    int       windows;
+  } tdr_pass_t;
+
   // Signed lag of profile entry m
   function automatic int entry_lag(bit aggr, int entry);
     return aggr ? entry - AGGR_OFFSET : entry;
@@ -302,6 +342,28 @@ package tdr_model_pkg;
     function void run_profile(int lane, tdr_run_t run, longint first_word, output int entries [LAGS]);
       int ref_lane = run.aggr ? run.aggr_sel[lane] : lane;
       profile(lane, ref_lane, run.aggr, first_word, run.sweeps, run.win_log2, entries);
+    endfunction
+
+    // One entry of the self or aggressor profile after a list of passes, the
+    // latest last. The latest pass of that mode that reached the entry's
+    // window wrote it, and an entry that no pass reached is not known.
+    function int pass_entry(int lane, bit aggr, tdr_pass_t passes [$], int entry, output bit known);
+      int sweeps;
+      int ref_lane;
+
+      known = 1'b0;
+      for (int i = passes.size() - 1; i >= 0; i--) begin
+        if (passes[i].run.aggr != aggr)
+          continue;
+        sweeps = entry_sweeps(passes[i].windows, entry);
+        if (sweeps == 0)
+          continue;
+        known    = 1'b1;
+        ref_lane = passes[i].run.aggr ? passes[i].run.aggr_sel[lane] : lane;
+        return profile_entry(lane, ref_lane, passes[i].run.aggr, passes[i].first_word, sweeps,
+                             passes[i].run.win_log2, entry);
+      end
+      return 0;
     endfunction
 
     // Seeds of lane K after a self run
