@@ -86,6 +86,16 @@ package tdr_bench_pkg;
   localparam logic [31:0] RESET_DECONV   = 32'h0100_0003;
   localparam logic [31:0] RESET_MAIN_AMP = 32'h0000_0140;
 
+  // Run abort
+  localparam logic [31:0] CTRL_START        = 32'h0000_0001;
+  localparam logic [31:0] CTRL_ABORT        = 32'h0000_0004;
+  localparam int          FRAME_BYTES       = 7;
+  localparam int          COMMAND_EDGES     = 3;
+  localparam int          POP_EDGES         = 3;
+  localparam real         ABORT_STATUS_NS   = 119.85;
+  localparam int          ABORT_WORDS       = 1024;
+  localparam real         EDGE_MARGIN_NS    = 0.03;
+
   // ==========================================================================
   // Bench
   // ==========================================================================
@@ -99,6 +109,7 @@ package tdr_bench_pkg;
     // ========================================================================
 
     string      test_name;
+    string      abort_group;
     bit         verbose;
     bit         finished = 1'b0;
     int         bench_seed;
@@ -166,6 +177,9 @@ package tdr_bench_pkg;
     ring_frame_t ring_partial;
     int          config_writes;
     bit          ring_owned = 1'b0;
+    real         ring_edge_ns;
+    real         push_at_ns = -1.0;
+    real         ring_push_ns;
 
     // Runs
     int         runs_done;
@@ -174,6 +188,7 @@ package tdr_bench_pkg;
     typedef struct {
       bit busy;
       bit aligned;
+      bit aborted;
       int overflow;
       int dropped;
       int runs;
@@ -508,6 +523,7 @@ package tdr_bench_pkg;
       forever begin
         @(posedge vif.ring_clk);
         ring_cycle++;
+        ring_edge_ns = $realtime;
         ring_observe(vif.ring_out);
         #(1.0);
         next = (ring_cycle + 1) & 63;
@@ -559,6 +575,17 @@ package tdr_bench_pkg;
       ring_owned = 1'b1;
       ring_wait_ready();
       ring_responses.delete();
+
+      // A frame pushed at ring edge E sends its header at E + 1 cycle
+      if (push_at_ns >= 0.0) begin
+        while ($realtime < push_at_ns - 0.5 * RING_PERIOD_NS)
+          @(posedge vif.ring_clk);
+        if ($realtime > push_at_ns + 0.5)
+          fail($sformatf("ring frame for %02h pushed at %0.3f ns, planned for %0.3f ns", requests[0].address,
+                         $realtime, push_at_ns));
+        push_at_ns = -1.0;
+      end
+      ring_push_ns = $realtime;
       foreach (requests[i])
         ring_push_frame(requests[i]);
 
@@ -645,6 +672,7 @@ package tdr_bench_pkg;
       reg_read(REG_STATUS, value);
       status.busy     = value[0];
       status.aligned  = value[1];
+      status.aborted  = value[2];
       status.overflow = int'(value[7:4]);
       status.dropped  = int'(value[11:8]);
       status.runs     = int'(value[31:16]);
@@ -2452,6 +2480,590 @@ package tdr_bench_pkg;
     endtask
 
     // ========================================================================
+    // Test: abort
+    // ========================================================================
+
+    // Each group runs after the test named with it, on the same bring-up.
+    // Lane words and ring frames are placed from the lane and ring edge
+    // times: a word is popped at the third core edge after its lane writes
+    // it (one lane edge after capture), and an ABORT or START reaches the run
+    // control at the third core edge after the ring edge that takes byte 6
+    // of its frame, where the run control takes it one edge later. The slow
+    // lane clock moves the window ends against the ring edges by 0.085 ns a
+    // window, so that every offset from a window's last word can be placed.
+
+    tdr_pass_t passes [$];
+    int        warm_pops;
+
+    function real lane_period_ns();
+      return LANE_NOMINAL_NS / (1.0 + ppm_now * 1.0e-6);
+    endfunction
+
+    function bit clear_of_core(real time_ns);
+      real phase = (time_ns - core_edge_ns) / CORE_PERIOD_NS;
+      phase = (phase - $floor(phase)) * CORE_PERIOD_NS;
+      return phase >= EDGE_MARGIN_NS && CORE_PERIOD_NS - phase >= EDGE_MARGIN_NS;
+    endfunction
+
+    // First ring edge at or after a time
+    function real ring_edge_from(real time_ns);
+      return ring_edge_ns + $ceil((time_ns - ring_edge_ns) / RING_PERIOD_NS - 1.0e-6) * RING_PERIOD_NS;
+    endfunction
+
+    function real latest_write_ns(longint word);
+      real latest = 0.0;
+      real write;
+      for (int lane = 0; lane < LANES; lane++) begin
+        write = capture_ns(lane, word) + lane_period_ns();
+        if (write > latest)
+          latest = write;
+      end
+      return latest;
+    endfunction
+
+    function real pop_edge_ns(longint word);
+      return core_edge_after(latest_write_ns(word)) + (POP_EDGES - 1) * CORE_PERIOD_NS;
+    endfunction
+
+    // Core edge at which the run control takes a command applied at a ring edge
+    function real command_edge_ns(real applied_ns);
+      return core_edge_after(applied_ns) + COMMAND_EDGES * CORE_PERIOD_NS;
+    endfunction
+
+    // First lockstep word popped after the run control takes START
+    function longint first_popped_word(real start_ns);
+      real    taken = command_edge_ns(start_ns);
+      longint word  = lane_word[0];
+      for (int lane = 1; lane < LANES; lane++)
+        if (lane_word[lane] < word)
+          word = lane_word[lane];
+      if (taken - $realtime > 16.0)
+        word += longint'($floor((taken - $realtime) / lane_period_ns())) - 24;
+      while (pop_edge_ns(word) < taken + 0.5 * CORE_PERIOD_NS)
+        word++;
+      return word;
+    endfunction
+
+    function longint last_word_of(tdr_run_t run, longint first_word, int window);
+      return first_word + longint'(window + 1) * (longint'(1) << clamp_win_log2(run.win_log2)) - 1;
+    endfunction
+
+    // Next START edge clear of the core edges, at least lead_ns ahead
+    task start_edge(input real lead_ns, output real start_ns, output longint first_word);
+      core_grid();
+      start_ns = ring_edge_from($realtime + lead_ns);
+      while (!clear_of_core(start_ns))
+        start_ns += RING_PERIOD_NS;
+      first_word = first_popped_word(start_ns) + warm_pops - 1;
+    endtask
+
+    // A START edge and an ABORT edge at which the abort reaches the run
+    // control offset cycles after the cycle that pops the last word of one
+    // of the given windows, counted across sweeps
+    task plan_abort(input tdr_run_t run, input int windows [$], input int offset, output real start_ns,
+                    output real abort_ns, output longint first_word, output int window, output bit found);
+      longint last;
+      real    target;
+      real    base;
+
+      found = 1'b0;
+      core_grid();
+      base = ring_edge_from($realtime + 150.0);
+      for (int candidate = 0; candidate < 300 && !found; candidate++) begin
+        start_ns = base + candidate * RING_PERIOD_NS;
+        if (!clear_of_core(start_ns))
+          continue;
+        first_word = first_popped_word(start_ns) + warm_pops - 1;
+        foreach (windows[i]) begin
+          if (found)
+            break;
+          last = last_word_of(run, first_word, windows[i]);
+          if (!clear_of_core(latest_write_ns(last)))
+            continue;
+          target   = pop_edge_ns(last) + offset * CORE_PERIOD_NS;
+          abort_ns = ring_edge_from(target - (COMMAND_EDGES + 1) * CORE_PERIOD_NS);
+          if (!clear_of_core(abort_ns) || abort_ns < start_ns + 12 * RING_PERIOD_NS)
+            continue;
+          if (command_edge_ns(abort_ns) > target - 0.001 && command_edge_ns(abort_ns) < target + 0.001) begin
+            window = windows[i];
+            found  = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    task ctrl_write_at(logic [31:0] data, real applied_ns);
+      push_at_ns = applied_ns - FRAME_BYTES * RING_PERIOD_NS;
+      reg_write(REG_CTRL, data);
+    endtask
+
+    task queue_run_seeds(tdr_run_t run, longint first_word);
+      tdr_seed_t seeds [$];
+      for (int lane = 0; lane < LANES; lane++) begin
+        stream.run_seeds(lane, run, first_word, seeds);
+        foreach (seeds[i])
+          expected_seeds[lane].push_back(seeds[i]);
+      end
+    endtask
+
+    // Settings, stream and lane clocks of the abort runs
+    task abort_setup(int words);
+      status_t status;
+      bit      moving;
+
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 0;
+      ppm_slope  = 0.0;
+      ppm_target = PPM_SLOW;
+      ppm_now    = PPM_SLOW;
+      do begin
+        wait_lane_words(8);
+        moving = 1'b0;
+        for (int lane = 0; lane < LANES; lane++)
+          if (lane_phase[lane] != lane_phase_target[lane])
+            moving = 1'b1;
+      end while (moving);
+
+      channel = new();
+      channel.residual = 0.02;
+      channel.reflect(-1, 7, 0.03);
+      channel.reflect(-1, 130, -0.02);
+      channel.reflect(-1, 400, 0.015);
+      use_stream(words);
+      wait_lane_words(32);
+      wait_aligned("abort setup");
+      read_status(status);
+      if (status.busy || status.aborted)
+        fail($sformatf("abort: BUSY %0d and ABORTED %0d before the first abort run", status.busy, status.aborted));
+      runs_done = status.runs;
+      passes.delete();
+      warm_pops = WARM_WORDS + 1;
+    endtask
+
+    // Boundary entries of the windows around the first one not written
+    task check_passes(string label, int windows);
+      int entries   [LANES][$];
+      int read_back [$];
+      int boundary = windows % WINDOWS;
+      int expected;
+      bit known;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int window = boundary - 1; window <= boundary + (lane == 0 ? 1 : 0); window++) begin
+          add_entry(entries[lane], window * LAGS_PER_CYCLE);
+          if (lane == 0)
+            add_entry(entries[lane], window * LAGS_PER_CYCLE + LAGS_PER_CYCLE - 1);
+        end
+        if (lane == 0) begin
+          add_entry(entries[lane], 0);
+          add_entry(entries[lane], LAGS - 1);
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        check_entries_raw(lane, 1'b0, entries[lane], read_back);
+        foreach (read_back[i]) begin
+          expected = stream.pass_entry(lane, 1'b0, passes, entries[lane][i], known);
+          if (known && read_back[i] != expected)
+            fail($sformatf("%s: lane %0d entry %0d (window %0d) is %0d, model %0d after %0d windows", label, lane,
+                           entries[lane][i], entries[lane][i] / LAGS_PER_CYCLE, read_back[i], expected, windows));
+        end
+      end
+    endtask
+
+    // STATUS read whose address byte is taken once the bound has passed. An
+    // aborted run must show BUSY at 0 and ABORTED at 1 there.
+    task check_abort(string label, tdr_run_t run, tdr_abort_t outcome, real applied_ns, longint first_word);
+      status_t status;
+      tdr_pass_t pass;
+      real     read_ns;
+
+      push_at_ns = ring_edge_from(applied_ns + ABORT_STATUS_NS - 2 * RING_PERIOD_NS);
+      read_status(status);
+      read_ns = ring_push_ns + 2 * RING_PERIOD_NS;
+      if (outcome.aborted) begin
+        busy_bound: assert (!status.busy)
+        else fail($sformatf("%s: BUSY is still 1 in STATUS taken %0.2f ns after the abort write, past the bound of %0.2f ns",
+                            label, read_ns - applied_ns, ABORT_STATUS_NS));
+        if (!status.aborted)
+          fail($sformatf("%s: ABORTED is 0 %0.2f ns after the abort write", label, read_ns - applied_ns));
+        if (status.runs != (runs_done & 16'hFFFF))
+          fail($sformatf("%s: RUNS is %0d after an aborted run, expected %0d", label, status.runs, runs_done));
+        wait_ns(600.0);
+        read_status(status);
+        if (status.busy || !status.aborted || status.runs != (runs_done & 16'hFFFF))
+          fail($sformatf("%s: BUSY %0d, ABORTED %0d and RUNS %0d after the abort settled, expected 0, 1 and %0d",
+                         label, status.busy, status.aborted, status.runs, runs_done));
+      end else begin
+        if (status.aborted)
+          fail($sformatf("%s: ABORTED is 1, but the abort came with or after the run's last window", label));
+        if (!status.busy)
+          fail($sformatf("%s: BUSY is 0 before the seeds of a run that must end as usual", label));
+        queue_run_seeds(run, first_word);
+        wait_run_done(label, 20000.0);
+        check_seeds(label);
+        read_status(status);
+        if (status.aborted)
+          fail($sformatf("%s: ABORTED is 1 after a run that ended as usual", label));
+      end
+      pass.run        = run;
+      pass.first_word = first_word;
+      pass.windows    = outcome.windows;
+      passes.push_back(pass);
+      check_passes(label, outcome.windows);
+    endtask
+
+    task abort_execute(string label, tdr_run_t run, int window, int offset, logic [31:0] command,
+                       real start_ns, real abort_ns, longint first_word);
+      tdr_abort_t outcome;
+
+      outcome = abort_outcome(run, 1'b1, offset >= 0 ? window + 1 : window);
+      if (verbose)
+        note($sformatf("%s: START at %0.3f ns, first word %0d, ABORT at %0.3f ns, %0d cycles from window %0d",
+                       label, start_ns, first_word, abort_ns, offset, window));
+      ctrl_write_at(CTRL_START, start_ns);
+      ctrl_write_at(command, abort_ns);
+      check_abort(label, run, outcome, abort_ns, first_word);
+    endtask
+
+    // A run whose ABORT reaches the run control offset cycles after the last
+    // word of one of the given windows
+    task abort_at(string label, tdr_run_t run, int windows [$], int offset, logic [31:0] command = CTRL_ABORT);
+      real    start_ns;
+      real    abort_ns;
+      longint first_word;
+      int     window;
+      bit     found;
+
+      configure(run);
+      plan_abort(run, windows, offset, start_ns, abort_ns, first_word, window, found);
+      if (!found) begin
+        fail($sformatf("%s: no ring edge places the abort %0d cycles from a window's last word", label, offset));
+        return;
+      end
+      abort_execute(label, run, window, offset, command, start_ns, abort_ns, first_word);
+    endtask
+
+    // The run's last window sits at one phase against the ring edges for a
+    // given length, so the run's length is chosen to place the abort
+    task abort_at_last(string label, int offset);
+      tdr_run_t run;
+      real      start_ns;
+      real      abort_ns;
+      longint   first_word;
+      int       window;
+      int       last [$];
+      bit       found;
+      int       sweeps   [6] = '{1, 2, 1, 3, 2, 3};
+      int       win_log2 [6] = '{4, 4, 5, 4, 5, 5};
+
+      found = 1'b0;
+      for (int i = 0; i < 6 && !found; i++) begin
+        run          = short_run(1'b0, sweeps[i]);
+        run.win_log2 = win_log2[i];
+        last         = '{run_windows(run) - 1};
+        plan_abort(run, last, offset, start_ns, abort_ns, first_word, window, found);
+      end
+      if (!found) begin
+        fail($sformatf("%s: no run length places the abort %0d cycles from the run's last word", label, offset));
+        return;
+      end
+      configure(run);
+      plan_abort(run, last, offset, start_ns, abort_ns, first_word, window, found);
+      if (!found) begin
+        fail($sformatf("%s: no ring edge places the abort %0d cycles from the run's last word", label, offset));
+        return;
+      end
+      abort_execute(label, run, window, offset, CTRL_ABORT, start_ns, abort_ns, first_word);
+    endtask
+
+    // A run of one sweep with no abort finds the lockstep word that starts
+    // window 0, as counted from the START edge
+    task abort_calibrate();
+      tdr_run_t  run;
+      tdr_pass_t pass;
+      real       start_ns;
+      longint    first_word;
+      longint    popped;
+      int        entries   [$];
+      int        read_back [$];
+      int        sums      [LAGS_PER_CYCLE];
+      int        hits;
+
+      run = short_run(1'b0, 1);
+      configure(run);
+      warm_pops = 1;
+      start_edge(150.0, start_ns, popped);
+      ctrl_write_at(CTRL_START, start_ns);
+      wait_run_done("abort calibration", 20000.0);
+
+      for (int j = 0; j < LAGS_PER_CYCLE; j++)
+        entries.push_back(j);
+      check_entries_raw(0, 1'b0, entries, read_back);
+      foreach (read_back[j])
+        sums[j] = read_back[j];
+      first_word = stream.find_window(0, 0, 1'b0, run.win_log2, 0, sums, popped, popped + 64, hits);
+      if (first_word < 0 || hits != 1) begin
+        fail($sformatf("abort calibration: window 0 matches %0d starts after word %0d", hits, popped));
+        finish_bench();
+      end
+      warm_pops = int'(first_word - popped) + 1;
+      note($sformatf("abort calibration: window 0 starts with lockstep word %0d after START", warm_pops));
+      queue_run_seeds(run, first_word);
+      check_seeds("abort calibration");
+
+      pass.run        = run;
+      pass.first_word = first_word;
+      pass.windows    = run_windows(run);
+      passes.push_back(pass);
+      check_passes("abort calibration", run_windows(run));
+    endtask
+
+    // Window ends: ABORT one cycle before, at and one cycle after the cycle
+    // of a window's last word, during the update that follows it, at the
+    // run's last window and after it, and ABORT with START
+    task abort_edges();
+      tdr_run_t run;
+      int       middle [$];
+
+      abort_calibrate();
+      run = short_run(1'b0, 2);
+      for (int window = WINDOWS + 2; window < 2 * WINDOWS - 3; window++)
+        middle.push_back(window);
+
+      abort_at("abort one cycle before a window's last word", run, middle, -1);
+      abort_at("abort at a window's last word", run, middle, 0);
+      abort_at("abort one cycle after a window's last word", run, middle, 1);
+      abort_at("abort during an accumulator update", run, middle, 12);
+      abort_at_last("abort one cycle before the run's last word", -1);
+      abort_at_last("abort at the run's last word", 0);
+      abort_at_last("abort after the run's last window", 400);
+      abort_at("abort with START during a run", run, middle, -8, CTRL_ABORT | CTRL_START);
+    endtask
+
+    // Idle, first sweep, warm-up, alignment loss, and the start that clears
+    // ABORTED
+    task abort_states();
+      tdr_run_t   run;
+      tdr_abort_t outcome;
+      status_t    status;
+      real        start_ns;
+      real        applied_ns;
+      real        reset_ns;
+      longint     first_word;
+      longint     popped;
+      int         middle [$];
+
+      abort_calibrate();
+
+      // ABORT alone while BUSY is 0
+      reg_write(REG_CTRL, CTRL_ABORT);
+      wait_ns(300.0);
+      read_status(status);
+      if (status.busy || status.aborted || status.runs != (runs_done & 16'hFFFF))
+        fail($sformatf("abort while idle: BUSY %0d, ABORTED %0d, RUNS %0d, expected 0, 0 and %0d", status.busy,
+                       status.aborted, status.runs, runs_done));
+
+      // Counting in the first sweep, where the windows not reached keep the
+      // calibration run's sums
+      run = short_run(1'b0, 2);
+      for (int window = 16; window < 26; window++)
+        middle.push_back(window);
+      abort_at("abort in the first sweep", run, middle, -8);
+
+      // ABORT while idle leaves ABORTED as it is
+      reg_write(REG_CTRL, CTRL_ABORT);
+      wait_ns(300.0);
+      read_status(status);
+      if (status.busy || !status.aborted || status.runs != (runs_done & 16'hFFFF))
+        fail($sformatf("abort while idle after an aborted run: BUSY %0d, ABORTED %0d, RUNS %0d, expected 0, 1 and %0d",
+                       status.busy, status.aborted, status.runs, runs_done));
+
+      // ABORT with START while idle starts a run, whose start clears ABORTED
+      run = short_run(1'b0, 1);
+      configure(run);
+      start_edge(150.0, start_ns, first_word);
+      ctrl_write_at(CTRL_ABORT | CTRL_START, start_ns);
+      outcome = abort_outcome(run, 1'b0, 0);
+      check_abort("abort with START while idle", run, outcome, start_ns, first_word);
+
+      // Warm-up held by a gap of every lane from the fifth lockstep word on
+      run = short_run(1'b0, 1);
+      configure(run);
+      start_edge(150.0, start_ns, first_word);
+      popped = first_word - warm_pops + 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        drop_first[lane] = popped + 4;
+        drop_end[lane]   = popped + 204;
+      end
+      ctrl_write_at(CTRL_START, start_ns);
+      reg_write(REG_CTRL, CTRL_ABORT);
+      applied_ns = ring_push_ns + FRAME_BYTES * RING_PERIOD_NS;
+      if (applied_ns + 20.0 > capture_ns(0, popped + 204))
+        fail("abort in warm-up: the lane gap ends before the abort");
+      outcome = abort_outcome(run, 1'b1, 0);
+      check_abort("abort in warm-up", run, outcome, applied_ns, first_word);
+
+      // Alignment lost by a lane 1 reset eight words before window 30 ends
+      run = short_run(1'b0, 2);
+      configure(run);
+      start_edge(150.0, start_ns, first_word);
+      reset_ns = capture_ns(1, last_word_of(run, first_word, 30) - 8);
+      ctrl_write_at(CTRL_START, start_ns);
+      wait_ns(reset_ns - $realtime);
+      set_rx_rst_n(1, 1'b0);
+      wait_ns(100.0);
+      reg_write(REG_CTRL, CTRL_ABORT);
+      applied_ns = ring_push_ns + FRAME_BYTES * RING_PERIOD_NS;
+      wait_ns(applied_ns + 50.0 - $realtime);
+      set_rx_rst_n(1, 1'b1);
+      outcome = abort_outcome(run, 1'b1, 30);
+      check_abort("abort during alignment loss", run, outcome, applied_ns, first_word);
+      wait_aligned("after the abort during alignment loss");
+    endtask
+
+    // A core reset wins over an ABORT in the crossing or in the drain, and
+    // clears ABORTED. ABORT and START written during a core reset are lost.
+    task abort_core_reset();
+      tdr_run_t run;
+      status_t  status;
+      real      start_ns;
+      real      abort_ns;
+      longint   first_word;
+      int       none [$];
+
+      run = short_run(1'b0, 2);
+      for (int step = 0; step < 2; step++) begin
+        configure(run);
+        start_edge(150.0, start_ns, first_word);
+        ctrl_write_at(CTRL_START, start_ns);
+        wait_ns(300.0);
+        abort_ns = ring_edge_from($realtime + 100.0);
+        fork
+          begin
+            wait_ns(abort_ns + (step == 0 ? 1.0 : 12.0) - $realtime);
+            core_reset_pulse(CORE_RESET_NS);
+          end
+          ctrl_write_at(CTRL_ABORT, abort_ns);
+        join
+        forget_seeds();
+        wait_ns(300.0);
+        read_status(status);
+        if (status.busy || status.aborted || status.runs != 0)
+          fail($sformatf("abort with a core reset %0d: BUSY %0d, ABORTED %0d, RUNS %0d, expected 0", step,
+                         status.busy, status.aborted, status.runs));
+        check_idle_after_reset($sformatf("abort with a core reset %0d", step), 0, none, none);
+        wait_aligned("after a core reset with an abort");
+      end
+
+      // ABORTED set, then cleared by a core reset during which ABORT and
+      // START are written
+      configure(run);
+      reg_write(REG_CTRL, CTRL_START);
+      wait_ns(300.0);
+      reg_write(REG_CTRL, CTRL_ABORT);
+      wait_ns(300.0);
+      read_status(status);
+      if (status.busy || !status.aborted)
+        fail($sformatf("abort before a core reset: BUSY %0d and ABORTED %0d, expected 0 and 1", status.busy,
+                       status.aborted));
+      fork
+        core_reset_pulse(200.0);
+        begin
+          wait_ns(20.0);
+          reg_write(REG_CTRL, CTRL_ABORT | CTRL_START);
+        end
+      join
+      forget_seeds();
+      wait_ns(300.0);
+      read_status(status);
+      if (status.busy || status.aborted || status.runs != 0)
+        fail($sformatf("after a core reset that follows an abort: BUSY %0d, ABORTED %0d, RUNS %0d, expected 0",
+                       status.busy, status.aborted, status.runs));
+      check_idle_after_reset("abort during a core reset", 0, none, none);
+    endtask
+
+    // A ring reset while an ABORT crosses to the core: the abort is taken
+    // whole or lost. A reset before the frame's last byte loses it, and one
+    // after the pulse is registered cannot.
+    task abort_ring_reset();
+      tdr_run_t run;
+      status_t  status;
+      real      offsets [5] = '{-3.0, 1.0, 2.0, 5.0, 8.0};
+      real      start_ns;
+      real      applied_ns;
+      longint   first_word;
+      bit       taken;
+      string    label;
+
+      run = short_run(1'b0, 3);
+      foreach (offsets[i]) begin
+        label = $sformatf("ring reset %0.1f ns after the abort write", offsets[i]);
+        configure(run);
+        start_edge(150.0, start_ns, first_word);
+        ctrl_write_at(CTRL_START, start_ns);
+        wait_ns(300.0);
+
+        while (ring_owned)
+          @(posedge vif.ring_clk);
+        ring_owned = 1'b1;
+        ring_wait_ready();
+        @(posedge vif.ring_clk);
+        applied_ns = $realtime + FRAME_BYTES * RING_PERIOD_NS;
+        ring_push_frame(request(1'b0, REG_CTRL, CTRL_ABORT));
+        wait_ns(applied_ns + offsets[i] - $realtime);
+        vif.ring_rst_n = 1'b0;
+        wait_ns(RING_RESET_NS);
+        ring_tx.delete();
+        vif.ring_rst_n = 1'b1;
+        config_writes = 0;
+        ring_owned    = 1'b0;
+        ring_wait_ready();
+
+        wait_ns(300.0);
+        read_status(status);
+        taken = status.aborted;
+        if (offsets[i] < 0.0 && taken)
+          fail($sformatf("%s: the abort was taken, though its last byte came during the reset", label));
+        if (offsets[i] > (COMMAND_EDGES + 1) * CORE_PERIOD_NS && !taken)
+          fail($sformatf("%s: the abort was lost after the core had taken it", label));
+        if (taken) begin
+          if (status.busy || status.runs != (runs_done & 16'hFFFF))
+            fail($sformatf("%s: BUSY %0d and RUNS %0d after the abort was taken", label, status.busy, status.runs));
+        end else begin
+          if (!status.busy)
+            fail($sformatf("%s: BUSY is 0 and ABORTED 0, so the run ended without its abort", label));
+          queue_seeds(run, 0);
+          wait_run_done(label, 20000.0);
+          check_seeds(label);
+          check_profiles(label, run, 0);
+        end
+      end
+    endtask
+
+    task test_abort(string group);
+      case (group)
+        "edges": begin
+          abort_setup(ABORT_WORDS);
+          abort_edges();
+        end
+        "states": begin
+          abort_setup(ABORT_WORDS);
+          abort_states();
+        end
+        "core_reset": begin
+          abort_setup(SHORT_WORDS);
+          abort_core_reset();
+        end
+        "ring_reset": begin
+          abort_setup(SHORT_WORDS);
+          abort_ring_reset();
+        end
+        default:
+          fail($sformatf("unknown abort group %s", group));
+      endcase
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -2504,6 +3116,9 @@ package tdr_bench_pkg;
         core_reset_watch();
       join_none
 
+      if (!$value$plusargs("abort=%s", abort_group))
+        abort_group = "";
+
       case (test_name)
         "workload":    test_workload();
         "skew":        test_skew();
@@ -2519,6 +3134,8 @@ package tdr_bench_pkg;
         "pause":       test_pause();
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
+      if (abort_group != "")
+        test_abort(abort_group);
       finish_bench();
     endtask
 
