@@ -2695,7 +2695,7 @@ package tdr_bench_pkg;
                          label, status.busy, status.aborted, status.runs, runs_done));
       end else begin
         if (status.aborted)
-          fail($sformatf("%s: ABORTED is 1, but the abort came with or after the run's last window", label));
+          fail($sformatf("%s: ABORTED is 1 in a run that must end as usual", label));
         if (!status.busy)
           fail($sformatf("%s: BUSY is 0 before the seeds of a run that must end as usual", label));
         queue_run_seeds(run, first_word);
@@ -2844,6 +2844,7 @@ package tdr_bench_pkg;
     // ABORTED
     task abort_states();
       tdr_run_t   run;
+      tdr_pass_t  pass;
       tdr_abort_t outcome;
       status_t    status;
       real        start_ns;
@@ -2863,8 +2864,28 @@ package tdr_bench_pkg;
         fail($sformatf("abort while idle: BUSY %0d, ABORTED %0d, RUNS %0d, expected 0, 0 and %0d", status.busy,
                        status.aborted, status.runs, runs_done));
 
+      // Bit 2 written to the other registers during a run aborts nothing
+      run = short_run(1'b0, 1);
+      configure(run);
+      start_edge(150.0, start_ns, first_word);
+      ctrl_write_at(CTRL_START, start_ns);
+      reg_write(REG_RUN, run_register(run) | CTRL_ABORT);
+      reg_write(REG_AGGR_SEL, aggr_sel_register(run) | CTRL_ABORT);
+      reg_write(REG_DECONV, deconv_register(run) | CTRL_ABORT);
+      reg_write(REG_MAIN_AMP, 32'(run.main_amp) | CTRL_ABORT);
+      queue_run_seeds(run, first_word);
+      wait_run_done("bit 2 written outside CTRL during a run", 20000.0);
+      check_seeds("bit 2 written outside CTRL during a run");
+      read_status(status);
+      if (status.aborted)
+        fail("bit 2 written outside CTRL during a run set ABORTED");
+      pass.run        = run;
+      pass.first_word = first_word;
+      pass.windows    = run_windows(run);
+      passes.push_back(pass);
+
       // Counting in the first sweep, where the windows not reached keep the
-      // calibration run's sums
+      // sums of the run before
       run = short_run(1'b0, 2);
       for (int window = 16; window < 26; window++)
         middle.push_back(window);
