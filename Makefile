@@ -365,3 +365,4 @@ include ci.mk
 include handoff.mk
 include checks.mk
 include tests/ram16/ram16.mk
+include tests/abort/abort.mk

@@ -60,6 +60,7 @@ ci:
 	$(call ci_step,signoff-sigtuna_tdr,$(SIGNOFF_RUN) signoff/sigtuna_tdr.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_top)
 	$(call ci_step,signoff-tdr_lane,$(SIGNOFF_RUN) signoff/tdr_lane.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_lane)
 	$(call ci_step,ram16-sram-check,$(CI_MAKE) ram16-sram-check)
+	$(call ci_step,abort-mutants,$(CI_MAKE) abort-mutants)
 	$(call ci_step,signoff-ram16,$(SIGNOFF_RUN) signoff/sigtuna_tdr_ram16.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_top_ram16)
 ifeq ($(CI_MUTANTS),1)
 	$(call ci_step,mutants-sigtuna_tdr,$(MUTANT_RUN) signoff/sigtuna_tdr.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_top)
