@@ -55,15 +55,25 @@ RTL_FILES       := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard 
 # The ram16 derivative differs in its profile memory only
 RTL_FILES_RAM16 := $(patsubst $(RTL_DIR)/tdr_sram_256x64.sv,$(RTL_DIR)/ram16/tdr_sram_256x64.sv,$(RTL_FILES))
 
+# Release 1.4 changes the top's RTL on release 1.3's fixed base layers.
+# Release 1.3's top is rebuilt from its own RTL and constraints as the start
+# of the change (level sigtuna_tdr_base), and the released top sigtuna_tdr is
+# that layout with the run abort wired from its spare cells in metal only.
+RTL_BASE_DIR    := $(RTL_DIR)/release_1_3
+RTL_FILES_BASE  := $(foreach file,$(RTL_FILES),$(or $(wildcard $(RTL_BASE_DIR)/$(notdir $(file))),$(file)))
+
 LANE_LEVELS     := tdr_lane tdr_lane_ram16
 TOP_LEVELS      := sigtuna_tdr sigtuna_tdr_ram16
+BASE_LEVELS     := sigtuna_tdr_base
+# Levels laid out from their own netlist through every stage
+FLOW_TOPS       := sigtuna_tdr_base sigtuna_tdr_ram16
 
 # Module, variant, partition level, SRAM macro and files of a level. The
 # top's eight profile memories hold one macro each, or two in the derivative.
-level_module    = $(patsubst %_ram16,%,$(1))
+level_module    = $(patsubst %_base,%,$(patsubst %_ram16,%,$(1)))
 level_variant   = $(if $(filter %_ram16,$(1)),ram16)
 level_lane      = tdr_lane$(if $(filter %_ram16,$(1)),_ram16)
-level_rtl       = $(if $(call level_variant,$(1)),$(RTL_FILES_RAM16),$(RTL_FILES))
+level_rtl       = $(if $(call level_variant,$(1)),$(RTL_FILES_RAM16),$(if $(filter $(BASE_LEVELS),$(1)),$(RTL_FILES_BASE),$(RTL_FILES)))
 level_sram      = $(if $(call level_variant,$(1)),fakeram7_128x64,fakeram_256x64)
 level_srams     = $(if $(call level_variant,$(1)),16,8)
 sram_lib        = $(PLATFORM_DIR)/lib/NLDM/$(call level_sram,$(1)).lib
@@ -71,9 +81,15 @@ sram_lef        = $(PLATFORM_DIR)/lef/$(call level_sram,$(1)).lef
 level_netlist_v = $(BUILD)/$(1)/synth/$(call level_module,$(1)).v
 
 # Constraints of a level in a mode: the derivative's partition is the
-# released one, and its top has its own generated copies
-mode_sdc        = $(if $(filter sigtuna_tdr_ram16,$(1)),constraints/ram16/sigtuna_tdr_$(2).sdc,constraints/$(call level_module,$(1))_$(2).sdc)
+# released one, and its top has its own generated copies. Release 1.3's top
+# keeps its constraints; the changed top's name its spare flops, and its RTL
+# is synthesized with the constraints that name the RTL's registers.
+mode_sdc        = $(strip \
+  $(if $(filter sigtuna_tdr_ram16,$(1)),constraints/ram16/sigtuna_tdr_$(2).sdc, \
+  $(if $(filter sigtuna_tdr,$(1)),constraints/release_1_4/sigtuna_tdr_eco_$(2).sdc, \
+  constraints/$(call level_module,$(1))_$(2).sdc)))
 func_sdc        = $(call mode_sdc,$(1),func)
+synth_sdc       = $(if $(filter sigtuna_tdr,$(1)),constraints/release_1_4/sigtuna_tdr_func.sdc,$(call func_sdc,$(1)))
 
 # Views of the partition level that a top instantiates
 views_dir       = $(BUILD)/$(call level_lane,$(1))/views
@@ -85,6 +101,7 @@ SRAM_LEF        := $(call sram_lef,sigtuna_tdr)
 
 LANE_DIR        := $(BUILD)/tdr_lane
 TOP_DIR         := $(BUILD)/sigtuna_tdr
+TOP_BASE_DIR    := $(BUILD)/sigtuna_tdr_base
 LANE_VIEWS      := $(call views_dir,tdr_lane)
 LANE_LEF        := $(call views_lef,tdr_lane)
 LANE_LIBS       := $(call views_libs,tdr_lane)
@@ -117,14 +134,14 @@ FORCE:
 
 # synth_rules level blackboxes macro-libs macro-lefs
 define synth_rules
-$(BUILD)/$(1)/synth.key: $(call level_rtl,$(1)) $(SYNTH_SCRIPT) tools/tools.mk $(call func_sdc,$(1)) $(3) FORCE
+$(BUILD)/$(1)/synth.key: $(call level_rtl,$(1)) $(SYNTH_SCRIPT) tools/tools.mk $(call synth_sdc,$(1)) $(3) FORCE
 	$$(stamp)
 
 $(call level_netlist_v,$(1)): $(BUILD)/$(1)/synth.key
 	@mkdir -p $(BUILD)/$(1)/logs
 	DESIGN=$(call level_module,$(1)) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_VTS="$(SYNTH_VTS)" \
 	BLACKBOXES="$(2)" MACRO_LIBS="$(3)" MACRO_LEFS="$(4)" \
-	RTL_FILES="$(call level_rtl,$(1))" SDC=$(call func_sdc,$(1)) SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	RTL_FILES="$(call level_rtl,$(1))" SDC=$(call synth_sdc,$(1)) SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/synth.log
 
 .PHONY: synth-$(1)
@@ -132,7 +149,7 @@ synth-$(1): $(call level_netlist_v,$(1))
 endef
 
 $(foreach level,$(LANE_LEVELS),$(eval $(call synth_rules,$(level),,,)))
-$(foreach level,$(TOP_LEVELS),$(eval $(call synth_rules,$(level),tdr_lane,$(call sram_lib,$(level)),$(call sram_lef,$(level)))))
+$(foreach level,$(TOP_LEVELS) $(BASE_LEVELS),$(eval $(call synth_rules,$(level),tdr_lane,$(call sram_lib,$(level)),$(call sram_lef,$(level)))))
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -145,11 +162,12 @@ TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place spar
 
 # Script of a stage: a level's own where it has one, else its module's,
 # else the shared one
-stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl flow/$(2)_$(call level_module,$(1)).tcl) flow/$(2).tcl)
+stage_script = $(if $(filter sigtuna_tdr:final,$(1):$(2)),flow/eco_abort.tcl,\
+  $(firstword $(wildcard flow/$(2)_$(1).tcl flow/$(2)_$(call level_module,$(1)).tcl) flow/$(2).tcl))
 
 # Inputs of every stage of a level beside its script and the previous database
 level_inputs    = flow/setup.tcl flow/scan_procs.tcl flow/scan_leaves.tcl $(STAGE_HOOK_FILES) $(call func_sdc,$(1)) \
-                  $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1)))
+                  $(if $(filter $(TOP_LEVELS) $(BASE_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1)))
 LANE_INPUTS     := $(call level_inputs,tdr_lane)
 TOP_INPUTS      := $(call level_inputs,sigtuna_tdr)
 
@@ -172,7 +190,11 @@ $(foreach i,$(wordlist 2,$(words $(3)),$(shell seq 1 $(words $(3)))),\
 endef
 
 $(foreach level,$(LANE_LEVELS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(LANE_STAGES))))
-$(foreach level,$(TOP_LEVELS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(TOP_STAGES))))
+$(foreach level,$(FLOW_TOPS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(TOP_STAGES))))
+
+# The released top: release 1.3's routed top with fillers, changed in metal
+# only (flow/eco_abort.tcl), is its final database
+$(eval $(call stage_rules,sigtuna_tdr,final,$(BUILD)/sigtuna_tdr_base/final.odb,$(call level_inputs,sigtuna_tdr)))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -213,7 +235,7 @@ LANE_VIEW_SDC   := $(LANE_VIEWS)/tdr_lane_views.sdc
 
 # place_report level
 define place_report
-$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
+$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS) $(BASE_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/place_timing.rpt: $(BUILD)/$(1)/report.key
@@ -229,11 +251,11 @@ $(BUILD)/$(1)/pictures/$(1)_placed.png: $(BUILD)/$(1)/report.key flow/picture.tc
 place-$(1): $(BUILD)/$(1)/reports/place_timing.rpt $(BUILD)/$(1)/pictures/$(1)_placed.png
 endef
 
-$(foreach level,$(LANE_LEVELS) $(TOP_LEVELS),$(eval $(call place_report,$(level))))
+$(foreach level,$(LANE_LEVELS) $(FLOW_TOPS),$(eval $(call place_report,$(level))))
 
 # route_check level: nothing is kept but the router's report
 define route_check
-$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
+$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS) $(BASE_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/route_check.rpt: $(BUILD)/$(1)/route_check.key
@@ -244,7 +266,7 @@ $(BUILD)/$(1)/reports/route_check.rpt: $(BUILD)/$(1)/route_check.key
 route-check-$(1): $(BUILD)/$(1)/reports/route_check.rpt
 endef
 
-$(foreach level,$(LANE_LEVELS) $(TOP_LEVELS),$(eval $(call route_check,$(level))))
+$(foreach level,$(LANE_LEVELS) $(FLOW_TOPS),$(eval $(call route_check,$(level))))
 
 # ----------------------------------------------------------------------------
 # Clock tree, route and GDS
@@ -278,7 +300,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $(3)
 endef
 
 $(foreach level,$(LANE_LEVELS),$(eval $(call routed_rules,$(level),,)))
-$(foreach level,$(TOP_LEVELS),$(eval $(call routed_rules,$(level),$(call sram_lef,$(level)) $(abspath $(call views_lef,$(level))),\
+$(foreach level,$(TOP_LEVELS) $(BASE_LEVELS),$(eval $(call routed_rules,$(level),$(call sram_lef,$(level)) $(abspath $(call views_lef,$(level))),\
   $(BUILD)/$(call level_lane,$(level))/final.gds)))
 
 .PHONY: final final-ram16
@@ -357,7 +379,7 @@ $(eval $(call signoff_rules,signoff-ram16,_ram16))
 
 .PHONY: clean clean_ram16
 clean:
-	rm -rf $(LANE_DIR) $(TOP_DIR)
+	rm -rf $(LANE_DIR) $(TOP_DIR) $(TOP_BASE_DIR)
 
 clean_ram16:
 	rm -rf $(BUILD)/tdr_lane_ram16 $(BUILD)/sigtuna_tdr_ram16
