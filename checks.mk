@@ -275,6 +275,8 @@ $(eval $(call target_rules,$(CHECK_TOP)))
 SPARE_DIR       := $(CHECKS)/spares
 SPARE_CLUSTERS  := scripts/spare_clusters.tsv
 SPARES_USED     ?=
+# The spares that the released top's metal-only change wires (release 1.4)
+spares_used     = $(or $(SPARES_USED),$(if $(filter sigtuna_tdr,$(1)),$(BUILD)/sigtuna_tdr/reports/eco_abort_used.txt))
 
 define spare_rules
 .PHONY: spares-$(1)
@@ -283,7 +285,7 @@ spares-$(1):
 	@mkdir -p $(SPARE_DIR)
 	@test -n "$$(call level_db,$(1))" || { echo "spare check: no layout of $(1)"; exit 1; }
 	DESIGN=$(call level_module,$(1)) LEVEL=$(1) IN_DB=$$(call level_db,$(1)) CLUSTERS=$(SPARE_CLUSTERS) \
-	  USED=$$(SPARES_USED) OUT=$(SPARE_DIR)/$(1).rpt \
+	  USED=$(call spares_used,$(1)) OUT=$(SPARE_DIR)/$(1).rpt \
 	  $$(CHECK_RUN) scripts/spare_check.tcl > $(SPARE_DIR)/$(1).log 2>&1 || \
 	  { cat $(SPARE_DIR)/$(1).rpt 2>/dev/null || tail -n 20 $(SPARE_DIR)/$(1).log; exit 1; }
 	@cat $(SPARE_DIR)/$(1).rpt

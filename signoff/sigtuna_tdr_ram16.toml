@@ -119,7 +119,7 @@ reason = "toggles between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.cmd_config", "u_ring.cmd_start", "u_ring.cmd_clear", "u_ring.cfg_*", "u_ring.prof_request", "u_ring_core.status_data", "u_ring_core.prof_resp_data"]
+from   = ["u_ring.cmd_config", "u_ring.cmd_start", "u_ring.cmd_abort", "u_ring.cmd_clear", "u_ring.cfg_*", "u_ring.prof_request", "u_ring_core.status_data", "u_ring_core.prof_resp_data"]
 reason = "held data, taken only on the synchronized toggle of its own sender"
 
 # ----------------------------------------------------------------------------
