@@ -20,7 +20,10 @@
 #
 # LEVEL is tdr_lane or sigtuna_tdr, or tdr_lane_ram16 or sigtuna_tdr_ram16
 # for the ram16 derivative, whose make signoff-ram16 signs off its two
-# levels as make signoff does the released ones.
+# levels as make signoff does the released ones. From release 1.4 the
+# released top is release 1.3's top (LEVEL sigtuna_tdr_base, rebuilt from
+# release 1.3's RTL and constraints) changed in metal only, so that it has no
+# stage before its final one.
 #
 # A stage runs again only when the content of its inputs changes: each stage
 # has a key file holding the hash of its inputs, rewritten only when it moves.
@@ -193,8 +196,9 @@ $(foreach level,$(LANE_LEVELS),$(eval $(call chain,$(level),$(call level_inputs,
 $(foreach level,$(FLOW_TOPS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(TOP_STAGES))))
 
 # The released top: release 1.3's routed top with fillers, changed in metal
-# only (flow/eco_abort.tcl), is its final database
-$(eval $(call stage_rules,sigtuna_tdr,final,$(BUILD)/sigtuna_tdr_base/final.odb,$(call level_inputs,sigtuna_tdr)))
+# only (flow/eco_abort.tcl), is its final database. The new RTL's netlist,
+# which sign-off proves the change equal to, is built with it.
+$(eval $(call stage_rules,sigtuna_tdr,final,$(TOP_BASE_DIR)/final.odb,$(call level_inputs,sigtuna_tdr) $(call level_netlist_v,sigtuna_tdr)))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

@@ -105,15 +105,15 @@
       "+test=workload",
       "+test=skew",
       "+test=one_word",
-      "+test=lags",
+      "+test=lags +abort=edges",
       "+test=repeat",
       "+test=lane_reset",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset +abort=core_reset",
+      "+test=ring_reset +abort=ring_reset",
       "+test=stall",
       "+test=reflect",
       "+test=markers",
-      "+test=pause"
+      "+test=pause +abort=states"
     ]
   },
   "spec": "doc/specification.rst",

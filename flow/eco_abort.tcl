@@ -32,7 +32,7 @@ set start_nets {
   next1       _14395_   {_23695_/Y}                              "state_q[1] next, release 1.3"
   core_rst_n  _06257_   {_15635_/Y}                              "~rst of the core units"
   cmd_take    _06812_   {_16181_/Y}                              "cmd_pulse & ~rst, the run request's other term"
-  runs_hold   _07233_   {remap5014/Y}                            "~(RUNS increments or reset)"
+  runs_hold   _07233_   {remap5014/Y}                            "~(RUNS increments or is reset)"
   dcv_next    _15459_   {_24723_/Y}                              "dcv_start next, release 1.3"
   first_next  _15436_   {_24700_/Y}                              "ctl_first next, release 1.3"
   stat2       _07566_   {_16935_/Y}                              "status_data[2]"
@@ -102,7 +102,7 @@ set change {
 
   take_n       inv           {u_ring_core.run_request$_DFF_P_}     {cmd_take}
   abort_req_d  nor2          {u_ring_core.run_request$_DFF_P_}     {take_n cmd_abort}
-  runs_hold_d  ao22          {rebuffer3109}                         {abort_true core_rst_n runs_hold HIGH}
+  runs_hold_d  ao22          {rebuffer3109}                         {drain_abort HIGH runs_hold HIGH}
   dcv_d        and2          {u_sweep.dcv_start$_DFF_P_}           {dcv_next aborted}
   first_n      nand2         {u_sweep.ctl_first$_SDFF_PP0_}        {first_next abort_req}
   first_d      inv           {u_sweep.ctl_first$_SDFF_PP0_}        {first_n}
@@ -416,3 +416,23 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 puts [join $lines \n]
+
+# The change may add no cell, so a miss here is not repaired by the router:
+# the stage fails, and a repair from the free spare buffers would be written
+# into the table above
+set missed {}
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set slack [worst_slack -$delay -corner $corner]
+    if {$slack < 0.0} {
+      lappend missed [format "%s %s %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+}
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$limits > 0} {
+  lappend missed "$limits slew or capacitance violations"
+}
+if {[llength $missed]} {
+  error "eco_abort: the change misses [join $missed {, }]"
+}
