@@ -346,6 +346,42 @@ fixed and kept from repair. An integrator must leave them in place, keep
 them out of any later repair, and shift the spare flip-flops with the rest
 of the chain. Their values carry no function.
 
+6.2 The metal-only change of release 1.4
+----------------------------------------
+
+Release 1.4 adds the run abort (CTRL bit 2 ABORT, STATUS bit 2 ABORTED;
+interface document) to ``sigtuna_tdr`` in metal and vias only, on release
+1.3's top (sigtuna-tdr Specification, section 5.9). Its new register bits
+are three spare flip-flops, named as spares in the changed netlist:
+
+============================  ============  ====================================
+Instance                      Clock         Register of the RTL
+============================  ============  ====================================
+``spare_ring_clk_00_dff_3``   ``ring_clk``  ``u_ring.cmd_abort``, held bit of
+                                            the command crossing
+``spare_core_clk_09_dff_3``   ``core_clk``  ``u_ring_core.abort_request``
+``spare_core_clk_09_dff_2``   ``core_clk``  ``u_sweep.aborted``
+============================  ============  ====================================
+
+STATUS bit 2 uses the existing ``u_ring_core.status_data[2]`` and
+``u_ring.status_q[2]``, which release 1.3 held at 0. Sign-off's ``[frozen]``
+check of the changed top against release 1.3's top found no change of its
+ports, pin shapes, outline, clock tree (cells, places and sinks) or base
+layers (the same cells in the same places, fillers too), run r13. The
+partitions, their views and the scan chains are release 1.3's; the spare
+flip-flops that now hold function still shift in their chains.
+
+An integrator who took release 1.3's views must take the top's new netlist,
+GDS, parasitics, timing views and constraints, and rerun the top's timing
+with them: the constraints in ``constraints/release_1_4/`` hold the spare
+``cmd_abort`` flip-flop with the command crossing's held registers, and
+release 1.3's would time its path to the core as one core cycle. Chip-level
+checks of the top's layout (DRC, LVS, antenna) must be run again on the
+changed wires. The partitions' views and the top's pins are unchanged, so
+the chip's floorplan, grid and clock entry stay as they are. The ram16
+derivative is built from the new RTL through its whole flow, and its views
+are all new.
+
 7 Views
 =======
 

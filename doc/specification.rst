@@ -1078,6 +1078,80 @@ into use are named to it, and keep only their cell, place, clock and chain.
 CI damages the placed partition in seven ways, once each, and the check must
 fail with the fault's own message.
 
+5.9 Metal-only change of release 1.4
+------------------------------------
+
+Release 1.4 makes the run abort of section 3.12 on release 1.3's top without
+changing its base layers: no cell is added, moved, resized or removed, the
+fillers stay, and only wires and vias change. The partitions are release
+1.3's. The start is release 1.3's top, rebuilt by the release 1.4 commit from
+committed files (level ``sigtuna_tdr_base``: release 1.3's four changed RTL
+files in ``rtl/release_1_3`` and release 1.3's constraints), so that the
+change is proved against the released layout and not a copy of it. In run r13
+that rebuild gave the same final DEF as release 1.3's release run.
+
+The stage ``flow/eco_abort.tcl`` writes the RTL change of section 3.12
+against the start's own nets. It names each existing net that it reads
+together with the driver that the net must have, and fails on a start that
+differs. It takes three spare flip-flops and 24 spare gates: the ring-side
+held bit ``cmd_abort`` beside ``cmd_start``, the abort pulse beside
+``run_request`` and the ABORTED register of the run control, and gates for
+their next states, the run control's two state bits, the RUNS increment,
+``dcv_start``, ``ctl_first`` and the ABORTED bit of the status snapshot.
+Every function is written from the start's registers and next-state nets
+exactly, in every state and not only in the states that a run reaches,
+because the equivalence checks compare each register's next state from
+matching states. Each spare is the nearest free one of its kind to the
+register that it serves, a flip-flop from a cluster of its own clock domain
+and a gate from any cluster. Inverters may be taken from XOR2, NAND2 or NOR2
+spares with one input tied, and two-input ANDs from AO22 or OA21 spares. The
+tie-high cell of a cluster gets its first net where a gate needs a 1. Six
+input pins of the start move to the new nets: the D inputs of both state
+bits, ``dcv_start``, ``ctl_first`` and ``status_data[2]``, and the input of
+the buffer that drives the RUNS increment enable. ``status_q[2]`` on the ring
+side already took ``status_data[2]`` over the status crossing. The nets whose
+pins change lose their wires and are routed again, with the router's
+incremental global and detailed route. The stage fails on any setup, hold,
+slew or capacitance miss, because it may add no cell to repair one.
+
+The spares of run r13 are listed below (``reports/eco_abort_spares.tsv``).
+
+=============  ==========================  =========================  ===========
+Function       Spares                      Cluster                    Distance
+=============  ==========================  =========================  ===========
+``cmd_abort``  ``dff_3``                   ``spare_ring_clk_00``      3.9 um
+abort pulse    ``dff_3``                   ``spare_core_clk_09``      10.8 um
+ABORTED        ``dff_2``                   ``spare_core_clk_09``      13.5 um
+gates          10 of 12                    ``spare_ring_clk_00``      4 to 15 um
+gates          9 of 12                     ``spare_core_clk_09``      12 to 15 um
+gates          5 of 12                     ``spare_core_clk_00``      7 to 38 um
+=============  ==========================  =========================  ===========
+
+The ring cluster 00 stands beside the ring's command registers and the run
+control, so six of its gates serve core-clock logic (gates have no clock) and
+only its two buffers stay free.
+The clusters farther off (75 um and more) were tried in a first version that
+took them, and left three slew violations up to 563 ps against 320; the
+logic was rewritten from more of the start's nets until the nearest three
+clusters held it.
+
+The changed top has its own constraints in both modes, which hold the
+spare ``cmd_abort`` flip-flop with ``cmd_start`` in the command crossing, and
+its own crossing entry; release 1.3's constraints stay as they are, because a
+name that matches nothing there is an error. ``scripts/release_1_4_sdc.sh``
+writes both copies from release 1.3's constraints: with the RTL's name
+``u_ring.cmd_abort``, for synthesis of the new RTL and (through
+``scripts/ram16_sdc.sh``) the derivative, and with the spare's name for the
+changed top. The stage fails if the spare that it takes is not the one that
+the constraints name. The abort pulse and ABORTED stay within ``core_clk``,
+and ``status_data[2]`` was a held register of the status crossing already.
+
+Sign-off of the changed top holds ``[frozen]`` against the start (ports, pins,
+outline, clock tree and base layers), proves the final netlist equal to the
+new RTL's synthesized netlist (equiv) and to the RTL (rtl), and runs the new
+testbench on it (gatesim). The ram16 derivative takes the new RTL through its
+whole flow, with spares, and its own constraints name ``u_ring.cmd_abort``.
+
 6 Clock distribution
 ====================
 
