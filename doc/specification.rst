@@ -1105,7 +1105,9 @@ matching states. Each spare is the nearest free one of its kind to the
 register that it serves, a flip-flop from a cluster of its own clock domain
 and a gate from any cluster. Inverters may be taken from XOR2, NAND2 or NOR2
 spares with one input tied, and two-input ANDs from AO22 or OA21 spares. The
-tie-high cell of a cluster gets its first net where a gate needs a 1. Six
+tie-high cell of a cluster gets its first net where a gate needs a 1, which
+three clusters' tie-high cells do. The spare check takes the 30 spares that
+the stage lists as used (``reports/eco_abort_used.txt``) as wired. Six
 input pins of the start move to the new nets: the D inputs of both state
 bits, ``dcv_start``, ``ctl_first`` and ``status_data[2]``, and the input of
 the buffer that drives the RUNS increment enable. ``status_q[2]`` on the ring

@@ -187,6 +187,7 @@ proc spare_high {inst} {
     $tie setDoNotTouch 0
     [$tie findITerm H] connect $net
     lappend ::touched $net
+    lappend ::used [$tie getName]
   }
   return $net
 }
