@@ -307,6 +307,16 @@ $(foreach level,$(LANE_LEVELS),$(eval $(call routed_rules,$(level),,)))
 $(foreach level,$(TOP_LEVELS) $(BASE_LEVELS),$(eval $(call routed_rules,$(level),$(call sram_lef,$(level)) $(abspath $(call views_lef,$(level))),\
   $(BUILD)/$(call level_lane,$(level))/final.gds)))
 
+# The metal-only change: its spares and rerouted nets around the run control
+$(TOP_DIR)/pictures/sigtuna_tdr_eco.png: $(TOP_DIR)/final.odb flow/picture_eco.tcl
+	@mkdir -p $(@D)
+	cd $(TOP_DIR) && $(call layout_env,sigtuna_tdr) DEF=final.def USED=reports/eco_abort_used.txt \
+	  NETS=reports/eco_abort_nets.txt PNG=pictures/sigtuna_tdr_eco.png \
+	  $(VIEWER_RUN) -log logs/picture_eco.log $(abspath flow/picture_eco.tcl)
+
+.PHONY: picture-eco
+picture-eco: $(TOP_DIR)/pictures/sigtuna_tdr_eco.png
+
 .PHONY: final final-ram16
 final: gds-tdr_lane views-tdr_lane gds-sigtuna_tdr
 final-ram16: gds-tdr_lane_ram16 views-tdr_lane_ram16 gds-sigtuna_tdr_ram16
