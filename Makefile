@@ -165,7 +165,7 @@ TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place spar
 
 # Script of a stage: a level's own where it has one, else its module's,
 # else the shared one
-stage_script = $(if $(filter sigtuna_tdr:final,$(1):$(2)),flow/eco_abort.tcl,\
+stage_script = $(if $(filter sigtuna_tdr:final,$(1):$(2)),flow/eco_abort_sigtuna_tdr.tcl,\
   $(firstword $(wildcard flow/$(2)_$(1).tcl flow/$(2)_$(call level_module,$(1)).tcl) flow/$(2).tcl))
 
 # Inputs of every stage of a level beside its script and the previous database
@@ -196,8 +196,8 @@ $(foreach level,$(LANE_LEVELS),$(eval $(call chain,$(level),$(call level_inputs,
 $(foreach level,$(FLOW_TOPS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(TOP_STAGES))))
 
 # The released top: release 1.3's routed top with fillers, changed in metal
-# only (flow/eco_abort.tcl), is its final database. The new RTL's netlist,
-# which sign-off proves the change equal to, is built with it.
+# only (flow/eco_abort_sigtuna_tdr.tcl), is its final database. The new
+# RTL's netlist, which sign-off proves the change equal to, is built with it.
 $(eval $(call stage_rules,sigtuna_tdr,final,$(TOP_BASE_DIR)/final.odb,$(call level_inputs,sigtuna_tdr) $(call level_netlist_v,sigtuna_tdr)))
 
 # ----------------------------------------------------------------------------

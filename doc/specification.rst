@@ -1090,8 +1090,8 @@ files in ``rtl/release_1_3`` and release 1.3's constraints), so that the
 change is proved against the released layout and not a copy of it. In run r13
 that rebuild gave the same final DEF as release 1.3's release run.
 
-The stage ``flow/eco_abort.tcl`` writes the RTL change of section 3.12
-against the start's own nets. It names each existing net that it reads
+The stage ``flow/eco_abort_sigtuna_tdr.tcl`` writes the RTL change of
+section 3.12 against the start's own nets. It names each existing net that it reads
 together with the driver that the net must have, and fails on a start that
 differs. It takes three spare flip-flops and 24 spare gates: the ring-side
 held bit ``cmd_abort`` beside ``cmd_start``, the abort pulse beside

@@ -28,7 +28,8 @@ branch's build at commit 895fdb6 (``e9b043f3...`` and ``b05085ab...``).
 The change
 ==========
 
-``flow/eco_abort.tcl`` (specification, section 5.9) took 3 spare flip-flops,
+``flow/eco_abort.tcl`` (later renamed ``flow/eco_abort_sigtuna_tdr.tcl``;
+specification, section 5.9) took 3 spare flip-flops,
 24 spare gates and 3 tie-high cells, moved 6 input pins of the start and
 routed 52 nets again, with no router violation. Its first versions, tried on
 the main branch's top, taught two things that the table now holds:

@@ -10,8 +10,8 @@
 # sigtuna_tdr_MODE.sdc by its RTL name, for synthesis of the new RTL and the
 # derivative (scripts/ram16_sdc.sh), and sigtuna_tdr_eco_MODE.sdc by the
 # spare flop that holds it in the changed top. The metal-only change
-# (flow/eco_abort.tcl) fails unless the flop that it takes is the one named
-# here. With --check, nothing is written and the script fails where a
+# (flow/eco_abort_sigtuna_tdr.tcl) fails unless the flop that it takes is
+# the one named here. With --check, nothing is written and the script fails where a
 # committed file differs.
 
 set -euo pipefail

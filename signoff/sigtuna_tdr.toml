@@ -37,7 +37,7 @@ sdc  = ["$shift_sdc"]
 
 # Release 1.4's run abort is wired on release 1.3's top, rebuilt from its own
 # RTL and constraints, from spare cells and tie cells in metal and vias
-# (flow/eco_abort.tcl). The partitions are release 1.3's.
+# (flow/eco_abort_sigtuna_tdr.tcl). The partitions are release 1.3's.
 [frozen]
 start = "build/sigtuna_tdr_base/final.def"
 keep  = ["ports", "pins", "outline", "clock_tree", "base_layers"]

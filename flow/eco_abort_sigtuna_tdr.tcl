@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_abort.tcl
+# eco_abort_sigtuna_tdr.tcl
 # Release 1.4's run abort made on release 1.3's top in metal and vias only
 # ============================================================================
 #
