@@ -250,15 +250,17 @@ The findings are listed below.
 |      | ring_clk to core_clk path would then be      |          |                                              |                                  |        |
 |      | timed as one cycle.                          |          |                                              |                                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| E2   | Release 1.2 holds no spare cells, so a       | high     | Release 1.3 is the base with spare cells in  | Spare check and whole sign-off   | open   |
-|      | metal-only change would be proved against a  |          | every level and no change of function,       | of all four levels, run r11;     |        |
-|      | base that was never released.                |          | released on its own; release 1.4 changes     | release rows 1.3 and 1.4;        |        |
-|      |                                              |          | metal only on that base.                     | [frozen] of the changed top      |        |
+| E2   | Release 1.2 holds no spare cells, so a       | high     | Release 1.3 is the base with spare cells in  | Spare check and release run of   | open   |
+|      | metal-only change would be proved against a  |          | every level and no change of function,       | all four levels, run r12, each   |        |
+|      | base that was never released.                |          | released on its own; release 1.4 changes     | SIGNOFF PASS; release row 1.3:   |        |
+|      |                                              |          | metal only on that base.                     | done; row 1.4 and [frozen] of    |        |
+|      |                                              |          |                                              | the changed top in a whole run:  |        |
+|      |                                              |          |                                              | to come                          |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
 | E3   | One testbench cannot serve the base and the  | high     | Release 1.3 keeps release 1.2's RTL,         | Clean make signoff of each       | open   |
-|      | new function: release 1.3's RTL ignores CTRL |          | testbench and model; release 1.4's commit    | release commit                   |        |
-|      | bit 2, so the abort tests fail on it.        |          | rebuilds release 1.3's top from committed    |                                  |        |
-|      |                                              |          | files as the start of its change.            |                                  |        |
+|      | new function: release 1.3's RTL ignores CTRL |          | testbench and model; release 1.4's commit    | release commit: release 1.3's    |        |
+|      | bit 2, so the abort tests fail on it.        |          | rebuilds release 1.3's top from committed    | passed (run r12); release 1.4's  |        |
+|      |                                              |          | files as the start of its change.            | to come                          |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
 | E4   | An ABORT that meets a window's end is        | medium   | A window is finished once its last word is   | Directed abort tests at the last | open   |
 |      | undecided, and a BUSY bound that counts only |          | tagged, and a later ABORT loses to it; the   | word and one cycle either side,  |        |

@@ -559,14 +559,15 @@ need the extraction of a whole sign-off run of the derivative's levels
 8 Open items
 ============
 
-Both levels are signed off (``SIGNOFF PASS tdr_lane`` and ``SIGNOFF PASS
-sigtuna_tdr``, run r09). Two targets that sign-off does not judge stay missed
-in the project's own checks and in the pending list, as listed below.
+Both levels of release 1.3 are signed off with the release bars (``SIGNOFF
+PASS tdr_lane`` and ``SIGNOFF PASS sigtuna_tdr``, run r12). Two targets that
+sign-off does not judge stay missed in the project's own checks and in the
+pending list, as listed below.
 
 =========================  ===============================  ==============================================
-Item                       Figure (run r09)                 Cause
+Item                       Figure (run r12)                 Cause
 =========================  ===============================  ==============================================
-top utilization            40.3% after routing against      The SRAMs stand upright, 42 um tall, because
+top utilization            40.4% after routing against      The SRAMs stand upright, 42 um tall, because
                            52%                              the turned row left 2,383 router violations
                                                             at their M4 pins (runs r03 and r04), so the
                                                             band is 47.52 um tall over the whole width.
@@ -575,13 +576,15 @@ top aspect ratio           2.64:1 against about 5:1         The die-area goal is
                                                             (sigtuna-tdr Specification, section 5.7).
 =========================  ===============================  ==============================================
 
-The ram16 derivative's two levels are signed off in run r10 as well. Its
-top utilization is 43.7% after routing against 52%, listed with its band of
-33.48 um and the 784 nets that cross its busiest SRAM cut (section 9).
+The ram16 derivative's two levels are signed off in run r12 as well. Its
+top utilization is 44.0% after routing against 52% (run r12), listed with
+its band of 33.48 um and the 784 nets that cross its busiest SRAM cut in run
+r10's placement (section 9).
 
-The placed cells number 129,709 (4 x 26,522 + 23,621) against the planned
-121,000. The top's excess is mostly taps and end caps beside every partition
-and SRAM, and setup repair of the band's long buses.
+The placed cells number 131,090 (4 x 26,841 + 23,726, run r12, with 1,368
+spare cells) against the planned 121,000. The top's excess is mostly taps and
+end caps beside every partition and SRAM, and setup repair of the band's long
+buses.
 
 9 The ram16 derivative
 ======================

@@ -38,4 +38,9 @@ r10    top ram16   release, PASS     +32.1      0          +8.6       0         
 r11    tdr_lane    sign-off, PASS    +38.6      0          +9.5       0         0     4,545
 r11    top         sign-off, PASS    +52.2      0          +8.8       0         0     2,964
 r11    lane ram16  sign-off, PASS    +22.3      0          +9.2       0         0     4,547
+r11    top ram16   sign-off, PASS    +24.5      0          +8.9       0         0     3,104
+r12    tdr_lane    release, PASS     +38.6      0          +9.5       0         0     4,545
+r12    top         release, PASS     +52.4      0          +11.2      0         0     2,971
+r12    lane ram16  release, PASS     +22.3      0          +9.2       0         0     4,547
+r12    top ram16   release, PASS     +24.5      0          +8.9       0         0     3,104
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
