@@ -208,9 +208,24 @@ From ``build/signoff_ram16_run/checks_ram16.log``:
     spare check passed (tdr_lane_ram16 288 cells, sigtuna_tdr_ram16 216 cells, every flop on its chain)
 
 Pictures: ``r12/sigtuna_tdr_routed.png`` and ``r12/tdr_lane_routed.png``.
+Pictures of the derivative: ``r12/sigtuna_tdr_ram16_routed.png`` and
+``r12/tdr_lane_ram16_routed.png`` (``make`` of the two picture targets in the
+release build after the run, which rebuilt nothing else; the partition's
+picture reduced to 800 pixels and 64 colours for the repository).
 
-Hand-off: ``make handoff`` ran after the two targets in the same build folder;
-its result is given below once it ended.
+Hand-off
+========
+
+``make handoff`` ran after the two targets in the same build folder and
+ended with exit 0 after 2,474 s. Each of the four levels has 20 files in
+``build/handoff/LEVEL/`` (GDS, LEF, Verilog with and without supplies,
+Liberty for both modes at SS, TT and FF, SPEF at three corners, plain SDC of
+both modes) and a manifest that names commit 895fdb6 and the command that
+wrote each file. The hand-off SDC was read back on each level with only
+``scan_en`` free and held at 0 by case analysis, and each of the read-back's
+three bad-input cases (``input_delay_missing``, ``signoff_constraints``,
+``scan_en_held``) failed as it must, on the partition and on the
+derivative's top.
 
 Weaknesses
 ==========
