@@ -296,7 +296,10 @@ $(eval $(call spare_rules,$(CHECK_TOP)))
 
 # Placed cells by class, repair cells by class, cause and stage, and the nets
 # across the band beside each SRAM pair. All are figures without a verdict.
+# The released top is release 1.3's top changed in metal only, which adds no
+# cell, so its repair cells come from the stage logs of that start.
 CELL_DIR        := $(CHECKS)/cells
+cell_log_dir     = $(if $(filter sigtuna_tdr,$(1)),$(TOP_BASE_DIR),$(BUILD)/$(1))/logs
 
 define cell_rules
 .PHONY: cells-$(1)
@@ -308,7 +311,7 @@ cells-$(1):
 	@cat $(CELL_DIR)/$(1).rpt
 	LEVEL=$(1) IN_DB=$$(call level_db,$(1)) OUT=$(CELL_DIR)/$(1)_repair.rpt \
 	  $$(CHECK_RUN) scripts/repair_cells.tcl > $(CELL_DIR)/$(1)_repair.log 2>&1 || $$(call show_log,$(CELL_DIR)/$(1)_repair.log)
-	$(PYTHON) scripts/repair_stages.py $(BUILD)/$(1)/logs $$($(2)) > $(CELL_DIR)/$(1)_stages.rpt
+	$(PYTHON) scripts/repair_stages.py $(call cell_log_dir,$(1)) $$($(2)) > $(CELL_DIR)/$(1)_stages.rpt
 	@cat $(CELL_DIR)/$(1)_repair.rpt $(CELL_DIR)/$(1)_stages.rpt
 endef
 
