@@ -367,7 +367,8 @@ STATUS bit 2 uses the existing ``u_ring_core.status_data[2]`` and
 ``u_ring.status_q[2]``, which release 1.3 held at 0. Sign-off's ``[frozen]``
 check of the changed top against release 1.3's top found no change of its
 ports, pin shapes, outline, clock tree (cells, places and sinks) or base
-layers (the same cells in the same places, fillers too), run r13. The
+layers (the same cells in the same places, fillers too), in run r13's
+``--only`` run and again in the changed top's whole sign-off of run r14. The
 partitions, their views and the scan chains are release 1.3's; the spare
 flip-flops that now hold function still shift in their chains.
 

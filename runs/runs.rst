@@ -43,4 +43,8 @@ r12    tdr_lane    release, PASS     +38.6      0          +9.5       0         
 r12    top         release, PASS     +52.4      0          +11.2      0         0     2,971
 r12    lane ram16  release, PASS     +22.3      0          +9.2       0         0     4,547
 r12    top ram16   release, PASS     +24.5      0          +8.9       0         0     3,104
+r13    top         ECO, --only       +52.4      0          +11.2      0         0     2,971
+r13    top ram16   route, --only     +63.5      0          +10.1      0         0     3,200
+r14    top         sign-off, PASS    +52.4      0          +11.2      0         0     2,971
+r14    top ram16   --only, record    +63.5      0          +10.1      0         0     3,200
 =====  ==========  ================  =========  =========  =========  ========  ====  ========

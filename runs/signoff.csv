@@ -5,33 +5,33 @@ sigtuna_tdr,bench_sweep_words,44032
 sigtuna_tdr,cell_area_um2,2970.51
 sigtuna_tdr,core_area_um2,53514.8
 sigtuna_tdr,die_area_um2,54076.3
-sigtuna_tdr,excepted_endpoints,660
+sigtuna_tdr,excepted_endpoints,664
 sigtuna_tdr,exceptions,30
 sigtuna_tdr,hold_slack_ns,0.011225
 sigtuna_tdr,max_delays_ns,0.8
 sigtuna_tdr,period_ns,0.941
-sigtuna_tdr,power_mw,130.076
-sigtuna_tdr,setup_slack_ns,0.052442
-sigtuna_tdr,synth_cells,13607
-sigtuna_tdr,timed_endpoints,21340
-sigtuna_tdr,wire_length_um,307399
+sigtuna_tdr,power_mw,130.073
+sigtuna_tdr,setup_slack_ns,0.052448
+sigtuna_tdr,synth_cells,13639
+sigtuna_tdr,timed_endpoints,21346
+sigtuna_tdr,wire_length_um,308218
 sigtuna_tdr_ram16,bench_sweep_end_ns,47274
 sigtuna_tdr_ram16,bench_sweep_start_ns,3256
 sigtuna_tdr_ram16,bench_sweep_words,44032
-sigtuna_tdr_ram16,cell_area_um2,3103.76
+sigtuna_tdr_ram16,cell_area_um2,3200.41
 sigtuna_tdr_ram16,core_area_um2,52415.2
 sigtuna_tdr_ram16,die_area_um2,53074.3
 sigtuna_tdr_ram16,die_aspect,4.83608
-sigtuna_tdr_ram16,excepted_endpoints,660
+sigtuna_tdr_ram16,excepted_endpoints,664
 sigtuna_tdr_ram16,exceptions,30
-sigtuna_tdr_ram16,hold_slack_ns,0.00894
+sigtuna_tdr_ram16,hold_slack_ns,0.010119
 sigtuna_tdr_ram16,max_delays_ns,0.8
 sigtuna_tdr_ram16,period_ns,0.941
-sigtuna_tdr_ram16,power_mw,167.241
-sigtuna_tdr_ram16,setup_slack_ns,0.024463
-sigtuna_tdr_ram16,synth_cells,14212
-sigtuna_tdr_ram16,timed_endpoints,22524
-sigtuna_tdr_ram16,wire_length_um,351759
+sigtuna_tdr_ram16,power_mw,167.439
+sigtuna_tdr_ram16,setup_slack_ns,0.063517
+sigtuna_tdr_ram16,synth_cells,14190
+sigtuna_tdr_ram16,timed_endpoints,22536
+sigtuna_tdr_ram16,wire_length_um,366329
 tdr_lane,bench_sweep_end_ns,47274
 tdr_lane,bench_sweep_start_ns,3256
 tdr_lane,bench_sweep_words,44032
