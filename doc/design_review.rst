@@ -241,32 +241,37 @@ The findings are listed below.
 |      | underated.                                   |          | ones with the derate on fakeram7_128x64.     | sigtuna_tdr_ram16 with power, ir |        |
 |      |                                              |          |                                              | and sdc passing, run r10         |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| E1   | In the changed netlist the new held and      | high     | The changed top and the derivative get       | Changed top: constraints name    | open   |
+| E1   | In the changed netlist the new held and      | high     | The changed top and the derivative get       | Changed top: constraints name    | passes |
 |      | synchronized registers of the run abort      |          | constraints in both modes and crossing       | spare_ring_clk_00_dff_3          |        |
 |      | carry spare-cell names, and in the           |          | entries of their own, naming the new         | (release_1_4_sdc.sh --check in   |        |
-|      | derivative new RTL names, which the          |          | registers as each netlist names them;        | CI); whole sign-off run r14      |        |
-|      | constraints and the crossing list, written   |          | release 1.3's stay unchanged.                | passes crossings, exceptions,    |        |
-|      | for release 1.3's names, do not match; the   |          |                                              | constrained and sdc. Derivative  |        |
-|      | ring_clk to core_clk path would then be      |          |                                              | top: constraints name            |        |
-|      | timed as one cycle.                          |          |                                              | u_ring.cmd_abort, --only runs    |        |
-|      |                                              |          |                                              | r13 and r14 pass. Hand-off read- |        |
-|      |                                              |          |                                              | back of release 1.4: to come     |        |
+|      | derivative new RTL names, which the          |          | registers as each netlist names them;        | CI); whole sign-off passes       |        |
+|      | constraints and the crossing list, written   |          | release 1.3's stay unchanged.                | crossings, exceptions,           |        |
+|      | for release 1.3's names, do not match; the   |          |                                              | constrained and sdc (runs r14    |        |
+|      | ring_clk to core_clk path would then be      |          |                                              | and r15). Derivative top:        |        |
+|      | timed as one cycle.                          |          |                                              | constraints name                 |        |
+|      |                                              |          |                                              | u_ring.cmd_abort; whole sign-off |        |
+|      |                                              |          |                                              | passes the same checks (run      |        |
+|      |                                              |          |                                              | r15). Hand-off SDC of both, both |        |
+|      |                                              |          |                                              | modes, SS, TT and FF: each names |        |
+|      |                                              |          |                                              | its register and reads back with |        |
+|      |                                              |          |                                              | no unconstrained endpoint (run   |        |
+|      |                                              |          |                                              | r15)                             |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| E2   | Release 1.2 holds no spare cells, so a       | high     | Release 1.3 is the base with spare cells in  | Spare check and release run of   | open   |
+| E2   | Release 1.2 holds no spare cells, so a       | high     | Release 1.3 is the base with spare cells in  | Spare check and release run of   | passes |
 |      | metal-only change would be proved against a  |          | every level and no change of function,       | all four levels, run r12, each   |        |
-|      | base that was never released.                |          | released on its own; release 1.4 changes     | SIGNOFF PASS; release row 1.3:   |        |
-|      |                                              |          | metal only on that base.                     | done. [frozen] of the changed    |        |
-|      |                                              |          |                                              | top passes in its whole sign-off |        |
-|      |                                              |          |                                              | (run r14); release row 1.4: to   |        |
-|      |                                              |          |                                              | come                             |        |
+|      | base that was never released.                |          | released on its own; release 1.4 changes     | SIGNOFF PASS; release row 1.3.   |        |
+|      |                                              |          | metal only on that base.                     | [frozen] of the changed top      |        |
+|      |                                              |          |                                              | passes in its whole sign-off     |        |
+|      |                                              |          |                                              | with the release bars (run r15); |        |
+|      |                                              |          |                                              | release row 1.4                  |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
-| E3   | One testbench cannot serve the base and the  | high     | Release 1.3 keeps release 1.2's RTL,         | Clean make signoff of each       | open   |
+| E3   | One testbench cannot serve the base and the  | high     | Release 1.3 keeps release 1.2's RTL,         | Clean make signoff of each       | passes |
 |      | new function: release 1.3's RTL ignores CTRL |          | testbench and model; release 1.4's commit    | release commit: release 1.3's    |        |
-|      | bit 2, so the abort tests fail on it.        |          | rebuilds release 1.3's top from committed    | passed (run r12); release 1.4's  |        |
-|      |                                              |          | files as the start of its change.            | rebuild of release 1.3's top     |        |
-|      |                                              |          |                                              | gives the same final DEF (runs   |        |
-|      |                                              |          |                                              | r13, r14); its release run: to   |        |
-|      |                                              |          |                                              | come                             |        |
+|      | bit 2, so the abort tests fail on it.        |          | rebuilds release 1.3's top from committed    | (run r12); release 1.4's (run    |        |
+|      |                                              |          | files as the start of its change.            | r15) rebuilt release 1.3's top   |        |
+|      |                                              |          |                                              | from committed files to the same |        |
+|      |                                              |          |                                              | final DEF as run r12 and signed  |        |
+|      |                                              |          |                                              | off the changed top against it   |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
 | E4   | An ABORT that meets a window's end is        | medium   | A window is finished once its last word is   | Directed abort tests at the last | passes |
 |      | undecided, and a BUSY bound that counts only |          | tagged, and a later ABORT loses to it; the   | word and one cycle either side,  |        |

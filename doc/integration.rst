@@ -383,6 +383,13 @@ the chip's floorplan, grid and clock entry stay as they are. The ram16
 derivative is built from the new RTL through its whole flow, and its views
 are all new.
 
+The hand-off of release 1.4 (``make handoff``, run r15) holds these names in
+its plain SDC: every file of the changed top, in both modes and at SS, TT
+and FF, has ``spare_ring_clk_00_dff_3`` among the ring's held registers in
+the bound to ``core_clk`` and its hold exception, and every file of the
+derivative's top has ``u_ring.cmd_abort$_DFFE_PP_`` there. Each read back on
+its level's hand-off netlist with no unconstrained endpoint.
+
 7 Views
 =======
 
@@ -560,13 +567,14 @@ need the extraction of a whole sign-off run of the derivative's levels
 8 Open items
 ============
 
-Both levels of release 1.3 are signed off with the release bars (``SIGNOFF
-PASS tdr_lane`` and ``SIGNOFF PASS sigtuna_tdr``, run r12). Two targets that
+Both levels of release 1.4 are signed off with the release bars (``SIGNOFF
+PASS tdr_lane`` and ``SIGNOFF PASS sigtuna_tdr``, run r15), as those of
+release 1.3 were (run r12). Two targets that
 sign-off does not judge stay missed in the project's own checks and in the
 pending list, as listed below.
 
 =========================  ===============================  ==============================================
-Item                       Figure (run r12)                 Cause
+Item                       Figure (run r15)                 Cause
 =========================  ===============================  ==============================================
 top utilization            40.4% after routing against      The SRAMs stand upright, 42 um tall, because
                            52%                              the turned row left 2,383 router violations
@@ -577,13 +585,15 @@ top aspect ratio           2.64:1 against about 5:1         The die-area goal is
                                                             (sigtuna-tdr Specification, section 5.7).
 =========================  ===============================  ==============================================
 
-The ram16 derivative's two levels are signed off in run r12 as well. Its
-top utilization is 44.0% after routing against 52% (run r12), listed with
+The ram16 derivative's two levels are signed off in run r15 as well. Its
+top utilization is 44.5% after routing against 52% (run r15), listed with
 its band of 33.48 um and the 784 nets that cross its busiest SRAM cut in run
 r10's placement (section 9).
 
-The placed cells number 131,090 (4 x 26,841 + 23,726, run r12, with 1,368
-spare cells) against the planned 121,000. The top's excess is mostly taps and
+The placed cells number 131,090 (4 x 26,841 + 23,726, runs r12 and r15,
+with 1,368 spare cells; the metal-only change of release 1.4 adds none)
+against the planned 121,000; the derivative's number 131,765 (4 x 26,536 +
+25,621, run r15). The top's excess is mostly taps and
 end caps beside every partition and SRAM, and setup repair of the band's long
 buses.
 

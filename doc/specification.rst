@@ -1550,6 +1550,28 @@ against this specification can. Line numbers are those of the RTL at commit
        any grant made before it has passed. The 1 is therefore replaced at
        the next grant before any ``prof_done`` can read it.
 
+With release 1.4's RTL and testbench, the release run of release 1.4 (run
+r15) gives the top 99.7% of lines, 99.4% of branches, 27 of 30 mutants of
+the draw "all" and 19 of 20 of the draw "control"; the partition's RTL and
+figures are unchanged. The draw follows the RTL, so a number can name
+another mutant where the RTL changed: control mutant 109 is now
+``rtl/tdr_ring.sv:257``, the condition of ``u_ring.cmd_abort`` stuck at 1,
+caught by ``+test=pause``, and release 1.3's mutant 109 was not drawn. The
+survivors are mutants 4, 11, 23 and 93 above, now at
+``tdr_sweep.sv:142``, ``tdr_ring_core.sv:205``, ``tdr_sweep.sv:158`` and
+``tdr_ring.sv:145``. Their reasons were read again against release 1.4's RTL
+(the line numbers in the table stay those of commit 5520854). Those of
+mutants 4, 11 and 93 hold as written; for mutant 93, an ABORT needs address
+CTRL as START does (``tdr_ring.sv:261``), so the extra sends carry ABORT at
+0. The reason of mutant 23 needs one change: an abort takes COUNT to DRAIN
+(``tdr_sweep.sv:171-174``) without clearing ``word_count_q``, so the extra
+clear can act on a count that is not zero. The mutant stays equivalent,
+because ``word_count_q`` is read only through ``at_first`` and ``at_last``,
+which act only in COUNT (lines 106-109, 128-129 and 175-196), and COUNT is
+entered only from IDLE on ``run_request``, which clears ``word_count_q`` at
+the same edge (lines 158-160). The derivative's top, with the same RTL,
+drew the same four survivors in run r15, the second as number 12.
+
 11 Estimates and measured figures
 =================================
 

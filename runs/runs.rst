@@ -47,4 +47,8 @@ r13    top         ECO, --only       +52.4      0          +11.2      0         
 r13    top ram16   route, --only     +63.5      0          +10.1      0         0     3,200
 r14    top         sign-off, PASS    +52.4      0          +11.2      0         0     2,971
 r14    top ram16   --only, record    +63.5      0          +10.1      0         0     3,200
+r15    tdr_lane    release, PASS     +38.6      0          +9.5       0         0     4,545
+r15    top         release, PASS     +52.4      0          +11.2      0         0     2,971
+r15    lane ram16  release, PASS     +22.3      0          +9.2       0         0     4,547
+r15    top ram16   release, PASS     +63.5      0          +10.1      0         0     3,200
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
