@@ -90,6 +90,10 @@ ir_drop_pct = 1.5     # top share of the 2% static drop
 
 [power]
 macro_mw.fakeram_256x64 = 1.5
+# power over the sweep: from the workload run's first counted word to
+# the last word of its last window
+from_ns = "sweep_start_ns"
+to_ns   = "sweep_end_ns"
 
 [routing]
 top_layer        = "M7"
@@ -114,3 +118,14 @@ max    = 54200
 [[goal]]
 figure = "bench_sweep_words"
 max    = 65536
+
+# ----------------------------------------------------------------------
+# Power at TT on the workload
+# ----------------------------------------------------------------------
+
+# with its four partitions; about 19% below release 1.4
+# (130.1 mW): memory clocks gated outside their accesses and the
+# partitions at their own goal
+[[goal]]
+figure = "power_mw"
+max    = 105.0

@@ -90,6 +90,10 @@ ir_drop_pct = 1.5     # top share of the 2% static drop
 
 [power]
 macro_mw.fakeram7_128x64 = 1.5
+# power over the sweep: from the workload run's first counted word to
+# the last word of its last window
+from_ns = "sweep_start_ns"
+to_ns   = "sweep_end_ns"
 
 [routing]
 top_layer        = "M7"
@@ -121,3 +125,14 @@ max    = 5.5
 [[goal]]
 figure = "bench_sweep_words"
 max    = 65536
+
+# ----------------------------------------------------------------------
+# Power at TT on the workload
+# ----------------------------------------------------------------------
+
+# with its four partitions; about 27% below release 1.4
+# (167.4 mW): sixteen memory clocks gated outside their accesses and the
+# partitions at their own goal
+[[goal]]
+figure = "power_mw"
+max    = 122.0

@@ -50,6 +50,12 @@ uncertainty_ns = [0.008, 0.030]
 [limits]
 ir_drop_pct = 0.5     # partition share of the 2% static drop
 
+[power]
+# power over the sweep: from the workload run's first counted word to
+# the last word of its last window
+from_ns = "sweep_start_ns"
+to_ns   = "sweep_end_ns"
+
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
@@ -63,3 +69,12 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "die_area_um2"
 max    = 8350
+
+# ----------------------------------------------------------------------
+# Power at TT on the workload
+# ----------------------------------------------------------------------
+
+# about 5% below release 1.4 (21.6 mW)
+[[goal]]
+figure = "power_mw"
+max    = 20.5
