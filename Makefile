@@ -20,10 +20,8 @@
 #
 # LEVEL is tdr_lane or sigtuna_tdr, or tdr_lane_ram16 or sigtuna_tdr_ram16
 # for the ram16 derivative, whose make signoff-ram16 signs off its two
-# levels as make signoff does the released ones. From release 1.4 the
-# released top is release 1.3's top (LEVEL sigtuna_tdr_base, rebuilt from
-# release 1.3's RTL and constraints) changed in metal only, so that it has no
-# stage before its final one.
+# levels as make signoff does the released ones. Release 1.4, whose top was
+# release 1.3's changed in metal only, is built by its own commit.
 #
 # A stage runs again only when the content of its inputs changes: each stage
 # has a key file holding the hash of its inputs, rewritten only when it moves.
@@ -58,25 +56,17 @@ RTL_FILES       := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard 
 # The ram16 derivative differs in its profile memory only
 RTL_FILES_RAM16 := $(patsubst $(RTL_DIR)/tdr_sram_256x64.sv,$(RTL_DIR)/ram16/tdr_sram_256x64.sv,$(RTL_FILES))
 
-# Release 1.4 changes the top's RTL on release 1.3's fixed base layers.
-# Release 1.3's top is rebuilt from its own RTL and constraints as the start
-# of the change (level sigtuna_tdr_base), and the released top sigtuna_tdr is
-# that layout with the run abort wired from its spare cells in metal only.
-RTL_BASE_DIR    := $(RTL_DIR)/release_1_3
-RTL_FILES_BASE  := $(foreach file,$(RTL_FILES),$(or $(wildcard $(RTL_BASE_DIR)/$(notdir $(file))),$(file)))
-
 LANE_LEVELS     := tdr_lane tdr_lane_ram16
 TOP_LEVELS      := sigtuna_tdr sigtuna_tdr_ram16
-BASE_LEVELS     := sigtuna_tdr_base
 # Levels laid out from their own netlist through every stage
-FLOW_TOPS       := sigtuna_tdr_base sigtuna_tdr_ram16
+FLOW_TOPS       := sigtuna_tdr sigtuna_tdr_ram16
 
 # Module, variant, partition level, SRAM macro and files of a level. The
 # top's eight profile memories hold one macro each, or two in the derivative.
-level_module    = $(patsubst %_base,%,$(patsubst %_ram16,%,$(1)))
+level_module    = $(patsubst %_ram16,%,$(1))
 level_variant   = $(if $(filter %_ram16,$(1)),ram16)
 level_lane      = tdr_lane$(if $(filter %_ram16,$(1)),_ram16)
-level_rtl       = $(if $(call level_variant,$(1)),$(RTL_FILES_RAM16),$(if $(filter $(BASE_LEVELS),$(1)),$(RTL_FILES_BASE),$(RTL_FILES)))
+level_rtl       = $(if $(call level_variant,$(1)),$(RTL_FILES_RAM16),$(RTL_FILES))
 level_sram      = $(if $(call level_variant,$(1)),fakeram7_128x64,fakeram_256x64)
 level_srams     = $(if $(call level_variant,$(1)),16,8)
 sram_lib        = $(PLATFORM_DIR)/lib/NLDM/$(call level_sram,$(1)).lib
@@ -84,15 +74,12 @@ sram_lef        = $(PLATFORM_DIR)/lef/$(call level_sram,$(1)).lef
 level_netlist_v = $(BUILD)/$(1)/synth/$(call level_module,$(1)).v
 
 # Constraints of a level in a mode: the derivative's partition is the
-# released one, and its top has its own generated copies. Release 1.3's top
-# keeps its constraints; the changed top's name its spare flops, and its RTL
-# is synthesized with the constraints that name the RTL's registers.
+# released one, and its top has its own generated copies.
 mode_sdc        = $(strip \
   $(if $(filter sigtuna_tdr_ram16,$(1)),constraints/ram16/sigtuna_tdr_$(2).sdc, \
-  $(if $(filter sigtuna_tdr,$(1)),constraints/release_1_4/sigtuna_tdr_eco_$(2).sdc, \
-  constraints/$(call level_module,$(1))_$(2).sdc)))
+  constraints/$(call level_module,$(1))_$(2).sdc))
 func_sdc        = $(call mode_sdc,$(1),func)
-synth_sdc       = $(if $(filter sigtuna_tdr,$(1)),constraints/release_1_4/sigtuna_tdr_func.sdc,$(call func_sdc,$(1)))
+synth_sdc       = $(call func_sdc,$(1))
 
 # Views of the partition level that a top instantiates
 views_dir       = $(BUILD)/$(call level_lane,$(1))/views
@@ -104,7 +91,6 @@ SRAM_LEF        := $(call sram_lef,sigtuna_tdr)
 
 LANE_DIR        := $(BUILD)/tdr_lane
 TOP_DIR         := $(BUILD)/sigtuna_tdr
-TOP_BASE_DIR    := $(BUILD)/sigtuna_tdr_base
 LANE_VIEWS      := $(call views_dir,tdr_lane)
 LANE_LEF        := $(call views_lef,tdr_lane)
 LANE_LIBS       := $(call views_libs,tdr_lane)
@@ -152,7 +138,7 @@ synth-$(1): $(call level_netlist_v,$(1))
 endef
 
 $(foreach level,$(LANE_LEVELS),$(eval $(call synth_rules,$(level),,,)))
-$(foreach level,$(TOP_LEVELS) $(BASE_LEVELS),$(eval $(call synth_rules,$(level),tdr_lane,$(call sram_lib,$(level)),$(call sram_lef,$(level)))))
+$(foreach level,$(TOP_LEVELS),$(eval $(call synth_rules,$(level),tdr_lane,$(call sram_lib,$(level)),$(call sram_lef,$(level)))))
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -165,12 +151,11 @@ TOP_STAGES      := floorplan scan_swap macros pins tapcell pdn global_place spar
 
 # Script of a stage: a level's own where it has one, else its module's,
 # else the shared one
-stage_script = $(if $(filter sigtuna_tdr:final,$(1):$(2)),flow/eco_abort_sigtuna_tdr.tcl,\
-  $(firstword $(wildcard flow/$(2)_$(1).tcl flow/$(2)_$(call level_module,$(1)).tcl) flow/$(2).tcl))
+stage_script = $(firstword $(wildcard flow/$(2)_$(1).tcl flow/$(2)_$(call level_module,$(1)).tcl) flow/$(2).tcl)
 
 # Inputs of every stage of a level beside its script and the previous database
 level_inputs    = flow/setup.tcl flow/scan_procs.tcl flow/scan_leaves.tcl $(STAGE_HOOK_FILES) $(call func_sdc,$(1)) \
-                  $(if $(filter $(TOP_LEVELS) $(BASE_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1)))
+                  $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1)))
 LANE_INPUTS     := $(call level_inputs,tdr_lane)
 TOP_INPUTS      := $(call level_inputs,sigtuna_tdr)
 
@@ -194,11 +179,6 @@ endef
 
 $(foreach level,$(LANE_LEVELS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(LANE_STAGES))))
 $(foreach level,$(FLOW_TOPS),$(eval $(call chain,$(level),$(call level_inputs,$(level)),$(TOP_STAGES))))
-
-# The released top: release 1.3's routed top with fillers, changed in metal
-# only (flow/eco_abort_sigtuna_tdr.tcl), is its final database. The new
-# RTL's netlist, which sign-off proves the change equal to, is built with it.
-$(eval $(call stage_rules,sigtuna_tdr,final,$(TOP_BASE_DIR)/final.odb,$(call level_inputs,sigtuna_tdr) $(call level_netlist_v,sigtuna_tdr)))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -239,7 +219,7 @@ LANE_VIEW_SDC   := $(LANE_VIEWS)/tdr_lane_views.sdc
 
 # place_report level
 define place_report
-$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS) $(BASE_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
+$(BUILD)/$(1)/report.key: flow/report_place.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/place_timing.rpt: $(BUILD)/$(1)/report.key
@@ -259,7 +239,7 @@ $(foreach level,$(LANE_LEVELS) $(FLOW_TOPS),$(eval $(call place_report,$(level))
 
 # route_check level: nothing is kept but the router's report
 define route_check
-$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS) $(BASE_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
+$(BUILD)/$(1)/route_check.key: flow/route_check.tcl flow/setup.tcl $(STAGE_HOOK_FILES) $(BUILD)/$(1)/detail_place.odb $(call func_sdc,$(1)) $(if $(filter $(TOP_LEVELS),$(1)),$(call views_lef,$(1)) $(call views_libs,$(1))) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/route_check.rpt: $(BUILD)/$(1)/route_check.key
@@ -304,18 +284,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $(3)
 endef
 
 $(foreach level,$(LANE_LEVELS),$(eval $(call routed_rules,$(level),,)))
-$(foreach level,$(TOP_LEVELS) $(BASE_LEVELS),$(eval $(call routed_rules,$(level),$(call sram_lef,$(level)) $(abspath $(call views_lef,$(level))),\
+$(foreach level,$(TOP_LEVELS),$(eval $(call routed_rules,$(level),$(call sram_lef,$(level)) $(abspath $(call views_lef,$(level))),\
   $(BUILD)/$(call level_lane,$(level))/final.gds)))
-
-# The metal-only change: its spares and rerouted nets around the run control
-$(TOP_DIR)/pictures/sigtuna_tdr_eco.png: $(TOP_DIR)/final.odb flow/picture_eco.tcl
-	@mkdir -p $(@D)
-	cd $(TOP_DIR) && $(call layout_env,sigtuna_tdr) DEF=final.def USED=reports/eco_abort_used.txt \
-	  NETS=reports/eco_abort_nets.txt PNG=pictures/sigtuna_tdr_eco.png \
-	  $(VIEWER_RUN) -log logs/picture_eco.log $(abspath flow/picture_eco.tcl)
-
-.PHONY: picture-eco
-picture-eco: $(TOP_DIR)/pictures/sigtuna_tdr_eco.png
 
 .PHONY: final final-ram16
 final: gds-tdr_lane views-tdr_lane gds-sigtuna_tdr
@@ -393,7 +363,7 @@ $(eval $(call signoff_rules,signoff-ram16,_ram16))
 
 .PHONY: clean clean_ram16
 clean:
-	rm -rf $(LANE_DIR) $(TOP_DIR) $(TOP_BASE_DIR)
+	rm -rf $(LANE_DIR) $(TOP_DIR)
 
 clean_ram16:
 	rm -rf $(BUILD)/tdr_lane_ram16 $(BUILD)/sigtuna_tdr_ram16

@@ -296,10 +296,8 @@ $(eval $(call spare_rules,$(CHECK_TOP)))
 
 # Placed cells by class, repair cells by class, cause and stage, and the nets
 # across the band beside each SRAM pair. All are figures without a verdict.
-# The released top is release 1.3's top changed in metal only, which adds no
-# cell, so its repair cells come from the stage logs of that start.
 CELL_DIR        := $(CHECKS)/cells
-cell_log_dir     = $(if $(filter sigtuna_tdr,$(1)),$(TOP_BASE_DIR),$(BUILD)/$(1))/logs
+cell_log_dir     = $(BUILD)/$(1)/logs
 
 define cell_rules
 .PHONY: cells-$(1)
@@ -534,3 +532,51 @@ bad-lags-per-cycle:
 	    scripts/lags_per_cycle.sh 6 $(CHECKS)/lags_bad lags; then \
 	  echo "bad-lags-per-cycle: the check passed on an unmasked accumulator"; exit 1; \
 	else echo "bad-lags-per-cycle: failed as it should"; fi
+
+# ----------------------------------------------------------------------------
+# Power by class and unit
+# ----------------------------------------------------------------------------
+
+# The tables of a level's power by class and by unit, from a sign-off run
+# that ran the power check (POWER_RUN, default the level's own run under
+# build/signoff). The top counts each partition at its own run's power.
+POWER_DIR        := $(CHECKS)/power
+POWER_BREAKDOWN  := $(PYTHON) scripts/power_breakdown.py
+power_run         = $(or $(POWER_RUN),$(BUILD)/signoff/$(1))
+power_partition   = $(if $(filter $(TOP_LEVELS),$(1)),--partition tdr_lane=$(or $(POWER_LANE_RUN),$(BUILD)/signoff/$(call level_lane,$(1))))
+
+.PHONY: report-power
+report-power-%:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_BREAKDOWN) --out $(POWER_DIR)/$*.rst --limits signoff/$*.limits.toml $(call power_partition,$*) \
+	  --title "$*" $(call power_run,$*) $(BUILD)/$*/final.v
+
+report-power: report-power-$(CHECK_LANE) report-power-$(CHECK_TOP)
+
+# The script must read the hand-written good case and fail on each damaged
+# copy of it (tests/cases/power/README.rst)
+POWER_CASES      := $(BUILD)/power_cases
+POWER_CASE_IN    := tests/cases/power
+
+.PHONY: power-breakdown-cases
+power-breakdown-cases:
+	@rm -rf $(POWER_CASES)
+	@mkdir -p $(POWER_CASES)
+	$(POWER_BREAKDOWN) --out $(POWER_CASES)/good.rst $(POWER_CASE_IN)/good $(POWER_CASE_IN)/netlist.v > $(POWER_CASES)/good.log
+	@grep -q '^flip-flops behind a clock gate  *1 ' $(POWER_CASES)/good.rst || { echo "good case: gated flop not classed"; exit 1; }
+	@grep -q '^clock-tree buffers and inverters  *1 ' $(POWER_CASES)/good.rst || { echo "good case: clock buffer not classed"; exit 1; }
+	@for case in number sum missing_instance no_table; do \
+	  cp -r $(POWER_CASE_IN)/good $(POWER_CASES)/$$case; \
+	done
+	@sed -i '/^u_unit.held_q/s/2.0e-5/two/' $(POWER_CASES)/number/power/instances.tsv
+	@sed -i 's/"power_mw": \([0-9.]*\)/"power_mw": 2.5/' $(POWER_CASES)/sum/report.json
+	@sed -i 's/^_1_\t/_9_\t/' $(POWER_CASES)/missing_instance/power/instances.tsv
+	@rm $(POWER_CASES)/no_table/power/instances.tsv
+	$(call expect_failure,$(POWER_CASES)/number.log,not a number,\
+	  $(POWER_BREAKDOWN) --out $(POWER_CASES)/number.rst $(POWER_CASES)/number $(POWER_CASE_IN)/netlist.v)
+	$(call expect_failure,$(POWER_CASES)/sum.log,add up to,\
+	  $(POWER_BREAKDOWN) --out $(POWER_CASES)/sum.rst $(POWER_CASES)/sum $(POWER_CASE_IN)/netlist.v)
+	$(call expect_failure,$(POWER_CASES)/missing_instance.log,is not in,\
+	  $(POWER_BREAKDOWN) --out $(POWER_CASES)/missing_instance.rst $(POWER_CASES)/missing_instance $(POWER_CASE_IN)/netlist.v)
+	$(call expect_failure,$(POWER_CASES)/no_table.log,no .*instances.tsv,\
+	  $(POWER_BREAKDOWN) --out $(POWER_CASES)/no_table.rst $(POWER_CASES)/no_table $(POWER_CASE_IN)/netlist.v)

@@ -80,7 +80,7 @@ endif
 	$(call ci_step,floorplan-top_ram16,$(CI_MAKE) floorplan-check-sigtuna_tdr_ram16)
 	$(call ci_step,floorplan-cases-ram16,$(CI_MAKE) floorplan-cases-ram16)
 	$(call ci_step,spares-cases,$(CI_MAKE) spares-cases)
-	$(call ci_step,constraint-copies,scripts/release_1_4_sdc.sh --check && scripts/ram16_sdc.sh --check)
+	$(call ci_step,constraint-copies,scripts/ram16_sdc.sh --check)
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results.txt); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
@@ -129,10 +129,8 @@ floorplan_check = DESIGN=$(call level_module,$(1)) LEVEL=$(1) DEF=$(2) SETTINGS=
 floorplan-check-tdr_lane: $(LANE_DIR)/scan_stitch.odb
 	$(call floorplan_check,tdr_lane,$(LANE_DIR)/scan_stitch.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
 
-# The released top's floorplan and placement are release 1.3's, rebuilt as
-# the start of its metal-only change
-floorplan-check-sigtuna_tdr: $(TOP_BASE_DIR)/detail_place.odb
-	$(call floorplan_check,sigtuna_tdr,$(TOP_BASE_DIR)/detail_place.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
+floorplan-check-sigtuna_tdr: $(TOP_DIR)/detail_place.odb
+	$(call floorplan_check,sigtuna_tdr,$(TOP_DIR)/detail_place.def,flow/setup.tcl,$(FLOORPLAN_MISSES))
 
 # The ram16 derivative
 LANE_RAM16_DIR  := $(BUILD)/tdr_lane_ram16
@@ -154,7 +152,7 @@ bad_def = DEF=$(LANE_DIR)/scan_stitch.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
   $(LAYOUT_RUN) tests/cases/$(1).tcl > $(CI_DIR)/cases/$(1).make.log 2>&1
 
 # bad_def_top case: the placed top, damaged by the case's script
-bad_def_top = DEF=$(TOP_BASE_DIR)/detail_place.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
+bad_def_top = DEF=$(TOP_DIR)/detail_place.def BAD_DEF=$(CI_DIR)/cases/$(1).def \
   SRAM_LEF=$(SRAM_LEF) LANE_LEF=$(LANE_LEF) $(LAYOUT_RUN) tests/cases/$(1).tcl > $(CI_DIR)/cases/$(1).make.log 2>&1
 
 # bad_input case, item, DEF, settings[, level[, environment]]: passes only
@@ -169,7 +167,7 @@ define bad_input
 
 endef
 
-floorplan-cases: $(LANE_DIR)/scan_stitch.odb $(TOP_BASE_DIR)/detail_place.odb
+floorplan-cases: $(LANE_DIR)/scan_stitch.odb $(TOP_DIR)/detail_place.odb
 	@mkdir -p $(CI_DIR)/cases
 	@$(call bad_def,pins_lane_valid_north)
 	$(call bad_input,pins_lane_valid_north,pins,$(CI_DIR)/cases/pins_lane_valid_north.def,flow/setup.tcl)

@@ -126,7 +126,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/release_1_4/sigtuna_tdr_eco_func.sdc"
+      "constraints/sigtuna_tdr_func.sdc"
     ]
   },
   "goal": {

@@ -179,7 +179,8 @@ set ring_toggles  [get_cells {u_ring.cmd_toggle* u_ring.prof_toggle*}]
 set core_toggles  [get_cells {u_ring_core.status_toggle* u_ring_core.prof_resp_toggle*}]
 set core_syncs    [get_cells u_ring_core.u_*_rx.u_sync.meta*]
 set ring_syncs    [get_cells u_ring.u_*_rx.u_sync.meta*]
-set ring_held     [get_cells {u_ring.cmd_config* u_ring.cmd_start* u_ring.cmd_clear* u_ring.cfg_* u_ring.prof_request*}]
+# The run abort's held bit (release 1.4) goes with cmd_start.
+set ring_held     [get_cells {u_ring.cmd_config* u_ring.cmd_start* u_ring.cmd_abort* u_ring.cmd_clear* u_ring.cfg_* u_ring.prof_request*}]
 set core_held     [get_cells {u_ring_core.status_data* u_ring_core.prof_resp_data*}]
 
 # Toggles into their two-flop synchronizers, bounded like a Gray bit

@@ -8,11 +8,8 @@ design  = "design.json"
 
 [vars]
 lane_views = "build/tdr_lane/views"
-# The changed top's constraints name the run abort's held flop by its spare
-# cell (scripts/release_1_4_sdc.sh); release 1.3's stay as they are. The
-# early run of the synthesized RTL takes the copies with the RTL's names.
-func_sdc   = "constraints/release_1_4/sigtuna_tdr_eco_func.sdc"
-shift_sdc  = "constraints/release_1_4/sigtuna_tdr_eco_shift.sdc"
+func_sdc   = "constraints/sigtuna_tdr_func.sdc"
+shift_sdc  = "constraints/sigtuna_tdr_shift.sdc"
 
 [files]
 synth = "build/sigtuna_tdr/synth/sigtuna_tdr.v"
@@ -30,17 +27,6 @@ sdc  = ["$func_sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["$shift_sdc"]
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-# Release 1.4's run abort is wired on release 1.3's top, rebuilt from its own
-# RTL and constraints, from spare cells and tie cells in metal and vias
-# (flow/eco_abort_sigtuna_tdr.tcl). The partitions are release 1.3's.
-[frozen]
-start = "build/sigtuna_tdr_base/final.def"
-keep  = ["ports", "pins", "outline", "clock_tree", "base_layers"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -135,8 +121,8 @@ reason = "toggles between ring_clk and core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.cmd_config", "u_ring.cmd_start", "spare_ring_clk_00_dff_3", "u_ring.cmd_clear", "u_ring.cfg_*", "u_ring.prof_request", "u_ring_core.status_data", "u_ring_core.prof_resp_data"]
-reason = "held data, taken only on the synchronized toggle of its own sender; spare_ring_clk_00_dff_3 holds the run abort's bit (release 1.4)"
+from   = ["u_ring.cmd_config", "u_ring.cmd_start", "u_ring.cmd_abort", "u_ring.cmd_clear", "u_ring.cfg_*", "u_ring.prof_request", "u_ring_core.status_data", "u_ring_core.prof_resp_data"]
+reason = "held data, taken only on the synchronized toggle of its own sender"
 
 # ----------------------------------------------------------------------------
 # Scan
