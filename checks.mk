@@ -275,8 +275,7 @@ $(eval $(call target_rules,$(CHECK_TOP)))
 SPARE_DIR       := $(CHECKS)/spares
 SPARE_CLUSTERS  := scripts/spare_clusters.tsv
 SPARES_USED     ?=
-# The spares that the released top's metal-only change wires (release 1.4)
-spares_used     = $(or $(SPARES_USED),$(if $(filter sigtuna_tdr,$(1)),$(BUILD)/sigtuna_tdr/reports/eco_abort_used.txt))
+spares_used     = $(SPARES_USED)
 
 define spare_rules
 .PHONY: spares-$(1)

@@ -81,6 +81,7 @@ endif
 	$(call ci_step,floorplan-cases-ram16,$(CI_MAKE) floorplan-cases-ram16)
 	$(call ci_step,spares-cases,$(CI_MAKE) spares-cases)
 	$(call ci_step,constraint-copies,scripts/ram16_sdc.sh --check)
+	$(call ci_step,power-breakdown-cases,$(CI_MAKE) power-breakdown-cases)
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results.txt); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
