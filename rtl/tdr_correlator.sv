@@ -44,10 +44,18 @@ module tdr_correlator
   // --------------------------------------------------------------------------
 
   // The history holds the last BASE_MAX + P - 1 reference symbols, which the
-  // largest lag of the last window reaches. The aggressor delay holds the
-  // errors of the last three counted words. Both shift on counted words only
-  // and share one clock gate.
+  // largest lag of the last window reaches, and shifts on every word. The
+  // aggressor delay holds the errors of the last three words of an
+  // aggressor run, which alone reads it: it shifts on the words that carry
+  // word_aggr and holds through self runs, where it drew about 1 mW of
+  // each partition's power on the workload (specification, Clock gates for
+  // power). An aggressor run's words carry word_aggr from its start, and
+  // its first counted word follows 18 warm-up words, so the delay holds the
+  // same three words there as when it shifted on every word.
   logic                                    word_clk;
+  logic                                    aggr_clk;
+  logic                                    group_clk;
+  logic                                    sum_clk;
   logic [HISTORY_BITS-1:0]                 history;
   logic [AGGR_WORDS-1:0][ERR_WIDTH-1:0]    aggr_err;
 
@@ -58,8 +66,18 @@ module tdr_correlator
     .gclk    (word_clk)
   );
 
+  tdr_clock_gate u_aggr_gate (
+    .clk     (clk),
+    .enable  (word_valid & word_aggr),
+    .scan_en (scan_en),
+    .gclk    (aggr_clk)
+  );
+
   always_ff @(posedge word_clk) begin
-    history  <= {word_ref, history[HISTORY_BITS-1:DEC_WIDTH]};
+    history <= {word_ref, history[HISTORY_BITS-1:DEC_WIDTH]};
+  end
+
+  always_ff @(posedge aggr_clk) begin
     aggr_err <= {aggr_err[AGGR_WORDS-2:0], word_err};
   end
 
@@ -109,12 +127,20 @@ module tdr_correlator
   // Stage 1 registers
   // --------------------------------------------------------------------------
 
+  // The lag pipeline's registers load only with a word: the stage 1
+  // registers on the word's own gate, the group sums and three times the
+  // error sum on valid[1], the word sums on valid[2]. A word that the
+  // lockstep read skips, about one cycle in 17 during a sweep because the
+  // core clock is faster than the lane clocks, then moves nothing through
+  // the products and adder trees (specification, Clock gates for power).
+  // Each stage's registers are read only by the next stage in the cycle
+  // after they load, and the accumulators load on valid[3].
   logic [2*SPAN_LEN-1:0]              span_q;
   logic [ERR_WIDTH-1:0]               single_q;
   logic [SYMBOLS*PRODUCT_WIDTH-1:0]   triple_q;
   logic [PARTS-1:0][PART_WIDTH-1:0]   err_part_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     span_q     <= span;
     single_q   <= err_single;
     triple_q   <= err_triple;
@@ -137,7 +163,7 @@ module tdr_correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     triple_sum_q <= triple_sum;
   end
 
@@ -167,6 +193,20 @@ module tdr_correlator
     last     <= {last[DEPTH-1:1], word_last};
     lag_base <= {lag_base[DEPTH-1:1], word_lag_base};
   end
+
+  tdr_clock_gate u_group_gate (
+    .clk     (clk),
+    .enable  (valid[1]),
+    .scan_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  tdr_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (valid[2]),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Lag units
@@ -199,7 +239,8 @@ module tdr_correlator
   // Lag base + j pairs symbol i with span symbol i + P - 1 - j.
   for (genvar j = 0; j < LAGS_PER_CYCLE; j++) begin : g_lag
     tdr_lag_unit u_lag (
-      .clk            (clk),
+      .group_clk      (group_clk),
+      .sum_clk        (sum_clk),
       .dec            (span_q[2*(LAGS_PER_CYCLE-1-j) +: DEC_WIDTH]),
       .err_single     (single_q),
       .err_triple     (triple_q),
@@ -242,5 +283,18 @@ module tdr_correlator
 
   a_lag_base_step : assert property (@(posedge clk) disable iff (rst || !checks_on)
     word_valid |-> (32'(word_lag_base) % LAGS_PER_CYCLE) == 0);
+
+  // The aggressor delay's gate relies on every window of an aggressor run
+  // starting after at least three words of that run: words in a row that
+  // carry word_aggr, counted up to three.
+  logic [1:0] aggr_words_q = '0;
+
+  always_ff @(posedge clk) begin
+    if (word_valid)
+      aggr_words_q <= !word_aggr ? 2'd0 : (aggr_words_q == 2'd3) ? 2'd3 : aggr_words_q + 2'd1;
+  end
+
+  a_aggr_delay_filled : assert property (@(posedge clk) disable iff (rst || !checks_on)
+    word_valid && word_aggr && word_first |-> aggr_words_q == 2'd3);
 
 endmodule

@@ -6,7 +6,9 @@
 module tdr_lag_unit
   import tdr_pkg::*;
 (
-  input  logic                             clk,
+  // Gated clocks of the group sum and word sum registers
+  input  logic                             group_clk,
+  input  logic                             sum_clk,
 
   // Stage 1 operands
   input  logic [DEC_WIDTH-1:0]             dec,
@@ -69,7 +71,7 @@ module tdr_lag_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     group_q <= group_sum;
   end
 
@@ -91,7 +93,7 @@ module tdr_lag_unit
     word_sum = (code_sum << 1) - err_sum_triple;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     word_q <= word_sum;
   end
 
