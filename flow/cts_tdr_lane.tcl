@@ -62,16 +62,47 @@ repair_timing -setup -setup_margin 10
 
 # The lane inputs' 40 ps hold minimum counts from the rx_clk pin, so each
 # input needs about 80 ps at FF ahead of its register. Hold repair strung
-# eight buffers on each, so HB4 delay cells (44 ps each at FF with their
-# load, 2.6 times a BUFx2's delay for 1.4 times its area) go in first, kept
-# from the repairs, and hold repair adds what is left.
-set delay_cell [$db findMaster HB4xp67_ASAP7_75t_R]
+# eight buffers on each, so delay cells go in first, kept from the repairs,
+# and hold repair adds what is left. Up to release 1.4 each input took
+# ceil((10 ps - slack) / 44 ps) HB4 cells, so a few picoseconds of estimate
+# moved a whole cell: lane_err[1] got one in release 1.3 against two in 1.2,
+# and its hold at the top's pin fell from +33.8 to +22.4 ps. Each input now
+# takes HB4 cells for the whole multiples of 44 ps below the target and one
+# HB1, HB2, HB3 or HB4 cell, about 16, 24, 32 or 44 ps at FF with their
+# load, for the rest, so that its estimated slack lands within about 8 ps
+# above the target (specification, Lane interface timing).
+set delay_target 12.0
+set delay_cells {
+  16.0 HB1xp67_ASAP7_75t_R
+  24.0 HB2xp67_ASAP7_75t_R
+  32.0 HB3xp67_ASAP7_75t_R
+  44.0 HB4xp67_ASAP7_75t_R
+}
 set delay_count 0
+set delay_report [open reports/lane_input_delay.rpt w]
+puts $delay_report [format "%-16s %10s %10s  %s" port "slack ps" "added ps" cells]
 foreach port [get_ports {lane_dec* lane_err* lane_flit lane_valid}] {
   set path [find_timing_paths -from $port -path_delay min -corner fast]
-  set needed [expr {10.0 - [get_property $path slack]}]
-  set cells [expr {int(ceil($needed / 44.0))}]
-  if {$cells < 1} {
+  set slack [get_property $path slack]
+  set needed [expr {$delay_target - $slack}]
+  set masters {}
+  set added 0.0
+  while {$needed - $added > 44.0} {
+    lappend masters HB4xp67_ASAP7_75t_R
+    set added [expr {$added + 44.0}]
+  }
+  if {$needed - $added > 0.0} {
+    foreach {delay master} $delay_cells {
+      if {$delay >= $needed - $added} {
+        lappend masters $master
+        set added [expr {$added + $delay}]
+        break
+      }
+    }
+  }
+  puts $delay_report [format "%-16s %10.1f %10.1f  %s" [get_full_name $port] $slack $added \
+    [join [lmap master $masters {regsub {xp67_ASAP7_75t_R} $master {}}] " "]]
+  if {![llength $masters]} {
     continue
   }
   set end [get_property [get_property $path endpoint] full_name]
@@ -79,9 +110,9 @@ foreach port [get_ports {lane_dec* lane_err* lane_flit lane_valid}] {
   set net [$load getNet]
   lassign [$load getAvgXY] found x y
   $load disconnect
-  for {set i 0} {$i < $cells} {incr i} {
+  foreach master $masters {
     set name "input_delay_[incr delay_count]"
-    set cell [odb::dbInst_create $block $delay_cell $name]
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
     [$cell findITerm A] connect $net
     set net [odb::dbNet_create $block "${name}_net"]
     [$cell findITerm Y] connect $net
@@ -91,6 +122,7 @@ foreach port [get_ports {lane_dec* lane_err* lane_flit lane_valid}] {
   }
   $load connect $net
 }
+close $delay_report
 puts "lane inputs: $delay_count delay cells"
 global_connect
 detailed_placement
