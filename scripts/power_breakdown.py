@@ -21,6 +21,9 @@ Options:
                          macro, are counted into the macros' class
   --partition CELL=DIR   a hardened block's own sign-off run, whose power_mw
                          sign-off takes for each instance of CELL
+  --unpriced-partitions  sign-off's power_mw leaves the blocks out, because
+                         its run found no run of theirs: the reconciliation
+                         is then made without them, and the tables add them
   --depth N              depth of the unit names (default 1)
   --title TEXT           heading of the tables
 
@@ -190,6 +193,7 @@ def main(argv):
     parser.add_argument("--limits", type=Path)
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--depth", type=int, default=1)
+    parser.add_argument("--unpriced-partitions", action="store_true")
     parser.add_argument("--title", default="")
     args = parser.parse_args(argv)
 
@@ -285,15 +289,25 @@ def main(argv):
         fail(f"{tsv_path} has no instance")
 
     total = sum(sum(values[1:]) for values in sums.values())
-    if abs(total - power_mw) > TOLERANCE_MW:
-        fail(f"the classes add up to {total:.3f} mW and sign-off's power_mw is {power_mw:.3f} mW")
+    priced = total
+    if args.unpriced_partitions:
+        if "partition" not in sums:
+            fail("--unpriced-partitions without a partition")
+        priced = total - sums["partition"][4]
+    if abs(priced - power_mw) > TOLERANCE_MW:
+        fail(f"the classes add up to {priced:.3f} mW and sign-off's power_mw is {power_mw:.3f} mW")
 
     leakage_total = sum(values[3] for values in sums.values())
     lines = []
     if args.title:
         lines += [args.title, "~" * len(args.title), ""]
-    lines.append(f"Sign-off's power_mw: {power_mw:.3f} mW over its window ({report_path}); "
-                 f"the classes add up to {total:.3f} mW.")
+    if args.unpriced_partitions:
+        lines.append(f"Sign-off's power_mw: {power_mw:.3f} mW over its window ({report_path}), without the "
+                     f"partitions, whose own runs it did not find; with them at their own runs' power "
+                     f"({sums['partition'][4]:.3f} mW) the level draws {total:.3f} mW.")
+    else:
+        lines.append(f"Sign-off's power_mw: {power_mw:.3f} mW over its window ({report_path}); "
+                     f"the classes add up to {total:.3f} mW.")
     window = [f"{key} {figures[key]:.0f} ns" for key in ("bench_sweep_start_ns", "bench_sweep_end_ns") if key in figures]
     if window:
         lines.append("Window: " + ", ".join(window) + ".")
@@ -305,7 +319,7 @@ def main(argv):
         count, internal, switching, leakage, other = sums[key]
         class_total = internal + switching + leakage + other
         class_rows.append([label, count, mw(internal), mw(switching), mw(leakage), mw(other), mw(class_total),
-                           f"{100 * class_total / power_mw:.1f}%"])
+                           f"{100 * class_total / total:.1f}%"])
     class_rows.append(["all", sum(values[0] for values in sums.values()), mw(sum(v[1] for v in sums.values())),
                        mw(sum(v[2] for v in sums.values())), mw(leakage_total), mw(sum(v[4] for v in sums.values())),
                        mw(total), "100.0%"])
