@@ -518,75 +518,83 @@ module sigtuna_tdr
   );
 
   tdr_sram_256x64 u_ram_self0 (
-    .clk   (core_clk),
-    .ce    (self_ce[0]),
-    .we    (self_we[0]),
-    .addr  (self_addr[0]),
-    .wdata (ram_wdata[0]),
-    .rdata (self_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (self_ce[0]),
+    .we      (self_we[0]),
+    .addr    (self_addr[0]),
+    .wdata   (ram_wdata[0]),
+    .rdata   (self_rdata[0])
   );
 
   tdr_sram_256x64 u_ram_self1 (
-    .clk   (core_clk),
-    .ce    (self_ce[1]),
-    .we    (self_we[1]),
-    .addr  (self_addr[1]),
-    .wdata (ram_wdata[1]),
-    .rdata (self_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (self_ce[1]),
+    .we      (self_we[1]),
+    .addr    (self_addr[1]),
+    .wdata   (ram_wdata[1]),
+    .rdata   (self_rdata[1])
   );
 
   tdr_sram_256x64 u_ram_self2 (
-    .clk   (core_clk),
-    .ce    (self_ce[2]),
-    .we    (self_we[2]),
-    .addr  (self_addr[2]),
-    .wdata (ram_wdata[2]),
-    .rdata (self_rdata[2])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (self_ce[2]),
+    .we      (self_we[2]),
+    .addr    (self_addr[2]),
+    .wdata   (ram_wdata[2]),
+    .rdata   (self_rdata[2])
   );
 
   tdr_sram_256x64 u_ram_self3 (
-    .clk   (core_clk),
-    .ce    (self_ce[3]),
-    .we    (self_we[3]),
-    .addr  (self_addr[3]),
-    .wdata (ram_wdata[3]),
-    .rdata (self_rdata[3])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (self_ce[3]),
+    .we      (self_we[3]),
+    .addr    (self_addr[3]),
+    .wdata   (ram_wdata[3]),
+    .rdata   (self_rdata[3])
   );
 
   tdr_sram_256x64 u_ram_aggr0 (
-    .clk   (core_clk),
-    .ce    (aggr_ce[0]),
-    .we    (aggr_we[0]),
-    .addr  (aggr_addr[0]),
-    .wdata (ram_wdata[0]),
-    .rdata (aggr_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (aggr_ce[0]),
+    .we      (aggr_we[0]),
+    .addr    (aggr_addr[0]),
+    .wdata   (ram_wdata[0]),
+    .rdata   (aggr_rdata[0])
   );
 
   tdr_sram_256x64 u_ram_aggr1 (
-    .clk   (core_clk),
-    .ce    (aggr_ce[1]),
-    .we    (aggr_we[1]),
-    .addr  (aggr_addr[1]),
-    .wdata (ram_wdata[1]),
-    .rdata (aggr_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (aggr_ce[1]),
+    .we      (aggr_we[1]),
+    .addr    (aggr_addr[1]),
+    .wdata   (ram_wdata[1]),
+    .rdata   (aggr_rdata[1])
   );
 
   tdr_sram_256x64 u_ram_aggr2 (
-    .clk   (core_clk),
-    .ce    (aggr_ce[2]),
-    .we    (aggr_we[2]),
-    .addr  (aggr_addr[2]),
-    .wdata (ram_wdata[2]),
-    .rdata (aggr_rdata[2])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (aggr_ce[2]),
+    .we      (aggr_we[2]),
+    .addr    (aggr_addr[2]),
+    .wdata   (ram_wdata[2]),
+    .rdata   (aggr_rdata[2])
   );
 
   tdr_sram_256x64 u_ram_aggr3 (
-    .clk   (core_clk),
-    .ce    (aggr_ce[3]),
-    .we    (aggr_we[3]),
-    .addr  (aggr_addr[3]),
-    .wdata (ram_wdata[3]),
-    .rdata (aggr_rdata[3])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (aggr_ce[3]),
+    .we      (aggr_we[3]),
+    .addr    (aggr_addr[3]),
+    .wdata   (ram_wdata[3]),
+    .rdata   (aggr_rdata[3])
   );
 
   // --------------------------------------------------------------------------

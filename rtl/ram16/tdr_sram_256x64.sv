@@ -10,11 +10,18 @@
 // until the next one, so that idle cycles hold the word of the last access,
 // as the one macro's output does (specification, Memory of the ram16
 // derivative).
+//
+// Each half's clock passes a clock gate enabled in exactly the cycles in
+// which that half's chip enable is high, so that a half sees an edge only
+// with its own access and otherwise holds its read data, as it does with
+// chip enable low (specification, Memory clock gates). The half-select
+// register stays on the free clock.
 
 module tdr_sram_256x64
   import tdr_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic                      ce,
   input  logic                      we,
   input  logic [RAM_ADDR_WIDTH-1:0] addr,
@@ -29,15 +36,36 @@ module tdr_sram_256x64
   logic [RAM_WIDTH-1:0] rdata_lo;
   logic [RAM_WIDTH-1:0] rdata_hi;
 
+  logic                 ce_lo;
+  logic                 ce_hi;
+  logic                 clk_lo;
+  logic                 clk_hi;
+
   assign select_hi = addr[RAM_ADDR_WIDTH-1];
+  assign ce_lo     = ce & ~select_hi;
+  assign ce_hi     = ce & select_hi;
+
+  tdr_clock_gate u_lo_gate (
+    .clk     (clk),
+    .enable  (ce_lo),
+    .scan_en (scan_en),
+    .gclk    (clk_lo)
+  );
+
+  tdr_clock_gate u_hi_gate (
+    .clk     (clk),
+    .enable  (ce_hi),
+    .scan_en (scan_en),
+    .gclk    (clk_hi)
+  );
 
   fakeram7_128x64 u_lo (
     .rd_out  (rdata_lo),
     .addr_in (addr[HALF_ADDR_WIDTH-1:0]),
     .we_in   (we & ~select_hi),
     .wd_in   (wdata),
-    .clk     (clk),
-    .ce_in   (ce & ~select_hi)
+    .clk     (clk_lo),
+    .ce_in   (ce_lo)
   );
 
   fakeram7_128x64 u_hi (
@@ -45,8 +73,8 @@ module tdr_sram_256x64
     .addr_in (addr[HALF_ADDR_WIDTH-1:0]),
     .we_in   (we & select_hi),
     .wd_in   (wdata),
-    .clk     (clk),
-    .ce_in   (ce & select_hi)
+    .clk     (clk_hi),
+    .ce_in   (ce_hi)
   );
 
   // Half of the last access, read or write

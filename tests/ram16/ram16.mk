@@ -17,6 +17,7 @@ RAM16_VARIANTS    := python3 tests/ram16/sram_variants.py
 RAM16_MUTANTS      = $(shell $(RAM16_VARIANTS) list)
 
 RAM16_SRAM_FILES   = rtl/tdr_pkg.sv model/fakeram_256x64.sv model/fakeram7_128x64.sv \
+                     scripts/models/icg_cell.sv rtl/tdr_clock_gate.sv \
                      $(RAM16_SRAM_DIR)/tdr_sram_256x64_released.sv
 
 # Verilator starts every register and word at zero, which both memories then

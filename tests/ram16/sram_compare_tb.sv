@@ -27,6 +27,7 @@ module sram_compare_tb;
   // Memories
   // --------------------------------------------------------------------------
 
+  logic                      scan_en = 1'b0;
   logic                      ce    = 1'b0;
   logic                      we    = 1'b0;
   logic [RAM_ADDR_WIDTH-1:0] addr  = '0;
@@ -37,7 +38,8 @@ module sram_compare_tb;
   // The released wrapper is renamed at build time, so that both designs of
   // the one module name elaborate side by side
   tdr_sram_256x64_released u_released (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
     .ce    (ce),
     .we    (we),
     .addr  (addr),
@@ -46,7 +48,8 @@ module sram_compare_tb;
   );
 
   tdr_sram_256x64 u_ram16 (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
     .ce    (ce),
     .we    (we),
     .addr  (addr),
@@ -223,12 +226,53 @@ module sram_compare_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Memory clock gates
+  // --------------------------------------------------------------------------
+
+  // Each macro's clock pin must rise in exactly the cycles in which its chip
+  // enable is high (specification, Memory clock gates): each half's on its
+  // own enable, the released macro's on ce. A gate that passes every edge,
+  // or the edges of the other half, changes no port of the wrapper, so the
+  // comparison of rdata cannot see it. The edges are counted at the pins
+  // and checked at the falling edge, where the sampled inputs still stand.
+  int    gate_edges [3];
+  int    gate_errors;
+  int    first_gate_error;
+  string first_gate_phase;
+
+  always @(posedge u_released.u_macro.clk) gate_edges[0]++;
+  always @(posedge u_ram16.u_lo.clk)       gate_edges[1]++;
+  always @(posedge u_ram16.u_hi.clk)       gate_edges[2]++;
+
+  function automatic void check_gates();
+    logic high;
+    int   expected [3];
+
+    high        = addr[RAM_ADDR_WIDTH-1];
+    expected[0] = int'(ce === 1'b1);
+    expected[1] = int'(ce === 1'b1 && high === 1'b0);
+    expected[2] = int'(ce === 1'b1 && high === 1'b1);
+    if (gate_edges != expected) begin
+      if (gate_errors == 0) begin
+        first_gate_error = cycles;
+        first_gate_phase = phase;
+      end
+      gate_errors++;
+      if (gate_errors <= REPORT_LIMIT)
+        $display("sram compare: cycle %0d (%s) clock edges released %0d low %0d high, expected %0d %0d %0d",
+                 cycles, phase, gate_edges[0], gate_edges[1], gate_edges[2], expected[0], expected[1], expected[2]);
+    end
+    gate_edges = '{0, 0, 0};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Cycle
   // --------------------------------------------------------------------------
 
   task automatic cycle(input logic access, input logic write, input logic [RAM_ADDR_WIDTH-1:0] address,
                        input logic [RAM_WIDTH-1:0] data);
     @(negedge clk);
+    check_gates();
     compare("settled");
     note(access, write, address);
     ce    = access;
@@ -465,6 +509,7 @@ module sram_compare_tb;
     $display("sram compare: %0d cycles, %0d undefined, %0d mismatches (%0d of defined words), %0d reference errors",
              cycles, undefined, mismatches, defined_mismatches, model_errors);
     $display("sram compare: %0d enable errors at the halves' pins", enable_errors);
+    $display("sram compare: %0d gate errors at the macros' clock pins", gate_errors);
     if (defined_mismatches != 0)
       $display("sram compare: first mismatch of defined words in cycle %0d (%s)", first_defined, first_defined_phase);
     $display("sram compare: reads %0d low %0d high, writes %0d low %0d high, %0d idles (%0d on the other half)",
@@ -479,6 +524,9 @@ module sram_compare_tb;
     if (enable_errors != 0)
       fail($sformatf("%0d enable errors, the first in cycle %0d (%s)", enable_errors, first_enable_error,
                      first_enable_phase));
+    if (gate_errors != 0)
+      fail($sformatf("%0d gate errors, the first in cycle %0d (%s)", gate_errors, first_gate_error,
+                     first_gate_phase));
     if (model_errors != 0)
       fail($sformatf("the released memory left its reference %0d times", model_errors));
     if (missed() != "")

@@ -20,8 +20,11 @@ MODULE = "module tdr_sram_256x64\n"
 
 SELECT_LOAD = "    if (ce)\n      half_q <= select_hi;\n"
 STEERING = "  assign rdata = half_q ? rdata_hi : rdata_lo;\n"
-LO_ENABLES = "    .we_in   (we & ~select_hi),\n    .wd_in   (wdata),\n    .clk     (clk),\n    .ce_in   (ce & ~select_hi)\n"
-HI_ENABLES = "    .we_in   (we & select_hi),\n    .wd_in   (wdata),\n    .clk     (clk),\n    .ce_in   (ce & select_hi)\n"
+LO_ENABLES = "    .we_in   (we & ~select_hi),\n    .wd_in   (wdata),\n    .clk     (clk_lo),\n    .ce_in   (ce_lo)\n"
+HI_ENABLES = "    .we_in   (we & select_hi),\n    .wd_in   (wdata),\n    .clk     (clk_hi),\n    .ce_in   (ce_hi)\n"
+CHIP_ENABLES = "  assign ce_lo     = ce & ~select_hi;\n  assign ce_hi     = ce & select_hi;\n"
+LO_GATE = "  tdr_clock_gate u_lo_gate (\n    .clk     (clk),\n    .enable  (ce_lo),\n"
+HI_GATE = "  tdr_clock_gate u_hi_gate (\n    .clk     (clk),\n    .enable  (ce_hi),\n"
 HI_ADDRESS = "    .addr_in (addr[HALF_ADDR_WIDTH-1:0]),\n    .we_in   (we & select_hi),\n"
 
 # Mutants that the bench must catch: name, description, edits
@@ -41,16 +44,32 @@ MUTANTS = {
     "enables_both": (
         "chip and write enable to both halves",
         [
-            (LO_ENABLES, LO_ENABLES.replace("(we & ~select_hi)", "(we)").replace("(ce & ~select_hi)", "(ce)")),
-            (HI_ENABLES, HI_ENABLES.replace("(we & select_hi)", "(we)").replace("(ce & select_hi)", "(ce)")),
+            (LO_ENABLES, LO_ENABLES.replace("(we & ~select_hi)", "(we)").replace("(ce_lo)", "(ce)")),
+            (HI_ENABLES, HI_ENABLES.replace("(we & select_hi)", "(we)").replace("(ce_hi)", "(ce)")),
         ],
     ),
     "chip_enable_both": (
         "chip enable to both halves, write enable to the selected one",
         [
-            (LO_ENABLES, LO_ENABLES.replace("(ce & ~select_hi)", "(ce)")),
-            (HI_ENABLES, HI_ENABLES.replace("(ce & select_hi)", "(ce)")),
+            (LO_ENABLES, LO_ENABLES.replace("(ce_lo)", "(ce)")),
+            (HI_ENABLES, HI_ENABLES.replace("(ce_hi)", "(ce)")),
         ],
+    ),
+    "chip_and_gate_enable_both": (
+        "chip enable and clock gate of both halves on ce",
+        [(CHIP_ENABLES, "  assign ce_lo     = ce;\n  assign ce_hi     = ce;\n")],
+    ),
+    "gate_low_free": (
+        "low half's clock gate always enabled",
+        [(LO_GATE, LO_GATE.replace("(ce_lo)", "(1'b1)"))],
+    ),
+    "gate_high_on_ce": (
+        "high half's clock gate enabled on every access",
+        [(HI_GATE, HI_GATE.replace("(ce_hi)", "(ce)"))],
+    ),
+    "gates_swapped": (
+        "each half's clock gate enabled by the other half's access",
+        [(LO_GATE, LO_GATE.replace("(ce_lo)", "(ce_hi)")), (HI_GATE, HI_GATE.replace("(ce_hi)", "(ce_lo)"))],
     ),
     "write_enable_both": (
         "write enable to both halves, chip enable to the selected one",

@@ -11,8 +11,8 @@
 Each run has a log for each simulator, FOLDER/NAME_SIMULATOR.log, ending
 with the line 'exit N' that the make target appends. The ram16 run passes
 on exit 0 with the bench's PASS line. A mutant is caught only where the
-bench ran to its FAIL line on mismatches or on enable errors at the
-halves' pins, so a mutant that does not build
+bench ran to its FAIL line on mismatches, on enable errors at the
+halves' pins or on gate errors at the macros' clock pins, so a mutant that does not build
 fails the check instead of counting as caught. The table of every run goes
 to FOLDER/results.txt and is shown when the check fails.
 """
@@ -24,7 +24,7 @@ from pathlib import Path
 SIMULATORS = ("four_state", "verilator")
 
 PASS_LINE = re.compile(r"^sram compare: PASS, (\d+) cycles", re.M)
-FAIL_LINE = re.compile(r"^sram compare: FAIL, (\d+) (mismatches|enable errors), the first in cycle (\d+) \(([^)]*)\)",
+FAIL_LINE = re.compile(r"^sram compare: FAIL, (\d+) (mismatches|enable errors|gate errors), the first in cycle (\d+) \(([^)]*)\)",
                        re.M)
 COUNT_LINE = re.compile(r"^sram compare: (\d+) cycles, (\d+) undefined, (\d+) mismatches \((\d+) of defined words\)", re.M)
 EXIT_LINE = re.compile(r"^exit (\d+)\s*\Z", re.M)
@@ -47,8 +47,10 @@ def outcome(log):
         if failed.group(2) == "mismatches":
             defined = counts.group(4) if counts else "?"
             what = f"{failed.group(1)} mismatches ({defined} of defined words)"
-        else:
+        elif failed.group(2) == "enable errors":
             what = f"{failed.group(1)} enable errors at the halves' pins"
+        else:
+            what = f"{failed.group(1)} gate errors at the macros' clock pins"
         return "fail", cycles, f"{what}, the first in cycle {failed.group(3)} ({failed.group(4)})"
     return "broken", cycles, f"no verdict of the bench, exit {code}"
 
