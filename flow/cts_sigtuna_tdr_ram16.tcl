@@ -11,19 +11,32 @@ keep_spare_flops 0
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers, so they join the register tree afterwards.
-set sram_clocks {}
+# Each SRAM's clock pin is driven by its own clock gate (specification,
+# Memory clock gates). The tree builder would put the SRAMs on a macro tree
+# of their own, clocked well ahead of the registers, so each gate leaves the
+# tree here, still driving its macro, and joins the register tree
+# afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM_MACRO)} {
-    set clock_pin [$inst findITerm clk]
-    $clock_pin disconnect
-    lappend sram_clocks $clock_pin
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} {
+    continue
   }
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "sram [$inst getName]: its clock pin is not driven by a clock gate"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates [list $gate [$inst findITerm clk]]
 }
+puts [format "sram clock gates: %d" [llength $sram_gates]]
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -152,9 +165,10 @@ foreach iterm $sinks {
 # the gated trees hung from the leaves and came some 150 ps late.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set max_skew 30
+set sram_gate_insts [lmap entry $sram_gates {lindex $entry 0}]
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gate_insts} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -201,15 +215,17 @@ while {[llength $nets]} {
   }
 }
 
-# Each SRAM gets a buffer of its own, fed from the parent of the nearest
-# leaf, so it lands with the registers of that leaf. Hung on the leaf itself,
-# the macro pin and its wire had pushed the leaf's slew to 226 ps. With the
-# pairs at the partitions' outer ends the wire to the pin is long: a small
-# buffer beside the pin, at the end of that wire, brought the SRAM clock
-# 102 ps after the earliest register at SS (run r07), so a strong one beside
-# the leaf drives the wire instead.
-set sram_clock_master [$db findMaster BUFx12f_ASAP7_75t_L]
-foreach clock_pin $sram_clocks {
+# Each SRAM's clock gate stands where its clock buffer stood up to release
+# 1.4: fed from the parent of the nearest leaf, so that the macro lands with
+# the registers of that leaf, and driving the wire to the macro. Hung on the
+# leaf itself, the macro pin and its wire had pushed the leaf's slew to
+# 226 ps. With the pairs at the partitions' outer ends the wire to the pin is
+# long: a small cell beside the pin, at the end of that wire, brought the
+# SRAM clock 102 ps after the earliest register at SS (run r07), so a strong
+# gate beside the leaf drives the wire instead.
+set sram_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+foreach entry $sram_gates {
+  lassign $entry gate clock_pin
   set box [$clock_pin getBBox]
   set best ""
   set best_distance 1e30
@@ -221,13 +237,16 @@ foreach clock_pin $sram_clocks {
       set best_distance $distance
     }
   }
-  set sram [$clock_pin getInst]
-  set name [string map {. _} [$sram getName]]
   set parent [[$best findITerm A] getNet]
   lassign [$best getLocation] x y
-  set net [clock_buffer ${name}_clock $sram_clock_master [um $x] [expr {[um $y] + 0.27}] $parent]
-  $clock_pin connect $net
-  puts [format "sram %s clock beside %s, from its parent" [$sram getName] [$best getName]]
+  $gate swapMaster $sram_gate_master
+  $gate setLocation [expr {round($x - [$sram_gate_master getWidth] / 2)}] \
+    [expr {round($y + 0.27 * $dbu - [$sram_gate_master getHeight] / 2)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  puts [format "sram %s clock gate %s beside %s, from its parent" [[$clock_pin getInst] getName] \
+    [$gate getName] [$best getName]]
 }
 
 detailed_placement
@@ -278,6 +297,28 @@ foreach lane [dict keys $lanes] {
   puts $out [format "partition pin u_lane%d/core_clk  slow %.1f ps" $lane \
     [get_property $pin arrival_max_rise]]
 }
+
+# The SRAM clock pins, behind their clock gates, and the registers together
+# (specification, Memory clock gates), and hold into the SRAMs at FF
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "$::env(SRAM_MACRO)"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        lappend sram_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+dict for {corner pins} [::clock_arrival::sinks core_clk] {
+  set times [dict values $pins]
+  puts $out [format "core_clk %-5s registers and SRAM clock pins together  %6.1f to %6.1f ps  skew %5.1f ps" $corner \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+set path [find_timing_paths -path_delay min -corner fast -to $sram_inputs]
+puts $out [format "SRAM inputs, %d pins: worst hold at fast %.1f ps at %s" [llength $sram_inputs] \
+  [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 close $out
 report_checks -path_delay max -group_path_count 5 > reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 > reports/cts_hold.rpt

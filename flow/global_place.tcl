@@ -43,9 +43,58 @@ if {$is_top} {
 # Placement
 # ----------------------------------------------------------------------------
 
+# Each SRAM's clock gate (specification, Memory clock gates) is held beside
+# its macro's clock pin, outside the macro's halo, through global placement,
+# so that the chip enable's net ends where the macro's own pin ended for the
+# placer up to release 1.4. Left free, the gates and the enable logic drew
+# the second lane's accumulator east of its SRAM pair, and 848 nets crossed
+# the cut east of that pair against 781 tracks (768 in release 1.3's top),
+# so that global route failed. The clock-tree stage moves each gate beside
+# its leaf.
+set held_gates {}
+if {$is_top} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core_y [[$block getCoreArea] yMin]
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "global_place: [$inst getName] has no clock gate on its clock pin"
+    }
+    set box [$pin getBBox]
+    set macro [$inst getBBox]
+    set halo [expr {round(2.16 * $dbu) + $site_width}]
+    set width [[$gate getMaster] getWidth]
+    if {[$box xMin] - [$macro xMin] < [$macro xMax] - [$box xMax]} {
+      set x [expr {[$macro xMin] - $halo - $width}]
+    } else {
+      set x [expr {[$macro xMax] + $halo}]
+    }
+    set x [expr {($x / $site_width) * $site_width}]
+    set y [expr {$core_y + (([$box yMin] - $core_y) / $row_height) * $row_height}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    lappend held_gates $gate
+  }
+  puts "sram clock gates held beside their macros: [llength $held_gates]"
+}
+
 set density [expr {$is_top ? 0.62 : 0.68}]
 
 global_placement -timing_driven -density $density
+
+foreach gate $held_gates {
+  $gate setPlacementStatus PLACED
+}
 
 # Buffers from the placer's repairs join the supplies
 global_connect
