@@ -609,6 +609,7 @@ module sigtuna_tdr
   tdr_deconv u_deconv (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .run_start     (run_start),
     .cfg_strip     (cfg_strip),
     .cfg_threshold (cfg_threshold),
@@ -636,6 +637,7 @@ module sigtuna_tdr
   tdr_seed_fifo u_seed_fifo0 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .push       (push[0]),
     .push_lag   (push_lag),
     .push_coef  (push_coef),
@@ -649,6 +651,7 @@ module sigtuna_tdr
   tdr_seed_fifo u_seed_fifo1 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .push       (push[1]),
     .push_lag   (push_lag),
     .push_coef  (push_coef),
@@ -662,6 +665,7 @@ module sigtuna_tdr
   tdr_seed_fifo u_seed_fifo2 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .push       (push[2]),
     .push_lag   (push_lag),
     .push_coef  (push_coef),
@@ -675,6 +679,7 @@ module sigtuna_tdr
   tdr_seed_fifo u_seed_fifo3 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .push       (push[3]),
     .push_lag   (push_lag),
     .push_coef  (push_coef),

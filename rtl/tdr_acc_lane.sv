@@ -209,14 +209,27 @@ module tdr_acc_lane
     end
   end
 
-  // Loaded every cycle, used in the add step that follows
+  // Loaded in every step of an update, used in the add step that follows.
+  // The selection and add registers are clocked only while an update runs,
+  // a few tens of cycles in each window: clocked in every cycle, they drew
+  // about 0.9 mW of the top's power on the workload (specification, Clock
+  // gates for power). Their first load that an add uses falls in step 2 and
+  // their last in step STEPS - 2, both inside the update.
+  logic                 update_clk;
   logic [RAM_WIDTH-1:0] old_q;
   logic [SUM_WIDTH-1:0] sum_low_q;
   logic [SUM_WIDTH-1:0] sum_high_q;
   logic                 use_low_q;
   logic                 use_high_q;
 
-  always_ff @(posedge clk) begin
+  tdr_clock_gate u_update_gate (
+    .clk     (clk),
+    .enable  (active_q),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     old_q      <= run_aggr ? aggr_rdata_q : self_rdata_q;
     sum_low_q  <= sum_low;
     sum_high_q <= sum_high;
@@ -251,8 +264,9 @@ module tdr_acc_lane
       new_high = write_only_q ? add_high : old_high + add_high;
   end
 
-  // Loaded every cycle, used only in the write step after the add
-  always_ff @(posedge clk) begin
+  // Loaded in every step of an update, used only in the write step after the
+  // add
+  always_ff @(posedge update_clk) begin
     wdata_q <= {new_high, new_low};
   end
 

@@ -8,6 +8,7 @@ module tdr_deconv
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // Run configuration
   input  logic                      run_start,
@@ -67,6 +68,21 @@ module tdr_deconv
   logic [1:0]               entry_q;
   logic [SCAN_WIDTH-1:0]    scan_q;
 
+  // The search's registers without a reset are clocked only while it works,
+  // from its start to its return to IDLE, after each self run: clocked in
+  // every cycle, they drew about 0.4 mW of the top's power on the workload
+  // (specification, Clock gates for power). Each loads only in a working
+  // state or at the start, or, where it loads in every cycle, holds a value
+  // that is read only in a working state after it has loaded again.
+  logic work_clk;
+
+  tdr_clock_gate u_work_gate (
+    .clk     (clk),
+    .enable  ((state_q != IDLE) | start),
+    .scan_en (scan_en),
+    .gclk    (work_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Configuration of the run
   // --------------------------------------------------------------------------
@@ -118,7 +134,7 @@ module tdr_deconv
       cand_valid_q <= candidate_load & (candidate_lag > LAG_WIDTH'(strip_q));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     cand_lag_q   <= candidate_lag;
     cand_value_q <= candidate_value;
   end
@@ -139,7 +155,7 @@ module tdr_deconv
       mag_valid_q <= cand_valid_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     mag_q          <= cand_value_q[PROFILE_WIDTH-1] ? (~cand_value_q + 1'b1) : cand_value_q;
     mag_negative_q <= cand_value_q[PROFILE_WIDTH-1];
     mag_lag_q      <= cand_lag_q;
@@ -169,7 +185,7 @@ module tdr_deconv
       list_valid_q <= list_valid_q | beats;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (beats[0]) begin
       list_mag_q[0]      <= mag_q;
       list_negative_q[0] <= mag_negative_q;
@@ -178,7 +194,7 @@ module tdr_deconv
   end
 
   for (genvar i = 1; i < SEEDS_PER_LANE; i++) begin : g_list
-    always_ff @(posedge clk) begin
+    always_ff @(posedge work_clk) begin
       if (beats[i - 1]) begin
         list_mag_q[i]      <= list_mag_q[i - 1];
         list_negative_q[i] <= list_negative_q[i - 1];
@@ -217,6 +233,7 @@ module tdr_deconv
   ) u_divider (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .start    (div_start),
     .dividend (dividend),
     .divisor  (divisor_q),
@@ -297,7 +314,7 @@ module tdr_deconv
 
   // The divisor MAIN_AMP x SWEEPS is formed by shift and add, one bit of
   // SWEEPS per cycle, before the first lane.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if ((state_q == IDLE) && start) begin
       bit_q        <= 4'(SWEEP_WIDTH - 1);
       sweep_bits_q <= run_sweeps;

@@ -10,6 +10,7 @@ module tdr_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      start,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
@@ -52,7 +53,18 @@ module tdr_divider #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data registers load only at the start and while busy, and are
+  // clocked only then.
+  logic divide_clk;
+
+  tdr_clock_gate u_divide_gate (
+    .clk     (clk),
+    .enable  (start | busy_q),
+    .scan_en (scan_en),
+    .gclk    (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       count_q       <= COUNT_WIDTH'(QUOTIENT_WIDTH - 1);
       remainder_q   <= dividend;

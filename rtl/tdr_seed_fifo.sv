@@ -8,6 +8,7 @@ module tdr_seed_fifo
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // From the deconvolution engine
   input  logic                  push,
@@ -85,11 +86,26 @@ module tdr_seed_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && write_q == INDEX_WIDTH'(i))
-        queue_q[i] <= {push_lag, push_coef};
+  // Each queue entry is clocked only on the push that writes it, a few
+  // times a run: clocked in every cycle, the four queues drew about 0.37 mW
+  // of the top's power on the workload (specification, Clock gates for
+  // power).
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    tdr_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && write_q == INDEX_WIDTH'(i)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_q[i] <= {push_lag, push_coef};
     end
+  end
+
+  always_ff @(posedge clk) begin
     // With nothing queued the port register loads a stale entry, which
     // seed_valid at 0 makes harmless.
     if (take)
