@@ -47,6 +47,55 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 # ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# The top's core_clk tree ends in a tap above each partition
+# (core_clk_tap_K), which feeds partition K's clock pin and the top's leaf
+# trees of that column. A top sink's tap is found by walking its clock net
+# back through buffers and clock gates; a partition's registers take the
+# tap of their partition. Sinks reached from no tap count as "none".
+set tap_of_net {}
+proc tap_of {pin} {
+  set nets [get_nets -quiet -of_objects $pin]
+  set walked {}
+  for {set step 0} {$step < 64 && [llength $nets]} {incr step} {
+    set net [lindex $nets 0]
+    set name [get_full_name $net]
+    if {[dict exists $::tap_of_net $name]} {
+      set tap [dict get $::tap_of_net $name]
+      break
+    }
+    lappend walked $name
+    set tap none
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[get_property $candidate direction] eq "output" && ![get_property $candidate is_hierarchical]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [get_full_name [get_cells -of_objects $driver]]
+    if {[regexp {^core_clk_tap_(\d+)$} $inst -> number]} {
+      set tap $number
+      break
+    }
+    set input [get_pins -quiet "$inst/A $inst/CLK"]
+    if {![llength $input]} {
+      break
+    }
+    set nets [get_nets -quiet -of_objects [lindex $input 0]]
+  }
+  foreach name $walked {
+    dict set ::tap_of_net $name $tap
+  }
+  return $tap
+}
+set tap_rows {}
+
+# ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
 
@@ -82,6 +131,7 @@ dict for {clock limit} $limits {
     if {$master in $macro_masters} {
       if {$clock eq "core_clk" && $master eq $sram_macro} {
         lappend sram_arrivals [list $name $arrival]
+        lappend tap_rows [list [tap_of $pin] sram $name $arrival]
       }
       set verdict "-"
       set limit_text "-"
@@ -105,6 +155,13 @@ dict for {clock limit} $limits {
       error "flat clock report: $clock reaches $name, outside u_lane$number"
     }
     dict incr levels [expr {$lane eq "" ? "top" : "partitions"}]
+    if {$clock eq "core_clk"} {
+      if {$lane ne ""} {
+        lappend tap_rows [list [string range $lane 6 end] partition $name $arrival]
+      } else {
+        lappend tap_rows [list [tap_of $pin] top $name $arrival]
+      }
+    }
 
     puts $sink_file [format "%-10s %-70s %9.1f" $clock $name $arrival]
     if {$arrival < [lindex $earliest 1]} {
@@ -190,6 +247,36 @@ if {$found} {
 }
 
 # ----------------------------------------------------------------------------
+# core_clk by tap
+# ----------------------------------------------------------------------------
+
+# Insertion and skew below each tap, by kind of sink, and the latency of
+# each SRAM clock pin: figures without a verdict of their own
+set tap_lines [list [format "%-5s %-10s %7s %9s %9s %9s" tap sinks count min_ps max_ps skew_ps]]
+foreach tap [lsort -unique [lmap row $tap_rows {lindex $row 0}]] {
+  foreach kind {top partition sram all} {
+    set times {}
+    foreach row $tap_rows {
+      if {[lindex $row 0] eq $tap && ($kind eq "all" || [lindex $row 1] eq $kind)} {
+        lappend times [lindex $row 3]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend tap_lines [format "%-5s %-10s %7d %9.1f %9.1f %9.1f" $tap $kind [llength $times] $low $high [expr {$high - $low}]]
+  }
+}
+lappend tap_lines ""
+foreach row [lsort -index 2 $tap_rows] {
+  if {[lindex $row 1] eq "sram"} {
+    lappend tap_lines [format "  SRAM %-40s tap %-4s %9.1f ps" [lindex $row 2] [lindex $row 0] [lindex $row 3]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -210,7 +297,12 @@ set text [list \
   "" \
   "SRAM clock pins with the core_clk registers of both levels, against the core_clk limits" \
   "" \
-  {*}$sram_rows]
+  {*}$sram_rows \
+  "" \
+  "core_clk by tap of the top's tree: the top's registers, the partition's registers and the SRAM clock pins below" \
+  "each tap" \
+  "" \
+  {*}$tap_lines]
 set out [open $::env(OUT) w]
 puts $out [join $text "\n"]
 close $out
