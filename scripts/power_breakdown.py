@@ -301,6 +301,8 @@ def main(argv):
     lines = []
     if args.title:
         lines += [args.title, "~" * len(args.title), ""]
+    lines += [f"Written by scripts/power_breakdown.py from the sign-off run in {args.signoff_dir} and the netlist "
+              f"{args.netlist}.", ""]
     if args.unpriced_partitions:
         lines.append(f"Sign-off's power_mw: {power_mw:.3f} mW over its window ({report_path}), without the "
                      f"partitions, whose own runs it did not find; with them at their own runs' power "
