@@ -18,8 +18,11 @@ S1 to S5 from a later reading of the plan, findings L1 to L4 from a
 reading of the first full layouts (runs r05 and r06), findings M1 to M6
 from a reading of release 1.0 (run r08), findings N1 to N3 from a reading of
 release 1.1 (run r09), and findings D1 and D2 from a review of the plan of
-the ram16 derivative (sigtuna-tdr Specification, section 12), and findings E1 to E4
-from a review of the plan of the run abort and its spare cells. L1 withdraws R10. Every finding held for the plan, and
+the ram16 derivative (sigtuna-tdr Specification, section 12), findings E1 to E4
+from a review of the plan of the run abort and its spare cells, findings F1
+and F2 from a reading of release 1.4 (run r15), and finding G1 from a review
+of the plan of the power recovery (release 1.5; specification, section 7).
+L1 withdraws R10. Every finding held for the plan, and
 each is settled in the specification or in the interface document
 (sigtuna-tdr Interface).
 
@@ -279,4 +282,28 @@ The findings are listed below.
 |      | short.                                       |          |                                              | CI and in gate-level simulation  |        |
 |      |                                              |          |                                              | of the changed top (run r14); 21 |        |
 |      |                                              |          |                                              | of 21 abort mutants caught in CI |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| F1   | The partition pads each lane input with      | medium   | Each input is padded to a 12 ps hold target  | Per-input padding in the run     | open   |
+|      | ceil((10 ps - slack) / 44 ps) HB4 cells, so  |          | at the pin with HB4 cells for the whole      | record and the partition's power |        |
+|      | a few picoseconds of estimate move a whole   |          | multiples of 44 ps and one HB1 to HB4 cell   | breakdown naming the padding     |        |
+|      | cell: lane_err[1] got one in release 1.3     |          | for the rest, so that its estimated slack    | (run r16); lane-input hold at    |        |
+|      | against two in 1.2, and the top's lane-input |          | lands within about 8 ps of the target; the   | the top's pins at FF within the  |        |
+|      | hold at FF fell from +33.8 to +22.4 ps with  |          | padding of each input is reported            | stated band in the release run   |        |
+|      | no change of design.                         |          | (specification, section 8.1).                | of release 1.5.                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| F2   | The derivative's tree, rebuilt on release    | low      | Each top's tree is built with the memory     | Clock reports of both tops at SS | open   |
+|      | 1.4's netlist, put six buffers in series     |          | clock gates in it (specification, sections 6 | and FF in the release run of     |        |
+|      | below core_clk_tap_3 where release 1.3 had   |          | and 7.1); the flat clock report gives        | release 1.5, with the cause of   |        |
+|      | four: skew rose from 39.7 to 56.4 ps and the |          | insertion and skew below each tap and the    | any move over 10 ps.             |        |
+|      | latest SRAM clock pin from 494.8 to 519.8    |          | latency of each SRAM clock pin.              |                                  |        |
+|      | ps, and memory clock gates will sit on those |          |                                              |                                  |        |
+|      | branches next.                               |          |                                              |                                  |        |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
+| G1   | The clock-tree stages disconnect every       | medium   | The gate stands where the memory's clock     | Clock-tree reports of both tops  | open   |
+|      | memory clock pin and drive it from a BUFx12f |          | buffer stood, fed from the same point of the | with combined skew and memory-   |        |
+|      | beside the nearest leaf, so a gate inside    |          | tree and driving the wire to the macro; the  | pin hold (run r16: 71.3 and 70.1 |        |
+|      | the wrapper would drive nothing, and one at  |          | clock-tree stage hangs the gate's output,    | ps at SS, +11.6 and +10.7 ps at  |        |
+|      | the pin would put the memory clock 20 to 30  |          | not the macro pin; each half of the          | FF); sign-off's power showing    |        |
+|      | ps later, turning hold into the memories at  |          | derivative has its own gate (specification,  | the memory clock power gone;     |        |
+|      | FF negative.                                 |          | section 7.1).                                | whole sign-off of both tops.     |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+

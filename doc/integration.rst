@@ -275,6 +275,43 @@ workload at TT, 24.1 mW of it in the SRAMs by sign-off's instance table
 (release 1.0's notes gave 124.4 mW for the SRAMs, which that table does not
 support: it held 24.1 mW in run r08 too).
 
+5.1 Power on the workload (release 1.5)
+---------------------------------------
+
+Release 1.5 gates the SRAM clocks and the register groups that hold through
+a sweep (sigtuna-tdr Specification, sections 7.1 and 7.2). Sign-off's power
+at TT, counted over the workload's sweep (from its first counted word to the
+last word of its last window), is listed below by level against release 1.4
+on the same window (run r16; the release run of release 1.5 will restate
+these figures).
+
+=====================  ===========  ===========  ======================================
+Level                  Release 1.4  Release 1.5  Largest parts (release 1.5)
+=====================  ===========  ===========  ======================================
+``tdr_lane``           21.71 mW     20.33 mW     flip-flops 10.0, logic 6.9, clock
+                                                 tree 2.3 mW
+``sigtuna_tdr``        130.72 mW    99.97 mW     partitions 4 x 20.33, SRAMs 13.2
+                                                 (12.0 of it the specification's
+                                                 1.5 mW each), top logic 5.5 mW
+``tdr_lane_ram16``     21.81 mW     20.35 mW     as ``tdr_lane``
+``sigtuna_tdr_ram16``  168.09 mW    113.65 mW    partitions 4 x 20.35, SRAMs 26.2
+                                                 (24.0 of it the specification's),
+                                                 top logic 6.1 mW
+=====================  ===========  ===========  ======================================
+
+What chip integration sees of the memory clock gates: each SRAM macro (each
+half in the derivative) is clocked through its own ICGx5 cell
+(``u_ram_*.u_clock_gate.u_icg``, ``u_ram_*.u_lo_gate.u_icg`` and
+``u_ram_*.u_hi_gate.u_icg``) inside the top, whose test enable is
+``scan_en``. The gates are internal: no pin, constraint or clock of the
+block changes. With ``scan_en`` at 1 every gate passes the clock, so in
+shift mode the SRAMs are clocked in every cycle as before. The SRAM clock
+pins are held to the core clock's 600 ps insertion limit and, with the
+registers of both levels, to its 100 ps skew limit; their latency per
+memory is given by the flat clock report of the release run. The IR drop
+figures take each partition and SRAM at its release 1.5 power, which is
+lower than release 1.4's.
+
 6 Scan and test mode
 ====================
 
@@ -371,6 +408,14 @@ layers (the same cells in the same places, fillers too), in run r13's
 ``--only`` run and again in the changed top's whole sign-off of run r14. The
 partitions, their views and the scan chains are release 1.3's; the spare
 flip-flops that now hold function still shift in their chains.
+
+From release 1.5 the released top is built from its RTL again through every
+stage, so the spare cells that release 1.4 wired are spares again, and the
+abort's registers carry their RTL names (``u_ring.cmd_abort``,
+``u_ring_core.abort_request``, ``u_sweep.aborted``); the constraints of both
+tops, ``constraints/sigtuna_tdr_*.sdc`` and ``constraints/ram16/``, name
+``u_ring.cmd_abort`` among the held registers. The rest of this section
+describes release 1.4.
 
 An integrator who took release 1.3's views must take the top's new netlist,
 GDS, parasitics, timing views and constraints, and rerun the top's timing

@@ -1185,6 +1185,12 @@ limit together. Every top sink is fed from the balanced tree, including the
 reset synchronizer beside the corner pin and the ring's core side at the west
 end. No sink then sees a shorter path than the partitions.
 
+Each SRAM's clock pin is driven by its clock gate (section 7.1), which the
+clock-tree stage hangs beside the top's leaf buffer nearest the pin, fed from
+that leaf's parent, so that the SRAMs land with the registers of that leaf.
+The SRAM clock pins and the registers of both levels are held to the skew
+limit together.
+
 Each ``rx_clk`` enters at the centre of its partition's south edge and feeds a
 compact tree for the input registers, the buffer slots and the write pointer.
 Its insertion delay counts against the lane inputs' hold (section 8.1), which
@@ -1231,6 +1237,75 @@ r08 the top drops 1.01% on VDD and 1.13% on VSS and the partition 0.39%, 1.52%
 in all. The chip's grid must feed the M9 straps every 21.6 um along each rail. M7 straps may be no
 wider than 0.64 um, by the kit's deck.
 
+7.1 Memory clock gates
+----------------------
+
+From release 1.5 each profile memory's macro, and each half of it in the
+ram16 derivative, is clocked through a clock gate of its own, a
+``tdr_clock_gate`` in ``tdr_sram_256x64`` with its test enable on
+``scan_en``. The gate is enabled in exactly the cycles in which that macro's
+chip enable is high (each half's own enable in the derivative). The macro
+then sees a rising edge only with an access. In the other cycles it samples
+nothing and holds its read data, as it does with chip enable low, so read
+data, write data and every cycle without an access behave at the wrapper's
+ports as before. The derivative's half-select register stays on the free
+clock. Up to release 1.4 every macro was clocked in every cycle, although the
+accumulator accesses it a few tens of cycles in each window of 1,024, and its
+clock pin drew 2.86 mW (1.345 pJ an edge in the macro's view).
+
+In the layout the gate stands where each macro's own clock buffer stood up to
+release 1.4 (section 6): the clock-tree stage takes the gate off the tree,
+builds the trees, and then hangs the gate beside the leaf buffer nearest the
+macro's clock pin, fed from that leaf's parent, as an ICGx5 (LVT) that
+drives the long wire to the macro. A gate inside the wrapper at the macro
+would have stood at the pin end of that wire, where a cell brought the macro
+clock 102 ps after the earliest register (run r07). Through global placement
+each gate is held beside its macro's clock pin, so that the chip enable's net
+ends where the macro's own pin ended up to release 1.4; left free, the gates
+and their enable logic drew the second lane's accumulator east of its SRAM
+pair, and global routing failed at that cut (848 nets against 781 tracks).
+
+The clock-gating check at each gate is timed in both modes by the cell's own
+setup and hold arcs. The SRAM clock pins keep the 600 ps insertion limit, and
+they are held to the core clock's 100 ps skew limit together with the
+registers of both levels (section 6).
+
+7.2 Clock gates for power
+-------------------------
+
+Release 1.5 clocks register groups that hold in most cycles of a sweep
+through gates of their own enable, each a ``tdr_clock_gate`` with its test
+enable on ``scan_en``, as listed below. A register behind a gate loads only
+in the cycles of its enable; each group's enable covers every cycle in which
+the group's value is later read, so the function at the ports is release
+1.4's.
+
+================================  =========  ============================  ==========================================
+Registers                         Level      Enable                        Held
+================================  =========  ============================  ==========================================
+aggressor error delay             partition  word valid and the word's     through self runs, whose counted words
+(``aggr_err``, 480)                          aggressor tag                 never read it; an aggressor run's first
+                                                                           counted word follows 18 warm-up words of
+                                                                           that run, which fill it
+lag pipeline: stage 1             partition  word valid, valid[1],         in the cycles in which the lockstep read
+(``span_q``, ``single_q``,                   valid[2]                      takes no word, about one in 17 during a
+``triple_q``, ``err_part_q``),                                               sweep, so that nothing moves through the
+group sums, three times the                                                products and adder trees
+error sum, word sums (1,522)
+accumulator update                top        ``active_q`` of each lane     outside the read-modify-write of each
+(``old_q``, ``sum_*_q``,                                                   window's end, a few tens of cycles in
+``use_*_q``, ``wdata_q``, 4 x                                              1,024
+218)
+seed queue entries (4 x 3 x       top        the push that writes the      between pushes, a few in each run
+25)                                          entry
+deconvolution registers           top        working state or start        from the end of one search to the start
+without a reset (about 330)                                                of the next, so in every sweep
+divider data registers (101)      top        start or busy                 outside a division
+================================  =========  ============================  ==========================================
+
+A clock gate whose enable is stuck at 1 changes only power, so no functional
+test can catch it (section 10).
+
 8 Timing budgets
 ================
 
@@ -1254,10 +1329,23 @@ setup      450 ps maximum  the mean arrival of the clock at the lane input
 Both levels' constraints, in both modes, and the flat timing across the
 hierarchy state the lane inputs so. The partition's input registers sample
 about 150 ps after the edge at its pin at SS (149.6 ps mean ``rx_clk``
-insertion, run r07), so hold repair adds that delay, less the 40 ps, on every
-lane input. The inputs have 0.49 ns of setup room for it. The partition's
-timing view then carries the hold requirement to the top, and chip integration
-times the lane inputs from the pins on that view.
+insertion, run r07), so that delay, less the 40 ps, is added on every lane
+input. The inputs have 0.49 ns of setup room for it. The partition's timing
+view then carries the hold requirement to the top, and chip integration times
+the lane inputs from the pins on that view.
+
+The clock-tree stage of the partition pads each lane input with delay cells
+ahead of hold repair, to an estimated hold slack at FF of 12 ps at the pin:
+HB4 cells (about 44 ps each at FF with their load) for the whole multiples of
+44 ps below that target, and one HB1, HB2, HB3 or HB4 cell (about 16, 24, 32
+or 44 ps) for the rest, so that each input's estimated slack lands within
+about 8 ps above the target. Hold repair then pads any input that still
+misses its 10 ps margin. Up to release 1.4 each input took whole HB4 cells,
+ceil((10 ps - slack) / 44 ps) of them, so a few picoseconds of estimate moved
+a whole cell: ``lane_err[1]`` got one in release 1.3 against two in release
+1.2, and its hold at the top's pin at FF fell from +33.8 to +22.4 ps with no
+change of design. The padding of each input is written to the partition's
+report ``lane_input_delay.rpt``.
 
 8.2 Top ports
 -------------
