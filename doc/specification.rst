@@ -1660,6 +1660,45 @@ entered only from IDLE on ``run_request``, which clears ``word_count_q`` at
 the same edge (lines 158-160). The derivative's top, with the same RTL,
 drew the same four survivors in run r15, the second as number 12.
 
+Release 1.5 adds clock gates (sections 7.1 and 7.2), and the draw, which
+follows each expression's text, moved with them (run r16). The partition
+gives 30 of 30 and 17 of 20; its survivors are the three above, now numbered
+92, 103 and 104. The top's draw "all" now holds two mutants that change only
+power, which no test of the ports can catch:
+
+- 12, ``scan_en`` held at 1 at the test pin of lane 1's word-sum gate
+  (``u_lane1.u_correlator.u_sum_gate.u_icg``): the word sums then load in
+  every cycle, and since the group sums and the error sum they are made of
+  hold in the cycles without a word, they load the same value again.
+- 13, the divider staying busy after its division
+  (``tdr_divider.sv:48``): its data registers then go on shifting until the
+  next start, and the deconvolution reads the quotient only in the cycle of
+  the done pulse, which still comes when the division ends.
+
+Sign-off replaces such a mutant only where its proof finishes, and on this
+design it does not try: its notes say that the prover cannot model the
+design (a loop or a cell, and the memories' ``$mem_v2``). The derivative's
+top draws the same two and a third on its memory wrapper, 14 (``ce`` held at
+1 in the high half's chip enable of ``u_ram_self1``), which reads the high
+half in idle cycles whose data no register takes, and control mutant 109
+(``~select_hi`` held at 1 in the low half's write enable of
+``u_ram_self3``), both of the kind that the ram16 comparison bench catches
+at the wrapper's pins (section 12.1). With the testbench alone the top
+catches 25 of 30 of the draw "all" and the derivative 24 of 30, against 26.
+
+The checks of ``tests/power/gate_checks.sv``, bound to every clock gate cell
+under the same testbench, fail where a gate passes an edge without its
+enable or the block's ``scan_en``, or where the divider's gate stays open
+for more than the 17 edges of a division; they failed as they must on the
+design with every gate's test pin held at 1 and on the divider held busy
+(``+test=stall``). Sign-off counts that bench, an extra bench of the same
+testbench, for coverage and mutants, but not at a release, where the
+testbench of release 1.4, locked for release 1.5, binds alone. Outside a
+release the tops catch 27 of 30 and 26 of 30 with it (run r16); at a
+release their mutant checks fail, at 25 and 24 of 30. A pending row cannot
+carry that item, since a row under which nothing fails must be removed and
+the item passes outside a release, in CI among other runs.
+
 11 Estimates and measured figures
 =================================
 

@@ -29,6 +29,22 @@ name = "shift"
 sdc  = ["$shift_sdc"]
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The testbench checks function at the ports, and a clock gate that passes
+# every edge changes only power (specification, sections 7.1 and 7.2). The
+# same bench with the checks of tests/power/gate_checks.sv bound into the
+# RTL fails where a gate's cell passes an edge without its wrapper's enable,
+# or where the divider stays busy after its division. Sign-off counts it for
+# coverage and mutants, but not at a release.
+[[extra_bench]]
+top      = "sigtuna_tdr_tb"
+files    = ["model/tdr_model_pkg.sv", "tb/tdr_channel_pkg.sv", "tb/tdr_tb_if.sv", "tb/tdr_bench_pkg.sv",
+            "tb/sigtuna_tdr_tb.sv", "tests/power/gate_checks.sv"]
+plusargs = ["+test=stall"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
