@@ -90,8 +90,11 @@ module tdr_seed_fifo
   // times a run: clocked in every cycle, the four queues drew about 0.37 mW
   // of the top's power on the workload (specification, Clock gates for
   // power).
+  // Each entry is a register of its own, so that the queue stays registers
+  // and is not read as a memory with a write port for each entry.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic                   entry_clk;
+    logic [ENTRY_WIDTH-1:0] entry_q;
 
     tdr_clock_gate u_gate (
       .clk     (clk),
@@ -101,8 +104,10 @@ module tdr_seed_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_q[i] <= {push_lag, push_coef};
+      entry_q <= {push_lag, push_coef};
     end
+
+    assign queue_q[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin
