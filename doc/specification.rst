@@ -1675,16 +1675,25 @@ power, which no test of the ports can catch:
   next start, and the deconvolution reads the quotient only in the cycle of
   the done pulse, which still comes when the division ends.
 
-Sign-off replaces such a mutant only where its proof finishes, and on this
-design it does not try: its notes say that the prover cannot model the
-design (a loop or a cell, and the memories' ``$mem_v2``). The derivative's
-top draws the same two and a third on its memory wrapper, 14 (``ce`` held at
-1 in the high half's chip enable of ``u_ram_self1``), which reads the high
-half in idle cycles whose data no register takes, and control mutant 109
-(``~select_hi`` held at 1 in the low half's write enable of
-``u_ram_self3``), both of the kind that the ram16 comparison bench catches
-at the wrapper's pins (section 12.1). With the testbench alone the top
-catches 25 of 30 of the draw "all" and the derivative 24 of 30, against 26.
+Sign-off replaces such a mutant only where its proof finishes. In run
+r16's first draws it did not try: its notes said that the prover could not
+model the design, because the seed queues, each entry written by a process
+of its own behind its gate, were read as four memories (``$mem_v2``). With
+each entry a register of its own (section 7.2), the proof finishes: mutant
+12 is set aside by sign-off's rule for a change seen only when a clock
+gate's test pin rises, 13 is proved equivalent, and both are redrawn. The
+derivative's top draws the same two and a third on its memory wrapper, 14
+(``ce`` held at 1 in the high half's chip enable of ``u_ram_self1``), which
+reads the high half in idle cycles whose data no register takes, and control
+mutant 109 (``~select_hi`` held at 1 in the low half's write enable of
+``u_ram_self3``); sign-off sets both aside as changes of a RAM's idle pins
+or unused reads, and the ram16 comparison bench catches both at the
+wrapper's pins (section 12.1). With the testbench alone, as at a release,
+both tops then catch 27 of 30 of the draw "all" and 19 of 20 of "control"
+(sign-off's ``--only mutants`` on the tops without the extra bench, run
+r16). The survivors are 4, 10 and 23 of "all" and 93 of "control", each
+with its reason above (10 is the survivor of release 1.4's draw that was
+numbered 11).
 
 The checks of ``tests/power/gate_checks.sv``, bound to every clock gate cell
 under the same testbench, fail where a gate passes an edge without its
@@ -1692,12 +1701,8 @@ enable or the block's ``scan_en``, or where the divider's gate stays open
 for more than the 17 edges of a division; they failed as they must on the
 design with every gate's test pin held at 1 and on the divider held busy
 (``+test=stall``). Sign-off counts that bench, an extra bench of the same
-testbench, for coverage and mutants, but not at a release, where the
-testbench of release 1.4, locked for release 1.5, binds alone. Outside a
-release the tops catch 27 of 30 and 26 of 30 with it (run r16); at a
-release their mutant checks fail, at 25 and 24 of 30. A pending row cannot
-carry that item, since a row under which nothing fails must be removed and
-the item passes outside a release, in CI among other runs.
+testbench, for coverage and mutants outside a release; at a release the
+testbench of release 1.4, locked for release 1.5, binds alone.
 
 11 Estimates and measured figures
 =================================
