@@ -21,9 +21,13 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Each gate's output is followed through the buffers and inverters of its
-# tree to the clock pins that it reaches
+# tree to the clock pins that it reaches. From release 1.5 the memory clock
+# gates reach SRAM clock pins (specification, section 7.1): a macro has no
+# scan input, so its pins are counted apart, and the hold of its data pins
+# is sign-off's, as for any macro.
 set block     [ord::get_db_block]
 set registers {}
+set macros    {}
 set gates     0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -47,6 +51,8 @@ foreach inst [$block getInsts] {
         }
       } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend registers [$load getName]
+      } elseif {[[$load getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
+        lappend macros [$load getName]
       } else {
         error "gate [$inst getName] reaches [$load getName]/[[$iterm getMTerm] getName] ($master)"
       }
@@ -91,7 +97,8 @@ foreach pin $scan_inputs {
 
 set report [open $::env(REPORT) w]
 puts $report "$design, [file tail $::env(SDC)], corner $corner_tag, parasitics [file tail $::env(SPEF)]"
-puts $report "[llength $registers] registers behind $gates clock gates, [llength $unscanned] without a scan input"
+puts $report "[llength $registers] registers and [llength $macros] SRAM clock pins behind $gates clock gates,\
+  [llength $unscanned] registers without a scan input"
 puts $report "[llength $scan_inputs] scan inputs: $untimed untimed, $violations with negative hold slack,\
   worst [expr {$worst eq "" ? "none" : [format "%.2f ps" $worst]}]"
 close $report
