@@ -51,4 +51,8 @@ r15    tdr_lane    release, PASS     +38.6      0          +9.5       0         
 r15    top         release, PASS     +52.4      0          +11.2      0         0     2,971
 r15    lane ram16  release, PASS     +22.3      0          +9.2       0         0     4,547
 r15    top ram16   release, PASS     +63.5      0          +10.1      0         0     3,200
+r16    tdr_lane    sign-off, PASS    +19.1      0          +9.4       0         0     4,561
+r16    lane ram16  sign-off, PASS    +25.7      0          +8.7       0         0     4,559
+r16    top         sign-off, PASS    +75.9      0          +11.9      0         0     2,979
+r16    top ram16   sign-off, PASS    +14.3      0          +8.7       0         0     3,093
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
