@@ -1691,7 +1691,7 @@ or unused reads, and the ram16 comparison bench catches both at the
 wrapper's pins (section 12.1). With the testbench alone, as at a release,
 both tops then catch 27 of 30 of the draw "all" and 19 of 20 of "control"
 (sign-off's ``--only mutants`` on the tops without the extra bench, run
-r16). The survivors are 4, 10 and 23 of "all" and 93 of "control", each
+r16; the release run of release 1.5, run r17, gave the same). The survivors are 4, 10 and 23 of "all" and 93 of "control", each
 with its reason above (10 is the survivor of release 1.4's draw that was
 numbered 11).
 
