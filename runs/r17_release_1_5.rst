@@ -319,6 +319,34 @@ are the ones above.
 
    The routed derivative top of release 1.5.
 
+Hand-off
+========
+
+``make handoff`` ran after the two targets in the same build folder and
+ended with exit 0 at 17:30 UTC, after 26 minutes. Each of the four levels has
+20 files in ``build/handoff/LEVEL/`` (GDS, LEF, Verilog with and without
+supplies, Liberty for both modes at SS, TT and FF, SPEF at three corners,
+plain SDC of both modes) and a manifest naming the commit and the command
+that wrote each file. During the hand-off the checkout was fast-forwarded
+from f212fbb to the records commit 76c556a, which changed only the README,
+the documents and the run records, none of them read by the hand-off: the
+manifests name f212fbb for the 16 files of ``tdr_lane`` written before that
+and 76c556a for the others. Each of the 24 plain SDC files read back with
+no unconstrained endpoint and its free ports listed with their reasons, for
+example:
+
+.. code-block:: text
+
+    handoff sdc check: sigtuna_tdr_func_ss.sdc passes, 1052 ports with both delays, 2 reference pins,
+      no unconstrained endpoint, free ports scan_en, core_rst_n, ring_rst_n
+    handoff sdc check: sigtuna_tdr_ram16_shift_ff.sdc passes, 1053 ports with both delays, 2 reference pins,
+      no unconstrained endpoint, free ports core_rst_n, ring_rst_n
+
+Each of the read-back's bad-input cases failed as it must, on the partition
+and on the derivative's top (``scan_en_held`` on the derivative's top: 4,696
+unconstrained endpoints, against 1,604 in release 1.4, since more of its
+registers now sit behind clock gates whose test pin the case leaves free).
+
 Weaknesses
 ==========
 
