@@ -100,6 +100,10 @@ Port                  Dir   Width  Clock         Edge        Description
 ``scan_out``          out   10     per chain     west        scan chain outputs
 ====================  ====  =====  ============  ==========  ===================================================
 
+Each ``rx_clkK`` runs anywhere from +300 to -5,300 ppm and is asynchronous to
+``core_clk`` and ``ring_clk``. The four lanes carry one link, so their word
+rates are equal on average and their phases differ by at most three words.
+
 Lane inputs are sampled on every ``rx_clkK`` rising edge. A word is taken when
 ``laneK_valid`` is 1 and the lane is out of reset. The receiver launches each
 word on ``rx_clkK`` as that clock reaches the block, so a word must stay stable
@@ -220,6 +224,8 @@ Status  Meaning
 0x04    refused because a profile read is pending
 ======  ==================================================================
 
+A read of an address with no register returns 0 in bytes 2 to 5.
+
 Frames may follow each other with no idle byte between them. After
 ``ring_rst_n`` is released the master sends at least seven idle bytes before
 the first frame. While ``ring_rst_n`` is low, ``ring_out`` is 0x00 from the
@@ -249,18 +255,23 @@ Address  Name          Type  Fields (reset value)
 
 A write to CTRL, RUN, AGGR_SEL, DECONV or MAIN_AMP sends the whole
 configuration set to the core, together with START and ABORT. A read of
-STATUS_CLR returns 0. STATUS is a snapshot of the core's state, renewed at least every 64 core cycles, so it may
-be up to 200 ns old. RUN reads back the values written. When a run starts,
-WIN_LOG2 values below 4 are taken as 4 and above 10 as 10, and SWEEPS of 0 is
-taken as 1 and above 1,024 as 1,024. THRESHOLD is compared, as an unsigned
-number, with the magnitude of the coefficient (0 to 0x7FFF), so a THRESHOLD of
-0x8000 or more lets no seed through. With MAIN_AMP at 0 every coefficient
-saturates by the sign of its entry, a zero entry counting as positive.
+STATUS_CLR returns 0. STATUS is a snapshot of the core's state, renewed at
+least every 64 core cycles, so it may be up to 200 ns old. After a ring reset
+STATUS reads 0 until the next snapshot, at most about 111 ns after
+``ring_rst_n`` rises. A bit cleared through STATUS_CLR reads 0 in STATUS within
+about 95 ns of the edge that applies the write, unless its event recurs. The
+specification, section 3.11, derives both figures. RUN reads back the values
+written. When a run starts, WIN_LOG2 values below 4 are taken as 4 and above 10
+as 10, and SWEEPS of 0 is taken as 1 and above 1,024 as 1,024. THRESHOLD is
+compared, as an unsigned number, with the magnitude of the coefficient (0 to
+0x7FFF), so a THRESHOLD of 0x8000 or more lets no seed through. With MAIN_AMP
+at 0 every coefficient saturates by the sign of its entry, a zero entry
+counting as positive.
 
-PROF_STAT and PROF_DATA reset to 0. A write to PROF_REQ clears DONE and ERROR
-and sets PENDING. A read normally completes before the next frame's status
-byte leaves the block, so the refusal with status 0x04 is seen only when the
-read waits behind the accumulator or a deconvolution scan of its SRAM.
+PROF_REQ, PROF_STAT and PROF_DATA reset to 0. A write to PROF_REQ clears DONE
+and ERROR and sets PENDING. A read normally completes before the next frame's
+status byte leaves the block, so the refusal with status 0x04 is seen only when
+the read waits behind the accumulator or a deconvolution scan of its SRAM.
 
 6 Operation
 ===========
@@ -289,20 +300,22 @@ in ceil(512/P) windows of 2^WIN_LOG2 counted words, back to back. The first
 sweep of a run writes each profile entry, and later sweeps add to it. In
 aggressor mode lane K correlates its errors with the decisions of lane
 AGGR_SEL[K] and writes its aggressor profile. In self mode it uses its own
-decisions and writes its self profile. A window that alignment loss cuts short
-is discarded and counted again from its start once the lanes are aligned
-and 18 lockstep words have filled the decision history.
+decisions and writes its self profile. Each run lets 18 lockstep words pass
+after its start, or after alignment when that comes later, before its first
+window. A window that alignment loss cuts short is discarded and counted again
+from its start once the lanes are aligned and 18 lockstep words have filled the
+decision history.
 
 6.3 Deconvolution
 -----------------
 
-At the end of a self-mode run the engine serves lanes 0 to 3 in turn. It
-starts a lane only when the lane's seed FIFO has four free entries. Otherwise
-it skips the lane and sets its DROPPED bit. For a served lane it reads lags 0
-to 511, ignores lags 0 to STRIP, and keeps the four largest magnitudes (on a
-tie, the lower lag). It divides each as given in 2.3 and queues, largest first,
-those whose coefficient magnitude is at least THRESHOLD. BUSY falls and RUNS
-increments once all four lanes are served.
+At the end of a self-mode run the engine serves lanes 0 to 3 in turn. It starts
+a lane only when the lane's seed FIFO has four free entries. Otherwise it skips
+the lane and sets its DROPPED bit. For a served lane it reads lags 0 to 511,
+ignores lags 0 to STRIP, and keeps the four largest magnitudes (on a tie, the
+lower lag). It divides each as given in 2.3 and queues, in order of magnitude
+(on a tie, the lower lag first), those whose coefficient magnitude is at least
+THRESHOLD. BUSY falls and RUNS increments once all four lanes are served.
 
 6.4 Seed streams
 ----------------
@@ -344,10 +357,12 @@ Reset             Minimum length  Effect of this reset alone
                                   core-side configuration copy, RUNS, OVERFLOW, DROPPED and
                                   ABORTED cleared; profiles and the ring's registers, PROF_DATA
                                   included, unchanged;
-                                  the ring re-sends the configuration once the reset ends
+                                  the ring re-sends the configuration once the reset ends;
+                                  STATUS keeps its last snapshot while ``core_rst_n`` is low and
+                                  shows the cleared state within about 96 ns after it rises
 ``rx_rst_nK``     16 ns           lane K's buffer emptied and its words ignored; alignment lost;
-                                  the window in progress is discarded and the run goes on; lane
-                                  K itself never reports OVERFLOW for it
+                                  the window in progress is discarded and the run goes on; no
+                                  lane reports OVERFLOW for it
 ``ring_rst_n``    40 ns           ring registers at reset values and ``ring_out`` idle; the
                                   core keeps its configuration and any run; a pending profile
                                   read is cancelled and its response suppressed
@@ -356,7 +371,8 @@ Reset             Minimum length  Effect of this reset alone
 No port accepts a transfer while the logic behind it is in reset. In
 particular ``seedK_valid`` falls within three core cycles of ``core_rst_n``
 falling, as the reset passes the top's reset pipeline, and stays 0 until the
-reset ends, lane words are ignored
+reset ends. A seed that passes before ``seedK_valid`` falls is one of the last
+run's seeds, and the seeds still queued are discarded. Lane words are ignored
 during a lane reset, and ring frames are ignored during a ring reset. A
 profile read that a core reset interrupts ends with ERROR set.
 
@@ -378,6 +394,8 @@ Deconvolution and ring read on one SRAM          Deconvolution goes first. The r
 Configuration write during a run                 Taken into the configuration copy at once, and used from the next run
                                                  start. START during a run is ignored.
 Profile request while one is pending             Refused with status 0x04. The pending read goes on.
+STATUS_CLR and a new OVERFLOW or DROPPED event   The event wins, and the bit stays 1.
+in one core cycle
 Pop during realignment                           Only the controller's per-lane discards pop. Words popped then are not
                                                  counted.
 Flush and pop in one cycle                       The flush wins.

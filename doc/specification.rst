@@ -113,8 +113,10 @@ Clock                       Entry                        Frequency              
 The lane period used for timing is that of the fastest lane, 1 / 1.0003 GHz =
 0.9997 ns at +300 ppm. The slow end of the range, -5,300 ppm, includes the
 spread-spectrum down-spread and gives 1.0053 ns. That period is used wherever
-lane edges are counted, as in the reset lengths of section 4.4. Inside
-``tdr_lane`` the lane clock is named ``rx_clk``.
+lane edges are counted, as in the reset lengths of section 4.4. The four lanes
+carry one link, so their word rates are equal on average and their phases
+differ by at most three words. Inside ``tdr_lane`` the lane clock is named
+``rx_clk``.
 
 The core clock is 1.0625 / 1.0003 = 1.062 times the fastest word rate, so the
 core can pop more words than any lane writes. Lockstep pops therefore follow
@@ -499,6 +501,26 @@ profile read request        to core    on a write to ``PROF_REQ``
 profile read response       to ring    when the read's data are registered
 ==========================  =========  ===============================================
 
+STATUS shows a change in the core with the next snapshot that reaches the
+ring. The bounds of the interface document, sections 5.2 and 7, are derived
+below with 64 core cycles (60.22 ns) between snapshots, 0.70 ns for each
+crossing and three ring edges (30.00 ns) from a toggle's arrival to the ring's
+status register.
+
+====================  ======================================================  =========
+Event                 Steps                                                   Time
+====================  ======================================================  =========
+``ring_rst_n`` rises  2 ring edges of release, a snapshot missed there, the   110.92 ns
+                      next one and its crossing, 20.00 + 60.22 + 0.70 +
+                      30.00 ns
+``core_rst_n`` rises  2 core edges of release, 3 pipeline edges and 64 edges  95.63 ns
+                      to the first snapshot, its crossing, 69 x 0.941 +
+                      0.70 + 30.00 ns
+STATUS_CLR applied    command crossing and its third core edge, the next      94.44 ns
+                      snapshot and its crossing, 3.52 + 60.22 + 0.70 +
+                      30.00 ns
+====================  ======================================================  =========
+
 A receiver takes new data when the synchronized toggle differs from its
 reference register. The reference register follows the synchronized toggle
 while the receiver's own reset or the sender's carried reset is asserted and
@@ -632,8 +654,9 @@ A core reset clears all core registers of the top and the partitions. Its
 carried copies hold the write side of each lane, with the write pointer at zero
 and lane words ignored, and make the ring follow the core's toggles. A profile
 read pending at the ring ends with ``ERROR``, and so does one written while the
-carried copy is asserted in the ring. A ``START`` written then is lost, and
-``BUSY`` stays 0. When the copy is released in the ring domain, the ring sends
+carried copy is asserted in the ring. A ``START`` written while ``core_rst_n``
+is low is lost, and ``BUSY`` stays 0. One written in the first 20 ns after
+``core_rst_n`` rises may be taken. When the copy is released in the ring domain, the ring sends
 the configuration set again with ``START`` at 0. The profiles in SRAM are kept.
 
 A lane reset clears the lane's write side, and its carried copy holds the read
@@ -1373,23 +1396,29 @@ few micrometres of wire fit in the 0.431 ns.
 8.3 Partition ports
 -------------------
 
-The one combinational loop across the partition boundary, head status out and
-pop in, is split as listed below. The times count from the mean arrival of
-``core_clk`` at the partition's registers.
+The partition's constraints split the core cycle of 0.941 ns between the
+partition and the top as listed below. The times count from the mean arrival
+of ``core_clk`` at the partition's registers, and the setup uncertainty of
+30 ps comes out of the inside share.
 
-=================================  ==============================================
-Path                               Budget
-=================================  ==============================================
-``dsk_avail``, ``dsk_flit`` out    at the partition pin by 0.25 ns
-top, status to pop                 0.43 ns, for the band wires and the combining
-``dsk_pop``, ``dsk_flush`` in      at the partition pin by 0.68 ns, 0.23 ns left
-=================================  ==============================================
+==================================================  ==================  ==================
+Ports                                               Outside             Inside
+==================================================  ==================  ==================
+``dsk_avail``, ``dsk_flit`` out                     0.659 ns (70%)      0.282 ns (30%)
+``dsk_pop`` in                                      0.659 ns (70%)      0.282 ns (30%)
+registered core inputs and outputs, ``dsk_flush``   0.627 ns (2/3)      0.314 ns (1/3)
+included
+``core_rst`` in                                     0.314 ns (1/3)      0.627 ns (2/3)
+==================================================  ==================  ==================
 
-The loop is also timed flat across the hierarchy. All other core ports of the
-partition are registered beside their pins and use at most 0.20 ns inside the
-partition. In the partition's constraints the lane inputs arrive 0.50 ns after
-``rx_clk``, which leaves 50 ps for the top's wire from the die pin to the
-partition pin.
+The head status and the pop form the one combinational loop across the
+boundary. The status leaves the partition by 0.282 ns, the top combines the
+four lanes over the band in the next 0.377 ns (40%), and the pop arrives at
+0.659 ns. The loop is also timed flat across the hierarchy. The core reset
+takes two thirds inside for its fanout to every core register and to the
+rx-side synchronizer. The lane inputs are constrained as in section 8.1, and
+the top times the wire from its die pin to the partition pin through the
+partition's timing view.
 
 8.4 Crossings
 -------------
