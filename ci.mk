@@ -21,17 +21,17 @@ MUTANT_RUN      := signoff run -j 12
 #
 #   sigtuna_tdr.utilization   The SRAMs stand upright, because turned ones
 #                             left 2,383 router violations at their M4 pins,
-#                             so the top's cells and SRAMs fill about 30%
-#                             against 52%. The pending list gives the cause.
+#                             so the top's cells and SRAMs fill 40.5% after
+#                             routing against 52%. The pending list gives
+#                             the cause.
 #   sigtuna_tdr.aspect        The upright SRAM row makes the band 47.5 um
-#                             tall, so the die is 3.9 times as wide as tall
+#                             tall, so the die is 2.63 times as wide as tall
 #                             against about five.
 #   sigtuna_tdr_ram16.utilization
 #                             The derivative's band is 33.48 um tall over
 #                             the width of the four partitions, as the nets
 #                             across its SRAM pairs need, so its cells and
-#                             SRAMs fill 41.7% placed and 43.7% routed
-#                             against 52%.
+#                             SRAMs fill 44.0% after routing against 52%.
 FLOORPLAN_MISSES := sigtuna_tdr.utilization sigtuna_tdr.aspect sigtuna_tdr_ram16.utilization
 
 # ----------------------------------------------------------------------------

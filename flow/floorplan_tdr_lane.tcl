@@ -20,10 +20,11 @@ set site_width    0.054
 set row_height    0.270
 
 # The partition's shape sets the top's outline: across, four partitions, a
-# west strip of 6.48 um, three channels of 4.32 um and a margin (19.98 um); up, a
-# partition, the port rows, the margins and the band of the upright SRAMs
-# and the logic strip (52.38 um). The partition is made as wide as the top's
-# die-area goal allows, less 200 um2 for the snapping to rows and sites.
+# west strip of 6.48 um, three channels of 6.48 um and a margin of 0.54 um
+# (26.46 um); up, a partition, the port rows, the margins and the band of
+# the upright SRAMs and the logic strip (52.38 um). The partition is made as
+# wide as the top's die-area goal allows, less 200 um2 for the snapping to
+# rows and sites.
 set top_area      54000.0
 set top_strips    26.46
 set top_band      52.38
