@@ -466,11 +466,13 @@ For example, a main cursor of 64 error steps gives ``MAIN_AMP`` = 5 x 64 = 320
 At the end of a self run the engine serves lanes 0 to 3 in turn. For each lane
 it reads one word of the lane's self SRAM every second cycle and presents its
 even and odd lag in turn, so the scan takes 512 cycles. It keeps the four
-largest magnitudes outside the stripped lags, divides each by a restoring
-division of one quotient bit per cycle, about 16 cycles, and queues those at or
-above ``THRESHOLD``, largest first. A lane takes about 600 cycles and the four
-lanes about 2.3 us. That time lies between runs and does not count against a
-sweep.
+largest magnitudes outside the stripped lags in a sorted list, which starts
+each lane empty. Each place's valid bit moves down with its entry, and only the
+place that takes a candidate becomes valid, so the list holds the served lane's
+own entries alone. It divides each by a restoring division of one quotient bit
+per cycle, about 16 cycles, and queues those at or above ``THRESHOLD``, in
+order of magnitude. A lane takes about 600 cycles and the four lanes about 2.3
+us. That time lies between runs and does not count against a sweep.
 
 Each lane's seed stage is a four-entry FIFO at the south end of its channel
 (lane 0's in the west strip), whose output register sits beside the seed pins.
@@ -641,8 +643,12 @@ Reset              Synchronized at          Carried to
 The synchronized core reset passes through three registers on its way to the
 far units, placed along the trunk and above each lane. The last stage resets
 the top's core units and drives each partition's ``core_rst``, so all core
-registers leave reset in the same cycle. The carried copies into the ring
-domain and from the ring into the core are taken from the reset pins.
+registers leave reset in the same cycle. The seed queues take their reset from
+a register beside that stage which is set by either of the two stages before
+it. It asserts one edge earlier, so that ``seedK_valid`` is 0 from the third
+core edge after ``core_rst_n`` falls, and it is released together with the last
+stage. The carried copies into the ring domain and from the ring into the core
+are taken from the reset pins.
 
 4.2 Each reset alone
 --------------------

@@ -82,6 +82,7 @@ module sigtuna_tdr
   logic [1:0]       core_rst_pipe;
   logic [LANES-1:0] core_rst_lane;
   logic             core_rst;
+  logic [LANES-1:0] core_rst_seed;
   logic             ring_rst;
   logic             core_rst_ring;
   logic             ring_rst_core;
@@ -96,6 +97,10 @@ module sigtuna_tdr
     core_rst_pipe <= {core_rst_pipe[0], core_rst_sync};
     core_rst_lane <= {LANES{core_rst_pipe[1]}};
     core_rst      <= core_rst_pipe[1];
+    // One stage ahead of core_rst and held with it: 1 from the second core
+    // edge after core_rst_n falls, so that the seed queues clear seedK_valid
+    // at the third edge, as the interface's reset section states
+    core_rst_seed <= {LANES{core_rst_pipe[0] | core_rst_pipe[1]}};
   end
 
   tdr_reset_sync u_ring_reset_sync (
@@ -636,7 +641,7 @@ module sigtuna_tdr
 
   tdr_seed_fifo u_seed_fifo0 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst_seed[0]),
     .scan_en    (scan_en),
     .push       (push[0]),
     .push_lag   (push_lag),
@@ -650,7 +655,7 @@ module sigtuna_tdr
 
   tdr_seed_fifo u_seed_fifo1 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst_seed[1]),
     .scan_en    (scan_en),
     .push       (push[1]),
     .push_lag   (push_lag),
@@ -664,7 +669,7 @@ module sigtuna_tdr
 
   tdr_seed_fifo u_seed_fifo2 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst_seed[2]),
     .scan_en    (scan_en),
     .push       (push[2]),
     .push_lag   (push_lag),
@@ -678,7 +683,7 @@ module sigtuna_tdr
 
   tdr_seed_fifo u_seed_fifo3 (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst_seed[3]),
     .scan_en    (scan_en),
     .push       (push[3]),
     .push_lag   (push_lag),

@@ -166,7 +166,12 @@ module tdr_deconv
   // --------------------------------------------------------------------------
 
   // Sorted largest first. A new entry must be strictly larger to pass a
-  // stored one, so on a tie the lower lag, seen first, stays ahead.
+  // stored one, so on a tie the lower lag, seen first, stays ahead. Each
+  // place's valid bit moves with its entry: a place that the candidate
+  // passes takes the valid bit of the place above it, and only the place
+  // that takes the candidate becomes valid. The entries themselves have no
+  // reset, so an empty place stays empty until one of the served lane's own
+  // candidates reaches it, and the valid places stay a sorted prefix.
   logic [SEEDS_PER_LANE-1:0] list_valid_q;
   logic [PROFILE_WIDTH-1:0]  list_mag_q [SEEDS_PER_LANE];
   logic                      list_negative_q [SEEDS_PER_LANE];
@@ -179,10 +184,18 @@ module tdr_deconv
   end
 
   always_ff @(posedge clk) begin
-    if (rst || (state_q == PICK))
+    if (rst || (state_q == PICK)) begin
       list_valid_q <= '0;
-    else
-      list_valid_q <= list_valid_q | beats;
+    end else begin
+      if (beats[0])
+        list_valid_q[0] <= 1'b1;
+      for (int i = 1; i < SEEDS_PER_LANE; i++) begin
+        if (beats[i - 1])
+          list_valid_q[i] <= list_valid_q[i - 1];
+        else if (beats[i])
+          list_valid_q[i] <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge work_clk) begin
