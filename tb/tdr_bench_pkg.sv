@@ -59,6 +59,15 @@ package tdr_bench_pkg;
   // Resets start this far off any bench edge
   localparam real RESET_SKEW_NS   = 0.0371;
 
+  // Core resets over waiting seeds
+  localparam int  SEED_RESET_TRIALS = 6;
+  localparam real SEED_RESET_LOW_NS = 60.0;
+  localparam real EDGE_CLEAR_NS     = 0.002;
+
+  // DECONV at 0 and MAIN_AMP 0x40 at WIN_LOG2 4 and SWEEPS 1 queue four
+  // seeds a lane, each coefficient equal to its profile entry
+  localparam int  LIST_MAIN_AMP     = 16'h0040;
+
   // Streams. Those of the short runs repeat every 16 words, so that a window
   // of 16 words or more holds whole periods and its sums do not depend on the
   // word at which the run starts. The workload's stream does not repeat
@@ -413,9 +422,10 @@ package tdr_bench_pkg;
           ready = seed_ready_of(lane);
           if (valid !== 1'b0 && valid !== 1'b1)
             fail($sformatf("seed%0d_valid is unknown", lane));
-          // The value seen at this edge was set at the previous one
+          // The value seen at an edge held until that edge, so every edge
+          // past the bound must see 0
           if (vif.core_rst_n !== 1'b1 && valid !== 1'b0 &&
-              $realtime - CORE_PERIOD_NS - core_fall_ns > SEED_RESET_CYCLES * CORE_PERIOD_NS)
+              $realtime - core_fall_ns > SEED_RESET_CYCLES * CORE_PERIOD_NS)
             fail($sformatf("seed%0d_valid is still 1 at core edge %0d of a core reset, %0.3f ns after core_rst_n fell",
                            lane, core_low_edges, $realtime - core_fall_ns));
 
@@ -429,6 +439,10 @@ package tdr_bench_pkg;
           end
 
           if (valid === 1'b1 && ready === 1'b1) begin
+            // A seed is kept as integers, which would read unknown bits as 0
+            if ($isunknown({seed_lag_of(lane), seed_coef_of(lane)}))
+              fail($sformatf("seed%0d transferred with unknown bits: lag %b coef %b", lane,
+                             seed_lag_of(lane), seed_coef_of(lane)));
             seed.lag  = int'(seed_lag_of(lane));
             seed.coef = int'($signed(seed_coef_of(lane)));
             received_seeds[lane].push_back(seed);
@@ -892,10 +906,21 @@ package tdr_bench_pkg;
       runs_done++;
     endtask
 
+    function string seed_text(tdr_seed_t seeds [$]);
+      string text;
+      if (seeds.size() == 0)
+        return "none";
+      text = $sformatf("%0d:%0d", seeds[0].lag, seeds[0].coef);
+      for (int i = 1; i < seeds.size(); i++)
+        text = {text, $sformatf(" %0d:%0d", seeds[i].lag, seeds[i].coef)};
+      return text;
+    endfunction
+
     // Seeds of every lane that is not held, in order
     task check_seeds(string label, bit include_held = 1'b0);
       real limit = $realtime + 3000.0;
       bit  waiting;
+      bit  differs;
 
       do begin
         waiting = 1'b0;
@@ -911,15 +936,21 @@ package tdr_bench_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         if (!include_held && ready_mode[lane] == 2)
           continue;
-        if (received_seeds[lane].size() != expected_seeds[lane].size())
+        differs = received_seeds[lane].size() != expected_seeds[lane].size();
+        if (differs)
           fail($sformatf("%s: lane %0d sent %0d seeds, model %0d", label, lane,
                          received_seeds[lane].size(), expected_seeds[lane].size()));
         for (int i = 0; i < received_seeds[lane].size() && i < expected_seeds[lane].size(); i++)
           if (received_seeds[lane][i].lag != expected_seeds[lane][i].lag ||
-              received_seeds[lane][i].coef != expected_seeds[lane][i].coef)
+              received_seeds[lane][i].coef != expected_seeds[lane][i].coef) begin
+            differs = 1'b1;
             fail($sformatf("%s: lane %0d seed %0d is lag %0d coef %0d, model lag %0d coef %0d", label, lane, i,
                            received_seeds[lane][i].lag, received_seeds[lane][i].coef,
                            expected_seeds[lane][i].lag, expected_seeds[lane][i].coef));
+          end
+        if (differs)
+          note($sformatf("%s: lane %0d sent %s, model %s (lag:coefficient)", label, lane,
+                         seed_text(received_seeds[lane]), seed_text(expected_seeds[lane])));
         received_seeds[lane].delete();
         expected_seeds[lane].delete();
       end
@@ -1823,6 +1854,213 @@ package tdr_bench_pkg;
       runs_done = status.runs;
       run = short_run(1'b0, 2);
       run_and_check("core_reset after all resets", run, 1);
+
+      // Seed lists and waiting seeds across core resets
+      seed_list_checks();
+      seed_reset_checks();
+    endtask
+
+    // Lanes 0 and 3 echo the previous symbol with gains 1 and 2, lane 1 has
+    // no slicer error and lane 2 has full-range random errors. Lag 1, the
+    // first lag that the search keeps, is then the largest entry of lanes 0
+    // and 3, and past it each lane's entries are smaller than those of the
+    // lane served before it. Lane 0 follows lane 3 of the previous run.
+    function tdr_model seed_list_stream();
+      tdr_model             model;
+      tdr_random            random;
+      logic [DEC_WIDTH-1:0] dec  [LANES][SHORT_WORDS];
+      logic [ERR_WIDTH-1:0] err;
+      int                   gain [LANES];
+      int                   symbols;
+      int                   previous;
+      int                   level;
+      int                   value;
+
+      model   = new(SHORT_WORDS);
+      random  = new(longint'(bench_seed) * 7919 + 29);
+      gain    = '{1, 0, 0, 2};
+      symbols = SHORT_WORDS * SYMBOLS;
+
+      // Decisions
+      for (int lane = 0; lane < LANES; lane++)
+        for (int word = 0; word < SHORT_WORDS; word++)
+          dec[lane][word] = DEC_WIDTH'(random.next());
+
+      // Slicer errors
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int word = 0; word < SHORT_WORDS; word++) begin
+          for (int i = 0; i < SYMBOLS; i++) begin
+            previous = (word * SYMBOLS + i + symbols - 1) % symbols;
+            level    = 2 * int'(dec[lane][previous / SYMBOLS][2 * (previous % SYMBOLS) +: 2]) - 3;
+            if (lane == 1)
+              value = 0;
+            else if (lane == 2)
+              value = random.below(32) - 16;
+            else
+              value = gain[lane] * level + random.below(3) - 1;
+            err[ERR_BITS*i +: ERR_BITS] = ERR_BITS'(value);
+          end
+          model.set_word(lane, word, dec[lane][word], err);
+        end
+      end
+      return model;
+    endfunction
+
+    function int magnitude(int value);
+      return (value < 0) ? -value : value;
+    endfunction
+
+    // Model lists of the seed list stream
+    function void check_list_shape(string label);
+      int preceding;
+      int largest;
+      int smallest;
+
+      for (int lane = 0; lane < LANES; lane++)
+        if (expected_seeds[lane].size() != SEEDS_PER_LANE) begin
+          fail($sformatf("%s: model gives lane %0d %0d seeds, not %0d", label, lane, expected_seeds[lane].size(),
+                         SEEDS_PER_LANE));
+          return;
+        end
+
+      // Lane 1 flat, lanes 0 and 3 led by lag 1
+      for (int i = 0; i < SEEDS_PER_LANE; i++)
+        if (expected_seeds[1][i].lag != i + 1 || expected_seeds[1][i].coef != 0)
+          fail($sformatf("%s: model seeds of lane 1 are %s, not lags 1 to 4 at 0", label,
+                         seed_text(expected_seeds[1])));
+      if (expected_seeds[0][0].lag != 1 || expected_seeds[3][0].lag != 1)
+        fail($sformatf("%s: model seeds of lanes 0 and 3 do not start at lag 1", label));
+
+      // Entries below those of the lane served before
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == 2)
+          continue;
+        preceding = (lane + LANES - 1) % LANES;
+        largest   = 0;
+        smallest  = 32'h7FFF_FFFF;
+        for (int i = 1; i < SEEDS_PER_LANE; i++)
+          if (magnitude(expected_seeds[lane][i].coef) > largest)
+            largest = magnitude(expected_seeds[lane][i].coef);
+        for (int i = 0; i < SEEDS_PER_LANE; i++)
+          if (magnitude(expected_seeds[preceding][i].coef) < smallest)
+            smallest = magnitude(expected_seeds[preceding][i].coef);
+        if (largest >= smallest)
+          fail($sformatf("%s: model seeds of lane %0d reach %0d past the first, not below %0d of lane %0d", label,
+                         lane, largest, smallest, preceding));
+      end
+    endfunction
+
+    function tdr_run_t list_run();
+      tdr_run_t run;
+      run           = short_run(1'b0, 1);
+      run.strip     = 0;
+      run.threshold = 0;
+      run.main_amp  = LIST_MAIN_AMP;
+      return run;
+    endfunction
+
+    // Each lane's seeds are its own four largest entries, whatever the lane
+    // served before it left in the list, and lane 0 is also served first
+    // after a core reset
+    task seed_list_checks();
+      tdr_run_t run;
+      status_t  status;
+
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 0;
+      stream = seed_list_stream();
+      wait_lane_words(32);
+
+      // Every lane after a lane with larger entries
+      run = list_run();
+      start_run(run);
+      check_list_shape("seed list");
+      if (verbose)
+        for (int lane = 0; lane < LANES; lane++)
+          note($sformatf("seed list: model seeds of lane %0d are %s", lane, seed_text(expected_seeds[lane])));
+      wait_run_done("seed list", 20000.0);
+      check_seeds("seed list");
+
+      // First lane after a core reset
+      core_reset_pulse(CORE_RESET_NS);
+      forget_seeds();
+      wait_aligned("seed list core reset");
+      read_status(status);
+      runs_done = status.runs;
+      start_run(run, 1'b0);
+      check_list_shape("seed list after a core reset");
+      wait_run_done("seed list after a core reset", 20000.0);
+      check_seeds("seed list after a core reset");
+    endtask
+
+    // Every lane holds four seeds behind a held receiver when core_rst_n
+    // falls, and every seedK_valid is sampled at the bound itself. Each fall
+    // is kept EDGE_CLEAR_NS clear of both core edges, so that no core edge
+    // shares the time step of the sample and a zero-delay run needs no
+    // settling there. The first two trials take the ends of the period: a
+    // fall just after a core edge brings the third edge EDGE_CLEAR_NS before
+    // the bound, and one just before an edge brings the fourth EDGE_CLEAR_NS
+    // after it.
+    task seed_reset_checks();
+      tdr_run_t run;
+      status_t  status;
+      real      offset;
+      real      fall_ns;
+      int       span_ps;
+      string    label;
+
+      run = list_run();
+      configure(run);
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 2;
+      span_ps = int'((CORE_PERIOD_NS - 2.0 * EDGE_CLEAR_NS) * 1000.0);
+
+      for (int trial = 0; trial < SEED_RESET_TRIALS; trial++) begin
+        label = $sformatf("seed reset %0d", trial);
+        start_run(run, 1'b0);
+        wait_run_done(label, 20000.0);
+        repeat (4)
+          @(posedge vif.core_clk);
+
+        // Seeds waiting at the ports
+        for (int lane = 0; lane < LANES; lane++)
+          if (seed_valid_of(lane) !== 1'b1)
+            fail($sformatf("%s: seed%0d_valid is %b with four seeds queued", label, lane, seed_valid_of(lane)));
+          else if (expected_seeds[lane].size() == 0)
+            fail($sformatf("%s: model queues no seed on lane %0d", label, lane));
+          else if (seed_lag_of(lane) !== LAG_WIDTH'(expected_seeds[lane][0].lag) ||
+                   seed_coef_of(lane) !== COEF_WIDTH'(expected_seeds[lane][0].coef))
+            fail($sformatf("%s: seed%0d waits as lag %0d coef %0d, model lag %0d coef %0d", label, lane,
+                           seed_lag_of(lane), $signed(seed_coef_of(lane)), expected_seeds[lane][0].lag,
+                           expected_seeds[lane][0].coef));
+
+        // Both ends of the core period, then random points
+        case (trial)
+          0:       offset = EDGE_CLEAR_NS;
+          1:       offset = CORE_PERIOD_NS - EDGE_CLEAR_NS;
+          default: offset = EDGE_CLEAR_NS + bench_random.below(span_ps + 1) / 1000.0;
+        endcase
+
+        // Fall, and the sample at the bound
+        @(posedge vif.core_clk);
+        wait_ns(offset);
+        vif.core_rst_n = 1'b0;
+        fall_ns = $realtime;
+        wait_ns(SEED_RESET_CYCLES * CORE_PERIOD_NS);
+        for (int lane = 0; lane < LANES; lane++)
+          if (seed_valid_of(lane) !== 1'b0)
+            fail($sformatf("%s: seed%0d_valid is %b %0.3f ns after core_rst_n fell %0.3f ns after a core edge, the bound of %0d core cycles",
+                           label, lane, seed_valid_of(lane), $realtime - fall_ns, offset, SEED_RESET_CYCLES));
+        wait_ns(fall_ns + SEED_RESET_LOW_NS - $realtime);
+        vif.core_rst_n = 1'b1;
+
+        forget_seeds();
+        wait_aligned(label);
+        read_status(status);
+        runs_done = status.runs;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        ready_mode[lane] = 1;
     endtask
 
     // ========================================================================
