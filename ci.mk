@@ -21,7 +21,7 @@ MUTANT_RUN      := signoff run -j 12
 #
 #   sigtuna_tdr.utilization   The SRAMs stand upright, because turned ones
 #                             left 2,383 router violations at their M4 pins,
-#                             so the top's cells and SRAMs fill 40.5% after
+#                             so the top's cells and SRAMs fill 40.8% after
 #                             routing against 52%. The pending list gives
 #                             the cause.
 #   sigtuna_tdr.aspect        The upright SRAM row makes the band 47.5 um

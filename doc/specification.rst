@@ -1472,7 +1472,13 @@ The self-checking testbench runs the whole design against the reference model
 in twelve runs, each selected by ``+test=NAME``. Sign-off runs them on the RTL,
 on the netlists of both levels and in its coverage build, and draws mutants of
 the RTL (the draws "all" and "control", 30 and 20 mutants at each level). The
-figures of run r07 are listed below.
+``core_reset`` run also serves a stream in which each lane's profile entries
+lie below those of the lane served before it, one lane's profile being zero,
+and serves it again as the first run after a core reset, comparing each
+lane's seeds in order with the model. It then lets ``core_rst_n`` fall six
+times over four waiting seeds a lane, 2 ps after and 2 ps before a core edge
+and at random points, and samples every ``seedK_valid`` three core periods
+after the fall. The figures of run r07 are listed below.
 
 ===========  ==============  ================  ==================
 Level        Lines covered   Mutants, all      Mutants, control

@@ -59,4 +59,8 @@ r17    tdr_lane    release, PASS     +19.1      0          +9.4       0         
 r17    top         release, PASS     +75.9      0          +11.9      0         0     2,979
 r17    lane ram16  release, PASS     +25.7      0          +8.7       0         0     4,559
 r17    top ram16   release, PASS     +14.3      0          +8.7       0         0     3,093
+r18    tdr_lane    sign-off, PASS    +19.1      0          +9.4       0         0     4,561
+r18    lane ram16  sign-off, PASS    +25.7      0          +8.7       0         0     4,559
+r18    top         sign-off, PASS    +33.1      0          +12.8      0         0     3,038
+r18    top ram16   sign-off, PASS    +63.9      0          +9.3       0         0     3,109
 =====  ==========  ================  =========  =========  =========  ========  ====  ========

@@ -2,36 +2,36 @@ name,figure,value
 sigtuna_tdr,bench_sweep_end_ns,47274
 sigtuna_tdr,bench_sweep_start_ns,3256
 sigtuna_tdr,bench_sweep_words,44032
-sigtuna_tdr,cell_area_um2,2978.99
+sigtuna_tdr,cell_area_um2,3037.93
 sigtuna_tdr,core_area_um2,53392.1
 sigtuna_tdr,die_area_um2,53952.7
 sigtuna_tdr,excepted_endpoints,664
 sigtuna_tdr,exceptions,30
-sigtuna_tdr,hold_slack_ns,0.011936
+sigtuna_tdr,hold_slack_ns,0.012793
 sigtuna_tdr,max_delays_ns,0.8
 sigtuna_tdr,period_ns,0.941
-sigtuna_tdr,power_mw,99.9684
-sigtuna_tdr,setup_slack_ns,0.075873
-sigtuna_tdr,synth_cells,13198
-sigtuna_tdr,timed_endpoints,21430
-sigtuna_tdr,wire_length_um,308947
+sigtuna_tdr,power_mw,99.9865
+sigtuna_tdr,setup_slack_ns,0.033077
+sigtuna_tdr,synth_cells,13285
+sigtuna_tdr,timed_endpoints,21446
+sigtuna_tdr,wire_length_um,321315
 sigtuna_tdr_ram16,bench_sweep_end_ns,47274
 sigtuna_tdr_ram16,bench_sweep_start_ns,3256
 sigtuna_tdr_ram16,bench_sweep_words,44032
-sigtuna_tdr_ram16,cell_area_um2,3093.13
+sigtuna_tdr_ram16,cell_area_um2,3108.78
 sigtuna_tdr_ram16,core_area_um2,52415.2
 sigtuna_tdr_ram16,die_area_um2,53074.3
 sigtuna_tdr_ram16,die_aspect,4.83608
 sigtuna_tdr_ram16,excepted_endpoints,664
 sigtuna_tdr_ram16,exceptions,30
-sigtuna_tdr_ram16,hold_slack_ns,0.008698
+sigtuna_tdr_ram16,hold_slack_ns,0.009259
 sigtuna_tdr_ram16,max_delays_ns,0.8
 sigtuna_tdr_ram16,period_ns,0.941
-sigtuna_tdr_ram16,power_mw,113.65
-sigtuna_tdr_ram16,setup_slack_ns,0.014308
-sigtuna_tdr_ram16,synth_cells,13858
-sigtuna_tdr_ram16,timed_endpoints,22638
-sigtuna_tdr_ram16,wire_length_um,367957
+sigtuna_tdr_ram16,power_mw,113.578
+sigtuna_tdr_ram16,setup_slack_ns,0.063938
+sigtuna_tdr_ram16,synth_cells,13817
+sigtuna_tdr_ram16,timed_endpoints,22654
+sigtuna_tdr_ram16,wire_length_um,367936
 tdr_lane,bench_sweep_end_ns,47274
 tdr_lane,bench_sweep_start_ns,3256
 tdr_lane,bench_sweep_words,44032
