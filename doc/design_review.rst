@@ -294,6 +294,7 @@ The findings are listed below.
 |      |                                              |          |                                              | ps, but the top's 904 lane-input |        |
 |      |                                              |          |                                              | pins hold +23.5 to +37.2 ps at   |        |
 |      |                                              |          |                                              | FF, above the band; not traced.  |        |
+|      |                                              |          |                                              | Run r19 (release 1.6): the same. |        |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+--------+
 | F2   | The derivative's tree, rebuilt on release    | low      | Each top's tree is built with the memory     | Clock reports of both tops at SS | passes |
 |      | 1.4's netlist, put six buffers in series     |          | clock gates in it (specification, sections 6 | and FF in the release run of     |        |

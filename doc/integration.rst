@@ -125,23 +125,24 @@ the carried resets), each bounded to 0.70 ns without a hold check (sigtuna-tdr
 Specification, section 8.4, Crossings). No path between two clocks is timed at
 the pins, and the chip may treat the six clocks as asynchronous groups.
 
-The clock figures of run r09 are listed below. They come from the project's
-flat report on both levels' sign-off extraction, every register of both levels
-timed from its clock's pin.
+The clock figures of run r19, the release run of release 1.6, are listed
+below. They come from the project's flat report on both levels' sign-off
+extraction, every register of both levels timed from its clock's pin.
 
 ==============  ===========================  ==================  ==================  ==============
 Clock           Registers                    Insertion SS        Insertion FF        Limit
 ==============  ===========================  ==================  ==================  ==============
-``core_clk``    22,826 (4,110 top)           399.5 to 448.4 ps   257.4 to 298.9 ps   600 ps, 100 ps
-                                             skew 49.0 ps        skew 41.6 ps        skew
-``core_clk``    8 SRAM clock pins            416.5 to 458.0 ps   264.5 to 291.8 ps   600 ps
-``rx_clkK``     2,046 in partition K         138.6 to 151.7 ps   79.2 to 93.0 ps     350 ps, 80 ps
-                                             skew 13.1 ps        skew 13.8 ps        skew
-``ring_clk``    219                          172.1 to 174.7 ps   98.5 to 102.1 ps    none
+``core_clk``    23,048 (4,156 top)           416.7 to 501.8 ps   264.3 to 340.2 ps   600 ps, 100 ps
+                                             skew 85.1 ps        skew 75.9 ps        skew
+``core_clk``    8 SRAM clock pins            448.5 to 484.9 ps   281.2 to 300.1 ps   600 ps
+``rx_clkK``     2,066 in partition K         158.8 to 169.2 ps   89.0 to 101.1 ps    350 ps, 80 ps
+                                             skew 9.8 ps         skew 11.7 ps        skew
+``ring_clk``    228                          211.3 to 229.0 ps   124.0 to 132.9 ps   none
 ==============  ===========================  ==================  ==================  ==============
 
-The Gray buses of each partition arrive within 144.3 ps of launch and 27.2 ps
-of each other at SS (65.0 ps and 11.0 ps at FF), against 700 ps and 200 ps.
+The SRAM clock pins lie within the registers' span at both corners. The Gray
+buses of each partition arrive within 120.4 ps of launch and 54.9 ps of each
+other at SS (55.0 ps and 19.9 ps at FF), against 700 ps and 200 ps.
 
 2.2 Resets
 ----------
@@ -275,26 +276,25 @@ workload at TT, 24.1 mW of it in the SRAMs by sign-off's instance table
 (release 1.0's notes gave 124.4 mW for the SRAMs, which that table does not
 support: it held 24.1 mW in run r08 too).
 
-5.1 Power on the workload (release 1.5)
+5.1 Power on the workload (release 1.6)
 ---------------------------------------
 
-Release 1.5 gates the SRAM clocks and the register groups that hold through
-a sweep (sigtuna-tdr Specification, sections 7.1 and 7.2). Sign-off's power
-at TT, counted over the workload's sweep (from its first counted word to the
-last word of its last window), is listed below by level against release 1.4
-on the same window (run r16; the release run of release 1.5, run r17, gave
-the same figures).
+The SRAM clocks and the register groups that hold through a sweep are
+clock-gated (sigtuna-tdr Specification, sections 7.1 and 7.2). Sign-off's
+power at TT, counted over the workload's sweep (from its first counted word to
+the last word of its last window), is listed below by level against release
+1.4 on the same window (runs r16 and r19).
 
 =====================  ===========  ===========  ======================================
-Level                  Release 1.4  Release 1.5  Largest parts (release 1.5)
+Level                  Release 1.4  Release 1.6  Largest parts (release 1.5, run r17)
 =====================  ===========  ===========  ======================================
 ``tdr_lane``           21.71 mW     20.33 mW     flip-flops 10.0, logic 6.9, clock
                                                  tree 2.3 mW
-``sigtuna_tdr``        130.72 mW    99.97 mW     partitions 4 x 20.33, SRAMs 13.2
+``sigtuna_tdr``        130.72 mW    99.99 mW     partitions 4 x 20.33, SRAMs 13.2
                                                  (12.0 of it the specification's
                                                  1.5 mW each), top logic 5.5 mW
 ``tdr_lane_ram16``     21.81 mW     20.35 mW     as ``tdr_lane``
-``sigtuna_tdr_ram16``  168.09 mW    113.65 mW    partitions 4 x 20.35, SRAMs 26.2
+``sigtuna_tdr_ram16``  168.09 mW    113.58 mW    partitions 4 x 20.35, SRAMs 26.2
                                                  (24.0 of it the specification's),
                                                  top logic 6.1 mW
 =====================  ===========  ===========  ======================================
@@ -305,16 +305,15 @@ half in the derivative) is clocked through its own ICGx5 cell
 ``u_ram_*.u_hi_gate.u_icg``) inside the top, whose test enable is
 ``scan_en``. The gates are internal: no pin, constraint or clock of the
 block changes. With ``scan_en`` at 1 every gate passes the clock, so in
-shift mode the SRAMs are clocked in every cycle as before. The SRAM clock
-pins are held to the core clock's 600 ps insertion limit and, with the
-registers of both levels, to its 100 ps skew limit. Their latency per
-memory, from the flat clock report of run r17, is 460.4 to 483.9 ps at SS
-and 287.0 to 303.8 ps at FF in the released top, and 510.5 to 555.7 ps at
-SS and 318.4 to 357.5 ps at FF in the derivative, each listed with its tap
-in that run's record; with the registers the skew is 65.8 ps (released top)
-and 96.7 ps (derivative) at SS. The IR drop
-figures take each partition and SRAM at its release 1.5 power, which is
-lower than release 1.4's.
+shift mode the SRAMs are clocked in every cycle. The SRAM clock pins are held
+to the core clock's 600 ps insertion limit and, with the registers of both
+levels, to its 100 ps skew limit. Their latency per memory, from the flat
+clock report of run r19, is 448.5 to 484.9 ps at SS and 281.2 to 300.1 ps at
+FF in the released top, and 495.8 to 534.4 ps at SS and 318.4 to 344.7 ps at
+FF in the derivative. With the registers the skew is 85.1 ps (released top)
+and 68.1 ps (derivative) at SS. The IR drop figures of section 5 are run
+r09's, which took each partition at 21.6 mW. Release 1.6's own checks give
+0.29% in the partition, 0.88% at the top and 1.18% together (run r19).
 
 6 Scan and test mode
 ====================
@@ -326,13 +325,14 @@ flip-flops of each as stitched in the layouts of section 1.
 =====  ======================  ============  ==========  ======
 Chain  Contents                Clock         Flip-flops  Spares
 =====  ======================  ============  ==========  ======
-0      top, core side          ``core_clk``  4,146       40
-1      top, ring               ``ring_clk``  223         8
+0      top, core side          ``core_clk``  4,152       40
+1      top, ring               ``ring_clk``  224         8
 2 + K  lane K, core side       ``core_clk``  4,721       44
 6 + K  lane K, receive side    ``rx_clkK``   2,062       20
 =====  ======================  ============  ==========  ======
 
-The flip-flops of each chain include its spare flip-flops (section 6.1).
+The flip-flops of each chain, as the scan check of run r19 counts them, include
+its spare flip-flops (section 6.1).
 
 ``scan_en`` is 0 in the functional mode and 1 in the shift mode. It is also
 the test enable of every clock gate, which is open in shift. The functional
@@ -349,10 +349,10 @@ stay out of the chains, and the reset inputs must be held high during shift.
 Only the two modes are timed.
 
 The scan ports keep a tenth of their clock's functional period outside the
-block in both modes: 94 ps on chains 0 and 2 to 5, 1.0 ns on chain 1 and 100
-ps on chains 6 to 9. In shift the top has +166.1 ps of setup slack at SS and the
-partition +195.9 ps, with +12.2 ps and +9.4 ps of hold at FF. All ten chains
-flushed with no wrong bit in the project's scan simulation of the routed
+block in both modes: 94 ps on chains 0 and 2 to 5, 1.0 ns on chain 1 and 100 ps
+on chains 6 to 9. In shift the top has +133.5 ps of setup slack at SS and the
+partition +158.0 ps, with +12.8 ps and +9.4 ps of hold at FF (run r19). All ten
+chains flushed with no wrong bit in the project's scan simulation of the routed
 netlists.
 
 6.1 Spare cells
@@ -616,35 +616,33 @@ need the extraction of a whole sign-off run of the derivative's levels
 8 Open items
 ============
 
-Both levels of release 1.4 are signed off with the release bars (``SIGNOFF
-PASS tdr_lane`` and ``SIGNOFF PASS sigtuna_tdr``, run r15), as those of
-release 1.3 were (run r12). Two targets that
-sign-off does not judge stay missed in the project's own checks and in the
-pending list, as listed below.
+Release 1.6 is not signed off. Sign-off passes at all four levels with the
+release bars (``SIGNOFF PASS`` for ``tdr_lane``, ``sigtuna_tdr``,
+``tdr_lane_ram16`` and ``sigtuna_tdr_ram16``, run r19), but the design is
+signed off only when the project's own checks pass as well, and they fail on
+targets that sign-off does not judge. These stay in the pending list, as
+listed below.
 
 =========================  ===============================  ==============================================
-Item                       Figure (run r15)                 Cause
+Item                       Figure (run r19)                 Cause
 =========================  ===============================  ==============================================
-top utilization            40.4% after routing against      The SRAMs stand upright, 42 um tall, because
+top utilization            40.8% after routing against      The SRAMs stand upright, 42 um tall, because
                            52%                              the turned row left 2,383 router violations
                                                             at their M4 pins (runs r03 and r04), so the
                                                             band is 47.52 um tall over the whole width.
-top aspect ratio           2.64:1 against about 5:1         The die-area goal is met with upright SRAMs
+top aspect ratio           2.63:1 against about 5:1         The die-area goal is met with upright SRAMs
                                                             only with partitions taller than wide
                                                             (sigtuna-tdr Specification, section 5.7).
+ram16 top utilization      44.0% after routing against      The band is 33.48 um, sized from the 784 nets
+                           52%                              that cross its busiest SRAM cut in run r10's
+                                                            placement (section 9).
 =========================  ===============================  ==============================================
 
-The ram16 derivative's two levels are signed off in run r15 as well. Its
-top utilization is 44.5% after routing against 52% (run r15), listed with
-its band of 33.48 um and the 784 nets that cross its busiest SRAM cut in run
-r10's placement (section 9).
-
-The placed cells number 131,090 (4 x 26,841 + 23,726, runs r12 and r15,
-with 1,368 spare cells; the metal-only change of release 1.4 adds none)
-against the planned 121,000; the derivative's number 131,765 (4 x 26,536 +
-25,621, run r15). The top's excess is mostly taps and
-end caps beside every partition and SRAM, and setup repair of the band's long
-buses.
+The placed cells number 131,941 (4 x 26,884 + 24,405, run r19, with 1,368
+spare cells) against the planned 121,000, and the derivative's 131,306 (4 x
+26,638 + 24,754). The top's excess is mostly taps and end caps beside every
+partition and SRAM (5,253 cells) and timing repair (4,639 cells, of which
+1,877 hold buffers, most of them on the partitions' inputs).
 
 9 The ram16 derivative
 ======================

@@ -1732,7 +1732,8 @@ or unused reads, and the ram16 comparison bench catches both at the
 wrapper's pins (section 12.1). With the testbench alone, as at a release,
 both tops then catch 27 of 30 of the draw "all" and 19 of 20 of "control"
 (sign-off's ``--only mutants`` on the tops without the extra bench, run
-r16; the release run of release 1.5, run r17, gave the same). The survivors are 4, 10 and 23 of "all" and 93 of "control", each
+r16; the release runs of releases 1.5 and 1.6, runs r17 and r19, gave the
+same). The survivors are 4, 10 and 23 of "all" and 93 of "control", each
 with its reason above (10 is the survivor of release 1.4's draw that was
 numbered 11).
 
@@ -1743,7 +1744,7 @@ for more than the 17 edges of a division; they failed as they must on the
 design with every gate's test pin held at 1 and on the divider held busy
 (``+test=stall``). Sign-off counts that bench, an extra bench of the same
 testbench, for coverage and mutants outside a release; at a release the
-testbench of release 1.4, locked for release 1.5, binds alone.
+testbench binds alone.
 
 11 Estimates and measured figures
 =================================

@@ -117,6 +117,38 @@ derivative hold FF     +8.7 ps          +9.3 ps          layout
 derivative power TT    113.650 mW       113.578 mW       layout
 =====================  ===============  ===============  ===========================================
 
+The figures of the project's own checks and of the README's tables that
+moved are listed below, against run r17. The tops' netlists and layouts are
+new, and a move without a named cause was not traced.
+
+===============================  ===================  ===================  ==========================================
+Figure                           r17                  r18                  Cause
+===============================  ===================  ===================  ==========================================
+top setup SS, shift              +167.8 ps            +133.5 ps            worst end ``u_ring.cfg_threshold[14]`` into
+                                                                           ``u_ring_core.cfg_threshold[14]``
+core_clk insertion SS, FF        465.8, 305.3 ps      501.8, 340.2 ps      the divider's denominator registers behind
+(flat)                                                                     their gate, below tap 1 (see below)
+core_clk skew SS, FF             47.8, 40.4 ps        85.1, 75.9 ps        the same registers
+core_clk at the SRAMs SS         460.4 to 483.9 ps    448.5 to 484.9 ps    tree rebuilt
+top utilization, SLVT share      40.5%, 9.3%          40.8%, 9.1%          new netlist and repair
+top placed cells                 23,642               24,405               repair: 4,639 repair cells, 1,877 of them
+                                                                           hold buffers, 1,115 of those on the
+                                                                           partitions' inputs; r17's classes were
+                                                                           not kept
+derivative flat setup SS         +16.0 ps             +32.0 ps             worst end now ``ring_rst_n`` into
+                                                                           ``u_ring_reset_core_sync`` (recovery)
+derivative flat hold FF          +8.7 ps              +8.3 ps              worst end ``seed1_ready`` into
+                                                                           ``u_seed_fifo1.seed_coef[11]``
+derivative core_clk SS           526.0 ps, skew       514.7 ps, skew       tree rebuilt
+                                 67.0 ps              48.4 ps
+derivative SRAM clock pins SS    510.5 to 555.7 ps,   495.8 to 534.4 ps,   tree rebuilt
+                                 skew 96.7 ps         skew 68.1 ps
+derivative SRAM read path SS     +341.5 ps            +306.1 ps            ``u_ram_self0.u_hi`` into
+(flat)                                                                     ``self_rdata_q[28]``
+derivative SLVT share (top)      8.7%                 9.6%                 new netlist and repair
+derivative top placed cells      24,656               24,754               new netlist and repair
+===============================  ===================  ===================  ==========================================
+
 Both tops' mutants give 83.3% of the draw "all" and 95.0% of "control" by the
 testbench alone in these runs (the notes of sign-off's mutant check), with
 the survivors 4, 10, 23 and control 93 of release 1.5; the derivative set

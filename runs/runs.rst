@@ -63,4 +63,8 @@ r18    tdr_lane    sign-off, PASS    +19.1      0          +9.4       0         
 r18    lane ram16  sign-off, PASS    +25.7      0          +8.7       0         0     4,559
 r18    top         sign-off, PASS    +33.1      0          +12.8      0         0     3,038
 r18    top ram16   sign-off, PASS    +63.9      0          +9.3       0         0     3,109
+r19    tdr_lane    release, PASS     +19.1      0          +9.4       0         0     4,561
+r19    top         release, PASS     +33.1      0          +12.8      0         0     3,038
+r19    lane ram16  release, PASS     +25.7      0          +8.7       0         0     4,559
+r19    top ram16   release, PASS     +63.9      0          +9.3       0         0     3,109
 =====  ==========  ================  =========  =========  =========  ========  ====  ========
