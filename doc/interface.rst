@@ -394,8 +394,7 @@ Deconvolution and ring read on one SRAM          Deconvolution goes first. The r
 Configuration write during a run                 Taken into the configuration copy at once, and used from the next run
                                                  start. START during a run is ignored.
 Profile request while one is pending             Refused with status 0x04. The pending read goes on.
-STATUS_CLR and a new OVERFLOW or DROPPED event   The event wins, and the bit stays 1.
-in one core cycle
+STATUS_CLR and a new OVERFLOW or DROPPED event   In one core cycle the event wins, and the bit stays 1.
 Pop during realignment                           Only the controller's per-lane discards pop. Words popped then are not
                                                  counted.
 Flush and pop in one cycle                       The flush wins.

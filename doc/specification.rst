@@ -1412,8 +1412,7 @@ Ports                                               Outside             Inside
 ==================================================  ==================  ==================
 ``dsk_avail``, ``dsk_flit`` out                     0.659 ns (70%)      0.282 ns (30%)
 ``dsk_pop`` in                                      0.659 ns (70%)      0.282 ns (30%)
-registered core inputs and outputs, ``dsk_flush``   0.627 ns (2/3)      0.314 ns (1/3)
-included
+registered core ports, ``dsk_flush`` included       0.627 ns (2/3)      0.314 ns (1/3)
 ``core_rst`` in                                     0.314 ns (1/3)      0.627 ns (2/3)
 ==================================================  ==================  ==================
 
