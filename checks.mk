@@ -23,7 +23,8 @@ CHECK_MODES     := func shift
 PYTHON          ?= python3
 
 CHECK_TARGETS   := check-reset-sim check-scan report-clocks report-gray report-targets \
-                   report-cells report-band check-ir-split flat-timing check-gated-hold check-spares
+                   report-cells report-band check-ir-split flat-timing check-gated-hold check-spares \
+                   check-ports
 
 .PHONY: checks checks_ram16 check-bad-inputs check-spares $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
@@ -406,7 +407,7 @@ endef
         bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-flat-timing-shift
 check-bad-inputs: bad-reset-sim bad-scan bad-clocks bad-gray bad-flat-clocks bad-flat-clocks-ram16 \
                   bad-flat-gray bad-targets bad-ir-split bad-ir-split-ram16 bad-flat-timing bad-flat-timing-shift \
-                  bad-lags-per-cycle bad-gated-hold
+                  bad-lags-per-cycle bad-gated-hold bad-ports
 
 # The RTL with seed_valid left out of the seed stage's reset
 bad-reset-sim:
@@ -508,6 +509,64 @@ bad-gated-hold:
 	$(call expect_failure,$(CASE_DIR)/gated/$(CHECK_LANE).log,gated hold: tdr_lane misses,\
 	  $(call gated_env,$(CHECK_LANE),$(CASE_DIR)/gated/scan_en_held.sdc,$(CASE_DIR)/gated/$(CHECK_LANE).rpt) \
 	  $(GATED_RUN) scripts/gated_hold.tcl)
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Each level's ports, as the RTL elaborates them, against the port table of
+# the interface document: section 3 for the tops and section 4 for the
+# partitions. Names, directions and widths must agree both ways.
+PORT_DIR        := $(CHECKS)/ports
+PORT_DOC        := doc/interface.rst
+PORT_LEVELS     := $(LANE_LEVELS) $(TOP_LEVELS)
+port_section     = $(if $(filter $(TOP_LEVELS),$(1)),Top-level ports,Lane partition ports)
+
+# port_check level, folder, RTL files, document: elaborates the level into the
+# folder and compares its ports with the document's table
+port_check       = { verilator --json-only -Wno-fatal -Wno-lint -Wno-style \
+                     --top-module $(call level_module,$(1)) --Mdir $(2) scripts/models/icg_cell.sv \
+                     model/$(call level_sram,$(1)).sv $(3) > $(2).log 2>&1 || { tail -n 20 $(2).log; false; }; } && \
+                   $(PYTHON) scripts/port_check.py --doc $(4) --section "$(call port_section,$(1))" \
+                     --module $(call level_module,$(1)) --level $(1) $(2)/V$(call level_module,$(1)).tree.json
+
+.PHONY: check-ports bad-ports
+check-ports: check-ports-$(CHECK_LANE) check-ports-$(CHECK_TOP)
+
+check-ports-%:
+	$(if $(filter $*,$(PORT_LEVELS)),,$(error check-ports-$*: $* is not one of $(PORT_LEVELS)))
+	@rm -rf $(PORT_DIR)/$* && mkdir -p $(PORT_DIR)
+	@$(call port_check,$*,$(PORT_DIR)/$*,$(call level_rtl,$*),$(PORT_DOC))
+
+# The check must fail on an RTL copy whose package declares one top chain too
+# many, on a document copy without the partition's dsk_pop row, on one that
+# gives seedK_ready as an output, and on one whose top port section has
+# another title
+PORT_CASES      := $(CASE_DIR)/ports
+
+# port_case name, file, changed copy: passes when the copy differs
+port_case_made   = cmp -s $(2) $(3) && { echo "case $(1): the copy is unchanged"; exit 1; } || true
+
+bad-ports:
+	@rm -rf $(PORT_CASES) && mkdir -p $(PORT_CASES)/top_chains
+	@cp -r rtl $(PORT_CASES)/top_chains/rtl
+	@sed -i 's/TOP_CHAINS     = 2 + LANES/TOP_CHAINS     = 3 + LANES/' $(PORT_CASES)/top_chains/rtl/tdr_pkg.sv
+	@$(call port_case_made,top_chains,rtl/tdr_pkg.sv,$(PORT_CASES)/top_chains/rtl/tdr_pkg.sv)
+	$(call expect_failure,$(PORT_CASES)/top_chains.log,scan_in .*FAIL  RTL in 11$(,) document in 10,\
+	  $(call port_check,sigtuna_tdr,$(PORT_CASES)/top_chains/tree,\
+	    $(patsubst rtl/%,$(PORT_CASES)/top_chains/rtl/%,$(RTL_FILES)),$(PORT_DOC)))
+	@sed '/^``dsk_pop``/d' $(PORT_DOC) > $(PORT_CASES)/row_missing.rst
+	@$(call port_case_made,row_missing,$(PORT_DOC),$(PORT_CASES)/row_missing.rst)
+	$(call expect_failure,$(PORT_CASES)/row_missing.log,dsk_pop .*FAIL  not in section 4 ,\
+	  $(call port_check,tdr_lane,$(PORT_CASES)/row_missing,$(RTL_FILES),$(PORT_CASES)/row_missing.rst))
+	@sed '/^``seedK_ready``/s/ in    1 / out   1 /' $(PORT_DOC) > $(PORT_CASES)/direction.rst
+	@$(call port_case_made,direction,$(PORT_DOC),$(PORT_CASES)/direction.rst)
+	$(call expect_failure,$(PORT_CASES)/direction.log,seed0_ready .*FAIL  RTL in 1$(,) document out 1,\
+	  $(call port_check,sigtuna_tdr,$(PORT_CASES)/direction,$(RTL_FILES),$(PORT_CASES)/direction.rst))
+	@sed 's/^3 Top-level ports$$/3 Top ports/' $(PORT_DOC) > $(PORT_CASES)/no_section.rst
+	@$(call port_case_made,no_section,$(PORT_DOC),$(PORT_CASES)/no_section.rst)
+	$(call expect_failure,$(PORT_CASES)/no_section.log,has 0 sections titled,\
+	  $(call port_check,sigtuna_tdr,$(PORT_CASES)/no_section,$(RTL_FILES),$(PORT_CASES)/no_section.rst))
 
 # ----------------------------------------------------------------------------
 # Bench at other values of P, outside sign-off

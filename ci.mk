@@ -62,6 +62,8 @@ ci:
 	$(call ci_step,ram16-sram-check,$(CI_MAKE) ram16-sram-check)
 	$(call ci_step,abort-mutants,$(CI_MAKE) abort-mutants)
 	$(call ci_step,signoff-ram16,$(SIGNOFF_RUN) signoff/sigtuna_tdr_ram16.toml --only lock$(,)design$(,)bench --out $(CI_DIR)/signoff_top_ram16)
+	$(call ci_step,ports,$(CI_MAKE) -k $(addprefix check-ports-,$(LANE_LEVELS) $(TOP_LEVELS)))
+	$(call ci_step,ports-cases,$(CI_MAKE) bad-ports)
 ifeq ($(CI_MUTANTS),1)
 	$(call ci_step,mutants-sigtuna_tdr,$(MUTANT_RUN) signoff/sigtuna_tdr.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_top)
 	$(call ci_step,mutants-tdr_lane,$(MUTANT_RUN) signoff/tdr_lane.toml --only mutants$(,)coverage --out $(CI_DIR)/mutants_lane)
