@@ -1745,6 +1745,21 @@ design with every gate's test pin held at 1 and on the divider held busy
 testbench, for coverage and mutants outside a release; at a release the
 testbench binds alone.
 
+The ports of each level are checked apart from the testbench. The port check
+(``make check-ports``, ``scripts/port_check.py``) elaborates the RTL of each of
+the four levels and compares every port's name, direction and width with the
+port table of the interface document, section 3 for the tops and section 4 for
+the partitions, both ways. It needs no build, and CI runs it with its bad
+inputs (``make bad-ports``), on each of which it must fail: the package with
+one top scan chain too many, a copy of the document without the partition's
+``dsk_pop`` row, one that gives ``seedK_ready`` as an output, and one whose top
+port section has another title. No bench run can show a top scan chain too many
+in the package. The testbench declares its signals from the same package as the
+RTL, so both sides change together. An added scan input is read by nothing, and
+an added ``scan_out`` bit is driven by nothing, which the two-state simulation
+of sign-off's bench reads as 0, the value that every ``scan_out`` bit has
+before scan insertion.
+
 11 Estimates and measured figures
 =================================
 
